@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later by reading the plan
+against the requirements. Each row below is a fault that was shown with a
+failing case, with the fix that the specification now carries and the test or
+run that covers it. Test names are the top-level testbench runs
+(``+test=NAME``) listed in ``test_plan.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A lane catches up at a row start, codes one busy word while the
+       rasterizer streams, then meets run words. The coder reads the row in
+       progress every cycle while the input writes the same single-port SRAM,
+       and a two-word write buffer overflows.
+     - high
+     - Run flags for the next row and the row in progress, so run words are
+       never read back. Non-run reads at least nine cycles apart. A four-word
+       write buffer that the credits count.
+     - ``busy_runs``
+   * - DR-2
+     - A store then a load of the context SRAM left the coder idle for about
+       130 cycles at every stripe end, against the 9-cycle latency limit.
+     - high
+     - The store runs behind the next stripe with a stored flag per word. No
+       load when the table holds the states. Fresh flags give a one-cycle
+       clear. The flush runs beside the next stripe's first decisions.
+     - ``stripe_turn``, ``workload`` (figure spans stripe turnarounds),
+       latency assertions in ``blic_lane`` and ``blic_distributor``
+   * - DR-3
+     - A cleared context (Qe 0x5601) with A = 0x8000 and an LPS keeps
+       A - Qe = 0x29FF, which needs two shifts, but a shift taken from the
+       state alone gives one.
+     - high
+     - The table's shift only where the new A is Qe. One shift for an MPS
+       without exchange. One or two from bit 14 of A - Qe for an LPS with
+       exchange.
+     - ``coder_states`` (every reachable state on the four paths), coder unit
+       bench
+   * - DR-4
+     - A decision that ends with CT = 0 and B = 0xFF is followed by an LPS
+       that shifts 7. A byte-out a stage behind the next C update puts the
+       byte boundary one bit off, or needs a bubble.
+     - high
+     - The C, CT and byte-out loop is closed in one cycle in the RTL before
+       trial synthesis, with two byte-outs per decision.
+     - ``byteout``, coder unit bench, placed timing of both loops at SS
+   * - DR-5
+     - Lane counters on ``apb_pclk`` sample an 800 MHz event at most once in
+       eight cycles.
+     - high
+     - ``blic_lane_counters`` on ``clk``, with snapshots crossing to APB.
+     - ``workload`` checks each lane's decision count; sign-off crossings
+   * - DR-6
+     - With keep set after power-up, a lane loaded 64 unwritten words. A core
+       reset during a store left two stripes' states mixed.
+     - medium
+     - A contexts-valid flag that a core reset clears and only a completed
+       store sets.
+     - ``contexts``, four-state simulation after reset
+   * - DR-7
+     - An APB reset alone after three configuration writes flips the request
+       toggle, so the core takes the default configuration in mid-stripe.
+       After two writes nothing crosses.
+     - high
+     - Each reset is synchronized into the other domain. A side in reset
+       sends no data and both restart their toggles. Configuration applies
+       only at a stripe's first beat.
+     - ``apb_reset``, ``core_reset``
+   * - DR-8
+     - The byte buffer had no room for segment ends. One-row blank stripes
+       with ``link_ready`` low queue up to 240 of them, and a 3-bit byte
+       count can't say 8.
+     - medium
+     - An eight-entry segment-end queue per buffer, ``code_hold`` when fewer
+       than two entries are free, and ``code_bytes[3:0]`` from 1 to 8.
+     - ``segment_ends``
+   * - DR-9
+     - With one stripe at 1,024 decisions a row and three blank ones, the
+       throughput figure is 1.75.
+     - high
+     - The row rate is set by the busiest stripe. The sustained workload is
+       balanced, and an unbalanced one records starved cycles without a bar.
+     - ``workload``, ``unbalanced``
+   * - DR-10
+     - Sign-off adds the specified macro power to the fakeram Liberty's own
+       clock-pin energy (about 2.2 mW each at 800 MHz), so a lane's SRAMs are
+       analysed at about 20 mW instead of 9.
+     - medium
+     - The specified figures stay. The IR-drop analysis states the excess or
+       removes the Liberty's clock energy from a run-time copy of the views.
+     - IR-drop run record (not run yet)
+   * - DR-11
+     - A 10 um row segment between two lanes gets no tap cell, and any cell
+       placed there breaks the tap rule.
+     - medium
+     - Hard placement blockages over the channels and the strips at the die
+       edge.
+     - early sign-off tap check, floorplan check in CI
+
+Lesser findings of the first review, each fixed in the plan:
+
+* ``scan_en`` can't be registered at the lane port, so the scan ports go
+  straight to the chains.
+* A ``CONTEXTS`` value that is not a power of two leaves unused indices, so it
+  is 128 or 256.
+* ``rast_ready`` forced low from a synchronizer at the south centre costs
+  370 ps of wire, so the distributor has its own reset synchronizer.
+* ICGs with their test enable at 1 pass no edge in the timer, so the flow's
+  SDC leaves ``scan_en`` free.
+* M6 straps run parallel to the band's rails, so the band gets M5 straps.
+* Rows above a stripe's first row would read unwritten SRAM words, so they
+  read as zero.
+* A framer that waits to fill 32 words can deadlock through the shared beat,
+  so a frame starts as soon as a lane has a word.
+* A core reset in mid-row misaligns the beat count, so the rasterizer restarts
+  at beat 0 of a stripe.
+* An APB read during a long core reset could hold ``apb_pready`` low, so it
+  completes at once with ``apb_pslverr``.
+* A decision can make two byte-outs, so the packer takes two bytes a cycle.
+* An ECO flip-flop on an existing clock leaf changes the clock tree's sinks,
+  so the ECO configuration lists it under ``[frozen]`` except.
+* The head registers must also fill from the L0 forward.
+* Hold buffers at the fakeram inputs count in the cell budget.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R2-1
+     - Lane 0 has a blank stripe and lane 3 a dense one. Lane 0 starts the
+       next stripe while lane 3 still codes the last row of the previous one.
+       A change of ``CTX_KEEP`` then reaches the lanes at different stripes,
+       and clearing the enable stops lane 3 before the stripe that lane 0
+       is already inside, which hangs the shared beat.
+     - high
+     - The distributor samples the whole control word once, at a stripe's
+       first beat, and sends it with each lane's first word of that stripe.
+       Each lane keeps it with the buffered row until coding reaches it.
+       ``ENABLE`` only gates the start of a stripe.
+     - ``control_change``
+   * - R2-2
+     - With keep clear, stripe n ends and stripe n+1 starts in blank areas, so
+       their last and first decisions share a context in consecutive cycles.
+       The bypass hands the trained state to the new stripe, and the old
+       write-back marks the context as no longer fresh.
+     - high
+     - Across a stripe boundary the bypass is blocked unless the stripe keeps
+       contexts, and the clear wins over the old write-back's fresh-flag
+       update. The store still receives the last state.
+     - ``control_change``, coder unit bench
+   * - R2-3
+     - After a core reset alone the APB registers keep their values, but
+       nothing resends them, so the core stays disabled or cuts stripes at the
+       default row count. A write during the core reset is lost.
+     - medium
+     - After a core reset the APB side resends ``CTRL`` and ``STRIPE_ROWS``,
+       including writes made during the reset, and ``rast_ready`` stays low
+       until the core holds them. After an APB reset alone the reset values
+       are sent and apply at the next stripe's first beat.
+     - ``core_reset``, ``apb_reset``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S-1
+     - The plan loads the context SRAM only when the table was reset and the
+       contexts-valid flag is set. A core reset is the only thing that resets
+       the table, and it also clears the flag, so the load can never run and
+       the stored states serve nothing.
+     - medium
+     - A stripe with keep clear codes from cleared states and leaves the
+       stored states alone. A keep stripe stores its final states. A keep
+       stripe that follows a keep-clear stripe loads the stored states first
+       (64 cycles without a decision). The latency limit applies to a lane
+       with no load pending.
+     - ``contexts``, coder unit bench
