@@ -1,0 +1,77 @@
+include = "signoff/blic_lane.limits.toml"
+design = "designs/blic_lane.json"
+
+[files]
+synth = "build/blic_lane/synth/blic_lane.v"
+def = "build/blic_lane/place/blic_lane.def"
+gds = "build/blic_lane/final/blic_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blic_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blic_lane_shift.sdc"]
+
+# Lane port budgets, first cut: the top keeps 60% of the cycle on each side.
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["code_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ctl_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clock, the reset from the top's synchronizer, and scan.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the four chains stitched after the floorplan; the RTL ties scan_out low"
+
+# The fakeram Liberty states 1.345 pJ on each clock edge, which sign-off adds to
+# the specified macro power: about 2.15 mW more per macro at 800 MHz, 10.8 mW
+# for the lane's five. The analysis is high by that much.
+[power]
+mode = "func"
+workload = "test=workload"
