@@ -1,0 +1,56 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+synth_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call synth_files,designs/blic_lane.json)
+TOP_RTL := $(call synth_files,design.json)
+
+build/blic_lane/synth/blic_lane.v: tools/synth.tcl constraints/blic_lane.sdc designs/blic_lane.json $(LANE_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl blic_lane $(@D) $(SYNTH_THREADS) $(LANE_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep FLOW-040 $(@D)/synth.log
+	head -7 $(@D)/cells.txt
+
+build/blic/synth/blic.v: tools/synth.tcl constraints/blic.sdc design.json $(TOP_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl blic $(@D) $(SYNTH_THREADS) $(TOP_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep FLOW-040 $(@D)/synth.log
+	head -7 $(@D)/cells.txt
+
+.PHONY: synth-lane synth-top
+synth-lane: build/blic_lane/synth/blic_lane.v
+synth-top: build/blic/synth/blic.v
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the resolved build folder with every input one folder below.
+comma := ,
+space := $() $()
+EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+EQ_LANE_LIBS := $(EQ_LIBS) $(SYNTH_LIB_DIR)/fakeram7_256x32.lib $(SYNTH_LIB_DIR)/fakeram7_64x28.lib
+EQ_LANE_LIST := $(subst $(space),$(comma),$(foreach lib,$(EQ_LANE_LIBS),'$(lib)'))
+
+.PHONY: eqcheck-lane eqcheck-lane-placed
+eqcheck-lane: build/blic_lane/synth/blic_lane.v
+	mkdir -p build/blic_lane/eqcheck
+	cd $$(readlink -f build/blic_lane/eqcheck) && rm -rf in && mkdir in
+	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --findings build/blic_lane/eqcheck/in/findings.txt -o build/blic_lane/eqcheck/in/ref.v $(LANE_RTL) >build/blic_lane/eqcheck/ref.log 2>&1 || { tail -20 build/blic_lane/eqcheck/ref.log; exit 1; }
+	cp build/blic_lane/synth/blic_lane.v build/blic_lane/eqcheck/in/
+	cp -r build/blic_lane/synth/hints build/blic_lane/eqcheck/in/hints
+	{ cat tools/eqcheck/blic_lane.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >build/blic_lane/eqcheck/in/job.yaml
+	cd $$(readlink -f build/blic_lane/eqcheck) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
+
+# The placed lane carries scan. Its chains are held still by scan_en at 0, and
+# scan_out, which the RTL ties low, is taken off both designs.
+LANE_PLACED_NETLIST ?= build/blic_lane/place/blic_lane.v
+
+eqcheck-lane-placed: $(LANE_PLACED_NETLIST)
+	mkdir -p build/blic_lane/eqcheck_placed
+	cd $$(readlink -f build/blic_lane/eqcheck_placed) && rm -rf in && mkdir in
+	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --remove-port scan_out --findings build/blic_lane/eqcheck_placed/in/findings.txt -o build/blic_lane/eqcheck_placed/in/ref.v $(LANE_RTL) >build/blic_lane/eqcheck_placed/ref.log 2>&1 || { tail -20 build/blic_lane/eqcheck_placed/ref.log; exit 1; }
+	sed -e '/^module blic_lane *(/,/);/s/, *scan_out\b//' -e 's/^\( *\)output \(.*\)\bscan_out;/\1wire \2scan_out;/' $(LANE_PLACED_NETLIST) >build/blic_lane/eqcheck_placed/in/blic_lane.v
+	{ cat tools/eqcheck/blic_lane_placed.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >build/blic_lane/eqcheck_placed/in/job.yaml
+	cd $$(readlink -f build/blic_lane/eqcheck_placed) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
