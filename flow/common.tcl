@@ -1,0 +1,208 @@
+source [file dirname [info script]]/settings.tcl
+
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+if {$design eq "blic"} {
+  array set level [array get top]
+} else {
+  array set level [array get lane]
+}
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+# LIBRARIES
+proc read_libraries {corner} {
+  global tech_lef cell_lefs platform_dir sram_masters
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach sram $sram_masters {
+    read_lef $platform_dir/lef/$sram.lef
+  }
+  foreach lef [env_list BLOCK_LEFS] {
+    read_lef $lef
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  foreach lib [env_list BLOCK_LIBS] {
+    read_liberty $lib
+  }
+}
+
+# Every warning while the SDC is read stops the flow, so that a constraint
+# that matches nothing is caught where it is written.
+proc read_constraints {} {
+  global platform_dir reports
+  sta::redirect_string_begin
+  read_sdc $::env(SDC)
+  set warnings [string trim [sta::redirect_string_end]]
+  set report [open $reports/sdc_read.rpt w]
+  puts $report $warnings
+  close $report
+  if {$warnings ne ""} {
+    error "the SDC read gave warnings:\n$warnings"
+  }
+  source $platform_dir/setRC.tcl
+}
+
+proc check_constraints {} {
+  global reports
+  check_setup -verbose > $reports/check_setup.rpt
+  set report [open $reports/check_setup.rpt]
+  set findings [string trim [read $report]]
+  close $report
+  if {$findings ne ""} {
+    error "check_setup found gaps in the constraints:\n$findings"
+  }
+}
+
+# Every later stage starts from the database that the one before it saved.
+proc open_stage {db} {
+  global level min_layer dont_use_cells
+  read_libraries $::env(CORNER)
+  read_db $db
+  read_constraints
+  set_routing_layers -signal $min_layer-$level(max_layer) -clock M4-$level(max_layer)
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+}
+
+# GEOMETRY
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc insts_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# PINS
+# Lays the ports out in the given order at an even pitch along one stretch of
+# an edge, from begin to end in microns along it.
+proc place_pin_row {ports edge layer begin end} {
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set pitch [expr {($end - $begin) / $count}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$begin + ($index + 0.5) * $pitch}]
+    switch $edge {
+      bottom {set location [list $along [microns [$die yMin]]]}
+      top {set location [list $along [microns [$die yMax]]]}
+      left {set location [list [microns [$die xMin]] $along]}
+      right {set location [list [microns [$die xMax]] $along]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# ROWS
+# Rows cut to under the limit beside a macro would get no tap cell, so they
+# are removed and covered by a hard placement blockage before taps go in.
+proc block_short_rows {limit} {
+  set block [ord::get_db_block]
+  set blocked 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [expr {[$box xMax] - [$box xMin]}]] < $limit} {
+      set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbRow_destroy $row
+      incr blocked
+    }
+  }
+  puts "Blocked $blocked rows shorter than $limit um"
+  return $blocked
+}
+
+proc block_area {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [dbu $x1] && [$box xMax] <= [dbu $x2] &&
+        [$box yMin] >= [dbu $y1] && [$box yMax] <= [dbu $y2]} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+
+# CLOCK DOMAINS
+# Follows a clock pin back through clock gates and buffers to the port that
+# drives it, before any clock tree is built.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    set next NULL
+    foreach input [[$driver getInst] getITerms] {
+      set name [[$input getMTerm] getName]
+      if {[$input isInputSignal] && $name in {CLK A}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return unknown
+}
+
+proc flop_clock {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return unknown
+  }
+  return [clock_root $clock_pin]
+}

@@ -1,0 +1,19 @@
+source [file dirname [info script]]/common.tcl
+
+open_stage $results/2_scan.odb
+
+# FIRST PLACEMENT
+# A quick placement only gives the flops a location for stitching.
+global_placement -density $place_density -overflow 0.3
+
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+check_constraints
+report_worst_slack -max
+
+save_stage 3_gpl
+write_def $results/3_gpl.def

@@ -1,0 +1,70 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_masters {fakeram7_256x32 fakeram7_64x28 fakeram_256x64}
+
+# LIBRARIES BY CORNER
+proc corner_libs {corner} {
+  global platform_dir vt_tags sram_masters
+  set dir $platform_dir/lib/NLDM
+  set libs {}
+  foreach vt $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]
+    }
+    lappend libs {*}[glob $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
+  }
+  # The fakeram views exist at the typical corner only and stand in at every
+  # corner; the SDC derates them by 10%.
+  foreach sram $sram_masters {
+    lappend libs $dir/$sram.lib
+  }
+  return $libs
+}
+
+# FLOORPLAN
+set macro_halo 2.0
+set short_row_limit 14.0
+set tap_distance 25
+
+# LANE
+set lane(utilization) 0.54
+set lane(aspect) 1.5
+set lane(margin) 1.08
+set lane(max_layer) M5
+set lane(pin_layer) M5
+set lane(chains) 4
+set lane(first_chain_port) 0
+
+# TOP
+set top(channel) 10.0
+set top(edge_strip) 5.0
+set top(band_height) 50.0
+set top(buffer_gap) 15.0
+set top(margin) 1.08
+set top(max_layer) M7
+set top(chains) 4
+set top(first_chain_port) 16
+
+# SCAN
+set sync_flop_pattern {*stage\[*\]*}
+
+# PLACEMENT
+# Repairs keep to the cells that synthesis maps to: no flop without a scan
+# twin, no latch and no new clock gate or scan flop.
+set min_layer M2
+set dont_use_cells {DFFHQx4* DFFLQ* DHL* DLL* ICG* SDF* *x1p*_ASAP7*}
+set place_density 0.66
+set scan_tree_fanout 24
+set scan_tree_buffer BUFx4_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
