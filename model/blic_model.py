@@ -789,3 +789,355 @@ def parse_link(words, frame_end_flags, first_numbers=(0, 0, 0, 0), allow_open=Fa
                 raise LinkError('lane %d: segment %d has no last frame'
                                 % (lane, open_segment[lane][0]))
     return segments
+
+
+# STATE AND PATH COVERAGE
+
+def unreachable_pairs():
+    # (state, path) pairs that no decision sequence can exercise, with the reason.
+    reasons = {}
+    for state, (qe, _, _, _) in enumerate(QE_TABLE):
+        if state == 46:
+            for path in PATHS:
+                reasons[(state, path)] = 'state 46 is not the next state of any other state'
+        elif 2 * qe <= 0x8000:
+            for path in ('mps_exchange', 'lps_exchange'):
+                reasons[(state, path)] = ('Qe is at most 0x4000, so A - Qe >= Qe for every '
+                                          'A >= 0x8000 and no exchange can happen')
+    return reasons
+
+
+def reachable_pairs(paths=PATHS):
+    excluded = unreachable_pairs()
+    return {(state, path) for state in range(len(QE_TABLE)) for path in paths
+            if (state, path) not in excluded}
+
+
+def state_path_coverage(trace):
+    return {(entry.index, entry.path) for entry in trace}
+
+
+def byteout_events(trace):
+    # Byte-out cases of the C and CT loop that a testbench must exercise.
+    events = {'two_byteouts': 0, 'two_byteouts_stuffed': 0,
+              'stuff_then_byteout': 0, 'stuff_then_stuff': 0}
+    previous = None
+    for entry in trace:
+        if entry.byteouts == 2:
+            events['two_byteouts'] += 1
+            if entry.stuffed:
+                events['two_byteouts_stuffed'] += 1
+        if previous is not None and previous.stuffed and entry.byteouts:
+            events['stuff_then_byteout'] += 1
+            if entry.stuffed:
+                events['stuff_then_stuff'] += 1
+        previous = entry
+    return events
+
+
+def _path_window(state, path):
+    # Range [low, high) of A before the decision that takes this path.
+    qe = QE_TABLE[state][0]
+    return {'mps': (0x8000 + qe, 0x10000),
+            'mps_renorm': (max(2 * qe, 0x8000), 0x8000 + qe),
+            'mps_exchange': (0x8000, 2 * qe),
+            'lps': (max(2 * qe, 0x8000), 0x10000),
+            'lps_exchange': (0x8000, 2 * qe)}[path]
+
+
+class _DecisionPlanner:
+    # Builds decision sequences on purpose. Contexts parked at fixed states
+    # take MPS decisions without renormalization, which subtract their Qe
+    # from A and leave their state alone, so A can be set to any value.
+
+    LADDER = (1, 2, 3, 4, 5, 38, 39, 40, 41, 42, 43, 44, 45)
+
+    def __init__(self):
+        self.encoder = MQEncoder()
+        self.decisions = []
+        self.parked = {}
+        self.free = list(range(255, -1, -1))
+        for state in self.LADDER:
+            ctx = self.free.pop()
+            self.drive(ctx, state)
+            self.parked[state] = ctx
+
+    def emit(self, ctx, bit):
+        self.decisions.append((ctx, bit))
+        return self.encoder.encode(ctx, bit)
+
+    def mps_of(self, ctx):
+        return self.encoder.mps[ctx]
+
+    def state_of(self, ctx):
+        return self.encoder.index[ctx]
+
+    def tune(self, low, high, own=None):
+        encoder = self.encoder
+
+        # raise A through an MPS in state 45 at A = 0x8000, which leaves A = 0xFFFE
+        if encoder.a < low:
+            top = self.parked.get(45)
+            if top is None:
+                raise RuntimeError('A cannot be raised before a context is parked in state 45')
+            self.tune(0x8000, 0x8001)
+            self.emit(top, self.mps_of(top))
+
+        # subtract the largest Qe that keeps A at or above low
+        steps = [(QE_TABLE[state][0], ctx) for state, ctx in self.parked.items()
+                 if self.state_of(ctx) == state]
+        if own is not None:
+            steps.append((QE_TABLE[self.state_of(own)][0], own))
+        steps.sort(reverse=True)
+        while encoder.a >= high:
+            for qe, ctx in steps:
+                if encoder.a - qe >= low:
+                    self.emit(ctx, self.mps_of(ctx))
+                    break
+            else:
+                raise RuntimeError('no Qe fits between %#x and %#x' % (low, high))
+
+    def route(self, start, goal):
+        previous = {start: None}
+        queue = [start]
+        for state in queue:
+            for lps, following in ((0, QE_TABLE[state][1]), (1, QE_TABLE[state][2])):
+                if following not in previous:
+                    previous[following] = (state, lps)
+                    queue.append(following)
+        if goal not in previous:
+            return None
+        steps = []
+        while previous[goal] is not None:
+            goal, lps = previous[goal]
+            steps.append(lps)
+        return steps[::-1]
+
+    def drive(self, ctx, goal):
+        for lps in self.route(self.state_of(ctx), goal):
+            if lps:
+                self.emit(ctx, 1 - self.mps_of(ctx))
+            else:
+                state = self.state_of(ctx)
+                self.tune(0x8000, 0x8000 + QE_TABLE[state][0], own=ctx)
+                self.emit(ctx, self.mps_of(ctx))
+
+    def probe(self, probes, goal):
+        # the probe context with the shortest route to the goal state
+        def distance(ctx):
+            route = self.route(self.state_of(ctx), goal)
+            return len(route) if route is not None else len(QE_TABLE)
+
+        best = min(probes + self.free[-1:], key=distance)
+        if best not in probes:
+            self.free.remove(best)
+            probes.append(best)
+        return best
+
+    def cover(self, pairs):
+        probes = []
+        for state, path in sorted(pairs):
+            if (state, path) in state_path_coverage(self.encoder.trace):
+                continue
+            ctx = self.probe(probes, state)
+            self.drive(ctx, state)
+            self.tune(*_path_window(state, path))
+            bit = self.mps_of(ctx) if path.startswith('mps') else 1 - self.mps_of(ctx)
+            if self.emit(ctx, bit) != path:
+                raise AssertionError('planned %s in state %d' % (path, state))
+
+    def byteout_bursts(self, seed, bursts=400, width=8):
+        # LPS decisions in state 45 shift by 15 and make one or two byte-outs
+        # each, so a burst of them puts byte-outs on consecutive decisions.
+        rng = random.Random(seed)
+        group = []
+        for _ in range(width):
+            ctx = self.free.pop()
+            self.drive(ctx, 45)
+            group.append(ctx)
+        for _ in range(bursts):
+            low = rng.randrange(0x8000, 0xFF00)
+            self.tune(low, low + rng.randrange(1, 0x100))
+            for ctx in group:
+                self.emit(ctx, 1 - self.mps_of(ctx))
+            for ctx in group:
+                self.drive(ctx, 45)
+            if all(byteout_events(self.encoder.trace).values()):
+                return
+        raise RuntimeError('byte-out cases not reached in %d bursts' % bursts)
+
+
+def directed_decisions(seed=5):
+    # (ctx, bit) from cleared states: every reachable (state, path) pair, then
+    # every byte-out case of byteout_events.
+    planner = _DecisionPlanner()
+    planner.cover(reachable_pairs())
+    planner.byteout_bursts(seed)
+    return planner.decisions
+
+
+def random_stripe(seed, row_count, density, levels=16):
+    # Pixels hold their value and change with the given probability.
+    rng = random.Random(seed)
+    rows = []
+    for _ in range(row_count):
+        value = 0
+        row = []
+        for _ in range(STRIPE_WIDTH):
+            if rng.random() < density:
+                value = rng.randrange(levels)
+            row.append(value)
+        rows.append(row)
+    return rows
+
+
+def _stripe_trace(rows, contexts=256):
+    _, encoder = encode_decisions(binarize_stripe(rows, contexts))
+    return encoder.trace
+
+
+def _stripe_items(trace):
+    items = state_path_coverage(trace)
+    items |= {name for name, count in byteout_events(trace).items() if count}
+    return items
+
+
+def high_state_stripe(states=(44, 42, 40, 45, 43, 41, 39), row_limit=128, first_rows=()):
+    # A blank stripe drives the run context of a blank area (context 0) up to
+    # the states of smallest Qe, one renormalization per 0x8000 / Qe decisions
+    # or so. A word that holds a pixel of value 1 then gives an LPS in that
+    # context, and its own decisions leave every template bit at zero.
+    wanted = list(states)
+    rows = [list(row) for row in first_rows]
+    encoder = MQEncoder()
+    for decision in binarize_stripe(rows):
+        encoder.encode(decision.ctx, decision.bit)
+    while wanted:
+        if len(rows) == row_limit:
+            raise RuntimeError('states %s not reached in %d rows' % (wanted, row_limit))
+        row = [0] * STRIPE_WIDTH
+        start_states = encoder.get_states()
+        start_registers = (encoder.a, encoder.c, encoder.ct, encoder.b, list(encoder.emitted))
+        while True:
+            window = rows[-2:] + [row]
+            trial = MQEncoder(start_states, trace=True)
+            trial.a, trial.c, trial.ct, trial.b, trial.emitted = (
+                start_registers[:4] + (list(start_registers[4]),))
+            hit = None
+            for decision in binarize_stripe(window):
+                if decision.y != len(window) - 1:
+                    continue
+                if (decision.kind == KIND_RUN and decision.ctx == 0 and wanted
+                        and trial.index[0] == wanted[0] and row[decision.x] == 0
+                        and decision.bit == 1):
+                    hit = decision.x
+                    break
+                trial.encode(decision.ctx, decision.bit)
+            if hit is None:
+                break
+            row[hit] = 1
+            wanted.pop(0)
+        for decision in binarize_stripe(rows[-2:] + [row]):
+            if decision.y == min(len(rows), 2):
+                encoder.encode(decision.ctx, decision.bit)
+        rows.append(row)
+    return rows
+
+
+def search_pixel_stimulus(seeds=range(10), densities=(0.002, 0.01, 0.05, 0.2, 0.6, 1.0),
+                          levels=(2, 4, 16), row_count=2):
+    # Greedy cover of the reachable pairs and byte-out cases: the high-state
+    # stripe first, then random stripes, each coded with keep clear.
+    goal = reachable_pairs() | set(byteout_events([]))
+    covered = _stripe_items(_stripe_trace(_high_state_stimulus())) & goal
+    candidates = []
+    for seed in seeds:
+        for density in densities:
+            for level in levels:
+                key = (seed, row_count, density, level)
+                items = _stripe_items(_stripe_trace(random_stripe(*key))) & goal
+                candidates.append((key, items))
+    chosen = []
+    while True:
+        key, items = max(candidates, key=lambda candidate: len(candidate[1] - covered))
+        if not items - covered:
+            break
+        chosen.append(key)
+        covered |= items
+    return chosen, covered, goal - covered
+
+
+# Random stripes (seed, rows, density, levels). The first row of the high-state
+# stripe was picked from 80 seeds as the one that gives most byte-out cases.
+HIGH_STATE_FIRST_ROW = (35, 1, 0.01, 16)
+COVERAGE_STRIPES = ((6, 2, 1.0, 16), (1, 2, 0.6, 4), (1, 2, 1.0, 4), (1, 2, 0.002, 4))
+
+
+def _high_state_stimulus():
+    return high_state_stripe(first_rows=random_stripe(*HIGH_STATE_FIRST_ROW))
+
+
+def coverage_stimulus():
+    # Lane stripes, each coded with keep clear, in any order.
+    return [_high_state_stimulus()] + [random_stripe(*key) for key in COVERAGE_STRIPES]
+
+
+# COMMAND LINE
+
+def _coverage_report(out):
+    reachable = reachable_pairs()
+    excluded = unreachable_pairs()
+    out.write('reachable (state, path) pairs of states 0 to 46: %d of %d\n'
+              % (len(reachable), len(QE_TABLE) * len(PATHS)))
+    reasons = {}
+    for pair, reason in sorted(excluded.items()):
+        reasons.setdefault(reason, []).append(pair)
+    for reason, pairs in reasons.items():
+        states = sorted({state for state, _ in pairs})
+        paths = sorted({path for _, path in pairs})
+        out.write('  unreachable %s in states %s: %s\n'
+                  % ('/'.join(paths), ','.join(map(str, states)), reason))
+
+    decisions = directed_decisions()
+    segment, encoder = encode_decisions(decisions)
+    covered = state_path_coverage(encoder.trace) & reachable
+    out.write('directed decisions: %d decisions, %d segment bytes, %d of %d pairs, %s\n'
+              % (len(decisions), len(segment), len(covered), len(reachable),
+                 byteout_events(encoder.trace)))
+
+    stripes = coverage_stimulus()
+    covered = set()
+    events = dict.fromkeys(byteout_events([]), 0)
+    for rows in stripes:
+        trace = _stripe_trace(rows)
+        covered |= state_path_coverage(trace)
+        for name, count in byteout_events(trace).items():
+            events[name] += count
+    out.write('pixel stimulus: %d stripes of %s rows, %d decisions, %d of %d pairs, %s\n'
+              % (len(stripes), '+'.join(str(len(rows)) for rows in stripes),
+                 sum(len(binarize_stripe(rows)) for rows in stripes),
+                 len(covered & reachable), len(reachable), events))
+    for pair in sorted(reachable - covered):
+        out.write('  not reached by the pixel stimulus: state %d %s\n' % pair)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog='python3 -m model.blic_model')
+    parser.add_argument('--coverage', action='store_true',
+                        help='report state and path coverage of the stimuli')
+    parser.add_argument('--directed', metavar='FILE',
+                        help='write the directed decisions, one "ctx bit" in hex a line')
+    args = parser.parse_args(argv)
+    if not (args.coverage or args.directed):
+        parser.error('nothing to do')
+    if args.directed:
+        with open(args.directed, 'w') as out:
+            for ctx, bit in directed_decisions():
+                out.write('%02x %x\n' % (ctx, bit))
+    if args.coverage:
+        _coverage_report(sys.stdout)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -4,11 +4,13 @@ import zlib
 import pytest
 
 from model.blic_model import (
-    QE_TABLE, STRIPE_WIDTH, ROW_WORDS, BlicModel, LaneModel, LinkError, MQEncoder,
+    PATHS, QE_TABLE, STRIPE_WIDTH, ROW_WORDS, BlicModel, LaneModel, LinkError, MQEncoder,
     StripeConfig, beats_to_rows, binarize_stripe, build_frame, build_segment_frames,
-    cleared_states, crc32_bytes, crc32_words, decode_segment, decompress_stripe,
-    encode_decisions, pack_code_words, pack_context_words, parse_link, predict,
-    rows_to_beats, row_to_words, unpack_context_words, words_to_row)
+    byteout_events, cleared_states, coverage_stimulus, crc32_bytes, crc32_words,
+    decode_segment, decompress_stripe, directed_decisions, encode_decisions, main,
+    pack_code_words, pack_context_words, parse_link, predict, reachable_pairs,
+    rows_to_beats, row_to_words, state_path_coverage, unpack_context_words,
+    unreachable_pairs, words_to_row)
 
 
 def random_rows(seed, count, density=1.0, levels=16):
@@ -37,7 +39,7 @@ def round_trip(rows, contexts=256, states=None):
     decoded, final_states = decompress_stripe(segment, len(rows), contexts, states)
     assert decoded == rows
     assert final_states == encoder.get_states()
-    return segment, decisions
+    return segment, decisions, encoder
 
 
 # CRC
@@ -137,7 +139,7 @@ def test_predictor():
 
 def test_blank_stripe_costs_one_decision_a_word():
     rows = [[0] * STRIPE_WIDTH for _ in range(3)]
-    segment, decisions = round_trip(rows)
+    segment, decisions, _ = round_trip(rows)
     assert len(decisions) == 3 * ROW_WORDS
     assert {(d.ctx, d.bit, d.kind) for d in decisions} == {(0, 1, 0)}
 
@@ -168,7 +170,7 @@ def test_worst_row_decision_count():
     # Every pixel misses with b0 coded: 41 decisions a word.
     row = [(15 if (x // 2) % 2 else 0) ^ (x % 2) for x in range(STRIPE_WIDTH)]
     rows = [row, [value ^ 0xA for value in row]]
-    _, decisions = round_trip(rows)
+    _, decisions, _ = round_trip(rows)
     assert len(decisions) <= 2 * ROW_WORDS * 41
 
 
@@ -370,3 +372,52 @@ def test_parse_rejects_an_open_segment():
     with pytest.raises(LinkError):
         parse_link(words, flags)
     assert parse_link(words, flags, allow_open=True) == [[], [], [], []]
+
+
+# STATE AND PATH COVERAGE
+
+def test_unreachable_pairs():
+    reachable = reachable_pairs()
+    assert len(reachable) == 154
+    excluded = unreachable_pairs()
+    assert len(excluded) + len(reachable) == len(QE_TABLE) * len(PATHS)
+    exchange_states = {state for state, path in reachable if path == 'lps_exchange'}
+    assert exchange_states == {0, 6, 7, 8, 14, 15, 16, 17}
+    assert (9, 'mps_exchange') in excluded and (46, 'mps') in excluded
+
+
+def test_directed_decisions_cover_every_pair_and_byteout_case():
+    decisions = directed_decisions()
+    segment, encoder = encode_decisions(decisions)
+    assert state_path_coverage(encoder.trace) >= reachable_pairs()
+    events = byteout_events(encoder.trace)
+    assert all(events.values()), events
+    contexts = [ctx for ctx, _ in decisions]
+    assert decode_segment(segment, contexts) == [bit for _, bit in decisions]
+
+
+def test_byteout_events_on_a_short_trace():
+    encoder = MQEncoder()
+    for _ in range(40):
+        encoder.encode(0, 0)
+    assert not any(byteout_events(encoder.trace).values())
+
+
+def test_pixel_stimulus_covers_every_pair():
+    covered = set()
+    events = dict.fromkeys(byteout_events([]), 0)
+    for rows in coverage_stimulus():
+        _, _, encoder = round_trip(rows)
+        covered |= state_path_coverage(encoder.trace)
+        for name, count in byteout_events(encoder.trace).items():
+            events[name] += count
+    assert covered >= reachable_pairs()
+    assert events['two_byteouts'] and events['two_byteouts_stuffed']
+    assert events['stuff_then_byteout']
+
+
+def test_command_line_writes_directed_decisions(tmp_path):
+    path = tmp_path / 'directed.txt'
+    assert main(['--directed', str(path)]) == 0
+    lines = path.read_text().split('\n')
+    assert lines[0] and len(lines) == len(directed_decisions()) + 1
