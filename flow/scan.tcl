@@ -65,7 +65,7 @@ proc synchronizer_flops {pattern} {
     set changed 0
     foreach flop [flops] {
       set name [$flop getName]
-      if {[dict exists $kept $name] || ![string match $pattern $name]} {
+      if {[dict exists $kept $name] || ![string match $pattern [string map {\\ {}} $name]]} {
         continue
       }
       set data [$flop findITerm D]
