@@ -134,7 +134,12 @@ class MQEncoder:
         self.ct = 12
         self.b = 0
         self.emitted = []
-        self.decisions = 0
+
+    def copy(self):
+        other = MQEncoder(self.get_states(), trace=False)
+        other.a, other.c, other.ct, other.b = self.a, self.c, self.ct, self.b
+        other.emitted = list(self.emitted)
+        return other
 
     def _byte_out(self):
         # Returns True when the byte-out stuffs a zero bit after 0xFF.
@@ -208,7 +213,6 @@ class MQEncoder:
                     byteouts += 1
                     stuffed += self._byte_out()
             self.a = a
-        self.decisions += 1
 
         if self.trace_enabled:
             # The first emitted byte of a segment is the initial B and is dropped.
@@ -509,6 +513,8 @@ class LaneModel:
         self.last_decisions = []
         self.last_trace = []
         self.last_load = False
+        if not 1 <= len(rows) <= 4096:
+            raise ValueError('a stripe has 1 to 4,096 rows, not %d' % len(rows))
         if not enable:
             return None, 0
 
@@ -1002,6 +1008,11 @@ def _stripe_items(trace):
     return items
 
 
+def _last_row_decisions(rows, row):
+    window = rows[-2:] + [row]
+    return [decision for decision in binarize_stripe(window) if decision.y == len(window) - 1]
+
+
 def high_state_stripe(states=(44, 42, 40, 45, 43, 41, 39), row_limit=128, first_rows=()):
     # A blank stripe drives the run context of a blank area (context 0) up to
     # the states of smallest Qe, one renormalization per 0x8000 / Qe decisions
@@ -1009,27 +1020,22 @@ def high_state_stripe(states=(44, 42, 40, 45, 43, 41, 39), row_limit=128, first_
     # context, and its own decisions leave every template bit at zero.
     wanted = list(states)
     rows = [list(row) for row in first_rows]
-    encoder = MQEncoder()
+    encoder = MQEncoder(trace=False)
     for decision in binarize_stripe(rows):
         encoder.encode(decision.ctx, decision.bit)
+
     while wanted:
         if len(rows) == row_limit:
             raise RuntimeError('states %s not reached in %d rows' % (wanted, row_limit))
         row = [0] * STRIPE_WIDTH
-        start_states = encoder.get_states()
-        start_registers = (encoder.a, encoder.c, encoder.ct, encoder.b, list(encoder.emitted))
-        while True:
-            window = rows[-2:] + [row]
-            trial = MQEncoder(start_states, trace=True)
-            trial.a, trial.c, trial.ct, trial.b, trial.emitted = (
-                start_registers[:4] + (list(start_registers[4]),))
+
+        # mark the first run word met in the next wanted state, then retry the row
+        while wanted:
+            trial = encoder.copy()
             hit = None
-            for decision in binarize_stripe(window):
-                if decision.y != len(window) - 1:
-                    continue
-                if (decision.kind == KIND_RUN and decision.ctx == 0 and wanted
-                        and trial.index[0] == wanted[0] and row[decision.x] == 0
-                        and decision.bit == 1):
+            for decision in _last_row_decisions(rows, row):
+                if (decision.kind == KIND_RUN and decision.ctx == 0 and decision.bit == 1
+                        and trial.index[0] == wanted[0]):
                     hit = decision.x
                     break
                 trial.encode(decision.ctx, decision.bit)
@@ -1037,9 +1043,9 @@ def high_state_stripe(states=(44, 42, 40, 45, 43, 41, 39), row_limit=128, first_
                 break
             row[hit] = 1
             wanted.pop(0)
-        for decision in binarize_stripe(rows[-2:] + [row]):
-            if decision.y == min(len(rows), 2):
-                encoder.encode(decision.ctx, decision.bit)
+
+        for decision in _last_row_decisions(rows, row):
+            encoder.encode(decision.ctx, decision.bit)
         rows.append(row)
     return rows
 
