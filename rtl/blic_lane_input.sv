@@ -39,7 +39,7 @@ module blic_lane_input (
   output logic        stripe_start
 );
 
-  localparam int FLIGHT     = 8;    // words credited but not yet written
+  localparam int FLIGHT     = 10;   // words credited but not yet written
   localparam int SLOTS_INIT = 512;  // next row and row in progress
 
   // PORT REGISTER
