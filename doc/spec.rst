@@ -190,6 +190,9 @@ The control bit ``ctl_ctx_keep`` is sampled for each stripe (see
   valid stored states, and from ``I = 0``, ``MPS = 0`` otherwise. Its final
   states become the stored states.
 * A core reset makes the stored states invalid.
+* A stripe that the lane does not code (``LANE_ENABLE`` clear) changes none
+  of this, and its stripe number is not used. Whether a keep stripe loads is
+  decided by the last stripe that the lane coded.
 
 The stored states are kept in the lane's 64x28 context SRAM, four contexts a
 word (context ``4n + j`` in bits ``[7j+6:7j]`` of word ``n``, the ``MPS`` in
