@@ -6,17 +6,22 @@
     "rtl/blic_clock_gate.sv",
     "rtl/blic_sram_256x32.sv",
     "rtl/blic_sram_64x28.sv",
-    "rtl/blic_sram_256x64.sv",
     "rtl/blic_lane_input.sv",
     "rtl/blic_row_store.sv",
     "rtl/blic_template.sv",
     "rtl/blic_decision_seq.sv",
     "rtl/blic_context.sv",
+    "rtl/blic_mq_context_table.sv",
+    "rtl/blic_mq_interval.sv",
+    "rtl/blic_mq_code_register.sv",
+    "rtl/blic_mq_byte_queue.sv",
+    "rtl/blic_mq_flush.sv",
+    "rtl/blic_ctx_store.sv",
     "rtl/blic_mq_coder.sv",
     "rtl/blic_byte_packer.sv",
-    "rtl/blic_ctx_store.sv",
     "rtl/blic_lane_ctrl.sv",
     "rtl/blic_lane.sv",
+    "rtl/blic_sram_256x64.sv",
     "rtl/blic_distributor.sv",
     "rtl/blic_byte_buffer.sv",
     "rtl/blic_crc32.sv",
@@ -59,10 +64,11 @@
   "macros": [
     {"name": "fakeram7_256x32"},
     {"name": "fakeram7_64x28", "model": ["models/fakeram7_64x28.sv"]},
-    {"name": "fakeram_256x64"}
+    {"name": "fakeram_256x64"},
+    {"name": "blic_lane"}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/blic.tcl", "sdc": ["constraints/blic.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/blic.sdc"]},
   "goal": {"figure": "bench_decisions_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

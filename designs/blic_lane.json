@@ -9,9 +9,14 @@
     "rtl/blic_template.sv",
     "rtl/blic_decision_seq.sv",
     "rtl/blic_context.sv",
+    "rtl/blic_mq_context_table.sv",
+    "rtl/blic_mq_interval.sv",
+    "rtl/blic_mq_code_register.sv",
+    "rtl/blic_mq_byte_queue.sv",
+    "rtl/blic_mq_flush.sv",
+    "rtl/blic_ctx_store.sv",
     "rtl/blic_mq_coder.sv",
     "rtl/blic_byte_packer.sv",
-    "rtl/blic_ctx_store.sv",
     "rtl/blic_lane_ctrl.sv",
     "rtl/blic_lane.sv"
   ],
@@ -49,7 +54,7 @@
     {"name": "fakeram7_64x28", "model": ["models/fakeram7_64x28.sv"]}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/blic_lane.tcl", "sdc": ["constraints/blic_lane.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/blic_lane.sdc"]},
   "goal": {"figure": "bench_decisions_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
