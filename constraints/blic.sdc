@@ -52,17 +52,17 @@ set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets are asynchronous and reach only the reset synchronizers of both
-# domains. Their wires are held to one core period, and removal is left to
-# the synchronizers.
+# Both reset inputs are asynchronous and reach only their own domain's reset
+# synchronizers. Their wires are held to one core period, and removal is left
+# to the synchronizers.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # CLOCK DOMAIN CROSSINGS
-# Signals between clk and apb_pclk pass through blic_sync or are held under
-# a synchronized toggle handshake. Each path is held to one core period to
-# keep the skew of a held word below the synchronizer delay, and gets no hold
-# check because the clocks have no phase relation.
+# Signals between clk and apb_pclk pass through blic_sync or blic_reset_sync,
+# or are held under a synchronized toggle handshake. Each path is held to one
+# core period to keep the skew of a held word below the synchronizer delay,
+# and gets no hold check because the clocks have no phase relation.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -44,9 +44,9 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # RESETS
-# Both resets are asynchronous and reach only the reset synchronizers of both
-# domains. Their wires are held to one shift period, and removal is left to
-# the synchronizers.
+# Both reset inputs are asynchronous and reach only their own domain's reset
+# synchronizers. Their wires are held to one shift period, and removal is
+# left to the synchronizers.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
