@@ -98,7 +98,7 @@ module blic_lane #(
   logic [3:0][31:0] sram_rdata;
   logic [1:0]  queue_count;
   logic        word_valid;
-  logic [7:0]  word_index;
+  logic        word_row_start;
   logic        word_run;
   logic        word_first;
   logic        word_last;
@@ -135,7 +135,7 @@ module blic_lane #(
     .sram_rdata      (sram_rdata),
     .queue_count     (queue_count),
     .word_valid      (word_valid),
-    .word_index      (word_index),
+    .word_row_start  (word_row_start),
     .word_run        (word_run),
     .word_first      (word_first),
     .word_last       (word_last),
@@ -202,7 +202,7 @@ module blic_lane #(
     .clk              (clk),
     .rst_n            (rst_n),
     .word_valid       (word_valid),
-    .word_index       (word_index),
+    .word_row_start   (word_row_start),
     .word_run         (word_run),
     .word_first       (word_first),
     .word_last        (word_last),

@@ -146,8 +146,10 @@ module blic_lane_input (
   assign buffer_pop  = write_grant && !buffer_empty;
   assign buffer_push = port_take && !(buffer_empty && write_grant);
 
+  // The free entry takes every port word, and only the pointer waits for
+  // the grant, so that the grant does not reach the buffer's data enables.
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
+    if (port_take) begin
       buffer[buffer_write] <= port_entry;
     end
   end

@@ -33,7 +33,7 @@ module blic_row_store (
   // WORD TO THE TEMPLATE
   input  logic [1:0]  queue_count,
   output logic        word_valid,
-  output logic [7:0]  word_index,
+  output logic        word_row_start,
   output logic        word_run,
   output logic        word_first,
   output logic        word_last,
@@ -155,6 +155,9 @@ module blic_row_store (
   logic        out_first_row;
   logic        out_second_row;
   logic [31:0] forward_data;
+  logic        out_row_end;
+  logic        out_head;
+  logic        out_head_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +169,10 @@ module blic_row_store (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      word_index     <= word;
+      word_row_start <= (word == 8'd0);
+      out_row_end    <= (word == 8'd255);
+      out_head       <= (word[7:1] == 7'd0);
+      out_head_index <= word[0];
       word_run       <= run;
       word_first     <= first;
       word_last      <= last;
@@ -188,7 +194,7 @@ module blic_row_store (
   logic [31:0] above_read;
   logic [31:0] two_read;
 
-  assign left         = (word_index == 8'd0) ? 4'd0 : last_pixel;
+  assign left         = word_row_start ? 4'd0 : last_pixel;
   assign word_current = word_run ? {8{left}}
                       : (out_forward ? forward_data : sram_rdata[out_slot]);
 
@@ -198,9 +204,9 @@ module blic_row_store (
   assign word_above_head = out_first_row ? 32'd0 : head[!out_slot[0]][0];
 
   always_comb begin
-    if (out_first_row || (word_index == 8'd255)) begin
+    if (out_first_row || out_row_end) begin
       word_above_next = 32'd0;
-    end else if (word_index == 8'd0) begin
+    end else if (word_row_start) begin
       word_above_next = head[!out_slot[0]][1];
     end else begin
       word_above_next = above_read;
@@ -216,8 +222,8 @@ module blic_row_store (
   always_ff @(posedge clk) begin
     if (word_valid) begin
       last_pixel <= word_current[31:28];
-      if (word_index[7:1] == 7'd0) begin
-        head[out_slot[0]][word_index[0]] <= word_current;
+      if (out_head) begin
+        head[out_slot[0]][out_head_index] <= word_current;
       end
     end
   end

@@ -5,7 +5,7 @@ module blic_template (
 
   // WORD FROM THE ROW STORE
   input  logic        word_valid,
-  input  logic [7:0]  word_index,
+  input  logic        word_row_start,
   input  logic        word_run,
   input  logic        word_first,
   input  logic        word_last,
@@ -37,17 +37,15 @@ module blic_template (
   logic [3:0]  above_previous_p7;
   logic [31:0] above_middle;
 
-  logic        row_start;
   logic [3:0]  left_p7;
   logic        left_p6_msb;
   logic [3:0]  above_left_p7;
   logic [31:0] above;
 
-  assign row_start     = (word_index == 8'd0);
-  assign left_p7       = row_start ? 4'd0 : previous_p7;
-  assign left_p6_msb   = !row_start && previous_p6_msb;
-  assign above_left_p7 = row_start ? 4'd0 : above_previous_p7;
-  assign above         = row_start ? word_above_head : above_middle;
+  assign left_p7       = word_row_start ? 4'd0 : previous_p7;
+  assign left_p6_msb   = !word_row_start && previous_p6_msb;
+  assign above_left_p7 = word_row_start ? 4'd0 : above_previous_p7;
+  assign above         = word_row_start ? word_above_head : above_middle;
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
