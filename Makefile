@@ -15,7 +15,7 @@ LANE := build/blic_lane/place
 TOP := build/blic/place
 LANE_ABSTRACT := build/blic_lane/abstract
 
-.PHONY: all lane-place lane-gpl lane-abstract top-place picture floorplan-check ci FORCE
+.PHONY: all lane-place lane-gpl lane-abstract top-place picture floorplan-check floorplan-check-refuses ci FORCE
 all: lane-place
 
 # CONTENT SUMS
@@ -28,10 +28,10 @@ all: lane-place
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # run_stage DESIGN SCRIPT STAGE [VARIABLES]
-run_stage = cd $(CURDIR) && mkdir -p $(dir $@)logs && \
-  DESIGN=$(1) RESULTS=$(dir $@) CORNER=$(CORNER) $(4) \
-  $(PNR) -log $(dir $@)logs/$(3).log flow/$(2).tcl >$(dir $@)logs/$(3).out 2>&1 || \
-  { tail -30 $(dir $@)logs/$(3).out; exit 1; }
+run_stage = cd $(CURDIR) && mkdir -p $(dir $<)logs && \
+  DESIGN=$(1) RESULTS=$(dir $<) CORNER=$(CORNER) $(4) \
+  $(PNR) -log $(dir $<)logs/$(3).log flow/$(2).tcl >$(dir $<)logs/$(3).out 2>&1 || \
+  { tail -30 $(dir $<)logs/$(3).out; exit 1; }
 
 # LANE
 LANE_VARS = NETLIST=build/blic_lane/synth/blic_lane.v SDC=constraints/blic_lane.sdc
@@ -123,6 +123,12 @@ $(TOP)/blic.png: $(TOP)/blic.def scripts/layout_picture.tcl $(LANE_ABSTRACT)/bli
 picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 
 # FLOORPLAN AND SCAN TARGETS
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEF) --settings flow/settings.tcl
+
 floorplan-check: $(LANE)/reports/summary.txt
-	python3 scripts/check_floorplan.py --lef $(PLATFORM_LEF) --settings flow/settings.tcl \
-	  --lane $(LANE) $(if $(wildcard $(TOP)/reports/summary.txt),--top $(TOP))
+	$(CHECK_FLOORPLAN) --lane $(LANE) \
+	  $(if $(wildcard $(TOP)/reports/summary.txt),--top $(TOP) --block-lef $(LANE_ABSTRACT)/blic_lane.lef)
+
+# The check must refuse a layout that breaks every target.
+floorplan-check-refuses:
+	! $(CHECK_FLOORPLAN) --lane tests/cases/floorplan/bad_lane
