@@ -166,14 +166,16 @@ module lane_tb;
     for (int s = 0; s < stripe_count; s++) begin
       int words_in_stripe;
       words_in_stripe = field(s, F_ROWS) * 256;
-      if (field(s, F_START) == 1) begin
+      if (field(s, F_START) != 0) begin
         @(negedge clk);
         pix_valid = 1'b0;
         pix_last  = 1'b0;
         sent_now  = 1'b0;
         wait (decisions_seen == expected_before);
         repeat (6) @(negedge clk);
-        latency_stripe = s;
+        if (field(s, F_START) == 2) begin
+          latency_stripe = s;
+        end
       end
       for (int w = 0; w < words_in_stripe; w++) begin
         forever begin
@@ -280,7 +282,25 @@ module lane_tb;
   end
 
   // CODE WORD MONITOR
-  int code_seen = 0;
+  // Once code_hold is sampled high, at most eight more code words may follow.
+  int code_seen  = 0;
+  int hold_edges = 0;
+  int hold_words = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.hold) begin
+      hold_edges++;
+      hold_words += int'(code_valid);
+      if (hold_edges > 40 && hold_words > 8) begin
+        errors++;
+        $display("lane_tb: %0d code words under code_hold at edge %0d", hold_words, edge_count);
+        hold_words = 0;
+      end
+    end else begin
+      hold_edges = 0;
+      hold_words = 0;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && check_code && code_valid) begin
@@ -298,6 +318,7 @@ module lane_tb;
   end
 
   // STATUS
+  int write_back_seen = -1;
   int decision_pulses = 0;
   int coding_cycles   = 0;
   int starved_cycles  = 0;
@@ -305,6 +326,10 @@ module lane_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       decision_pulses += int'(sts_decision);
+      if (sts_decision && write_back_seen < 0 && latency_stripe >= 0 && load_edge >= 0
+          && edge_count > load_edge) begin
+        write_back_seen = edge_count - load_edge;
+      end
       coding_cycles   += int'(sts_coding);
       starved_cycles  += int'(sts_starved);
       if (sts_starved && !sts_coding) begin
@@ -356,6 +381,11 @@ module lane_tb;
     if (latency_stripe >= 0 && hold_percent == 0 && latency_seen != 4) begin
       errors++;
       $display("lane_tb: latency stripe not measured");
+    end
+    if (check_code && latency_stripe >= 0 && hold_percent == 0 && write_back_seen != 6) begin
+      errors++;
+      $display("lane_tb: first write-back %0d edges after the port register, expected 6",
+               write_back_seen);
     end
     if (sts_coding || !sts_idle) begin
       errors++;

@@ -14,6 +14,7 @@ from model.blic_model import (LaneModel, STRIPE_WIDTH, ROW_WORDS, binarize_strip
 # Stripe start modes
 STREAM = 0      # words follow the previous stripe at once
 AFTER_IDLE = 1  # the first word waits until the lane has issued every decision
+LATENCY = 2     # as AFTER_IDLE, and the first decision's latency is checked
 
 
 def blank_rows(count, value=0):
@@ -70,7 +71,7 @@ def stripes(rng):
         ('edge', edge_rows(3, 40), 1, 0, STREAM, 30, 0),
         ('busy_runs', busy_then_runs(rng, 2), 1, 1, AFTER_IDLE, 0, 1),
         ('one_row', blank_rows(1, 9), 1, 0, STREAM, 0, 1),
-        ('latency', edge_rows(1, 7), 1, 0, AFTER_IDLE, 0, 0),
+        ('latency', edge_rows(1, 7), 1, 0, LATENCY, 0, 0),
         ('keep_after_clear', random_rows(rng, 1), 1, 1, STREAM, 10, 0),
     ]
 
