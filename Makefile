@@ -46,7 +46,7 @@ $(LANE)/2_scan.odb: $(LANE)/2_scan.sum
 	$(call run_stage,blic_lane,scan_swap,2_scan,$(LANE_VARS))
 
 $(LANE)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(LANE)/2_scan.odb
-$(LANE)/3_gpl.odb $(LANE)/3_gpl.def &: $(LANE)/3_gpl.sum
+$(LANE)/3_gpl.odb $(LANE)/3_gpl.def $(LANE)/reports/summary_gpl.txt &: $(LANE)/3_gpl.sum
 	$(call run_stage,blic_lane,global_place,3_gpl,$(LANE_VARS))
 
 $(LANE)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(LANE)/3_gpl.odb
@@ -132,3 +132,18 @@ floorplan-check: $(LANE)/reports/summary.txt
 # The check must refuse a layout that breaks every target.
 floorplan-check-refuses:
 	! $(CHECK_FLOORPLAN) --lane tests/cases/floorplan/bad_lane
+
+# CI
+# The lane is taken through global placement, where the stages stop on a
+# constraint gap, an SDC line that matches nothing, an illegal macro or a
+# supply that is not joined.
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/blic.toml --only lock,design,bench --out build/ci/bench
+	$(MAKE) lane-gpl
+	$(MAKE) eqcheck-lane
+	signoff run signoff/blic_lane.toml --early $(LANE)/3_gpl.def --out build/ci/early_lane
+	$(MAKE) build/blic/synth/blic.v
+	signoff run signoff/blic.toml --early build/blic/synth/blic.v --out build/ci/early_top
+	$(CHECK_FLOORPLAN) --lane $(LANE) --stage gpl
+	$(MAKE) floorplan-check-refuses

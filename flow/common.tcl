@@ -206,3 +206,53 @@ proc flop_clock {inst} {
   }
   return [clock_root $clock_pin]
 }
+
+# FIGURES
+# Utilization counts cells, taps and macros over the core.
+proc write_summary {file figures} {
+  global design
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set slvt 0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match SDF* [$master getName]]} {
+      incr flops
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+  lappend figures \
+    design $design \
+    corner $::env(CORNER) \
+    core_width_um [format %.2f [microns [$core dx]]] \
+    core_height_um [format %.2f [microns [$core dy]]] \
+    core_area_um2 [format %.1f $core_area] \
+    cell_area_um2 [format %.1f $cell_area] \
+    macro_area_um2 [format %.1f $macro_area] \
+    utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    cells $cells \
+    scan_flops $flops \
+    slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]] \
+    max_routing_layer $layer
+  set summary [open $file w]
+  foreach {key value} $figures {
+    puts $summary "$key $value"
+    puts "$key $value"
+  }
+  close $summary
+}

@@ -14,6 +14,8 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 check_constraints
 report_worst_slack -max
+write_summary $reports/summary_gpl.txt [list stage gpl \
+  setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]]
 
 save_stage 3_gpl
 write_def $results/3_gpl.def

@@ -107,7 +107,8 @@ def read_def(path):
 
 # CHECKS
 class Level:
-    def __init__(self, name, folder, layout, sizes, directions, settings, prefix):
+    def __init__(self, name, folder, layout, sizes, directions, settings, prefix, summary):
+        self.summary = summary
         self.name = name
         self.folder = folder
         self.layout = layout
@@ -175,7 +176,7 @@ class Level:
     def check_layers(self):
         before = len(self.faults)
         top_layer = int(self.setting("max_layer")[1:])
-        summary = self.folder / "reports" / "summary.txt"
+        summary = self.summary
         if not summary.exists():
             self.fault(f"no {summary}")
         else:
@@ -307,9 +308,16 @@ def sync_names(layout):
     return {n for n, (m, p) in layout["components"].items() if m.startswith("DFF") and SYNC_NAME.search(n)}
 
 
-def check_lane(folder, sizes, directions, settings):
-    layout = read_def(folder / "blic_lane.def")
-    level = Level("lane", folder, layout, sizes, directions, settings, "lane")
+def stage_files(folder, design, stage):
+    if stage == "gpl":
+        return folder / "3_gpl.def", folder / "reports" / "summary_gpl.txt"
+    return folder / f"{design}.def", folder / "reports" / "summary.txt"
+
+
+def check_lane(folder, stage, sizes, directions, settings):
+    def_file, summary = stage_files(folder, "blic_lane", stage)
+    layout = read_def(def_file)
+    level = Level("lane", folder, layout, sizes, directions, settings, "lane", summary)
     level.check_utilization("utilization")
     level.check_rows()
     level.check_macros()
@@ -323,9 +331,10 @@ def check_lane(folder, sizes, directions, settings):
     return level
 
 
-def check_top(folder, sizes, directions, settings):
-    layout = read_def(folder / "blic.def")
-    level = Level("top", folder, layout, sizes, directions, settings, "top")
+def check_top(folder, stage, sizes, directions, settings):
+    def_file, summary = stage_files(folder, "blic", stage)
+    layout = read_def(def_file)
+    level = Level("top", folder, layout, sizes, directions, settings, "top", summary)
     level.check_utilization(None)
     level.check_rows()
     level.check_macros()
@@ -361,6 +370,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lane", type=pathlib.Path)
     parser.add_argument("--top", type=pathlib.Path)
+    parser.add_argument("--stage", choices=["gpl", "place"], default="place",
+                        help="check the layout after global placement or after placement")
     args = parser.parse_args()
 
     lefs = sorted(args.lef.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted(args.lef.glob("fakeram*.lef"))
@@ -368,9 +379,9 @@ def main():
     settings = read_settings(args.settings)
     levels = []
     if args.lane:
-        levels.append(check_lane(args.lane, sizes, directions, settings))
+        levels.append(check_lane(args.lane, args.stage, sizes, directions, settings))
     if args.top:
-        levels.append(check_top(args.top, sizes, directions, settings))
+        levels.append(check_top(args.top, args.stage, sizes, directions, settings))
     if not levels:
         print("FAIL: no layout given")
         return 1
