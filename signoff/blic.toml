@@ -17,9 +17,9 @@ sdc = ["constraints/blic_shift.sdc"]
 # HARDENED LANE
 [[macro]]
 name = "blic_lane"
-lef = "build/blic_lane/final/blic_lane.lef"
+lef = "build/blic_lane/abstract/blic_lane.lef"
 gds = "build/blic_lane/final/blic_lane.gds"
-lib = { slow = "build/blic_lane/final/blic_lane_SS.lib", typical = "build/blic_lane/final/blic_lane_TT.lib", fast = "build/blic_lane/final/blic_lane_FF.lib" }
+lib = { slow = "build/blic_lane/abstract/blic_lane_SS.lib", typical = "build/blic_lane/abstract/blic_lane_TT.lib", fast = "build/blic_lane/abstract/blic_lane_FF.lib" }
 
 # MEMORIES
 [[macro]]
@@ -31,6 +31,33 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+reason = "asynchronous reset inputs; each reaches only its own domain's blic_reset_sync (u_core_reset and u_dist.u_reset_sync on clk, u_apb_reset on apb_pclk)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[1]*", "u_apb_reset.stage[1]*"]
+reason = "each domain's synchronized reset is synchronized again into the other domain (u_core_reset_apb, u_apb_reset_core), so that a reset of one side restarts the other side's half of the handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_request*", "u_cdc.cfg_ack*", "u_cdc.snapshot_request_toggle*", "u_cdc.snapshot_ack*"]
+gated_by = ["u_core_reset.stage[1]*", "u_apb_reset_core.stage[1]*", "u_apb_reset.stage[1]*", "u_core_reset_apb.stage[1]*"]
+reason = "request and acknowledge toggles of the configuration and snapshot handshakes, each through a two-stage blic_sync whose reset is the receiving side's synchronized reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_held*"]
+reason = "configuration word held on apb_pclk while the request is open; the core loads it only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot*"]
+reason = "counter snapshot held on clk after snapshot_take; the APB side loads it through a clock gate enabled by the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
