@@ -26,14 +26,130 @@ module blic_ctx_store #(
   output logic                     ctx_valid
 );
 
-  assign store_take  = 1'b0;
-  assign store_word  = '0;
-  assign word_stored = '0;
-  assign store_busy  = 1'b0;
-  assign load_busy   = 1'b0;
-  assign load_write  = 1'b0;
-  assign load_word   = '0;
-  assign load_data   = '0;
-  assign ctx_valid   = 1'b0;
+  localparam int WORD_BITS = $clog2(WORDS);
+
+  // STORE ORDER
+  // The word that the next write-back changes goes first. Otherwise the
+  // lowest word not yet stored.
+  logic                 any_left;
+  logic [WORD_BITS-1:0] lowest_left;
+
+  always_comb begin
+    lowest_left = '0;
+    for (int w = WORDS - 1; w >= 0; w--) begin
+      if (!word_stored[w]) begin
+        lowest_left = WORD_BITS'(w);
+      end
+    end
+  end
+
+  assign any_left   = !(&word_stored);
+  assign store_take = any_left;
+  assign store_word = (urgent_valid && !word_stored[urgent_word]) ? urgent_word : lowest_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_stored <= '1;
+    end else if (store_start) begin
+      word_stored <= '0;
+    end else if (store_take) begin
+      word_stored[store_word] <= 1'b1;
+    end
+  end
+
+  // SRAM WRITE FROM REGISTERS
+  logic                 write_pending;
+  logic [WORD_BITS-1:0] write_word;
+  logic [27:0]          write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= store_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_word <= store_word;
+    write_data <= store_data;
+  end
+
+  assign store_busy = any_left || write_pending;
+
+  // CONTEXTS VALID
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_valid <= 1'b0;
+    end else if (store_start) begin
+      ctx_valid <= 1'b0;
+    end else if (write_pending && !any_left) begin
+      ctx_valid <= 1'b1;
+    end
+  end
+
+  // LOAD
+  // A request without valid stored states is dropped, and the stripe then
+  // starts from cleared contexts.
+  logic                 load_pending;
+  logic                 reading;
+  logic [WORD_BITS-1:0] read_word;
+  logic                 read_done;
+
+  assign read_done = reading && (read_word == WORD_BITS'(WORDS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+      reading      <= 1'b0;
+      read_word    <= '0;
+      load_write   <= 1'b0;
+    end else begin
+      if (load_req && ctx_valid) begin
+        load_pending <= 1'b1;
+      end else if (load_pending && !load_hold) begin
+        load_pending <= 1'b0;
+      end
+
+      if (load_pending && !load_hold) begin
+        reading <= 1'b1;
+      end else if (read_done) begin
+        reading <= 1'b0;
+      end
+
+      if (reading) begin
+        read_word <= read_word + 1'b1;
+      end
+
+      load_write <= reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_word <= read_word;
+  end
+
+  assign load_busy = (load_req && ctx_valid) || load_pending || reading || load_write;
+
+  // SRAM
+  logic [27:0] rdata;
+
+  assign load_data = rdata;
+
+  blic_sram_64x28 u_sram (
+    .clk   (clk),
+    .ce    (write_pending || reading),
+    .we    (write_pending),
+    .addr  (6'(write_pending ? write_word : read_word)),
+    .wdata (write_data),
+    .rdata (rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_pending && reading));
+      assert (!(load_hold && (reading || load_write)));
+    end
+  end
 
 endmodule
