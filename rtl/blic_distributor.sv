@@ -52,7 +52,9 @@ module blic_distributor (
     end
   end
 
-  assign rast_ready = ready_q;
+  // The synchronizer asserts at once, so no beat is taken at the edge
+  // that first sees the reset.
+  assign rast_ready = ready_q & local_rst_n;
 
   // STRIPE POSITION
   logic [7:0]  beat;

@@ -248,21 +248,26 @@ module blic_framer (
   // SKID REGISTER AT THE PINS
   logic [63:0] spare_data;
   logic        spare_end;
+  logic        out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_valid  <= 1'b0;
+      out_valid   <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (link_valid && !link_ready) begin
+    end else if (out_valid && !link_ready) begin
       spare_valid <= spare_valid || fifo_pop;
     end else begin
-      link_valid  <= spare_valid || fifo_pop;
+      out_valid   <= spare_valid || fifo_pop;
       spare_valid <= 1'b0;
     end
   end
 
+  // The reset synchronizer asserts at once, so no word is offered at the
+  // edge that first sees a core reset.
+  assign link_valid = out_valid & rst_n;
+
   always_ff @(posedge clk) begin
-    if (link_valid && !link_ready) begin
+    if (out_valid && !link_ready) begin
       if (fifo_pop) begin
         {spare_end, spare_data} <= fifo_out;
       end
@@ -278,7 +283,7 @@ module blic_framer (
     if (!rst_n) begin
       frame_sent <= 1'b0;
     end else begin
-      frame_sent <= link_valid && link_ready && link_frame_end;
+      frame_sent <= out_valid && link_ready && link_frame_end;
     end
   end
 
