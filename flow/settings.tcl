@@ -45,6 +45,10 @@ set lane(max_layer) M5
 set lane(pin_layer) M5
 set lane(chains) 4
 set lane(first_chain_port) 0
+set lane(loops) {
+  state {u_coder.u_table.g_context* u_coder.u_interval.interval*}
+  code {u_coder.u_code.*}
+}
 
 # TOP
 set top(channel) 10.0
@@ -55,6 +59,7 @@ set top(margin) 1.08
 set top(max_layer) M7
 set top(chains) 4
 set top(first_chain_port) 16
+set top(loops) {}
 
 # SCAN
 set sync_flop_pattern {*stage\[*\]*}
