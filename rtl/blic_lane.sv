@@ -392,7 +392,7 @@ module blic_lane #(
                       && !(write_first && write_keep && ctx_valid);
 
   always_ff @(posedge clk) begin
-    if (rst_n && $past(latency_start, 4) && !$past(hold, 2)) begin
+    if (rst_n && $past(rst_n, 3) && $past(latency_start, 4) && !$past(hold, 2)) begin
       assert (dec_valid);
     end
   end

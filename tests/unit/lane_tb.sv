@@ -1,7 +1,9 @@
 // Unit testbench of the lane: model stripes in, decisions and code words checked.
 `timescale 1ns / 1ps
 
-module lane_tb;
+module lane_tb #(
+  parameter int CONTEXTS = 256
+);
 
   localparam int MAX_STRIPES   = 64;
   localparam int MAX_WORDS     = 65536;
@@ -44,7 +46,9 @@ module lane_tb;
   logic        sts_idle;
   logic [3:0]  scan_out;
 
-  blic_lane dut (
+  blic_lane #(
+    .CONTEXTS (CONTEXTS)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .pix_data     (pix_data),
@@ -143,19 +147,32 @@ module lane_tb;
   bit          sent_now;
 
   always @(posedge clk) begin
-    credit_pipe <= {credit_pipe[14:0], pix_credit};
-    credits     <= credits + ((lag == 0) ? int'(pix_credit) : int'(credit_pipe[lag-1]))
-                           - int'(sent_now);
+    if (!rst_n) begin
+      credit_pipe <= '0;
+      credits     <= 0;
+    end else begin
+      credit_pipe <= {credit_pipe[14:0], pix_credit};
+      credits     <= credits + ((lag == 0) ? int'(pix_credit) : int'(credit_pipe[lag-1]))
+                             - int'(sent_now);
+    end
   end
 
   // DRIVER
   int decisions_seen = 0;
+  int code_seen      = 0;
   int load_edge      = -1;
   int latency_stripe = -1;
+  int resets         = 0;
+  bit cutting        = 1'b0;
+  int resume_decision;
+  int resume_code;
+  int resume_coded;
 
   initial begin : driver
     int word_index;
     int expected_before;
+    int code_before;
+    int coded_before;
     int roll;
     void'($urandom(seed));
     sent_now = 1'b0;
@@ -163,21 +180,29 @@ module lane_tb;
     rst_n = 1'b1;
     word_index      = 0;
     expected_before = 0;
+    code_before     = 0;
+    coded_before    = 0;
     for (int s = 0; s < stripe_count; s++) begin
       int words_in_stripe;
+      int words_to_send;
       words_in_stripe = field(s, F_ROWS) * 256;
+      words_to_send   = (field(s, F_START) == 3) ? words_in_stripe / 2 : words_in_stripe;
       if (field(s, F_START) != 0) begin
         @(negedge clk);
         pix_valid = 1'b0;
         pix_last  = 1'b0;
         sent_now  = 1'b0;
         wait (decisions_seen == expected_before);
+        if (check_code) begin
+          wait (code_seen == code_before);
+        end
         repeat (6) @(negedge clk);
+        cutting = (field(s, F_START) == 3);
         if (field(s, F_START) == 2) begin
           latency_stripe = s;
         end
       end
-      for (int w = 0; w < words_in_stripe; w++) begin
+      for (int w = 0; w < words_to_send; w++) begin
         forever begin
           @(negedge clk);
           pix_valid = 1'b0;
@@ -199,7 +224,27 @@ module lane_tb;
         end
         word_index++;
       end
+      word_index += words_in_stripe - words_to_send;
       expected_before += field(s, F_COUNT);
+      code_before     += field(s, F_CODE);
+      coded_before    += int'(field(s, F_ENABLE) != 0);
+
+      // Core reset in mid-traffic, then the next stripe from its first word
+      if (cutting) begin
+        @(negedge clk);
+        pix_valid = 1'b0;
+        pix_last  = 1'b0;
+        sent_now  = 1'b0;
+        repeat (40) @(negedge clk);
+        resume_decision = expected_before;
+        resume_code     = code_before;
+        resume_coded    = coded_before;
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n   = 1'b1;
+        cutting = 1'b0;
+        resets++;
+      end
     end
     @(negedge clk);
     pix_valid = 1'b0;
@@ -237,7 +282,11 @@ module lane_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n && dut.dec_valid) begin
+    if (!rst_n && cutting) begin
+      decisions_seen = resume_decision;
+      coded_stripe   = resume_coded;
+    end
+    if (rst_n && dut.dec_valid && !cutting) begin
       logic [10:0] got;
       got = {dut.dec_first, dut.dec_last, dut.dec_bit, dut.dec_ctx};
       if (decisions_seen >= decision_total) begin
@@ -283,7 +332,6 @@ module lane_tb;
 
   // CODE WORD MONITOR
   // Once code_hold is sampled high, at most eight more code words may follow.
-  int code_seen  = 0;
   int hold_edges = 0;
   int hold_words = 0;
 
@@ -303,7 +351,10 @@ module lane_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_n && check_code && code_valid) begin
+    if (!rst_n && cutting) begin
+      code_seen = resume_code;
+    end
+    if (rst_n && check_code && code_valid && !cutting) begin
       logic [68:0] got;
       got = {code_end, code_bytes, code_data};
       if (code_seen >= code_total || got !== code[code_seen]) begin
@@ -322,6 +373,7 @@ module lane_tb;
   int decision_pulses = 0;
   int coding_cycles   = 0;
   int starved_cycles  = 0;
+  int buffer_peak     = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -332,6 +384,14 @@ module lane_tb;
       end
       coding_cycles   += int'(sts_coding);
       starved_cycles  += int'(sts_starved);
+      if (int'(dut.u_input.buffer_count) > buffer_peak) begin
+        buffer_peak = int'(dut.u_input.buffer_count);
+      end
+      if ($isunknown({pix_credit, code_valid, sts_decision, sts_coding, sts_starved, sts_idle,
+                      dut.dec_valid})) begin
+        errors++;
+        $display("lane_tb: unknown control output at edge %0d", edge_count);
+      end
       if (sts_starved && !sts_coding) begin
         errors++;
         $display("lane_tb: sts_starved without sts_coding at edge %0d", edge_count);
@@ -391,8 +451,8 @@ module lane_tb;
       errors++;
       $display("lane_tb: lane not idle at the end (coding %0b, idle %0b)", sts_coding, sts_idle);
     end
-    $display("lane_tb: %0d decisions, %0d code words, %0d coding cycles, %0d starved, %0d decision pulses",
-             decisions_seen, code_seen, coding_cycles, starved_cycles, decision_pulses);
+    $display("lane_tb: %0d decisions, %0d code words, %0d coding cycles, %0d starved, %0d decision pulses, write buffer peak %0d, %0d mid-traffic resets",
+             decisions_seen, code_seen, coding_cycles, starved_cycles, decision_pulses, buffer_peak, resets);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

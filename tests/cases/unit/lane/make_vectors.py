@@ -15,6 +15,7 @@ from model.blic_model import (LaneModel, STRIPE_WIDTH, ROW_WORDS, binarize_strip
 STREAM = 0      # words follow the previous stripe at once
 AFTER_IDLE = 1  # the first word waits until the lane has issued every decision
 LATENCY = 2     # as AFTER_IDLE, and the first decision's latency is checked
+CUT = 3         # as AFTER_IDLE, and a core reset falls in the middle of the stripe
 
 
 def blank_rows(count, value=0):
@@ -73,6 +74,11 @@ def stripes(rng):
         ('one_row', blank_rows(1, 9), 1, 0, STREAM, 0, 1),
         ('latency', edge_rows(1, 7), 1, 0, LATENCY, 0, 0),
         ('keep_after_clear', random_rows(rng, 1), 1, 1, STREAM, 10, 0),
+        ('caught_up', random_rows(rng, 1), 1, 1, AFTER_IDLE, 0, 0),
+        ('cut', random_rows(rng, 2), 1, 1, CUT, 0, 0),
+        ('keep_after_reset', edge_rows(2, 90), 1, 1, STREAM, 0, 0),
+        ('clear_after_reset', dense_rows(rng, 1), 1, 0, STREAM, 5, 0),
+        ('load_after_reset', busy_then_runs(rng, 1), 1, 1, STREAM, 0, 0),
     ]
 
 
@@ -107,8 +113,12 @@ def main():
                     decisions.write('%03x\n' % ((first << 10) | (last << 9)
                                                 | (decision.bit << 8) | decision.ctx))
                 count = len(stream)
-            segment, _ = lane.code_stripe(rows, bool(keep), bool(enable))
-            if enable:
+            if start == CUT:
+                lane.core_reset()
+                segment = None
+            else:
+                segment, _ = lane.code_stripe(rows, bool(keep), bool(enable))
+            if segment is not None:
                 for data, size, end in pack_code_words(segment):
                     code.write('%018x\n' % ((end << 68) | (size << 64) | data))
                     code_words += 1
