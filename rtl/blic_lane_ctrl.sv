@@ -130,4 +130,12 @@ module blic_lane_ctrl (
 
   assign window = coding_delay[0];
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(stripe_start && !issue_last && (pending == 3'd7)));
+      assert (!(issue_last && !stripe_start && (pending == 3'd0)));
+    end
+  end
+
 endmodule

@@ -237,11 +237,13 @@ module blic_lane_input (
   end
 
   // CHECKS
-  // Write buffer overrun, and a word that arrived without a credit
+  // Write buffer overrun, a word that arrived without a credit, and more
+  // free slots than the two rows that can be written
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(buffer_push && !buffer_pop && buffer_count == 3'd4));
       assert (!(valid_q && flight == 4'd0));
+      assert (slots <= 10'(SLOTS_INIT));
     end
   end
 
