@@ -151,7 +151,10 @@ module blic_row_store (
 
   // WORD REGISTER
   logic        out_forward;
-  logic [1:0]  out_slot;
+  logic        out_parity;       // row parity, for the head banks
+  logic [3:0]  current_select;   // one-hot SRAM selects of the read data
+  logic [3:0]  above_select;
+  logic [3:0]  two_select;
   logic        out_first_row;
   logic        out_second_row;
   logic [31:0] forward_data;
@@ -178,7 +181,10 @@ module blic_row_store (
       word_last      <= last;
       word_keep      <= keep;
       out_forward    <= forward;
-      out_slot       <= row_slot;
+      out_parity     <= row_slot[0];
+      current_select <= 4'b0001 << row_slot;
+      above_select   <= 4'b0001 << (row_slot - 2'd1);
+      two_select     <= 4'b0001 << (row_slot - 2'd2);
       out_first_row  <= first_row;
       out_second_row <= second_row;
       forward_data   <= write_data;
@@ -194,20 +200,29 @@ module blic_row_store (
   logic [31:0] above_read;
   logic [31:0] two_read;
 
+  logic [31:0] current_read;
+
+  always_comb begin
+    current_read = '0;
+    above_read   = '0;
+    two_read     = '0;
+    for (int i = 0; i < 4; i++) begin
+      current_read = current_read | ({32{current_select[i]}} & sram_rdata[i]);
+      above_read   = above_read | ({32{above_select[i]}} & sram_rdata[i]);
+      two_read     = two_read | ({32{two_select[i]}} & sram_rdata[i]);
+    end
+  end
+
   assign left         = word_row_start ? 4'd0 : last_pixel;
-  assign word_current = word_run ? {8{left}}
-                      : (out_forward ? forward_data : sram_rdata[out_slot]);
+  assign word_current = word_run ? {8{left}} : (out_forward ? forward_data : current_read);
 
-  assign above_read = sram_rdata[out_slot - 2'd1];
-  assign two_read   = sram_rdata[out_slot - 2'd2];
-
-  assign word_above_head = out_first_row ? 32'd0 : head[!out_slot[0]][0];
+  assign word_above_head = out_first_row ? 32'd0 : head[!out_parity][0];
 
   always_comb begin
     if (out_first_row || out_row_end) begin
       word_above_next = 32'd0;
     end else if (word_row_start) begin
-      word_above_next = head[!out_slot[0]][1];
+      word_above_next = head[!out_parity][1];
     end else begin
       word_above_next = above_read;
     end
@@ -223,7 +238,7 @@ module blic_row_store (
     if (word_valid) begin
       last_pixel <= word_current[31:28];
       if (out_head) begin
-        head[out_slot[0]][out_head_index] <= word_current;
+        head[out_parity][out_head_index] <= word_current;
       end
     end
   end
