@@ -17,7 +17,6 @@ module blic_ctx_store #(
 
   // LOAD
   input  logic                     load_req,
-  input  logic                     load_hold,     // old decisions are still ahead of the table
   output logic                     load_busy,
   output logic                     load_write,
   output logic [$clog2(WORDS)-1:0] load_word,
@@ -90,8 +89,8 @@ module blic_ctx_store #(
 
   // LOAD
   // A request without valid stored states is dropped, and the stripe then
-  // starts from cleared contexts.
-  logic                 load_pending;
+  // starts from cleared contexts. The first table write comes three edges
+  // after the request, behind the write-back of a decision sent with it.
   logic                 reading;
   logic [WORD_BITS-1:0] read_word;
   logic                 read_done;
@@ -100,18 +99,11 @@ module blic_ctx_store #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_pending <= 1'b0;
-      reading      <= 1'b0;
-      read_word    <= '0;
-      load_write   <= 1'b0;
+      reading    <= 1'b0;
+      read_word  <= '0;
+      load_write <= 1'b0;
     end else begin
       if (load_req && ctx_valid) begin
-        load_pending <= 1'b1;
-      end else if (load_pending && !load_hold) begin
-        load_pending <= 1'b0;
-      end
-
-      if (load_pending && !load_hold) begin
         reading <= 1'b1;
       end else if (read_done) begin
         reading <= 1'b0;
@@ -129,7 +121,7 @@ module blic_ctx_store #(
     load_word <= read_word;
   end
 
-  assign load_busy = (load_req && ctx_valid) || load_pending || reading || load_write;
+  assign load_busy = (load_req && ctx_valid) || reading || load_write;
 
   // SRAM
   logic [27:0] rdata;
@@ -148,7 +140,6 @@ module blic_ctx_store #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_pending && reading));
-      assert (!(load_hold && (reading || load_write)));
     end
   end
 

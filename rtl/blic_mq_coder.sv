@@ -42,7 +42,6 @@ module blic_mq_coder #(
   // STRIPE STATE
   logic table_kept;       // the table holds the stored states or a keep stripe's
   logic stripe_keep;
-  logic stripe_open;
   logic clear_start;
   logic load_done;
 
@@ -54,17 +53,12 @@ module blic_mq_coder #(
     if (!rst_n) begin
       table_kept  <= 1'b0;
       stripe_keep <= 1'b0;
-      stripe_open <= 1'b0;
     end else begin
       if (dec_valid && dec_first) begin
         table_kept  <= dec_keep;
         stripe_keep <= dec_keep;
       end else if (load_done) begin
         table_kept  <= 1'b1;
-      end
-
-      if (dec_valid) begin
-        stripe_open <= !dec_last;
       end
     end
   end
@@ -162,7 +156,6 @@ module blic_mq_coder #(
     .word_stored  (word_stored),
     .store_busy   (store_busy),
     .load_req     (load_req),
-    .load_hold    (dec_valid || s1_valid || stripe_open),
     .load_busy    (load_busy),
     .load_write   (load_write),
     .load_word    (load_word),
@@ -305,6 +298,7 @@ module blic_mq_coder #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(flush_valid && (emit_count != 2'd0)));
+      assert (!(dec_valid && load_busy && !load_req));
     end
   end
 
