@@ -21,10 +21,66 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', '..'))
 
-from model.blic_model import QE_TABLE, cleared_states, encode_decisions  # noqa: E402
+from model.blic_model import QE_TABLE, MQEncoder, cleared_states, encode_decisions  # noqa: E402
 
 STORE_CYCLES = 70
 FLUSH_CYCLES = 16
+
+
+class ByteOutProbe(MQEncoder):
+    """The model's encoder, noting B and the carry at every byte-out."""
+
+    def __init__(self):
+        self.events = set()
+        self.flushing = False
+        super().__init__(trace=False)
+
+    def _byte_out(self):
+        before = self.b
+        carry = (self.c >> 27) & 1
+        stuffed = super()._byte_out()
+        if before == 0xFF:
+            kind = 'stuff after 0xFF'
+        elif before == 0xFE and carry:
+            kind = 'carry into 0xFE'
+        elif carry:
+            kind = 'carry'
+        else:
+            kind = None
+        if kind:
+            self.events.add((('flush ' if self.flushing else '') + kind))
+        return stuffed
+
+    def flush(self):
+        self.flushing = True
+        segment = super().flush()
+        self.flushing = False
+        return segment
+
+
+def find_rare_stripes(rng, wanted, tries=20000):
+    # Carries into 0xFE, and carries or 0xFF at the flush, are rare in random
+    # streams, so short keep-clear stripes are searched for each of them.
+    found = []
+    left = dict(wanted)
+    for _ in range(tries):
+        if not left:
+            break
+        pool = [rng.randrange(256) for _ in range(rng.choice((1, 2, 4, 16)))]
+        lps = rng.choice((0.3, 0.5, 0.7, 0.9))
+        decisions = [(rng.choice(pool), int(rng.random() < lps)) for _ in range(256)]
+        probe = ByteOutProbe()
+        for ctx, bit in decisions:
+            probe.encode(ctx, bit)
+        probe.flush()
+        hits = [kind for kind in left if kind in probe.events]
+        if hits:
+            found.append(decisions)
+            for kind in hits:
+                left[kind] -= 1
+                if left[kind] == 0:
+                    del left[kind]
+    return found, left
 
 
 class Lane:
@@ -89,7 +145,12 @@ class Stream:
         decisions = [(self.ctx(c), b) for c, b in decisions]
         segment, trace, load = self.lane.code_stripe(decisions, keep)
         if load:
-            self.lines.append((1 << 13) | (1 << 15))
+            # the lane control may request the load beside the previous
+            # stripe's last decision
+            if self.lines and self.lines[-1] & (1 << 10) and self.random.random() < 0.5:
+                self.lines[-1] |= (1 << 13) | (1 << 15)
+            else:
+                self.lines.append((1 << 13) | (1 << 15))
         for number, (ctx, bit) in enumerate(decisions):
             while gap_chance and self.random.random() < gap_chance:
                 self.lines.append(0)
@@ -154,8 +215,9 @@ class Stream:
         # state 45 has Qe = 1, so reaching it takes tens of thousands of MPS
         c = self.random.randrange(256)
         out = [(c, 0)] * count
-        for position in range(count - 400, count, 37):
-            out[position] = (c, 1)
+        for burst, position in enumerate(range(count - 400, count - 10, 37)):
+            for step in range((burst + 3) % 6 + 1):
+                out[position + step] = (c, 1)
         return out
 
     def all_ones_decisions(self, count):
@@ -203,8 +265,16 @@ def build(seed, contexts):
     s.idle(STORE_CYCLES, check=True)
 
     # every reachable state, and shifts of 15
-    s.stripe(s.deep_decisions(70000), keep=True)
+    s.stripe(s.deep_decisions(70000), keep=False)
+    s.stripe(s.deep_decisions(12000), keep=False)
     s.stripe(s.random_decisions(300), keep=True, first_ctx=s.last_ctx)
+
+    # rare byte-outs, back to back
+    rare, s.rare_missing = find_rare_stripes(r, {
+        'carry into 0xFE': 3, 'flush carry into 0xFE': 1,
+        'flush stuff after 0xFF': 2, 'flush carry': 2})
+    for decisions in rare:
+        s.stripe(decisions, keep=False)
 
     # mixed stripes
     for _ in range(40):
@@ -263,6 +333,7 @@ def main():
         len(stream.coverage & feasible), len(feasible)))
     print('two byte-outs %d, stuffed byte-outs %d, stuffed right after a byte-out %d' % (
         stream.double_byteouts, stream.stuffed, stream.stuffed_runs))
+    print('rare byte-out stripes not found: %s' % (', '.join(sorted(stream.rare_missing)) or 'none'))
     if missing:
         print('missing', missing[:20], '...' if len(missing) > 20 else '')
 
