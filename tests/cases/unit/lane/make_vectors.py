@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the lane testbench's stripes and expected decisions from the reference model."""
 
 import argparse
 import os
@@ -83,7 +82,8 @@ def stripes(rng):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description='Stripes, decisions and code words of the lane testbench, from the model.')
     parser.add_argument('out', help='folder for the vector files')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--contexts', type=int, default=256)
