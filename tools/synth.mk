@@ -51,6 +51,6 @@ eqcheck-lane-placed: $(LANE_PLACED_NETLIST)
 	mkdir -p build/blic_lane/eqcheck_placed
 	cd $$(readlink -f build/blic_lane/eqcheck_placed) && rm -rf in && mkdir in
 	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --remove-port scan_out --findings build/blic_lane/eqcheck_placed/in/findings.txt -o build/blic_lane/eqcheck_placed/in/ref.v $(LANE_RTL) >build/blic_lane/eqcheck_placed/ref.log 2>&1 || { tail -20 build/blic_lane/eqcheck_placed/ref.log; exit 1; }
-	sed -e '/^module blic_lane *(/,/);/s/, *scan_out\b//' -e 's/^\( *\)output \(.*\)\bscan_out;/\1wire \2scan_out;/' $(LANE_PLACED_NETLIST) >build/blic_lane/eqcheck_placed/in/blic_lane.v
+	perl -0pe 's{^(module blic_lane\b.*?\);)}{my $$h = $$1; $$h =~ s/,\s*scan_out\b// or $$h =~ s/\bscan_out\s*,\s*//; $$h}sme; s/^(\s*)output(\s.*?)\bscan_out;/$$1wire$$2scan_out;/m' $(LANE_PLACED_NETLIST) >build/blic_lane/eqcheck_placed/in/blic_lane.v
 	{ cat tools/eqcheck/blic_lane_placed.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >build/blic_lane/eqcheck_placed/in/job.yaml
 	cd $$(readlink -f build/blic_lane/eqcheck_placed) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
