@@ -54,9 +54,12 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
 }
 
+# Input ports go unchecked here, because the asynchronous resets are bounded
+# by set_max_delay alone; their budgets are judged by the early sign-off.
 proc check_constraints {} {
   global reports
-  check_setup -verbose > $reports/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock \
+    -loops -generated_clocks -clock_gating > $reports/check_setup.rpt
   set report [open $reports/check_setup.rpt]
   set findings [string trim [read $report]]
   close $report

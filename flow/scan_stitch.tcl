@@ -146,13 +146,18 @@ puts "Stitched $chain chains over [llength $domains] clock domains"
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, so it is buffered here in
-# clusters along the same serpentine, and the tree is kept out of later
-# repairs, which would otherwise take it apart as inner buffers.
+# clusters along the same serpentine. The tree's buffers are kept out of
+# later repairs, which would otherwise take them out as inner buffers, while
+# the nets stay free for repair. Pins of hardened blocks stay on the port's
+# net, where repair buffers them on their own, because a block's own tree
+# already spends most of the cycle behind its pin.
 set tree_level 0
 set tree {}
 set sinks {}
 foreach iterm [$scan_enable getITerms] {
-  lappend sinks $iterm
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend sinks $iterm
+  }
 }
 while {[llength $sinks] > $scan_tree_fanout} {
   set ordered [lsort -command compare_sinks $sinks]
@@ -176,16 +181,15 @@ while {[llength $sinks] > $scan_tree_fanout} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $scan_enable
-    lappend tree $buffer $net
+    lappend tree $buffer
     lappend next [$buffer findITerm A]
     incr group
   }
   set sinks $next
   incr tree_level
 }
-foreach {buffer net} $tree {
+foreach buffer $tree {
   $buffer setDoNotTouch 1
-  $net setDoNotTouch 1
 }
 puts "scan_en tree: $tree_level levels, [llength $sinks] loads on the port"
 global_connect

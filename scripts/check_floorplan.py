@@ -129,10 +129,10 @@ class Level:
         return value / self.layout["dbu"]
 
     def core(self):
-        rows = self.layout["rows"]
-        row_height = 270
-        return (min(r[0] for r in rows), min(r[1] for r in rows),
-                max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
+        # The core is the die less the flow's margin on every side.
+        margin = round(float(self.setting("margin")) * self.layout["dbu"])
+        left, bottom, right, top = self.layout["die"]
+        return left + margin, bottom + margin, right - margin, top - margin
 
     def macros(self):
         return {name: (master, place) for name, (master, place) in self.layout["components"].items()
