@@ -3,7 +3,7 @@
 
 module mq_coder_tb;
 
-  localparam int CONTEXTS = 256;
+  parameter int CONTEXTS = 256;
   localparam int MAX_LINES = 1 << 18;
   localparam int MAX_BYTES = 1 << 18;
   localparam int MAX_SEGMENTS = 4096;
