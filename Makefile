@@ -111,14 +111,14 @@ top-place: $(TOP)/reports/summary.txt
 	cat $<
 
 # PICTURES
-draw = DEF=$< PNG=$@ WIDTH=800 LEFS="$(1)" QT_QPA_PLATFORM=offscreen \
+draw = DEF=$< PNG=$@ WIDTH=$(2) LEFS="$(1)" QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit scripts/layout_picture.tcl >$@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 $(LANE)/blic_lane.png: $(LANE)/blic_lane.def scripts/layout_picture.tcl
-	$(call draw,$(CELL_LEFS))
+	$(call draw,$(CELL_LEFS),600)
 
 $(TOP)/blic.png: $(TOP)/blic.def scripts/layout_picture.tcl $(LANE_ABSTRACT)/blic_lane.lef
-	$(call draw,$(CELL_LEFS) $(LANE_ABSTRACT)/blic_lane.lef)
+	$(call draw,$(CELL_LEFS) $(LANE_ABSTRACT)/blic_lane.lef,1400)
 
 picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 
