@@ -172,10 +172,15 @@ port                dir   width   use
 ``scan_out``        out   4       four chains
 ==================  ====  ======  ============================================================
 
-Credits: after a reset the lane returns its initial credits by pulsing
-``pix_credit`` once a cycle, and later one for each row slot or write-buffer
-entry that frees up. The distributor counts them and sends at most one word
-per credit. A stripe's first word is the first word after the reset or after a
+Credits: after a reset the lane returns its ten initial credits by pulsing
+``pix_credit`` once a cycle, and later one for each word that it writes to a
+row SRAM. It holds back credits so that at most ten words are credited and
+not yet written, the credits never exceed the free row slots (512 after a
+reset, and 256 more at the end of each coded row), and no credit leaves while
+a word waits in the write buffer. The distributor counts the credits and sends
+at most one word per credit. A word a cycle is sustained when the
+distributor's word reaches the lane's port register at most six edges after
+the credit pulse that allowed it (the distributor takes four). A stripe's first word is the first word after the reset or after a
 word with ``pix_last``.
 
 A lane that codes a stripe sends its segment as code words. A disabled lane's
