@@ -33,6 +33,7 @@ module blic_byte_buffer_tb;
   int request_percent = 100;
   int segment_words = 6;                  // longest segment, in words
   int late_budget = 0;
+  int hold_edge = 0;
   logic hold_seen = 1'b0;
   logic out_of_reset = 1'b0;
 
@@ -144,6 +145,7 @@ module blic_byte_buffer_tb;
     // Lane: at most eight words after the first edge that samples the hold
     if (code_hold && !hold_seen) begin
       late_budget = $urandom_range(0, 8);
+      hold_edge = edge_count;
     end
     hold_seen <= code_hold;
   end
@@ -153,8 +155,9 @@ module blic_byte_buffer_tb;
     logic send;
     code_valid <= 1'b0;
     send = rst_n && ((send_gap == 0) || ($urandom_range(0, send_gap) == 0));
+    // Late words are the decisions already in the lane's pipeline
     if (send && hold_seen) begin
-      send = late_budget > 0;
+      send = (late_budget > 0) && (edge_count - hold_edge < 12);
       if (send) begin
         late_budget--;
       end
