@@ -1,0 +1,78 @@
+Lane through placement
+======================
+
+This is the first run of ``blic_lane`` from the full synthesized netlist
+through detailed placement (``make lane-place``). It sets the lane's outline
+for the top and checks that the two coder loops close at SS before the clock
+tree.
+
+.. image:: lane_placed.png
+   :width: 300
+
+Floorplan
+---------
+
+The core is sized from the netlist, not from the plan's estimate. Synthesis
+gave 2,252 um2 of cells. The scan swap adds 281 um2 (each DFFHQN becomes an
+SDFH), the taps 46 um2 and the five SRAMs 1,492 um2. At 54% this asks for
+7,537 um2, drawn at a height of 1.5 times the width:
+
+================  ===============  ==================
+item              plan estimate    this run
+================  ===============  ==================
+cells after scan  about 2,900 um2  2,533 um2 (2,615 placed)
+core              74 x 110 um      70.85 x 106.38 um
+lane outline      (none)           73.01 x 108.54 um
+utilization       54%              54.49% placed
+================  ===============  ==================
+
+The four row SRAMs stand flush with the long edges, two a side, pins turned
+to the centre (FN on the west, N on the east), with the context SRAM on the
+east edge under them. No row came out shorter than 14 um, so the lane needed
+no blockage of its own. All 125 pins are on the south edge on M5, pixel pins
+at the west end and code pins at the east end. The grid (M1 and M2 rails, M5
+straps that are also the supply pins) passed ``check_power_grid`` for both
+nets.
+
+Scan
+----
+
+All 3,857 flops were swapped, since the lane has no synchronizer. Four chains
+of 962 to 965 flops were stitched along a serpentine after a first placement,
+and ``scan_en`` got a two-level tree of BUFx4 with 24 loads a buffer.
+
+Timing at SS
+------------
+
+Placed timing is at SS with ideal clocks, 5% derates on cells and wires, 10%
+on the SRAMs and 30 ps of setup uncertainty, from the flow SDC with
+``scan_en`` free::
+
+  70.224 u_coder.s1_index[2] -> u_coder.u_store.write_data[4]
+  83.395 u_row3.u_ram -> u_template.entry[3]
+  86.066 u_coder.u_code.high_shift[1] -> u_coder.u_code.high[7]
+  120.0  worst path into the state loop (context table and A register)
+
+=====================  ===========  ============
+figure                 first run    this run
+=====================  ===========  ============
+setup WNS              +109.7 ps    +70.2 ps
+setup TNS              0            0
+state loop slack       (not kept)   +120.0 ps
+code loop slack        (not kept)   +86.1 ps
+hold WNS, ideal clock  -6.1 ps      -6.3 ps
+SLVT share             0.8%         0.7%
+=====================  ===========  ============
+
+The first column is an earlier netlist of the same RTL as it was landing, so
+the two differ by synthesis as much as by the flow. Both are well inside the
+-62 ps that placement may leave. The worst paths are the context store's
+write data behind the stage 1 index and the row SRAM read into the template
+windows, not the coder loops.
+
+Not checked here
+----------------
+
+Hold is only read with ideal clocks and is not repaired before the tree.
+Nothing was routed, so there is no overflow or DRC figure, and the SRAM
+timing rests on their typical-only views, so these figures are estimates.

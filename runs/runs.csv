@@ -1,0 +1,5 @@
+run,level,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC count,core area um2,cell area um2,utilization %,record
+lane place 1,blic_lane,detailed placement,109.7,0.0,-6.1,,,7561.7,2621.9,54.41,lane_place.rst
+lane place 2,blic_lane,detailed placement,70.2,0.0,-6.3,,,7536.8,2614.5,54.49,lane_place.rst
+top place 1,blic,detailed placement,-497.4,-6683.2,-1.7,,,53238.2,2239.8,69.30,top_place.rst
+top place 2,blic,detailed placement,20.0,0.0,-2.6,,,53100.1,2270.9,69.26,top_place.rst
