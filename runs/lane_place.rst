@@ -41,6 +41,12 @@ All 3,857 flops were swapped, since the lane has no synchronizer. Four chains
 of 962 to 965 flops were stitched along a serpentine after a first placement,
 and ``scan_en`` got a two-level tree of BUFx4 with 24 loads a buffer.
 
+Placement put the units in the order of the data flow without any region of
+ours. The template windows and the row store sit between the row SRAMs (their
+cells' median height is 74 to 81 um), the coder's context table (2,917 cells)
+fills the middle from 14 to 70 um, and the byte packer lies along the south
+edge under the code pins (median height 4 um).
+
 Timing at SS
 ------------
 
