@@ -46,10 +46,25 @@ set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN
-set_input_delay {*}$core -max 625 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The stitch gives each clock its own chains in the order of the clock names,
+# so chain 16 holds the top's apb_pclk flops and its ports are timed on
+# apb_pclk. Chains 0 to 15 are the lanes' and 17 to 19 the top's clk chains.
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    if {$chain == 16} continue
+    lappend core_scan_in {*}[get_ports scan_in\[$chain\]]
+    lappend core_scan_out {*}[get_ports scan_out\[$chain\]]
+}
+set_input_delay {*}$core -max 625 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 625 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+set_input_delay {*}$apb -max 625 [get_ports {scan_in[16]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb -max 625 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 
 # RESETS
 # Both reset inputs are asynchronous and reach only their own domain's reset

@@ -29,17 +29,23 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
 
-set core_inputs [get_ports {rast_data[*] rast_valid link_ready scan_en scan_in[*]}]
+# Chain 16 holds the top's apb_pclk flops, so its ports go with APB.
+set core_inputs [get_ports {rast_data[*] rast_valid link_ready scan_en}]
+set core_outputs [get_ports {rast_ready link_data[*] link_valid link_frame_end}]
+for {set chain 0} {$chain < 20} {incr chain} {
+    if {$chain == 16} continue
+    lappend core_inputs {*}[get_ports scan_in\[$chain\]]
+    lappend core_outputs {*}[get_ports scan_out\[$chain\]]
+}
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {rast_ready link_data[*] link_valid link_frame_end scan_out[*]}]
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[16]}]
 set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[16]}]
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 

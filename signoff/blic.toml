@@ -46,7 +46,6 @@ reason = "each domain's synchronized reset is synchronized again into the other 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.cfg_request*", "u_cdc.cfg_ack*", "u_cdc.snapshot_request_toggle*", "u_cdc.snapshot_ack*"]
-gated_by = ["u_core_reset.stage[1]*", "u_apb_reset_core.stage[1]*", "u_apb_reset.stage[1]*", "u_core_reset_apb.stage[1]*"]
 reason = "request and acknowledge toggles of the configuration and snapshot handshakes, each through a two-stage blic_sync whose reset is the receiving side's synchronized reset"
 
 [[crossing]]
