@@ -47,6 +47,11 @@ cells' median height is 74 to 81 um), the coder's context table (2,917 cells)
 fills the middle from 14 to 70 um, and the byte packer lies along the south
 edge under the code pins (median height 4 um).
 
+The placed netlist, with its scan flops, chains, ``scan_en`` tree and
+repairs, was proved equal to the RTL with ``scan_en`` held at 0 and
+``scan_out`` taken off both (``make eqcheck-lane-placed``, verdict
+EQUIVALENT).
+
 Timing at SS
 ------------
 
