@@ -3,4 +3,3 @@
 # cores.
 PNR_BIN := laypnr
 PNR = taskset -c $(CPUS) $(PNR_BIN) -threads $(THREADS) -no_splash -exit
-PNR_VERSION = $(shell $(PNR_BIN) -version 2>/dev/null)
