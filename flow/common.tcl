@@ -54,8 +54,8 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
 }
 
-# Input ports go unchecked here, because the asynchronous resets are bounded
-# by set_max_delay alone; their budgets are judged by the early sign-off.
+# Input ports are left out here, because the asynchronous resets are bounded
+# by set_max_delay alone. The early sign-off judges the port budgets.
 proc check_constraints {} {
   global reports
   check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock \

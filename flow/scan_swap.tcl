@@ -5,7 +5,7 @@ open_stage $results/1_floorplan.odb
 
 # SCAN SWAP
 # Every DFFHQN becomes the SDFH of the same drive and threshold voltage. The
-# two have the same D, CLK and QN, so the function is unchanged; SE and SI
+# two have the same D, CLK and QN, so the function is unchanged. SE and SI
 # are joined when the chains are stitched.
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -25,7 +25,7 @@ proc corner_libs {corner} {
     lappend libs {*}[glob $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
   }
   # The fakeram views exist at the typical corner only and stand in at every
-  # corner; the SDC derates them by 10%.
+  # corner, which the SDC covers with a 10% derate.
   foreach sram $sram_masters {
     lappend libs $dir/$sram.lib
   }
@@ -65,10 +65,11 @@ set top(loops) {}
 set sync_flop_pattern {*stage\[*\]*}
 
 # PLACEMENT
-# Repairs keep to the cells that synthesis maps to: no flop without a scan
-# twin, no latch and no new clock gate or scan flop.
+# Repairs keep to the cells that synthesis maps to. They add no flop without
+# a scan twin, no latch, no new clock gate or scan flop, and none of the
+# smallest sizes that synthesis bars for pin density.
 set min_layer M2
-set dont_use_cells {DFFHQx4* DFFLQ* DHL* DLL* ICG* SDF* *x1p*_ASAP7*}
+set dont_use_cells {DFFHQx4* DFFLQ* DHL* DLL* ICG* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.66
 set scan_tree_fanout 24
 set scan_tree_buffer BUFx4_ASAP7_75t_R

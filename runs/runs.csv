@@ -3,3 +3,6 @@ lane place 1,blic_lane,detailed placement,109.7,0.0,-6.1,,,7561.7,2621.9,54.41,l
 lane place 2,blic_lane,detailed placement,70.2,0.0,-6.3,,,7536.8,2614.5,54.49,lane_place.rst
 top place 1,blic,detailed placement,-497.4,-6683.2,-1.7,,,53238.2,2239.8,69.30,top_place.rst
 top place 2,blic,detailed placement,20.0,0.0,-2.6,,,53100.1,2270.9,69.26,top_place.rst
+lane place 3,blic_lane,detailed placement,66.6,0.0,-6.3,,,7536.8,2650.5,54.97,lane_place.rst
+top place 3,blic,detailed placement,-1.9,-1.9,0.5,,,53100.1,,69.36,top_place.rst
+top place 4,blic,detailed placement,80.2,0.0,4.8,,,53100.1,2348.0,69.40,top_place.rst

@@ -36,31 +36,37 @@ The first run missed by half a cycle, on ``scan_en`` into the lanes::
 
 The tree had clustered each lane's ``scan_en`` pin with flops near the lane's
 origin, because a block was sorted by its origin, and its nets were fixed, so
-repair could not buffer the long branch (426 ps of slew at the pin). The lane's
-own tree was slow for the same reason, which gave 481 ps of setup at its pin.
+repair could not buffer the long branch (426 ps of slew at the pin). The
+lane's own tree had fixed nets as well, and its view asked 481 ps of setup at
+the pin.
 
 We now leave block pins on the port's net for repair to buffer, and fix only
-the tree's buffers, not its nets. In the lane's new view ``scan_en`` needs
-336 ps of setup instead of 481 ps, and the top met::
+the tree's buffers, not its nets. In the view of a lane placed with that
+change, ``scan_en`` needs 336 ps of setup, and the top met::
 
   20.030 scan_en -> u_lane3 (setup 336 ps in the lane's view)
   71.720 u_framer.item_header -> u_framer.u_crc.crc[17]
 
+=======================  ============  ============  ============
+figure                   first run     second run    fourth run
+=======================  ============  ============  ============
+setup WNS                -497.4 ps     +20.0 ps      +80.2 ps
+setup TNS                -6,683.2 ps   0             0
+worst path               scan_en into  scan_en into  scan_en into
+                         u_lane0       u_lane3       u_lane0
+CRC path                 -113.9 ps     +71.7 ps      (not kept)
+hold WNS, ideal clock    -1.7 ps       -2.6 ps       +4.8 ps
+utilization of the core  69.30%        69.26%        69.40%
+=======================  ============  ============  ============
 
+A third run, with repairs kept off the smallest cell sizes as in synthesis,
+missed by 1.9 ps on ``scan_en`` into ``u_lane3``, the lane furthest from the
+``scan_en`` pin in the west third of the south edge. We moved that pin to the
+centre of the south edge, among the clock and APB pins, and the fourth run met
+with +80.2 ps (worst path ``scan_en`` into ``u_lane0``, then ``u_lane3`` to
+``scan_out[15]`` at +89.4 ps).
 
-=======================  ============  ============
-figure                   first run     this run
-=======================  ============  ============
-setup WNS                -497.4 ps     +20.0 ps
-setup TNS                -6,683.2 ps   0
-worst path               scan_en into  scan_en into
-                         u_lane0       u_lane3
-CRC path                 -113.9 ps     +71.7 ps
-hold WNS, ideal clock    -1.7 ps       -2.6 ps
-utilization of the core  69.30%        69.26%
-=======================  ============  ============
-
-The top netlist was synthesized again between the two runs, as the RTL was
+The top netlist was synthesized again between the runs, as the RTL was
 still landing, so the CRC figure moved for reasons besides the flow. In the
 sign-off modes ``scan_en`` is held by case analysis, so these paths only bind
 in the flow, whose SDC gives ``scan_en`` a 625 ps input delay.

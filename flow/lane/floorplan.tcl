@@ -119,8 +119,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every pin is on the south edge, facing the top's band: pixel words at the
-# west end, where the pixel bus arrives, and code words at the east end,
+# Every pin is on the south edge, facing the top's band. Pixel words are at
+# the west end, where the pixel bus arrives, and code words at the east end,
 # toward the byte buffers.
 set pixel_pins [port_names {pix_data[*] pix_valid pix_last pix_credit}]
 set middle_pins [port_names {ctl_* rst_n clk scan_* sts_*}]

@@ -109,12 +109,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # PINS
 # Rasterizer pins on the west edge and link pins on the east edge, both
 # within the band. APB, clocks, resets and scan on the south edge, with the
-# register block's pins at the centre.
+# register block's pins at the centre. scan_en reaches every lane and flop
+# of the die, so it stands at the centre too.
 set band_top [expr {$core_bottom + $top(band_height)}]
 place_pin_row [port_names {rast_*}] left M4 $core_bottom $band_top
 place_pin_row [port_names {link_*}] right M4 $core_bottom $band_top
-set scan_pins [port_names {scan_en scan_in[*] scan_out[*]}]
-set centre_pins [port_names {clk rst_n apb_*}]
+set scan_pins [port_names {scan_in[*] scan_out[*]}]
+set centre_pins [port_names {clk rst_n scan_en apb_*}]
 set third [expr {($core_right - $core_left) / 3.0}]
 place_pin_row $scan_pins bottom M5 $core_left [expr {$core_left + $third}]
 place_pin_row $centre_pins bottom M5 [expr {$core_left + $third}] [expr {$core_left + 2 * $third}]
