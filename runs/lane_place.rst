@@ -20,10 +20,10 @@ SDFH), the taps 46 um2 and the five SRAMs 1,492 um2. At 54% this asks for
 ================  ===============  ==================
 item              plan estimate    this run
 ================  ===============  ==================
-cells after scan  about 2,900 um2  2,533 um2 (2,615 placed)
+cells after scan  about 2,900 um2  2,533 um2 (2,651 placed)
 core              74 x 110 um      70.85 x 106.38 um
 lane outline      (none)           73.01 x 108.54 um
-utilization       54%              54.49% placed
+utilization       54%              54.97% placed
 ================  ===============  ==================
 
 The four row SRAMs stand flush with the long edges, two a side, pins turned
@@ -59,27 +59,28 @@ Placed timing is at SS with ideal clocks, 5% derates on cells and wires, 10%
 on the SRAMs and 30 ps of setup uncertainty, from the flow SDC with
 ``scan_en`` free::
 
-  70.224 u_coder.s1_index[2] -> u_coder.u_store.write_data[4]
-  83.395 u_row3.u_ram -> u_template.entry[3]
-  86.066 u_coder.u_code.high_shift[1] -> u_coder.u_code.high[7]
-  120.0  worst path into the state loop (context table and A register)
+  66.646 u_coder.s1_index[2] -> u_coder.u_store.write_data[24]
+  95.781 u_coder.u_code.high_shift[1] -> ... (code loop, C, CT and B)
+  114.904 u_coder.s1_state[1] -> u_coder.u_interval.interval[6] (state loop)
 
-=====================  ===========  ============
-figure                 first run    this run
-=====================  ===========  ============
-setup WNS              +109.7 ps    +70.2 ps
-setup TNS              0            0
-state loop slack       (not kept)   +120.0 ps
-code loop slack        (not kept)   +86.1 ps
-hold WNS, ideal clock  -6.1 ps      -6.3 ps
-SLVT share             0.8%         0.7%
-=====================  ===========  ============
+=====================  ===========  ============  ============
+figure                 first run    second run    third run
+=====================  ===========  ============  ============
+setup WNS              +109.7 ps    +70.2 ps      +66.6 ps
+setup TNS              0            0             0
+state loop slack       (not kept)   +120.0 ps     +114.9 ps
+code loop slack        (not kept)   +86.1 ps      +95.8 ps
+hold WNS, ideal clock  -6.1 ps      -6.3 ps       -6.3 ps
+utilization            54.41%       54.49%        54.97%
+SLVT share             0.8%         0.7%          1.1%
+=====================  ===========  ============  ============
 
-The first column is an earlier netlist of the same RTL as it was landing, so
-the two differ by synthesis as much as by the flow. Both are well inside the
--62 ps that placement may leave. The worst paths are the context store's
-write data behind the stage 1 index and the row SRAM read into the template
-windows, not the coder loops.
+The netlists differ from run to run, because the RTL was still landing. The
+third run also keeps repairs off the smallest cell sizes, as synthesis does,
+which cost 36 um2 of cells and half a point of utilization on the same
+netlist as the second run. All are well inside the -62 ps that placement may
+leave. The worst paths are the context store's write data behind the stage 1
+index and the row SRAM read into the template windows, not the coder loops.
 
 Not checked here
 ----------------
