@@ -116,17 +116,28 @@ module blic_distributor (
   end
 
   // CREDITS
+  // Returned credits are registered first, because the far lane's pulse
+  // crosses most of the band. A late credit only delays a word.
+  logic [3:0]             credit_in;
   logic [CREDIT_BITS-1:0] credits      [4];
   logic [CREDIT_BITS-1:0] credits_next [4];
   logic [3:0]             credit_ok;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= pix_credit;
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_credit
     // A returned credit and a sent word in one cycle cancel
     always_comb begin
       credits_next[k] = credits[k];
-      if (pix_credit[k] && !capture_valid) begin
+      if (credit_in[k] && !capture_valid) begin
         credits_next[k] = credits[k] + 1'b1;
-      end else if (!pix_credit[k] && capture_valid) begin
+      end else if (!credit_in[k] && capture_valid) begin
         credits_next[k] = credits[k] - 1'b1;
       end
     end

@@ -71,11 +71,18 @@ module blic_framer (
   logic [15:0] stripe [4];
   logic [63:0] header;
 
-  assign lane_ready     = words_ready[9*lane +: 9];
-  assign lane_request   = request_index[8*lane +: 8];
-  assign lane_end_index = end_index[8*lane +: 8];
-  assign lane_end_bytes = end_bytes[4*lane +: 4];
-  assign lane_end_valid = end_valid[lane];
+  // The chosen lane's buffer state is taken in the select cycle. Its words
+  // can only grow and its queue head only moves on our own requests, so
+  // the copy still describes the buffer when the header goes out.
+  always_ff @(posedge clk) begin
+    if ((state == SELECT) && any_word) begin
+      lane_ready     <= words_ready[9*pick +: 9];
+      lane_request   <= request_index[8*pick +: 8];
+      lane_end_index <= end_index[8*pick +: 8];
+      lane_end_bytes <= end_bytes[4*pick +: 4];
+      lane_end_valid <= end_valid[pick];
+    end
+  end
 
   assign distance  = lane_end_index - lane_request;
   assign ends_here = lane_end_valid && (distance < 8'd32);

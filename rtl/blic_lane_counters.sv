@@ -18,6 +18,36 @@ module blic_lane_counters (
   output logic [561:0] snapshot           // {ctrl, rows, frames, lane counters}
 );
 
+  // EVENT REGISTERS
+  // Events come from the lanes and the east end, so they are registered
+  // before the adders. The snapshot counts every event registered so far.
+  logic [3:0]  decision_q;
+  logic [3:0]  coding_q;
+  logic [3:0]  starved_q;
+  logic [3:0]  write_valid_q;
+  logic [15:0] write_bytes_q;
+  logic        frame_sent_q;
+
+  always_ff @(posedge clk) begin
+    write_bytes_q <= write_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_q    <= '0;
+      coding_q      <= '0;
+      starved_q     <= '0;
+      write_valid_q <= '0;
+      frame_sent_q  <= 1'b0;
+    end else begin
+      decision_q    <= decision;
+      coding_q      <= coding;
+      starved_q     <= starved;
+      write_valid_q <= write_valid;
+      frame_sent_q  <= frame_sent;
+    end
+  end
+
   // COUNTERS
   logic [31:0] count      [16];           // lane k at 4k: decisions, coding, starved, bytes
   logic [31:0] count_next [16];
@@ -25,13 +55,13 @@ module blic_lane_counters (
   logic [31:0] frames_next;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    assign count_next[4*k]     = count[4*k] + 32'(decision[k]);
-    assign count_next[4*k + 1] = count[4*k + 1] + 32'(coding[k]);
-    assign count_next[4*k + 2] = count[4*k + 2] + 32'(starved[k]);
-    assign count_next[4*k + 3] = count[4*k + 3] + (write_valid[k] ? 32'(write_bytes[4*k +: 4]) : 32'd0);
+    assign count_next[4*k]     = count[4*k] + 32'(decision_q[k]);
+    assign count_next[4*k + 1] = count[4*k + 1] + 32'(coding_q[k]);
+    assign count_next[4*k + 2] = count[4*k + 2] + 32'(starved_q[k]);
+    assign count_next[4*k + 3] = count[4*k + 3] + (write_valid_q[k] ? 32'(write_bytes_q[4*k +: 4]) : 32'd0);
   end
 
-  assign frames_next = frames + 32'(frame_sent);
+  assign frames_next = frames + 32'(frame_sent_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,8 +78,8 @@ module blic_lane_counters (
   end
 
   // SNAPSHOT
-  // The copy takes the next values, so an event in the snapshot's own
-  // cycle is counted in it.
+  // The copy takes the next values, so an event registered in the
+  // snapshot's own cycle is counted in it.
   logic snapshot_clk;
 
   blic_clock_gate u_snapshot_gate (

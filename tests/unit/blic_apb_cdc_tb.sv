@@ -286,7 +286,7 @@ module blic_apb_cdc_tb;
     events_on = 1'b1;
     repeat (40) @(posedge apb_pclk);
     events_on = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (4) @(posedge clk);
     take_snapshot();
     check_snapshot(count, count);
     expect_read(12'h010, 32'h00000503, 1'b0);
@@ -395,7 +395,7 @@ module blic_apb_cdc_tb;
 
     // Snapshot request while one is open is ignored, the first completes
     events_on = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (4) @(posedge clk);
     apb_write(12'h00C, 32'd1, 1'b0);
     apb_write(12'h00C, 32'd1, 1'b0);
     take_snapshot();
