@@ -1,0 +1,305 @@
+Top-level test plan
+===================
+
+The top-level testbench ``blic_tb`` (``tb/blic_tb.sv``) drives ``blic`` at its
+ports only and compares everything it sees with the reference model
+(``model/blic_model.py``). It was written from ``spec.rst`` and
+``interface.rst``, not from the RTL. The model's results reach the bench as
+generated files, so the bench itself needs no model at run time and no DPI.
+
+Each run is selected with ``+test=NAME`` and reads its case from
+``tests/cases/NAME/``. A run passes when its last line is ``BENCH PASS``. The
+first failed check prints one ``ERROR`` line with the time and the reason, and
+the run ends with ``BENCH FAIL``. A watchdog ends every run that exceeds the
+cycle count in its case.
+
+Cases
+-----
+
+``tests/gen_cases.py`` builds every case with the model and writes it to
+``tests/cases/``. The files are committed and start with a line that says they
+are generated. After a change to the model or the generator we run::
+
+    python3 tests/gen_cases.py            # rewrite all cases
+    python3 tests/gen_cases.py --check    # fail if the committed cases are stale
+
+==================  ==========================================================
+file                contents
+==================  ==========================================================
+``beats.hex``       rasterizer beats, 128 bits each, with zero beats left out
+                    and the others placed with ``@address``
+``ops.hex``         the run's operation list, 64 bits each (below)
+``segments.hex``    the number of segments, then one entry per segment:
+                    epoch ``[63:56]``, lane ``[49:48]``, stripe number
+                    ``[47:32]``, length in bytes ``[31:0]``
+``laneK.hex``       lane ``K``'s segments as link payload words, each segment
+                    starting on a new word with its last word zero-padded
+==================  ==========================================================
+
+An epoch is the stretch between two core resets. The model restarts at each
+one with cleared stored states and stripe numbers from zero, and the bench
+moves every lane to its first segment of the next epoch.
+
+An operation is ``{code[63:56], a[55:32], b[31:0]}``. The first entry is a
+header with the case format and the watchdog's cycle count.
+
+======  ==================  =============================================================
+code    operation           action
+======  ==================  =============================================================
+0x02    end                 the run passes if no check has failed
+0x10    APB write           write ``b`` to address ``a``, no ``apb_pslverr``
+0x11    APB read            read address ``a`` and compare with ``b``
+0x12    APB bits            read address ``a``, compare ``b[15:0]`` under mask ``b[31:16]``
+0x13    APB error           read (or write, with ``a[12]``) that must end with ``apb_pslverr`` and read zero
+0x14    wait status         read ``STATUS`` until it matches ``b`` as above, at most ``a`` reads
+0x15    snapshot            write ``SNAPSHOT``, then wait for ``SNAP_VALID`` with ``SNAP_BUSY`` clear
+0x20    release             offer beats up to index ``b``
+0x21    wait beat           wait until beat ``b`` has been accepted, at most ``64 a`` cycles
+0x22    stall               no beat is accepted for ``a`` cycles, at beat ``b``
+0x23    valid rate          offer a beat in ``b`` percent of the cycles
+0x24    link mode           ``link_ready`` low (0), high (1) or random at ``b`` percent (2)
+0x25    blocked             beats are pending but none is accepted for ``a`` cycles in a row,
+                            seen within ``b`` cycles
+0x30    wait clk            ``b`` cycles of ``clk``
+0x31    wait pclk           ``b`` cycles of ``apb_pclk``
+0x32    core reset          assert (``b`` = 1) or release ``rst_n``, the next epoch starting at beat ``a``
+0x33    APB reset           assert (``b`` = 1) or release ``apb_presetn``
+0x40    drain               wait until every released beat is accepted and every expected
+                            segment of the epoch has arrived, at most ``b`` cycles
+0x41    frames              ``FRAMES`` equals the frames received in the epoch
+0x42    no bubble           ``LANEk_CODING`` equals decisions plus starved cycles
+0x43    figure              print ``decisions_per_cycle`` (``a`` = 1) or ``starved_cycles`` (2)
+0x44    link quiet          no link word for ``b`` cycles
+======  ==================  =============================================================
+
+Stimulus and checks
+-------------------
+
+``clk`` runs at ``+period_ns`` (1.25 ns) and ``apb_pclk`` at 10 ns, started
+3.7 ns late so that its edges fall at no fixed phase of ``clk``. Inputs of
+``clk`` change on its rising edge, APB inputs on the falling edge of
+``apb_pclk``, and both resets 0.3 ns or more away from any edge of their own
+clock. Beats are offered in order from ``beats.hex`` up to the released index.
+
+Configuration reaches the core only at a stripe's first beat, so the bench
+never leaves that to timing. Before it offers the first beat of a stripe whose
+settings differ, it writes ``STRIPE_ROWS`` and ``CTRL``, reads both back and
+waits until ``CFG_PENDING`` clears. The expected segments therefore follow
+from the settings that the generator gives each stripe.
+
+Every run checks the following.
+
+* Frames: reserved header bits are zero, the byte count is 1 to 256, a frame
+  that is not the last of its segment carries whole words, the first and last
+  flags and the stripe number match the lane's expected segment, a frame never
+  runs past the segment's end, ``link_frame_end`` is set on the trailer only,
+  and the trailer holds the CRC-32 of header and payload, computed in the bench
+  (its check value is tested at start-up).
+* Payload: every word equals the model's word at the lane's position,
+  including the zero padding of a segment's last word.
+* Link protocol: ``link_data``, ``link_valid`` and ``link_frame_end`` hold
+  while ``link_valid`` is high and ``link_ready`` is low.
+* Resets: ``rast_ready`` and ``link_valid`` are low during a core reset and
+  ``apb_pready`` is low during an APB reset, from the second rising edge after
+  the assertion.
+* APB: every access completes without wait states and with known
+  ``apb_pslverr`` and read data, and ``apb_prdata`` is zero outside the access
+  phase of a read.
+* Unknowns: ``rast_ready`` and ``link_valid`` are never X or Z from eight
+  cycles after the core reset ends, and ``link_data`` never while
+  ``link_valid`` is high. This matters in the four-state simulation.
+* Register start-up: ``CTRL`` and ``STRIPE_ROWS`` read their reset values, the
+  snapshot registers and an unmapped address read zero, and ``STATUS`` shows no
+  snapshot. ``STRIPE_ROWS`` and ``CTRL`` then read back what was written,
+  masked to their fields.
+* End of run: all segments of the epoch have arrived, no further link word
+  follows, and after a snapshot every lane's ``LANEk_DECISIONS`` and
+  ``LANEk_BYTES``, ``ACTIVE_CTRL``, ``ACTIVE_STRIPE_ROWS`` and ``FRAMES`` equal
+  the model's counts and the bench's own frame count.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 34 12
+
+   * - run
+     - drives
+     - checks beyond the above
+     - covers
+   * - ``workload``
+     - Twelve mask-like rows (polygons with graded edges, gray ramps and blank
+       areas) in four stripes of three rows, with contexts kept. The lanes
+       hold one image shifted by whole words, so every row costs every lane
+       the same decisions. A beat is offered every cycle and ``link_ready``
+       stays high.
+     - Prints ``FIGURE decisions_per_cycle``. Coding cycles equal decisions
+       plus starved cycles.
+     - DR-2, DR-5, DR-9
+   * - ``unbalanced``
+     - Lane 0 blank and lanes 1 to 3 increasingly dense, in two stripes of two
+       rows.
+     - Prints ``FIGURE starved_cycles``, the sum over the lanes.
+     - DR-9
+   * - ``busy_runs``
+     - Rows of runs, each followed by a row that starts with one to four busy
+       words or has a busy word every 9 to 32 words, with runs between them. A
+       beat is offered every cycle.
+     - Coding cycles equal decisions plus starved cycles.
+     - DR-1
+   * - ``stripe_turn``
+     - Sixteen one-row stripes with contexts kept. The first beat of each
+       stripe is offered 0 to 24 cycles after the last beat of the one before.
+     - Exact output across every turnaround.
+     - DR-2
+   * - ``coder_states``
+     - 56 rows chosen by a search over the model's coder trace, so that every
+       state (0 to 45) is coded on the MPS and the LPS path, and every state
+       whose Qe allows an exchange on both exchange paths (108 pairs).
+     - Exact output.
+     - DR-3
+   * - ``byteout``
+     - 24 rows chosen by a search for long LPS shifts. They hold ten decisions
+       with two byte-outs (four of them with one stuffed) and five stuffed
+       byte-outs in all.
+     - Exact output.
+     - DR-4
+   * - ``contexts``
+     - Keep from reset, keep, clear, keep (a load) and keep. Then a blank
+       stripe and a core reset 24 cycles after its last beat, inside the
+       store, and the same sequence again.
+     - Exact output after the reset, and a prefix of it before.
+     - DR-6, S-1
+   * - ``apb_reset``
+     - An APB reset in mid-stripe after three configuration writes, and
+       another after two. The access right after each release is a read of
+       ``CTRL``.
+     - That read gives 0x00000F00, the other registers read their reset
+       values and the snapshots zero. The stripe in flight ends with the old
+       settings, and the next stripe's first beat is not accepted for 300
+       cycles until new settings are written.
+     - DR-7, R2-3
+   * - ``core_reset``
+     - A core reset in mid-stripe. During it the bench reads ``STATUS`` and
+       every snapshot register, writes ``SNAPSHOT``, ``CTRL`` and
+       ``STRIPE_ROWS``, and in the first cycle after it offers beat 0 of a
+       new stripe and reads ``CTRL``.
+     - ``CORE_RESET`` reads 1 and the snapshot is dropped. Snapshot accesses
+       end with ``apb_pslverr`` and read zero. The new settings apply after
+       the reset, and counters and stripe numbers restart.
+     - DR-7, R2-3
+   * - ``segment_ends``
+     - 24 one-row stripes, mostly blank, with ``link_ready`` low until the
+       rasterizer is blocked. Some segments are a multiple of 8 bytes long and
+       one is exactly 256 bytes.
+     - The rasterizer is blocked for 2,000 cycles, and the output is exact
+       once ``link_ready`` rises.
+     - DR-8
+   * - ``backpressure``
+     - Four stripes of two rows, the first row of the first two being noise
+       (about 2.3 KB per lane). ``rast_valid`` is high in 70% of the cycles and
+       ``link_ready`` stays low until the lanes stop, then is random at 40%.
+     - The rasterizer is blocked for 2,000 cycles by ``code_hold``, and the
+       output is exact.
+     - DR-8
+   * - ``control_change``
+     - Lane 0 blank and lane 3 dense. ``CTX_KEEP`` and ``LANE_ENABLE`` change
+       right after the first beat of a stripe, while lane 3 still codes the
+       stripe before, giving keep, keep, clear, clear and keep (a load).
+       ``ENABLE`` is then cleared and set again at a stripe boundary.
+     - Each stripe is coded with the settings of its first beat, and a
+       stripe's first beat waits while ``ENABLE`` is clear.
+     - R2-1, R2-2, S-1
+
+Lane 0 is blank in ``control_change``, so each of its stripe boundaries has
+the last decision of one stripe and the first of the next in context 0. The
+first stripe with keep clear must then start from state 0, as R2-2 requires.
+
+Settled outcomes
+----------------
+
+The specification leaves a few outcomes open at the ports. The bench accepts
+only the outcome below.
+
+* An access in the first APB cycle after ``apb_presetn`` rises may see wait
+  states while the synchronizer releases, for at most six cycles. It must then
+  give the same result as a later access. Everywhere else a wait state fails.
+* A core reset reaches the APB side through a synchronizer, so ``CORE_RESET``
+  may still read 1 just after ``rst_n`` rises. The first access after a core
+  reset is therefore a ``CTRL`` read, whose result doesn't depend on it.
+  ``CORE_RESET`` must then clear within eight ``STATUS`` reads.
+* ``rast_ready`` is a register with a synchronous reset, so the reset checks
+  start at the second rising edge after the reset is asserted.
+* After an APB reset alone the bench waits 40 APB cycles before it offers the
+  next stripe's first beat. The specification doesn't say whether
+  ``CFG_PENDING`` covers the transfer of the reset values, so it isn't used
+  there.
+* Link words at rising edges while ``rst_n`` is low are not taken. A frame cut
+  by a core reset is dropped, and what a lane sent before the reset must be a
+  prefix of the model's segments for that epoch.
+* ``FRAMES`` counts trailers accepted since the last core reset.
+  ``LANEk_BYTES`` counts the bytes of the lane's segments, which don't include
+  the dropped initial byte of the coder.
+* ``ACTIVE_CTRL`` uses the field layout of ``CTRL``.
+* In a coding window without ``code_hold`` and without a context load, every
+  cycle is a decision or a starved cycle, so ``LANEk_CODING`` equals
+  ``LANEk_DECISIONS`` plus ``LANEk_STARVED``.
+
+Not covered here
+----------------
+
+* The 9-cycle latency from the rasterizer port to a state update can't be
+  seen at the top's ports. It is held by assertions in the lane and the
+  distributor.
+* A stuffed byte-out that ends one decision, followed by a byte-out in the
+  next, was not found by the search within the cycle budget of ``byteout``.
+  The coder unit bench drives decisions directly and covers it.
+* The framer's round-robin order, a snapshot request while ``SNAP_BUSY`` is
+  set, and a counter event in the snapshot's cycle depend on timing that the
+  bench doesn't control, so they are not checked.
+* Scan is held off (``scan_en`` and ``scan_in`` at 0).
+
+Results
+-------
+
+We ran the twelve runs on the RTL at commit e315ae9, in the two-state and the
+four-state simulation, with the same outcome in both.
+
+==================  ======  ==========  ==========  ===============================================
+run                 result  2-state     4-state     first failing check or figure
+==================  ======  ==========  ==========  ===============================================
+``workload``        pass    0.46 s      1.24 s      ``decisions_per_cycle`` 4.000000
+``unbalanced``      pass    0.41 s      1.21 s      ``starved_cycles`` 2891
+``busy_runs``       pass    0.63 s      1.20 s
+``stripe_turn``     pass    0.48 s      0.95 s
+``coder_states``    pass    1.34 s      1.14 s
+``byteout``         pass    0.67 s      1.04 s
+``contexts``        pass    0.37 s      0.93 s
+``apb_reset``       fail    0.02 s      0.25 s      the read of ``CTRL`` in the first APB cycle
+                                                    after the power-up reset gives 0x00000000,
+                                                    not 0x00000F00
+``core_reset``      pass    0.32 s      1.11 s
+``segment_ends``    pass    0.75 s      1.42 s
+``backpressure``    pass    1.50 s      1.41 s
+``control_change``  pass    0.68 s      1.21 s
+==================  ======  ==========  ==========  ===============================================
+
+The two-state times exclude the build (about 50 seconds), and the four-state
+times include the compile. The twelve runs take about 8 seconds together in
+the two-state simulation, well inside the 40-second budget. The longest is
+``backpressure`` with about 24,000 ``clk`` cycles.
+
+The ``apb_reset`` miss is the first access after an APB reset. With a wait of
+eight APB cycles before each of those reads, every other check in the run
+passes, so the registers do hold their reset values once the reset has
+settled. The other runs start their register checks eight APB cycles after
+the power-up reset, so that this one fault shows in ``apb_reset`` alone and
+doesn't hide what the other runs check.
+
+Each kind of check was seen to fail once: a flipped payload bit, a segment
+one byte too long and a wrong stripe number in copies of the ``workload``
+case, and, at the ports of a wrapper around the RTL, a flipped trailer bit,
+``rast_ready`` forced high during the core reset and ``apb_prdata`` nonzero
+outside the access phase. Each ended its run with the expected ``ERROR``
+line.
