@@ -52,6 +52,8 @@ module blic_distributor_tb;
   int received     [4];
   int owed         [4];                   // credits to return
   int return_delay [4];
+  int lane_delay = -1;                    // edges from a word to its credit, or random
+  int due          [4][$];
 
   task automatic fail(input string what);
     errors++;
@@ -128,7 +130,11 @@ module blic_distributor_tb;
       end
       for (int k = 0; k < 4; k++) begin
         received[k]++;
-        owed[k]++;
+        if (lane_delay >= 0) begin
+          due[k].push_back(edge_count + lane_delay);
+        end else begin
+          owed[k]++;
+        end
         if (received[k] > returned[k]) begin
           fail($sformatf("lane %0d got word %0d with only %0d credits", k, received[k], returned[k]));
         end
@@ -153,10 +159,15 @@ module blic_distributor_tb;
     for (int k = 0; k < 4; k++) begin
       pix_credit[k] <= 1'b0;
       if (!lane_rst_n) begin
+        due[k].delete();
         owed[k] = lane_credits[k];
         returned[k] = 0;
         received[k] = 0;
         return_delay[k] = 0;
+      end else if ((due[k].size() > 0) && (due[k][0] <= edge_count)) begin
+        void'(due[k].pop_front());
+        pix_credit[k] <= 1'b1;
+        returned[k]++;
       end else if (owed[k] > 0) begin
         if (return_delay[k] > 0) begin
           return_delay[k]--;
@@ -164,7 +175,7 @@ module blic_distributor_tb;
           pix_credit[k] <= 1'b1;
           returned[k]++;
           owed[k]--;
-          return_delay[k] = (lane_credits[k] > 30) ? 0 : $urandom_range(0, 3);
+          return_delay[k] = ((lane_credits[k] > 30) || (lane_delay >= 0)) ? 0 : $urandom_range(0, 3);
         end
       end
     end
@@ -296,6 +307,30 @@ module blic_distributor_tb;
     wait_edges(400);
     if (accepted_beats - beats_before < 400) begin
       fail($sformatf("%0d beats in 400 cycles with ample credits", accepted_beats - beats_before));
+    end
+
+    // Ten credits and a lane that returns each one four edges after the
+    // word lands: the loop has no slack left and must still run at full rate
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_edges(8);
+    expect_data.delete();
+    expect_edge.delete();
+    expect_last.delete();
+    expect_first.delete();
+    expect_ctrl.delete();
+    beat_position = 0;
+    row_position = 0;
+    lane_credits = '{10, 10, 10, 10};
+    lane_delay = 4;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_edges(40);
+    beats_before = accepted_beats;
+    wait_edges(400);
+    $display("ten credits, lane delay %0d: %0d beats in 400 cycles", lane_delay, accepted_beats - beats_before);
+    if (accepted_beats - beats_before < 400) begin
+      fail("ten credits do not sustain a word a cycle");
     end
 
     wait_edges(20);
