@@ -35,6 +35,7 @@ module blic_tb;
   localparam bit [7:0] OP_NO_BUBBLE    = 8'h42;
   localparam bit [7:0] OP_FIGURE       = 8'h43;
   localparam bit [7:0] OP_LINK_QUIET   = 8'h44;
+  localparam bit [7:0] OP_WAIT_SENT    = 8'h45;
 
   // REGISTERS
   localparam bit [11:0] ADDR_STATUS   = 12'h008;
@@ -60,7 +61,7 @@ module blic_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // APB clock phase is odd against clk on purpose
+  // apb_pclk edges never fall on clk edges
   initial begin
     #3.7;
     forever #5.0 apb_pclk = ~apb_pclk;
@@ -162,23 +163,24 @@ module blic_tb;
   end
 
   // CRC-32
-  function automatic logic [31:0] crc32_word(logic [31:0] crc, logic [63:0] word);
-    for (int i = 0; i < 8; i++) begin
-      crc = crc ^ {24'd0, word[8*i +: 8]};
-      for (int bit_index = 0; bit_index < 8; bit_index++)
-        crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
-    end
+  function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] data);
+    crc = crc ^ {24'd0, data};
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
     return crc;
   endfunction
 
-  function automatic logic [31:0] crc32_check_string();
+  function automatic logic [31:0] crc32_word(logic [31:0] crc, logic [63:0] word);
+    for (int i = 0; i < 8; i++)
+      crc = crc32_byte(crc, word[8*i +: 8]);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32_check_value();
+    string text = "123456789";
     logic [31:0] crc = 32'hFFFFFFFF;
-    logic [7:0] text [9] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
-    for (int i = 0; i < 9; i++) begin
-      crc = crc ^ {24'd0, text[i]};
-      for (int bit_index = 0; bit_index < 8; bit_index++)
-        crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
-    end
+    for (int i = 0; i < text.len(); i++)
+      crc = crc32_byte(crc, text[i]);
     return ~crc;
   endfunction
 
@@ -254,6 +256,15 @@ module blic_tb;
     if (cursor >= lane_segment_count[lane])
       return 1'b1;
     return segment_epoch[lane_segments[lane][cursor]] != epoch;
+  endfunction
+
+  // segments of the lane completed in this epoch
+  function automatic int segments_sent(int lane);
+    int count = 0;
+    for (int cursor = 0; cursor < lane_cursor[lane]; cursor++)
+      if (segment_epoch[lane_segments[lane][cursor]] == epoch)
+        count = count + 1;
+    return count;
   endfunction
 
   task automatic receive_header(logic [63:0] word);
@@ -716,6 +727,20 @@ module blic_tb;
           end
         end
 
+        OP_WAIT_SENT: begin
+          start = clk_cycles;
+          forever begin
+            @(negedge clk);
+            if (segments_sent(0) >= int'(b) && segments_sent(1) >= int'(b)
+                && segments_sent(2) >= int'(b) && segments_sent(3) >= int'(b))
+              break;
+            if (clk_cycles - start > int'(a) * 64)
+              fail($sformatf("lanes have not sent %0d segments after %0d cycles (%0d %0d %0d %0d)",
+                             b, clk_cycles - start, segments_sent(0), segments_sent(1),
+                             segments_sent(2), segments_sent(3)));
+          end
+        end
+
         OP_LINK_QUIET: begin
           wait_clk(int'(b));
           if (link_quiet_cycles < int'(b))
@@ -747,7 +772,7 @@ module blic_tb;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
 
-    if (crc32_check_string() != 32'hCBF43926)
+    if (crc32_check_value() != 32'hCBF43926)
       fail("CRC-32 check value of \"123456789\" is wrong");
     load_case();
 

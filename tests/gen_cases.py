@@ -42,6 +42,7 @@ OP_CHECK_FRAMES = 0x41
 OP_NO_BUBBLE = 0x42
 OP_FIGURE = 0x43
 OP_LINK_QUIET = 0x44
+OP_WAIT_SENT = 0x45
 
 LINK_LOW = 0
 LINK_HIGH = 1
@@ -242,6 +243,9 @@ class Case:
 
     def drain(self, timeout):
         self.op(OP_DRAIN, 0, timeout)
+
+    def wait_sent(self, segments, timeout=20000):
+        self.op(OP_WAIT_SENT, timeout // 64, segments)
 
     def quiet(self, cycles=200):
         self.op(OP_LINK_QUIET, 0, cycles)
@@ -638,8 +642,9 @@ def contexts():
         case.release(case.stripe(next_stripe())[1])
         case.wait_beat(len(case.beats), 20000)
 
-    # A blank stripe ends close behind its last beat, so a reset 24 cycles
-    # later falls inside the store of its 256 contexts.
+    # Once every lane has sent its segments, a blank stripe ends close behind
+    # its last beat, so a reset 24 cycles later falls inside its store.
+    case.wait_sent(5)
     end = case.stripe(next_stripe(blank=True))[1]
     case.stripe(next_stripe())
     case.release(len(case.beats))
@@ -710,7 +715,13 @@ def core_reset():
     rng = random.Random(909)
     scenes = [Scene(rng, 2, 1) for _ in range(4)]
     case.start(ctrl_value(True, 0xF), 2)
-    starts = [case.stripe([scene.rows(2 * number, 2) for scene in scenes])[0] for number in range(3)]
+    # Noisy rows keep frames going in mid-stripe, so that the reset cuts one.
+    starts = []
+    for number in range(3):
+        stripe = [scene.rows(2 * number, 2) for scene in scenes]
+        for rows in stripe:
+            draw_noise(rows[0], rng, 600, 1000, 16, 0.5)
+        starts.append(case.stripe(stripe)[0])
     case.release(len(case.beats))
     case.wait_beat(starts[1] + 100)
     case.op(OP_SNAPSHOT)
