@@ -36,13 +36,11 @@ module blic_apb_regs (
   localparam logic [9:0] ADDR_LANES       = 10'h040;
 
   logic [9:0] word_addr;
-  logic       setup;
   logic       write_access;
   logic       core_reset;
   logic       snapshot_addr;
 
   assign word_addr    = apb_paddr[11:2];
-  assign setup        = apb_psel && !apb_penable;
   assign write_access = apb_rst_n && apb_psel && apb_penable && apb_pwrite;
   assign core_reset   = !core_reset_apb_n;
 
@@ -102,19 +100,20 @@ module blic_apb_regs (
     endcase
   end
 
-  // Read data and error are registered in the setup phase and shown in
-  // the access phase, which keeps the 4.5 ns port budgets apart.
-  always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n) begin
-      apb_prdata  <= '0;
-      apb_pslverr <= 1'b0;
-    end else begin
-      apb_prdata  <= (setup && !apb_pwrite) ? read_value : 32'd0;
-      apb_pslverr <= setup && core_reset
-                  && (apb_pwrite ? (word_addr == ADDR_SNAPSHOT) : snapshot_addr);
-    end
-  end
+  // Read data and error are registered from the setup phase on and shown
+  // in the access phase, which keeps the 4.5 ns port budgets apart. They
+  // keep loading while an access waits for the reset synchronizer and have
+  // no reset of their own, so the first access after a reset completes
+  // with the values of the cycle before pready rises.
+  logic pending;
 
+  assign pending    = apb_psel && !(apb_penable && apb_pready);
   assign apb_pready = apb_rst_n;
+
+  always_ff @(posedge apb_pclk) begin
+    apb_prdata  <= (pending && !apb_pwrite) ? read_value : 32'd0;
+    apb_pslverr <= pending && core_reset
+                && (apb_pwrite ? (word_addr == ADDR_SNAPSHOT) : snapshot_addr);
+  end
 
 endmodule

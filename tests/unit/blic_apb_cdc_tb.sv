@@ -137,8 +137,11 @@ module blic_apb_cdc_tb;
   end
 
   // APB ACCESSES
+  int max_waits = 0;                      // wait states allowed, only after a reset
+
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
+    int waits;
     // Driven and sampled on falling edges, away from the registers' edges
     @(negedge apb_pclk);
     if (apb_prdata != 32'd0) begin
@@ -152,8 +155,15 @@ module blic_apb_cdc_tb;
     @(negedge apb_pclk);
     apb_penable = 1'b1;
     #1;
-    if (!apb_pready) begin
-      fail($sformatf("access to %h not completed at once", address));
+    waits = 0;
+    while (!apb_pready) begin
+      waits++;
+      if (waits > max_waits) begin
+        fail($sformatf("access to %h not completed at once", address));
+        break;
+      end
+      @(negedge apb_pclk);
+      #1;
     end
     read_data = apb_prdata;
     error     = apb_pslverr;
@@ -363,10 +373,10 @@ module blic_apb_cdc_tb;
     repeat (6) @(posedge apb_pclk);
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
-    @(posedge apb_pclk);
-    while (!apb_pready) begin
-      @(posedge apb_pclk);
-    end
+    // A read that starts with the release waits for the synchronizer
+    max_waits = 3;
+    expect_read(12'h000, 32'h00000F00, 1'b0);
+    max_waits = 0;
     // A write in the first cycle after the reset is taken and sent
     write_config(12'h004, 32'd2);
     wait_config(32'h00000F00, 32'd2);
