@@ -70,6 +70,7 @@ code    operation           action
 0x42    no bubble           ``LANEk_CODING`` equals decisions plus starved cycles
 0x43    figure              print ``decisions_per_cycle`` (``a`` = 1) or ``starved_cycles`` (2)
 0x44    link quiet          no link word for ``b`` cycles
+0x45    wait sent           wait until every lane has sent ``b`` segments in the epoch, at most ``64 a`` cycles
 ======  ==================  =============================================================
 
 Stimulus and checks
@@ -166,9 +167,10 @@ Runs
      - Exact output.
      - DR-4
    * - ``contexts``
-     - Keep from reset, keep, clear, keep (a load) and keep. Then a blank
-       stripe and a core reset 24 cycles after its last beat, inside the
-       store, and the same sequence again.
+     - Keep from reset, keep, clear, keep (a load) and keep. Once every lane
+       has sent those segments, a blank stripe follows, and a core reset 24
+       cycles after its last beat falls inside the store. The same sequence
+       runs again after the reset.
      - Exact output after the reset, and a prefix of it before.
      - DR-6, S-1
    * - ``apb_reset``
@@ -181,10 +183,10 @@ Runs
        cycles until new settings are written.
      - DR-7, R2-3
    * - ``core_reset``
-     - A core reset in mid-stripe. During it the bench reads ``STATUS`` and
-       every snapshot register, writes ``SNAPSHOT``, ``CTRL`` and
-       ``STRIPE_ROWS``, and in the first cycle after it offers beat 0 of a
-       new stripe and reads ``CTRL``.
+     - A core reset in mid-stripe, while a frame of noisy rows is on the link.
+       During the reset the bench reads ``STATUS`` and every snapshot
+       register, writes ``SNAPSHOT``, ``CTRL`` and ``STRIPE_ROWS``, and in the
+       first cycle after it offers beat 0 of a new stripe and reads ``CTRL``.
      - ``CORE_RESET`` reads 1 and the snapshot is dropped. Snapshot accesses
        end with ``apb_pslverr`` and read zero. The new settings apply after
        the reset, and counters and stripe numbers restart.
@@ -263,31 +265,31 @@ Not covered here
 Results
 -------
 
-We ran the twelve runs on the RTL at commit e315ae9, in the two-state and the
+We ran the twelve runs on the RTL at commit 0663f7f, in the two-state and the
 four-state simulation, with the same outcome in both.
 
 ==================  ======  ==========  ==========  ===============================================
 run                 result  2-state     4-state     first failing check or figure
 ==================  ======  ==========  ==========  ===============================================
-``workload``        pass    0.46 s      1.24 s      ``decisions_per_cycle`` 4.000000
-``unbalanced``      pass    0.41 s      1.21 s      ``starved_cycles`` 2891
-``busy_runs``       pass    0.63 s      1.20 s
-``stripe_turn``     pass    0.48 s      0.95 s
-``coder_states``    pass    1.34 s      1.14 s
-``byteout``         pass    0.67 s      1.04 s
-``contexts``        pass    0.37 s      0.93 s
-``apb_reset``       fail    0.02 s      0.25 s      the read of ``CTRL`` in the first APB cycle
+``workload``        pass    0.63 s      1.42 s      ``decisions_per_cycle`` 4.000000
+``unbalanced``      pass    0.60 s      1.18 s      ``starved_cycles`` 2891
+``busy_runs``       pass    1.09 s      1.20 s
+``stripe_turn``     pass    0.49 s      1.16 s
+``coder_states``    pass    2.01 s      1.45 s
+``byteout``         pass    0.92 s      1.15 s
+``contexts``        pass    0.38 s      1.00 s
+``apb_reset``       fail    0.03 s      0.19 s      the read of ``CTRL`` in the first APB cycle
                                                     after the power-up reset gives 0x00000000,
                                                     not 0x00000F00
-``core_reset``      pass    0.32 s      1.11 s
-``segment_ends``    pass    0.75 s      1.42 s
-``backpressure``    pass    1.50 s      1.41 s
-``control_change``  pass    0.68 s      1.21 s
+``core_reset``      pass    0.69 s      1.18 s
+``segment_ends``    pass    1.28 s      1.04 s
+``backpressure``    pass    1.68 s      1.29 s
+``control_change``  pass    0.74 s      0.97 s
 ==================  ======  ==========  ==========  ===============================================
 
 The two-state times exclude the build (about 50 seconds), and the four-state
-times include the compile. The twelve runs take about 8 seconds together in
-the two-state simulation, well inside the 40-second budget. The longest is
+times include the compile. The twelve runs take about 11 seconds together in
+the two-state simulation, inside the 40-second budget. The longest is
 ``backpressure`` with about 24,000 ``clk`` cycles.
 
 The ``apb_reset`` miss is the first access after an APB reset. With a wait of
