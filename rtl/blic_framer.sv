@@ -276,13 +276,28 @@ module blic_framer (
   always_ff @(posedge clk) begin
     if (out_valid && !link_ready) begin
       if (fifo_pop) begin
-        {spare_end, spare_data} <= fifo_out;
+        spare_data <= fifo_out[63:0];
       end
     end else if (spare_valid) begin
-      link_data      <= spare_data;
+      link_data <= spare_data;
+    end else if (fifo_pop) begin
+      link_data <= fifo_out[63:0];
+    end
+  end
+
+  // The frame-end flags are control outputs, so they get a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_end      <= 1'b0;
+      link_frame_end <= 1'b0;
+    end else if (out_valid && !link_ready) begin
+      if (fifo_pop) begin
+        spare_end <= fifo_out[64];
+      end
+    end else if (spare_valid) begin
       link_frame_end <= spare_end;
     end else if (fifo_pop) begin
-      {link_frame_end, link_data} <= fifo_out;
+      link_frame_end <= fifo_out[64];
     end
   end
 
