@@ -184,7 +184,9 @@ module blic_framer_tb;
 
     if (rst_n && link_valid && link_ready) begin
       words_on_link++;
-      $fdisplay(link_file, "%016h %0d", link_data, link_frame_end);
+      if (link_file != 0) begin
+        $fdisplay(link_file, "%016h %0d", link_data, link_frame_end);
+      end
       if (frame_position == 0) begin
         // Header
         frame_lane  = int'(link_data[17:16]);
@@ -255,10 +257,11 @@ module blic_framer_tb;
   // SEQUENCE
   initial begin
     string path;
-    if (!$value$plusargs("link=%s", path)) begin
-      path = "framer_link.txt";
+    // Link words and sent segments are written only where a file is named
+    link_file = 0;
+    if ($value$plusargs("link=%s", path)) begin
+      link_file = $fopen(path, "w");
     end
-    link_file = $fopen(path, "w");
 
     // The reference CRC itself: "123456789" gives 0xCBF43926
     if (~crc_bytes(crc_bytes(32'hFFFFFFFF, 64'h3837363534333231, 8), 64'h39, 1) != 32'hCBF43926) begin
@@ -318,14 +321,16 @@ module blic_framer_tb;
     $display("%0d frames (%0d of 32 words), %0d link words, segments %0d %0d %0d %0d",
              frames, full_frames, words_on_link, link_segments[0], link_segments[1],
              link_segments[2], link_segments[3]);
-    $fclose(link_file);
+    if (link_file != 0) begin
+      $fclose(link_file);
+      link_file = 0;
+    end
 
     // Sent segments for the reference model's check, one line each
-    if (!$value$plusargs("segments=%s", path)) begin
-      path = "framer_segments.txt";
+    if ($value$plusargs("segments=%s", path)) begin
+      link_file = $fopen(path, "w");
     end
-    link_file = $fopen(path, "w");
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; (k < 4) && (link_file != 0); k++) begin
       int position;
       position = 0;
       foreach (segment_length[k][n]) begin
@@ -337,7 +342,9 @@ module blic_framer_tb;
         position += segment_length[k][n];
       end
     end
-    $fclose(link_file);
+    if (link_file != 0) begin
+      $fclose(link_file);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
