@@ -161,9 +161,13 @@ Runs
      - Exact output.
      - DR-3
    * - ``byteout``
-     - 24 rows chosen by a search for long LPS shifts. They hold ten decisions
-       with two byte-outs (four of them with one stuffed) and five stuffed
-       byte-outs in all.
+     - 24 rows in stripes of four, chosen by a search for long LPS shifts,
+       then two one-row stripes whose pixels are picked while the coder runs.
+       While B holds 0xFF a pixel is chosen whose last decision ends in the
+       stuffed byte-out, and the next decision is made an LPS in a context
+       trained the other way. The run holds eleven decisions with two
+       byte-outs (four of them with one stuffed), ten stuffed byte-outs
+       followed by a byte-out in the next decision, and 31 stuffed byte-outs.
      - Exact output.
      - DR-4
    * - ``contexts``
@@ -252,11 +256,8 @@ Not covered here
 ----------------
 
 * The 9-cycle latency from the rasterizer port to a state update can't be
-  seen at the top's ports. It is held by assertions in the lane and the
-  distributor.
-* A stuffed byte-out that ends one decision, followed by a byte-out in the
-  next, was not found by the search within the cycle budget of ``byteout``.
-  The coder unit bench drives decisions directly and covers it.
+  seen at the top's ports. The design review gives it to latency assertions
+  in the lane and the distributor, and this bench doesn't check it.
 * The framer's round-robin order, a snapshot request while ``SNAP_BUSY`` is
   set, and a counter event in the snapshot's cycle depend on timing that the
   bench doesn't control, so they are not checked.
@@ -265,39 +266,38 @@ Not covered here
 Results
 -------
 
-We ran the twelve runs on the RTL at commit 0663f7f, in the two-state and the
-four-state simulation, with the same outcome in both.
+We ran the twelve runs on the RTL at commit bfd8277, in the two-state and the
+four-state simulation. All twelve pass in both.
 
-==================  ======  ==========  ==========  ===============================================
-run                 result  2-state     4-state     first failing check or figure
-==================  ======  ==========  ==========  ===============================================
-``workload``        pass    0.63 s      1.42 s      ``decisions_per_cycle`` 4.000000
-``unbalanced``      pass    0.60 s      1.18 s      ``starved_cycles`` 2891
-``busy_runs``       pass    1.09 s      1.20 s
-``stripe_turn``     pass    0.49 s      1.16 s
-``coder_states``    pass    2.01 s      1.45 s
-``byteout``         pass    0.92 s      1.15 s
-``contexts``        pass    0.38 s      1.00 s
-``apb_reset``       fail    0.03 s      0.19 s      the read of ``CTRL`` in the first APB cycle
-                                                    after the power-up reset gives 0x00000000,
-                                                    not 0x00000F00
-``core_reset``      pass    0.69 s      1.18 s
-``segment_ends``    pass    1.28 s      1.04 s
-``backpressure``    pass    1.68 s      1.29 s
-``control_change``  pass    0.74 s      0.97 s
-==================  ======  ==========  ==========  ===============================================
+==================  ======  ==========  ==========  ===========  ==================================
+run                 result  2-state     4-state     clk cycles   figure
+==================  ======  ==========  ==========  ===========  ==================================
+``workload``        pass    0.45 s      1.58 s      6,971        ``decisions_per_cycle`` 4.000000
+``unbalanced``      pass    0.60 s      1.27 s      6,571        ``starved_cycles`` 2891
+``busy_runs``       pass    0.92 s      1.33 s      10,379
+``stripe_turn``     pass    0.50 s      1.12 s      7,203
+``coder_states``    pass    1.59 s      1.78 s      17,651
+``byteout``         pass    3.00 s      1.91 s      28,459
+``contexts``        pass    0.53 s      1.19 s      5,763
+``apb_reset``       pass    0.66 s      1.03 s      7,363
+``core_reset``      pass    0.45 s      0.85 s      6,635
+``segment_ends``    pass    1.29 s      1.23 s      12,179
+``backpressure``    pass    2.30 s      1.75 s      23,995
+``control_change``  pass    0.69 s      1.30 s      8,203
+==================  ======  ==========  ==========  ===========  ==================================
 
 The two-state times exclude the build (about 50 seconds), and the four-state
-times include the compile. The twelve runs take about 11 seconds together in
-the two-state simulation, inside the 40-second budget. The longest is
-``backpressure`` with about 24,000 ``clk`` cycles.
+times include the compile. The twelve runs take about 13 seconds together in
+the two-state simulation, inside the 40-second budget.
 
-The ``apb_reset`` miss is the first access after an APB reset. With a wait of
-eight APB cycles before each of those reads, every other check in the run
-passes, so the registers do hold their reset values once the reset has
-settled. The other runs start their register checks eight APB cycles after
-the power-up reset, so that this one fault shows in ``apb_reset`` alone and
-doesn't hide what the other runs check.
+On the RTL at commit 0663f7f, ``apb_reset`` failed. The ``CTRL`` read in the
+first APB cycle after the power-up reset gave 0x00000000 instead of
+0x00000F00, with ``apb_pready`` already high. With a wait of eight APB cycles
+before that read the rest of the run passed. Commit 8658bf7 changed the
+register block so that a read waiting for the reset synchronizer returns its
+data, and the run has passed since. The other runs start their register
+checks eight APB cycles after the power-up reset, so that a fault of the
+first access shows in ``apb_reset`` alone and doesn't hide the other checks.
 
 Each kind of check was seen to fail once: a flipped payload bit, a segment
 one byte too long and a wrong stripe number in copies of the ``workload``
