@@ -20,7 +20,7 @@ module blic_distributor (
   output logic [3:0]   ctl_ctx_keep
 );
 
-  localparam int CREDIT_BITS = 10;
+  localparam int CREDIT_BITS = 4;         // a lane holds at most ten credits out
 
   logic local_rst_n;
 
@@ -219,6 +219,9 @@ module blic_distributor (
     always_ff @(posedge clk) begin
       if (local_rst_n && capture_valid) begin
         assert (credits[k] != '0);
+      end
+      if (local_rst_n && credit_in[k]) begin
+        assert (credits[k] != '1);
       end
     end
   end

@@ -47,7 +47,7 @@ module blic_distributor_tb;
   int stripe_rows = 0;
 
   // Lane model: credits, words in flight and words received
-  int lane_credits [4] = '{3, 2, 6, 40};  // initial credits, raised after the reset
+  int lane_credits [4] = '{3, 2, 6, 10};  // initial credits, raised after the reset
   int returned     [4];
   int received     [4];
   int owed         [4];                   // credits to return
@@ -175,7 +175,7 @@ module blic_distributor_tb;
           pix_credit[k] <= 1'b1;
           returned[k]++;
           owed[k]--;
-          return_delay[k] = ((lane_credits[k] > 30) || (lane_delay >= 0)) ? 0 : $urandom_range(0, 3);
+          return_delay[k] = (lane_delay >= 0) ? 0 : $urandom_range(0, 3);
         end
       end
     end
@@ -293,7 +293,8 @@ module blic_distributor_tb;
     expect_ctrl.delete();
     beat_position = 0;
     row_position = 0;
-    lane_credits = '{260, 260, 260, 260};
+    lane_credits = '{10, 10, 10, 10};
+    lane_delay = 0;
     @(negedge clk);
     rst_n = 1'b1;
     firsts_before = first_beats;
@@ -302,11 +303,11 @@ module blic_distributor_tb;
       fail("no stripe after the core reset");
     end
 
-    // With ample credits every offered beat is taken
+    // With credits returned at once every offered beat is taken
     beats_before = accepted_beats;
     wait_edges(400);
     if (accepted_beats - beats_before < 400) begin
-      fail($sformatf("%0d beats in 400 cycles with ample credits", accepted_beats - beats_before));
+      fail($sformatf("%0d beats in 400 cycles with credits returned at once", accepted_beats - beats_before));
     end
 
     // Ten credits and a lane that returns each one four edges after the
