@@ -87,7 +87,8 @@ The counters run on ``clk``, count from zero after a core reset, and wrap at
 every counter and its active configuration in one cycle, and the copy then
 crosses to the APB side. ``SNAP_BUSY`` clears and ``SNAP_VALID`` sets once
 the snapshot registers hold the copy. A snapshot request while ``SNAP_BUSY``
-is set is ignored.
+is set is ignored. The snapshot registers read zero while ``SNAP_VALID`` is
+clear, which it is after either reset until the first snapshot completes.
 
 Resets of one domain
 --------------------
@@ -180,7 +181,8 @@ reset, and 256 more at the end of each coded row), and no credit leaves while
 a word waits in the write buffer. The distributor counts the credits and sends
 at most one word per credit. A word a cycle is sustained when the
 distributor's word reaches the lane's port register at most six edges after
-the credit pulse that allowed it (the distributor takes four). A stripe's first word is the first word after the reset or after a
+the credit pulse that allowed it (the distributor takes five, because it
+registers the returned credits first). A stripe's first word is the first word after the reset or after a
 word with ``pix_last``.
 
 A lane that codes a stripe sends its segment as code words. A disabled lane's
