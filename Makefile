@@ -4,6 +4,7 @@ CORNER ?= SS
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
