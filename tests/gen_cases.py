@@ -445,7 +445,7 @@ def candidate_rows(rng, kinds):
 
 def search_rows(rng, lane_kinds, row_count, stripe_rows, score):
     # Greedy choice, row by row and lane by lane, of the candidate with the
-    # best gain per decision; a blank row is taken when nothing gains.
+    # best gain per decision. A blank row is taken when nothing gains.
     searches = [LaneSearch(stripe_rows) for _ in lane_kinds]
     found = [set() for _ in lane_kinds]
     chosen = [[] for _ in lane_kinds]
@@ -773,7 +773,7 @@ def apb_reset():
         case.read(CTRL, CTRL_RESET)
         case.check_registers_after_reset()
 
-        # the stripe in flight ends with the old settings; ENABLE is now clear
+        # old settings to the stripe's end, then ENABLE is clear
         case.wait_beat(end, 20000)
         case.wait_pclk(40)
         case.release(end + 1)
