@@ -33,16 +33,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "blic_tb",
-    "files": ["tb/blic_tb.sv"],
+    "files": [
+      "tb/blic_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -57,18 +79,41 @@
       "+test=segment_ends",
       "+test=backpressure",
       "+test=control_change"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/blic_model.py",
   "macros": [
-    {"name": "fakeram7_256x32"},
-    {"name": "fakeram7_64x28", "model": ["models/fakeram7_64x28.sv"]},
-    {"name": "fakeram_256x64"},
-    {"name": "blic_lane"}
+    {
+      "name": "fakeram7_256x32"
+    },
+    {
+      "name": "fakeram7_64x28",
+      "model": [
+        "models/fakeram7_64x28.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x64"
+    },
+    {
+      "name": "blic_lane"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/blic.sdc"]},
-  "goal": {"figure": "bench_decisions_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/blic.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
