@@ -1,0 +1,88 @@
+Floorplan, power and clocking
+=============================
+
+The lane is hardened once and placed four times in a row along the north of
+the die. A band along the south holds the top's own logic in the order of its
+data flow, from the rasterizer pins in the west to the link pins in the east.
+The sizes below are derived from the first synthesis and placement, not from
+the plan's estimates, and they set the die outline.
+
+Lane
+----
+
+The lane's core is sized for 54% utilization of cells, taps and macros after
+the scan swap.
+
+===========================  ==========  =======================================
+item                         area (um2)  source
+===========================  ==========  =======================================
+cells after synthesis        2,252       lane synthesis, 14,109 cells
+scan swap (DFFHQN to SDFH)   281         3,857 flops
+taps                         46          floorplan
+row SRAMs, 4 x fakeram7      1,404       4 x 351 um2
+context SRAM, fakeram7       88          64x28
+total at placement           4,071
+core at 54%                  7,537       70.85 x 106.38 um
+===========================  ==========  =======================================
+
+With a 1.08 um ring on each side the lane outline is 73.01 x 108.54 um. The
+height is 1.5 times the width, so that two row SRAMs stand on each long edge
+with their pins facing the centre and the logic between them. The context
+SRAM sits on the east edge below them, next to the coder. All 125 signal pins
+are on the south edge on M5, the pixel pins at the west end and the code pins
+at the east end, facing the band. The lane routes on M1 to M5. Its grid has
+M1 and M2 rails and M5 straps, which are also its supply pins.
+
+Placement then added repair buffers and the ``scan_en`` tree, and the placed
+lane holds 16,189 cells at 54.97%.
+
+Top
+---
+
+====================  ==========  ==============================================
+item                  size (um)   derivation
+====================  ==========  ==============================================
+lanes                 4 x 73.01   four lane outlines in a row
+channels              3 x 10      between the lanes, wires only
+edge strips           2 x 5       west and east of the outer lanes, wires only
+die width             334.37      sum of the above and the core ring
+band                  50          south strip for the top's logic and buffers
+die height            162.00      lane height, band and ring
+====================  ==========  ==============================================
+
+The die is 2.06 times as wide as tall. The channels and the edge strips carry
+wires only and have hard placement blockages, because rows shorter than 14 um
+beside a macro get no tap (DR-11). The channels are 10 um, inside the 12 um
+limit.
+
+In the band the distributor stands at the west end behind the rasterizer
+pins, the pixel bus runs east under the lanes' south edges, the counters and
+APB registers sit at the south centre, and the four 256x64 byte buffers stand
+at the east end in two back-to-back pairs with the framer and the link pins.
+APB, clocks, resets and scan pins are on the south edge, with ``scan_en`` at
+its centre so that its tree reaches the four lanes evenly.
+
+The top routes to M7. Its grid adds M6 and M7 straps over the whole die,
+joins each lane's M5 straps from M6, and gives the band M5 straps of its own,
+because M6 runs parallel to the band's rails.
+
+Power
+-----
+
+The static IR-drop limit of 2% is shared as 1% for the lane and 1% for the
+top, because the drops add. The analysis uses 2.0 mW per 256x32, 3.0 mW per
+256x64 and 1.0 mW per 64x28 SRAM. The sign-off command adds these to the
+fakeram Liberty's own clock-pin energy of 1.345 pJ an edge, about 2.15 mW per
+macro at 800 MHz, so the analysis is high by about 10.8 mW in a lane and
+8.6 mW at the top (DR-10).
+
+Clocking
+--------
+
+``clk`` reaches every lane through its south-edge pin and the top's tree,
+which is balanced against each lane's insertion delay from its timing view.
+The lane's tree drives about 3,900 flops, 330 ICG cells and five SRAM clock
+pins. ``apb_pclk`` drives only the APB registers, its half of ``blic_cdc`` and
+its reset synchronizer at the south centre. Port registers at the west, east
+and south edges must see the clock within 5% of the period of the mean
+arrival.
