@@ -1,0 +1,145 @@
+include tools/checks.mk
+
+CHECK_DIR := build/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_SRAM_MODELS := models/fakeram7_256x32.sv models/fakeram7_64x28.sv models/fakeram_256x64.sv
+CHECK_RTL_MODELS := $(CHECK_SRAM_MODELS) models/ICGx1_ASAP7_75t_R.sv
+check_abs = $(foreach file,$(1),$(abspath $(file)))
+check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+
+# DATA
+# A level's final netlist, DEF and parasitics come from its sign-off run once
+# there is one, and the placed layout stands in until then. Parasitics are
+# read only when both levels are final.
+SIGNOFF_LANE := build/signoff/blic_lane
+SIGNOFF_TOP := build/signoff/blic
+LANE_FINAL := $(wildcard $(SIGNOFF_LANE)/layout/final.v)
+TOP_FINAL := $(wildcard $(SIGNOFF_TOP)/layout/final.v)
+CHECK_LANE_NETLIST ?= $(or $(LANE_FINAL),build/blic_lane/place/blic_lane.v)
+CHECK_TOP_NETLIST ?= $(or $(TOP_FINAL),build/blic/place/blic.v)
+CHECK_LANE_DEF ?= $(if $(LANE_FINAL),$(SIGNOFF_LANE)/layout/final.def,build/blic_lane/place/blic_lane.def)
+CHECK_TOP_DEF ?= $(if $(TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,build/blic/place/blic.def)
+CHECK_SPEF ?= $(if $(and $(LANE_FINAL),$(TOP_FINAL)),yes)
+CHECK_LANE_LEF ?= build/blic_lane/abstract/blic_lane.lef
+
+# result NAME LOG
+# Passes on a zero exit and the check's own PASS line, and prints its lines.
+check_result = grep -h '^$(1) \(PASS\|FAIL\)' $(2) || echo "$(1) FAIL: no result, see $(2)"; \
+  [ $$status -eq 0 ] && ! grep -q '^$(1) FAIL' $(2) && grep -q '^$(1) PASS' $(2)
+
+.PHONY: checks checks-refuse check-flat check-port-clocks check-scan check-four-state check-latency \
+  check-layout check-ir check-flat-sessions
+checks: check-flat check-port-clocks check-scan check-four-state check-latency check-layout check-ir
+
+# FLAT TIMING
+# flat_session CORNER MODE TOP_NETLIST FOLDER
+flat_session = mkdir -p $(4) && CORNER=$(1) MODE=$(2) OUT=$(4) LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(3) \
+  TOP_SPEF=$(if $(CHECK_SPEF),$(SIGNOFF_TOP)/parasitics/$(1).spef) \
+  LANE_SPEF=$(if $(CHECK_SPEF),$(SIGNOFF_LANE)/parasitics/$(1).spef) \
+  $(CHECK_TIMER) scripts/checks/flat_timing.tcl >$(4).log 2>&1 || \
+  { tail -5 $(4).log; echo "FLAT TIMING FAIL: the $(1) $(2) session stopped, see $(4).log"; exit 1; }
+
+FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift TT_func
+
+check-flat-sessions:
+	rm -rf $(CHECK_DIR)/flat
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))),$(CHECK_TOP_NETLIST),$(CHECK_DIR)/flat/$(session)) &&) true
+
+check-flat: check-flat-sessions
+	python3 scripts/checks/flat_verdict.py timing --setup $(CHECK_DIR)/flat/SS_func $(CHECK_DIR)/flat/SS_shift \
+	  --hold $(CHECK_DIR)/flat/FF_func $(CHECK_DIR)/flat/FF_shift
+
+check-port-clocks: check-flat-sessions
+	python3 scripts/checks/flat_verdict.py port-clocks --corners $(addprefix $(CHECK_DIR)/flat/,SS_func TT_func FF_func)
+
+# SCAN SHIFT
+# The kit models only the regular threshold, so the other two get renamed
+# copies for the run. The empty models stand for taps and fill.
+CHECK_CELLS := $(CHECK_DIR)/cells
+CHECK_CELL_FILES := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_OA_RVT_TT_201020 \
+  asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 empty
+
+$(CHECK_CELLS)/cells.f:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(foreach file,$(CHECK_CELL_FILES),cp $(CHECK_PLATFORM)/verilog/stdcell/$(file).v $(@D)/ && \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(@D)/$(file).v >$(@D)/L_$(file).v && \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(@D)/$(file).v >$(@D)/SL_$(file).v && ) true
+	ls $(abspath $(@D))/*.v >$@
+
+# scan_shift FOLDER LANE_NETLIST TOP_NETLIST
+scan_shift = mkdir -p $(1)/lane $(1)/top && \
+  python3 scripts/checks/scan_chains.py --netlist $(2) --chains 4 --out $(1)/lane/chains.txt && \
+  { $(call check_gate_sim,$(1)/lane,scan_shift_tb,$$(cat $(CHECK_CELLS)/cells.f) $(call check_abs,$(CHECK_SRAM_MODELS) $(2) scripts/checks/scan_shift_tb.sv),LANE,+chains=$(abspath $(1))/lane/chains.txt); \
+    status=$$?; $(call check_result,SCAN SHIFT,$(1)/lane/sim.log); } && \
+  python3 scripts/checks/scan_chains.py --netlist $(3) --lane-netlist $(2) --chains 20 --out $(1)/top/chains.txt && \
+  { $(call check_gate_sim,$(1)/top,scan_shift_tb,$$(cat $(CHECK_CELLS)/cells.f) $(call check_abs,$(CHECK_SRAM_MODELS) $(2) $(3) scripts/checks/scan_shift_tb.sv),,+chains=$(abspath $(1))/top/chains.txt); \
+    status=$$?; $(call check_result,SCAN SHIFT,$(1)/top/sim.log); }
+
+check-scan: $(CHECK_CELLS)/cells.f
+	$(call scan_shift,$(CHECK_DIR)/scan,$(CHECK_LANE_NETLIST),$(CHECK_TOP_NETLIST))
+
+# FOUR-STATE OUTPUTS AND LATENCY
+check-four-state:
+	$(call check_sim,$(CHECK_DIR)/four_state,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(check_rtl) scripts/checks/four_state_tb.sv)); \
+	  status=$$?; $(call check_result,FOUR STATE,$(CHECK_DIR)/four_state/sim.log)
+
+check-latency:
+	$(call check_sim,$(CHECK_DIR)/latency,latency_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(check_rtl) scripts/checks/latency_tb.sv)); \
+	  status=$$?; $(call check_result,LATENCY,$(CHECK_DIR)/latency/sim.log)
+
+# LAYOUT TARGETS AND IR DROP
+CHECK_LEFS := $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram7_256x32 fakeram7_64x28 fakeram_256x64,$(CHECK_PLATFORM)/lef/$(sram).lef)
+
+check-layout:
+	python3 scripts/checks/layout_targets.py $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE_LEF)) \
+	  --lane-def $(CHECK_LANE_DEF) $(if $(wildcard $(CHECK_TOP_DEF)),--top-def $(CHECK_TOP_DEF))
+
+check-ir:
+	python3 scripts/checks/ir_split.py --lane-run $(SIGNOFF_LANE) --top-run $(SIGNOFF_TOP)
+
+# REFUSALS
+# Each check must fail on a known bad input.
+.PHONY: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
+  check-latency-refuses check-layout-refuses check-ir-refuses
+checks-refuse: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
+  check-latency-refuses check-layout-refuses check-ir-refuses
+
+BAD_DIR := $(CHECK_DIR)/bad
+
+check-flat-refuses:
+	rm -rf $(BAD_DIR)/flat && mkdir -p $(BAD_DIR)/flat
+	python3 tests/checks/bad_netlist.py slow_lane_input $(CHECK_TOP_NETLIST) $(BAD_DIR)/flat/blic.v
+	$(call flat_session,SS,func,$(BAD_DIR)/flat/blic.v,$(BAD_DIR)/flat/SS_func)
+	python3 scripts/checks/flat_verdict.py timing --setup $(BAD_DIR)/flat/SS_func --hold $(BAD_DIR)/flat/SS_func \
+	  >$(BAD_DIR)/flat/verdict.txt; status=$$?; cat $(BAD_DIR)/flat/verdict.txt; [ $$status -ne 0 ]
+	grep -q '^FLAT TIMING FAIL: setup SS func -' $(BAD_DIR)/flat/verdict.txt
+
+check-port-clocks-refuses:
+	! python3 scripts/checks/flat_verdict.py port-clocks --corners $(addprefix tests/checks/port_clocks/,SS TT FF)
+
+check-scan-refuses: $(CHECK_CELLS)/cells.f
+	rm -rf $(BAD_DIR)/scan && mkdir -p $(BAD_DIR)/scan
+	python3 tests/checks/bad_netlist.py cut_scan_enable $(CHECK_LANE_NETLIST) $(BAD_DIR)/scan/blic_lane.v
+	! { $(call scan_shift,$(BAD_DIR)/scan,$(BAD_DIR)/scan/blic_lane.v,$(CHECK_TOP_NETLIST)); }
+	grep -q '^SCAN SHIFT FAIL: lane' $(BAD_DIR)/scan/lane/sim.log
+
+check-four-state-refuses:
+	python3 tests/checks/bad_rtl.py frame_end_reset --out $(BAD_DIR)/frame_end_reset
+	! { $(call check_sim,$(BAD_DIR)/frame_end_reset/sim,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS)) $$(cat $(BAD_DIR)/frame_end_reset/rtl.f) $(abspath scripts/checks/four_state_tb.sv)); \
+	  status=$$?; $(call check_result,FOUR STATE,$(BAD_DIR)/frame_end_reset/sim/sim.log); }
+	grep -q '^FOUR STATE FAIL: [0-9]* unknown' $(BAD_DIR)/frame_end_reset/sim/sim.log
+
+check-latency-refuses:
+	python3 tests/checks/bad_rtl.py late_pixel_words --out $(BAD_DIR)/late_pixel_words
+	! { $(call check_sim,$(BAD_DIR)/late_pixel_words/sim,latency_tb,$(call check_abs,$(CHECK_RTL_MODELS)) $$(cat $(BAD_DIR)/late_pixel_words/rtl.f) $(abspath scripts/checks/latency_tb.sv)); \
+	  status=$$?; $(call check_result,LATENCY,$(BAD_DIR)/late_pixel_words/sim/sim.log); }
+	grep -q '^LATENCY FAIL' $(BAD_DIR)/late_pixel_words/sim/sim.log
+
+check-layout-refuses:
+	! python3 scripts/checks/layout_targets.py $(addprefix --lef ,$(CHECK_LEFS) tests/checks/layout/lane_outline.lef) \
+	  --lane-def tests/checks/layout/bad_lane.def --top-def tests/checks/layout/bad_top.def
+
+check-ir-refuses:
+	! python3 scripts/checks/ir_split.py --lane-run tests/checks/ir_split/lane --top-run tests/checks/ir_split/top

@@ -1,0 +1,154 @@
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out $::env(OUT)
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+file mkdir $out
+
+# NETLISTS AND VIEWS
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design blic
+
+# PARASITICS
+set parasitics none
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+  foreach instance $lanes {
+    read_spef -path $instance $::env(LANE_SPEF)
+  }
+  set parasitics extracted
+}
+
+# CONSTRAINTS
+# The top's SDC derates only the top's own SRAM, so the lanes' SRAMs get the
+# 10% of the lane's SDC here.
+read_sdc constraints/blic_$mode.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+
+# CLOCK TREE
+# Before the tree is built a clock net carries thousands of clock pins, and
+# propagating through it would time every flop behind one huge slew. Clocks
+# stay ideal until both levels have a tree.
+proc clock_loads {net_name} {
+  return [llength [get_pins -quiet -of_objects [get_nets $net_name] -filter direction==input]]
+}
+set clock_loads [clock_loads clk]
+foreach instance $lanes {
+  set clock_loads [expr {max($clock_loads, [clock_loads $instance/clk])}]
+}
+set tree [expr {$clock_loads <= 32}]
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
+
+# SLACK
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
+report_checks -path_delay max -through [get_pins u_lane*/*] -group_path_count 5 -digits 1 > $out/setup_lane_pins.rpt
+report_checks -path_delay min -through [get_pins u_lane*/*] -group_path_count 5 -digits 1 > $out/hold_lane_pins.rpt
+
+# PORT REGISTERS
+# A register is a port register when a top port or a lane pin reaches its
+# data input, or when its output reaches one. Its clock arrival is taken at
+# its clock pin, late and rising.
+proc clock_pin {pin} {
+  set inst [get_cells -of_objects $pin]
+  return [get_pins -quiet [get_full_name $inst]/CLK]
+}
+
+# The late arrival of the clock's rising edge, as the timer reports it.
+proc clock_arrival {pin clock} {
+  sta::redirect_string_begin
+  report_arrival $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> arrival]} {
+    error "no rising arrival of $clock at [get_full_name $pin]:\n$text"
+  }
+  return $arrival
+}
+
+proc capture_registers {sources} {
+  set found {}
+  foreach pin [get_fanout -from $sources -endpoints_only] {
+    lappend found {*}[clock_pin $pin]
+  }
+  return $found
+}
+
+proc launch_registers {sinks} {
+  set found {}
+  foreach pin [get_fanin -to $sinks -startpoints_only] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+set lane_inputs {}
+set lane_outputs {}
+foreach instance $lanes {
+  foreach pin [get_pins $instance/*] {
+    if {[regexp {/(clk|rst_n|scan_.*)$} [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend lane_inputs $pin
+    } else {
+      lappend lane_outputs $pin
+    }
+  }
+}
+
+set groups [dict create]
+dict set groups clk [concat \
+  [capture_registers [get_ports {rast_data* rast_valid link_ready}]] \
+  [launch_registers [get_ports {rast_ready link_data* link_valid link_frame_end}]] \
+  [capture_registers $lane_inputs] [launch_registers $lane_inputs] \
+  [capture_registers $lane_outputs] [launch_registers $lane_outputs]]
+dict set groups apb_pclk [concat \
+  [capture_registers [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]] \
+  [launch_registers [get_ports {apb_prdata* apb_pready apb_pslverr}]]]
+
+set arrivals [open $out/port_arrivals.txt w]
+set result [open $out/result.txt w]
+puts $result "corner $corner"
+puts $result "mode $mode"
+puts $result "parasitics $parasitics"
+puts $result "clock_tree $tree"
+puts $result "clock_port_loads $clock_loads"
+puts $result "setup_ps [format %.1f $setup]"
+puts $result "hold_ps [format %.1f $hold]"
+foreach clock [dict keys $groups] {
+  set period [get_property [get_clocks $clock] period]
+  set pins [dict create]
+  foreach pin [dict get $groups $clock] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set values {}
+  foreach name [lsort [dict keys $pins]] {
+    set arrival [clock_arrival [dict get $pins $name] $clock]
+    lappend values $arrival
+    puts $arrivals "$clock [format %.1f $arrival] $name"
+  }
+  set count [llength $values]
+  set mean [expr {$count ? [tcl::mathop::+ {*}$values] / $count : 0.0}]
+  set spread 0.0
+  foreach value $values {
+    set spread [expr {max($spread, abs($value - $mean))}]
+  }
+  puts $result "${clock}_period_ps [format %.1f $period]"
+  puts $result "${clock}_port_registers $count"
+  puts $result "${clock}_mean_arrival_ps [format %.1f $mean]"
+  puts $result "${clock}_max_offset_ps [format %.1f $spread]"
+}
+close $arrivals
+close $result
