@@ -80,9 +80,13 @@ check-scan: $(CHECK_CELLS)/cells.f
 	$(call scan_shift,$(CHECK_DIR)/scan,$(CHECK_LANE_NETLIST),$(CHECK_TOP_NETLIST))
 
 # FOUR-STATE OUTPUTS AND LATENCY
-check-four-state:
-	$(call check_sim,$(CHECK_DIR)/four_state,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(check_rtl) scripts/checks/four_state_tb.sv)); \
-	  status=$$?; $(call check_result,FOUR STATE,$(CHECK_DIR)/four_state/sim.log)
+# The netlists run behind the RTL, because a register that the RTL resets
+# can still come out of synthesis without its reset.
+check-four-state: $(CHECK_CELLS)/cells.f
+	$(call check_sim,$(CHECK_DIR)/four_state/rtl,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(check_rtl) scripts/checks/four_state_tb.sv)); \
+	  status=$$?; $(call check_result,FOUR STATE,$(CHECK_DIR)/four_state/rtl/sim.log)
+	$(call check_gate_sim,$(CHECK_DIR)/four_state/netlist,four_state_tb,$$(cat $(CHECK_CELLS)/cells.f) $(call check_abs,$(CHECK_SRAM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) scripts/checks/four_state_tb.sv),,+design=netlist); \
+	  status=$$?; $(call check_result,FOUR STATE,$(CHECK_DIR)/four_state/netlist/sim.log)
 
 check-latency:
 	$(call check_sim,$(CHECK_DIR)/latency,latency_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(check_rtl) scripts/checks/latency_tb.sv)); \
@@ -129,7 +133,7 @@ check-four-state-refuses:
 	python3 tests/checks/bad_rtl.py frame_end_reset --out $(BAD_DIR)/frame_end_reset
 	! { $(call check_sim,$(BAD_DIR)/frame_end_reset/sim,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS)) $$(cat $(BAD_DIR)/frame_end_reset/rtl.f) $(abspath scripts/checks/four_state_tb.sv)); \
 	  status=$$?; $(call check_result,FOUR STATE,$(BAD_DIR)/frame_end_reset/sim/sim.log); }
-	grep -q '^FOUR STATE FAIL: [0-9]* unknown' $(BAD_DIR)/frame_end_reset/sim/sim.log
+	grep -q '^FOUR STATE FAIL: RTL, [0-9]* unknown' $(BAD_DIR)/frame_end_reset/sim/sim.log
 
 check-latency-refuses:
 	python3 tests/checks/bad_rtl.py late_pixel_words --out $(BAD_DIR)/late_pixel_words

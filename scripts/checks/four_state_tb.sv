@@ -134,7 +134,10 @@ module four_state_tb;
     return random_state;
   endfunction
 
+  string design_name = "RTL";
+
   initial begin
+    void'($value$plusargs("design=%s", design_name));
     repeat (16) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -165,11 +168,11 @@ module four_state_tb;
     checking = 1'b0;
     $display("four-state: %0d core and %0d APB edges, %0d beats in, %0d link words out", core_checks, apb_checks, beats, link_words);
     if (unknowns == 0 && link_words > 0)
-      $display("FOUR STATE PASS: no unknown output in %0d core cycles", core_checks);
+      $display("FOUR STATE PASS: %s, no unknown output in %0d core cycles", design_name, core_checks);
     else if (unknowns == 0)
-      $display("FOUR STATE FAIL: the traffic sent no link word, so the data outputs were not seen");
+      $display("FOUR STATE FAIL: %s, the traffic sent no link word, so the data outputs were not seen", design_name);
     else
-      $display("FOUR STATE FAIL: %0d unknown output samples in %0d core cycles", unknowns, core_checks);
+      $display("FOUR STATE FAIL: %s, %0d unknown output samples in %0d core cycles", design_name, unknowns, core_checks);
     $finish;
   end
 
