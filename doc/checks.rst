@@ -54,7 +54,8 @@ constraints are the sign-off SDC of the mode. The lanes' SRAMs get the 10%
 derate of the lane's own SDC, because the top's SDC derates only its own
 SRAM. One session is run for each corner and mode (SS and FF in both modes,
 and TT in ``func`` for the port clocks). Setup is judged at SS and hold at
-FF. The sessions also write the worst paths through lane pins.
+FF. Once parasitics are read, every driver must carry them, or the check
+fails. The sessions also write the worst paths through lane pins.
 
 Port-register clocks
 ~~~~~~~~~~~~~~~~~~~~

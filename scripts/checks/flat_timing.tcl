@@ -24,6 +24,20 @@ if {$::env(TOP_SPEF) ne ""} {
   set parasitics extracted
 }
 
+# Every driver must carry parasitics once they are read.
+set unannotated 0
+if {$parasitics eq "extracted"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  foreach kind {unannotated {partially unannotated}} {
+    if {![regexp "Found (\\d+) $kind drivers" $text -> count]} {
+      error "unparsed annotation report:\n$text"
+    }
+    incr unannotated $count
+  }
+}
+
 # CONSTRAINTS
 # The top's SDC derates only the top's own SRAM, so the lanes' SRAMs get the
 # 10% of the lane's SDC here.
@@ -123,6 +137,7 @@ set result [open $out/result.txt w]
 puts $result "corner $corner"
 puts $result "mode $mode"
 puts $result "parasitics $parasitics"
+puts $result "unannotated_drivers $unannotated"
 puts $result "clock_tree $tree"
 puts $result "clock_port_loads $clock_loads"
 puts $result "setup_ps [format %.1f $setup]"

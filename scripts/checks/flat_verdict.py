@@ -46,7 +46,10 @@ def timing(args):
     worst_hold = min(number(r, "hold_ps") for r in hold)
     parts = [f"setup {r['corner']} {r['mode']} {number(r, 'setup_ps'):+.1f} ps" for r in setup]
     parts += [f"hold {r['corner']} {r['mode']} {number(r, 'hold_ps'):+.1f} ps" for r in hold]
-    passed = worst_setup >= 0 and worst_hold >= 0
+    unannotated = max(int(number(r, "unannotated_drivers")) for r in setup + hold)
+    if unannotated:
+        parts.append(f"up to {unannotated} drivers without parasitics")
+    passed = worst_setup >= 0 and worst_hold >= 0 and unannotated == 0
     print(f"FLAT TIMING {'PASS' if passed else 'FAIL'}: {', '.join(parts)} ({data_note(setup + hold)})")
     return passed
 
