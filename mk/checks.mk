@@ -22,7 +22,7 @@ CHECK_TOP_DEF ?= $(if $(TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,build/blic/pl
 CHECK_SPEF ?= $(if $(and $(LANE_FINAL),$(TOP_FINAL)),yes)
 CHECK_LANE_LEF ?= build/blic_lane/abstract/blic_lane.lef
 
-# result NAME LOG
+# check_result NAME LOG
 # Passes on a zero exit and the check's own PASS line, and prints its lines.
 check_result = grep -h '^$(1) \(PASS\|FAIL\)' $(2) || echo "$(1) FAIL: no result, see $(2)"; \
   [ $$status -eq 0 ] && ! grep -q '^$(1) FAIL' $(2) && grep -q '^$(1) PASS' $(2)
