@@ -144,6 +144,31 @@ foreach domain $domains {
 close $chain_report
 puts "Stitched $chain chains over [llength $domains] clock domains"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low. They
+# are moved onto scan_en, so that shift reaches the flops behind them.
+set joined 0
+foreach gate [insts_of ICG*] {
+  set test_enable [$gate findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      remove_if_dangling [$driver getInst]
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $test_enable connect $scan_enable
+  incr joined
+}
+puts "Clock gates joined to scan_en: $joined"
+
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, so it is buffered here in
 # clusters along the same serpentine. The tree's buffers are kept out of
@@ -165,9 +190,9 @@ while {[llength $sinks] > $scan_tree_fanout} {
   set group 0
   for {set first 0} {$first < [llength $ordered]} {incr first $scan_tree_fanout} {
     set members [lrange $ordered $first [expr {$first + $scan_tree_fanout - 1}]]
-    set name "scan_en_tree_${tree_level}_$group"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_tree_buffer] $name]
+    set net [odb::dbNet_create $block "scan_en_tree_${tree_level}_$group"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_tree_buffer] \
+      "scan_en_buffer_${tree_level}_$group"]
     set x 0
     set y 0
     foreach iterm $members {
