@@ -13,11 +13,25 @@ CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 LANE := build/blic_lane/place
+LANE_ROUTE := build/blic_lane/route
+LANE_FINAL := build/blic_lane/final
 TOP := build/blic/place
+TOP_ROUTE := build/blic/route
+TOP_FINAL := build/blic/final
 LANE_ABSTRACT := build/blic_lane/abstract
 
 .PHONY: all lane-place lane-gpl lane-abstract top-place picture floorplan-check floorplan-check-refuses ci FORCE
+.PHONY: lane-cts lane-route lane-gds lane-views top-cts top-route top-gds signoff-layout
 all: lane-place
+
+# LAYOUT THREADS
+# Clock tree, routing and sign-off runs take eight cores of their own, clear
+# of the low cores that other jobs are pinned to.
+LAYOUT_THREADS ?= 8
+LAYOUT_CPUS ?= 7-14
+LAYOUT_TARGETS := lane-cts lane-route lane-gds lane-views top-cts top-route top-gds signoff-layout
+$(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
+$(LAYOUT_TARGETS): CPUS = $(LAYOUT_CPUS)
 
 # CONTENT SUMS
 # A stage depends on the sum of its inputs' contents, and the sum file is
@@ -30,7 +44,7 @@ all: lane-place
 
 # run_stage DESIGN SCRIPT STAGE [VARIABLES]
 run_stage = cd $(CURDIR) && mkdir -p $(dir $<)logs && \
-  DESIGN=$(1) RESULTS=$(dir $<) CORNER=$(CORNER) $(4) \
+  DESIGN=$(1) RESULTS=$(dir $<) CORNER=$(CORNER) HOOKS=$(PNR_HOOKS) $(4) \
   $(PNR) -log $(dir $<)logs/$(3).log flow/$(2).tcl >$(dir $<)logs/$(3).out 2>&1 || \
   { tail -30 $(dir $<)logs/$(3).out; exit 1; }
 
@@ -62,18 +76,52 @@ lane-gpl: $(LANE)/3_gpl.odb
 lane-place: $(LANE)/reports/summary.txt
 	cat $<
 
-# LANE ABSTRACT
-# Each corner's timing view is written in a session with that corner alone,
-# from the SDC without its driving cells, which would otherwise be counted
-# into every arc.
+# ROUTE STAGES
+# route_stages DESIGN PLACE ROUTE FINAL VARIABLES: clock tree, global and
+# detailed routing, the ECO on the routed database, then fill and the final
+# database, DEF, netlist and SPEF.
+define route_stages
+$(3)/5_cts.sum: $$(FLOW_COMMON) flow/cts.tcl $(2)/4_place.odb
+$(3)/5_cts.odb: $(3)/5_cts.sum
+	$$(call run_stage,$(1),cts,5_cts,$(5) SOURCE_DB=$(2)/4_place.odb)
+
+$(3)/6_grt.sum: $$(FLOW_COMMON) flow/global_route.tcl $(3)/5_cts.odb
+$(3)/6_grt.odb: $(3)/6_grt.sum
+	$$(call run_stage,$(1),global_route,6_grt,$(5))
+
+$(3)/7_route.sum: $$(FLOW_COMMON) flow/detail_route.tcl $$(PNR_HOOK_FILES) $(3)/6_grt.odb
+$(3)/7_route.odb: $(3)/7_route.sum
+	$$(call run_stage,$(1),detail_route,7_route,$(5))
+
+$(3)/8_eco.sum: $$(FLOW_COMMON) flow/eco.tcl $$(PNR_HOOK_FILES) $(3)/7_route.odb
+$(3)/8_eco.odb: $(3)/8_eco.sum
+	$$(call run_stage,$(1),eco,8_eco,$(5))
+
+$(4)/final.sum: $$(FLOW_COMMON) flow/finish.tcl $(3)/8_eco.odb
+$(4)/$(1).odb $(4)/$(1).def $(4)/$(1).v $(4)/$(1).spef &: $(4)/final.sum
+	$$(call run_stage,$(1),finish,final,$(5) SOURCE_DB=$(3)/8_eco.odb)
+endef
+
+$(eval $(call route_stages,blic_lane,$(LANE),$(LANE_ROUTE),$(LANE_FINAL),$(LANE_VARS)))
+
+lane-cts: $(LANE_ROUTE)/5_cts.odb
+	cat $(LANE_ROUTE)/reports/summary_cts.txt
+lane-route: $(LANE_FINAL)/blic_lane.def
+	cat $(LANE_FINAL)/reports/summary_final.txt
+
+# LANE VIEWS
+# The top sees the routed lane through its LEF and one Liberty view a
+# corner. Each view is written in a session with that corner alone, from the
+# SDC without its driving cells, which would otherwise be counted into every
+# arc.
 $(LANE_ABSTRACT)/views.sdc: constraints/blic_lane.sdc
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< >$@
 
-ABSTRACT_VARS = SDC=$(LANE_ABSTRACT)/views.sdc SOURCE_DB=$(LANE)/4_place.odb
+ABSTRACT_VARS = SDC=$(LANE_ABSTRACT)/views.sdc SOURCE_DB=$(LANE_FINAL)/blic_lane.odb SPEF=$(LANE_FINAL)/blic_lane.spef
 
 $(LANE_ABSTRACT)/SS.sum $(LANE_ABSTRACT)/TT.sum $(LANE_ABSTRACT)/FF.sum: \
-  $(FLOW_COMMON) flow/abstract.tcl $(LANE)/4_place.odb $(LANE_ABSTRACT)/views.sdc
+  $(FLOW_COMMON) flow/abstract.tcl $(LANE_FINAL)/blic_lane.odb $(LANE_FINAL)/blic_lane.spef $(LANE_ABSTRACT)/views.sdc
 $(LANE_ABSTRACT)/blic_lane_SS.lib $(LANE_ABSTRACT)/blic_lane.lef &: $(LANE_ABSTRACT)/SS.sum
 	$(call run_stage,blic_lane,abstract,abstract_SS,$(ABSTRACT_VARS) CORNER=SS)
 $(LANE_ABSTRACT)/blic_lane_TT.lib: $(LANE_ABSTRACT)/TT.sum
@@ -81,14 +129,15 @@ $(LANE_ABSTRACT)/blic_lane_TT.lib: $(LANE_ABSTRACT)/TT.sum
 $(LANE_ABSTRACT)/blic_lane_FF.lib: $(LANE_ABSTRACT)/FF.sum
 	$(call run_stage,blic_lane,abstract,abstract_FF,$(ABSTRACT_VARS) CORNER=FF)
 
-lane-abstract: $(LANE_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT)/blic_lane_$(corner).lib)
+LANE_VIEWS := $(LANE_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT)/blic_lane_$(corner).lib)
+lane-views lane-abstract: $(LANE_VIEWS)
 
 # TOP
 TOP_VARS = NETLIST=build/blic/synth/blic.v SDC=constraints/blic.sdc \
-  BLOCK_LEFS=$(LANE_ABSTRACT)/blic_lane.lef BLOCK_LIBS=$(LANE_ABSTRACT)/blic_lane_$(CORNER).lib
+  BLOCK_LEFS=$(LANE_ABSTRACT)/blic_lane.lef BLOCK_LIBS=$(LANE_ABSTRACT)/blic_lane_{corner}.lib
 
 $(TOP)/1_floorplan.sum: $(FLOW_COMMON) flow/top/floorplan.tcl flow/top/pdn.tcl flow/check_macros.tcl \
-  build/blic/synth/blic.v constraints/blic.sdc $(LANE_ABSTRACT)/blic_lane.lef $(LANE_ABSTRACT)/blic_lane_$(CORNER).lib
+  build/blic/synth/blic.v constraints/blic.sdc $(LANE_VIEWS)
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sum
 	$(call run_stage,blic,top/floorplan,1_floorplan,$(TOP_VARS))
 
@@ -111,6 +160,32 @@ $(TOP)/reports/summary.txt: $(TOP)/report.sum
 top-place: $(TOP)/reports/summary.txt
 	cat $<
 
+$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS)))
+
+top-cts: $(TOP_ROUTE)/5_cts.odb
+	cat $(TOP_ROUTE)/reports/summary_cts.txt
+top-route: $(TOP_FINAL)/blic.def
+	cat $(TOP_FINAL)/reports/summary_final.txt
+
+# GDS
+# Cells stay instances of the kit's layouts, and the lanes are merged in
+# from their own GDS. The SRAMs have no layout in the kit and keep their LEF
+# pins. LEF paths are given whole, so that vias keep their shapes wherever
+# the DEF lies.
+GDS_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream = klayout -zz -rd tech=$(GDS_TECH) -rd def=$< -rd lefs="$(1)" -rd gds="$(2)" -rd out=$@ \
+  -r flow/stream_gds.py >$@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(LANE_FINAL)/blic_lane.gds: $(LANE_FINAL)/blic_lane.def flow/stream_gds.py
+	$(call stream,$(CELL_LEFS),$(CELL_GDS))
+
+$(TOP_FINAL)/blic.gds: $(TOP_FINAL)/blic.def flow/stream_gds.py $(LANE_FINAL)/blic_lane.gds
+	$(call stream,$(CELL_LEFS) $(LANE_ABSTRACT)/blic_lane.lef,$(CELL_GDS) $(LANE_FINAL)/blic_lane.gds)
+
+lane-gds: $(LANE_FINAL)/blic_lane.gds $(LANE_FINAL)/blic_lane.png
+top-gds: $(TOP_FINAL)/blic.gds $(TOP_FINAL)/blic.png
+
 # PICTURES
 draw = DEF=$< PNG=$@ WIDTH=$(2) LEFS="$(1)" QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit scripts/layout_picture.tcl >$@.log 2>&1 || { tail -5 $@.log; exit 1; }
@@ -121,7 +196,23 @@ $(LANE)/blic_lane.png: $(LANE)/blic_lane.def scripts/layout_picture.tcl
 $(TOP)/blic.png: $(TOP)/blic.def scripts/layout_picture.tcl $(LANE_ABSTRACT)/blic_lane.lef
 	$(call draw,$(CELL_LEFS) $(LANE_ABSTRACT)/blic_lane.lef,1400)
 
+$(LANE_FINAL)/blic_lane.png: $(LANE_FINAL)/blic_lane.def scripts/layout_picture.tcl
+	$(call draw,$(CELL_LEFS),600)
+
+$(TOP_FINAL)/blic.png: $(TOP_FINAL)/blic.def scripts/layout_picture.tcl $(LANE_ABSTRACT)/blic_lane.lef
+	$(call draw,$(CELL_LEFS) $(LANE_ABSTRACT)/blic_lane.lef,1400)
+
 picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
+
+# SIGN-OFF OF THE LAYOUT
+# Every level is rebuilt to GDS, then signed off whole, the lane first
+# because the top rests on its run. Both runs are made even when the first
+# fails, and the target fails if either did.
+signoff-layout: lane-gds lane-views top-gds
+	status=0; \
+	signoff run signoff/blic_lane.toml --out build/signoff/blic_lane || status=1; \
+	signoff run signoff/blic.toml --out build/signoff/blic || status=1; \
+	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEF) --settings flow/settings.tcl

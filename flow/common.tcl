@@ -18,7 +18,9 @@ proc env_list {name} {
 }
 
 # LIBRARIES
-proc read_libraries {corner} {
+# With several corners each gets its own libraries. A hardened block's
+# Liberty names its corner where the path holds {corner}.
+proc read_libraries {corners} {
   global tech_lef cell_lefs platform_dir sram_masters
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -30,11 +32,21 @@ proc read_libraries {corner} {
   foreach lef [env_list BLOCK_LEFS] {
     read_lef $lef
   }
-  foreach lib [corner_libs $corner] {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib [env_list BLOCK_LIBS] {
-    read_liberty $lib
+  foreach corner $corners {
+    set libs [corner_libs $corner]
+    foreach lib [env_list BLOCK_LIBS] {
+      lappend libs [string map [list "{corner}" $corner] $lib]
+    }
+    foreach lib $libs {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
@@ -45,6 +57,18 @@ proc read_constraints {} {
   sta::redirect_string_begin
   read_sdc $::env(SDC)
   set warnings [string trim [sta::redirect_string_end]]
+  # Once the tree stands the SDC times the design to find the mean clock
+  # arrival, so the timer's notes and library warnings on arcs that the FF
+  # views lack (STA-1122) come up here too. They say nothing about the
+  # constraints.
+  set kept {}
+  foreach line [split $warnings \n] {
+    if {[string match {\[INFO*} $line] || [string match *STA-1122* $line]} {
+      continue
+    }
+    lappend kept $line
+  }
+  set warnings [join $kept \n]
   set report [open $reports/sdc_read.rpt w]
   puts $report $warnings
   close $report
@@ -69,13 +93,30 @@ proc check_constraints {} {
 }
 
 # Every later stage starts from the database that the one before it saved.
-proc open_stage {db} {
+proc open_stage {db {corners {}}} {
   global level min_layer dont_use_cells
-  read_libraries $::env(CORNER)
+  if {$corners eq ""} {
+    set corners $::env(CORNER)
+  }
+  read_libraries $corners
   read_db $db
   read_constraints
   set_routing_layers -signal $min_layer-$level(max_layer) -clock M4-$level(max_layer)
   set_dont_use $dont_use_cells
+}
+
+# HOOKS
+# A stage may hand one step to the router's own commands through a hook
+# file of the same name, where the make include names a folder of them.
+proc hook_file {name} {
+  if {![info exists ::env(HOOKS)]} {
+    return ""
+  }
+  set file [file join $::env(HOOKS) $name.tcl]
+  if {![file exists $file]} {
+    return ""
+  }
+  return $file
 }
 
 proc save_stage {name} {
@@ -227,6 +268,9 @@ proc write_summary {file figures} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_SL [$master getName]]} {
@@ -258,4 +302,27 @@ proc write_summary {file figures} {
     puts "$key $value"
   }
   close $summary
+}
+
+# Setup and hold at each corner, with the tree's skew and latency.
+proc report_clock_timing {stage corners} {
+  global reports
+  set figures [list stage $stage]
+  foreach corner $corners {
+    foreach {delay kind} {max setup min hold} {
+      set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
+      lappend figures ${kind}_wns_${corner}_ps [format %.1f [get_property $worst slack]]
+    }
+    report_clock_skew -scenes $corner -digits 1 > $reports/${stage}_skew_$corner.rpt
+    report_clock_latency -scenes $corner -digits 1 > $reports/${stage}_latency_$corner.rpt
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -digits 1 > $reports/${stage}_hold_$corner.rpt
+  }
+  lappend figures \
+    setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  write_summary $reports/summary_$stage.txt $figures
 }

@@ -19,8 +19,10 @@ proc corner_libs {corner} {
   set dir $platform_dir/lib/NLDM
   set libs {}
   foreach vt $vt_tags {
+    # FF has a second, later SIMPLE library with the same cells. The first
+    # release is taken at every corner, as in synthesis.
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]
+      lappend libs [lindex [lsort [glob $dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
     }
     lappend libs {*}[glob $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
   }
@@ -74,3 +76,28 @@ set place_density 0.66
 set scan_tree_fanout 24
 set scan_tree_buffer BUFx4_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree's trunks are routed, and
+# the tree is held to a skew well inside the 5% that the port registers may
+# stray from the mean arrival.
+set repair_corners {SS FF}
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 35
+set clock_sink_cluster 24
+set setup_margin 10
+set hold_margin 12
+
+# ROUTING
+# M2 carries most pin access, so it keeps the largest reserve.
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set route_iterations 64
+# The placer fills each stretch of a row with the fillers of its own
+# threshold voltage, so every flavour is offered.
+set filler_cells {}
+foreach vt $vt_tags {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/blic/synth/blic.v"
-def = "build/blic/place/blic.def"
+def = "build/blic/final/blic.def"
 gds = "build/blic/final/blic.gds"
 
 [[mode]]

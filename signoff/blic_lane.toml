@@ -3,7 +3,7 @@ design = "designs/blic_lane.json"
 
 [files]
 synth = "build/blic_lane/synth/blic_lane.v"
-def = "build/blic_lane/place/blic_lane.def"
+def = "build/blic_lane/final/blic_lane.def"
 gds = "build/blic_lane/final/blic_lane.gds"
 
 [[mode]]

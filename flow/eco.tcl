@@ -1,0 +1,56 @@
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+open_stage $results/7_route.odb $repair_corners
+set_propagated_clock [all_clocks]
+
+# EXTRACTED TIMING
+proc read_extraction {name} {
+  global results extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $results/$name.spef
+  read_spef $results/$name.spef
+}
+
+proc worst_slack {} {
+  global repair_corners
+  set worst {}
+  foreach corner $repair_corners {
+    foreach delay {max min} {
+      set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+read_extraction 7_route
+report_clock_timing eco_before $repair_corners
+set before [worst_slack]
+puts [format "Routed worst slack %.1f ps" $before]
+
+# REPAIR
+# Only a routed design that misses setup or hold at some corner is changed.
+# The repaired cells are placed and their nets routed again around the
+# wires that stay.
+if {$before < 0} {
+  set hook [hook_file eco]
+  if {$hook ne ""} {
+    source $hook
+  } else {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
+  read_extraction 8_eco
+  report_clock_timing eco_after $repair_corners
+  puts [format "Worst slack after the ECO %.1f ps" [worst_slack]]
+}
+
+save_stage 8_eco

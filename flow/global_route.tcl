@@ -1,0 +1,31 @@
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+open_stage $results/5_cts.odb $repair_corners
+set_propagated_clock [all_clocks]
+
+# LAYER RESERVES
+set top_level [[[ord::get_db_tech] findLayer $level(max_layer)] getRoutingLevel]
+foreach {layer adjustment} $layer_adjustments {
+  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top_level} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# ROUTE
+global_route -guide_file $results/route.guide -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_timing grt_first $repair_corners
+
+# REPAIR ON ROUTED ESTIMATES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_clock_timing grt $repair_corners
+
+save_stage 6_grt
