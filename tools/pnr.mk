@@ -3,3 +3,7 @@
 # cores.
 PNR_BIN := laypnr
 PNR = taskset -c $(CPUS) $(PNR_BIN) -threads $(THREADS) -no_splash -exit
+
+# Hooks hand single steps of the Tcl stages to the router's own commands.
+PNR_HOOKS := tools/hooks
+PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
