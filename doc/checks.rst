@@ -153,10 +153,9 @@ was seen to fail as intended.
 Results
 -------
 
-The last run used the placed lane (after the netlist of the lane's latest
-placement), the placed top (before the framer's frame-end reset and before
-the flow moved the inferred clock gates' test enables onto ``scan_en``), and
-the RTL as committed. No sign-off run of either level existed, so there were
+The last run used the placed netlist and DEF of each level and the RTL as
+committed. The top's netlist predates the framer's frame-end reset and the
+flow's move of the inferred clock gates' test enables onto ``scan_en``. No sign-off run of either level existed, so there were
 no parasitics and no clock tree.
 
 =====================  ==================================================================  ======
