@@ -152,6 +152,47 @@ def decisions_per_row(rows):
     return counts
 
 
+# CONTEXT SWEEP
+
+def texture_row(rng, first_word, words, run_share):
+    # Words of black and white pixels, or runs of the pixel to their left,
+    # so that run decisions meet every template of the rows above.
+    row = blank_row()
+    left = 0
+    for word in range(first_word, first_word + words):
+        if rng.random() < run_share:
+            pixels = [left] * WORD_PIXELS
+        else:
+            pixels = [rng.choice((0, 15)) for _ in range(WORD_PIXELS)]
+        row[WORD_PIXELS * word:WORD_PIXELS * (word + 1)] = pixels
+        left = pixels[-1]
+    return row
+
+
+def sweep_rows(rng, count, least_uses=0):
+    # Draws again until every context has the uses asked for.
+    while True:
+        rows = []
+        for _ in range(count):
+            row = texture_row(rng, 16, 128, 0.3)
+            draw_noise(row, rng, 1280, 1664)
+            rows.append(row)
+        if min(context_uses(rows)) >= least_uses:
+            return rows
+
+
+def context_uses(rows):
+    # Uses of each context that don't follow a use of the same context,
+    # since the coder takes a repeated context from its bypass.
+    uses = [0] * 256
+    previous = None
+    for decision in binarize_stripe(rows):
+        if decision.ctx != previous:
+            uses[decision.ctx] += 1
+        previous = decision.ctx
+    return uses
+
+
 # CASE
 
 class Case:
@@ -706,7 +747,7 @@ def byteout():
 
 
 def contexts():
-    case = Case('contexts', 60000)
+    case = Case('contexts', 120000)
     rng = random.Random(707)
     scenes = [Scene(rng, 3, 1) for _ in range(4)]
     row_number = [0]
@@ -725,9 +766,25 @@ def contexts():
         case.release(case.stripe(next_stripe())[1])
         case.wait_beat(len(case.beats), 20000)
 
+    # Three stripes that use every context twice in every lane: keep, then
+    # clear while the store of the first still runs, then keep with a load.
+    # The lanes hold one image shifted by whole words, so that they end their
+    # stripes together and the next stripe's first row is already written.
+    shifts = (0, 5, 9, 14)
+    case.configure(ctrl_value(True, 0xF), 4)
+    for keep in (False, True, None):
+        rows = sweep_rows(rng, 4, 2)
+        start, end = case.stripe([shift_words(rows, words) for words in shifts])
+        case.release(end)
+        case.wait_beat(start + 1, 40000)
+        if keep is not None:
+            case.configure(ctrl_value(keep, 0xF))
+    case.wait_beat(len(case.beats), 60000)
+    case.configure(ctrl_value(True, 0xF), 1)
+
     # Once every lane has sent its segments, a blank stripe ends close behind
     # its last beat, so a reset 24 cycles later falls inside its store.
-    case.wait_sent(5)
+    case.wait_sent(8)
     end = case.stripe(next_stripe(blank=True))[1]
     case.stripe(next_stripe())
     case.release(len(case.beats))
