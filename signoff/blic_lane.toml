@@ -63,6 +63,11 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
+# The lane is tested where it stands, in the top's bench, whose RTL holds the
+# byte buffers.
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
