@@ -171,10 +171,13 @@ Runs
      - Exact output.
      - DR-4
    * - ``contexts``
-     - Keep from reset, keep, clear, keep (a load) and keep. Once every lane
-       has sent those segments, a blank stripe follows, and a core reset 24
-       cycles after its last beat falls inside the store. The same sequence
-       runs again after the reset.
+     - Keep from reset, keep, clear, keep (a load) and keep in one-row
+       stripes. Then three four-row stripes of gray noise and black and white
+       texture, which use each of the 256 contexts at least twice in every
+       lane: keep, clear starting while the first stripe's store runs, and
+       keep with a load. Once every lane has sent those segments, a blank
+       stripe follows, and a core reset 24 cycles after its last beat falls
+       inside the store. The first sequence runs again after the reset.
      - Exact output after the reset, and a prefix of it before.
      - DR-6, S-1
    * - ``apb_reset``
@@ -252,6 +255,89 @@ only the outcome below.
   cycle is a decision or a starved cycle, so ``LANEk_CODING`` equals
   ``LANEk_DECISIONS`` plus ``LANEk_STARVED``.
 
+Mutants
+-------
+
+We ran the sign-off mutant check on the RTL at commit ffb51a8, with its
+default draw and with ``--seed 2``. Both draws pass their bars. Before the
+contexts sweep the default draw caught 24 of 30 and 13 of 20. The sweep
+catches five of its former survivors: the late fresh flag of context 125,
+the clock gate of context 229, bit 7 of the context SRAM's write data, and
+the write and load enables of contexts 225 and 243.
+
+============  ====================================  ====================================
+draw          all modules (bar 26 of 30)            control logic (bar 14 of 20)
+============  ====================================  ====================================
+default       27 caught, 3 survive                  15 caught, 5 survive
+``--seed 2``  29 caught, 1 survives, 2 redrawn      18 caught, 2 survive, 2 proved equal
+============  ====================================  ====================================
+
+The survivors, and why no run catches them, as we read the RTL. None of these
+reasons was proved by a tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - draw, number
+     - mutant
+     - status
+   * - default 8
+     - ``u_cdc.snapshot_take`` without ``core_side_rst_n``
+     - No effect at the ports. It differs only in the first cycle of a reset,
+       when a request toggle has just reached the core. The extra copy goes
+       into the core's snapshot register, which the APB side loads only after
+       a new request, whose own copy overwrites it first.
+   * - default 12
+     - ``word_stored[14]`` stuck at 0 in ``fresh_deferred`` (lane 1)
+     - No input reaches it. It acts only while a store runs behind a cleared
+       stripe, at most 64 cycles, which is inside that stripe's first row.
+       There the row above reads as zero, so ``t3`` is 0, and word 14 holds
+       only contexts with ``t3`` set.
+   * - default 24
+     - ``u_core_reset_apb.stage[0]`` stuck at 1
+     - The APB side sees the end of a core reset one APB cycle earlier. The
+       specification gives no latency for this synchronizer, so the bench
+       can't require the later release.
+   * - default 96
+     - ``RUN`` case item stuck in ``word_end`` (lane 3)
+     - Equivalent by inspection. A run word always leaves at its ``RUN`` step, so
+       ``head_run`` is 0 in every other step.
+   * - default 99
+     - ``row_keep[3]`` written on every row start (lane 2)
+     - Reachable in principle, when a later stripe's first word is written
+       before the row store reads the first word of a stripe's row in slot
+       3. One-row stripes of alternating keep that end in busy words did not
+       expose it. Open.
+   * - default 100
+     - ``read_gap`` ignored in the row store's issue (lane 0)
+     - Reads of the row in progress come closer, which only delays writes
+       and credits. The three-entry queue limits the reads. We have not
+       found an input that overruns the write buffer. Open.
+   * - default 106
+     - ``write_valid`` stuck at 1 for context 172 (lane 1)
+     - Visible when the lane stops right after a decision in that context,
+       which then updates again each idle cycle. Context 172 codes gray bit
+       3, after which only ``code_hold`` can stop a lane. Not exposed.
+   * - default 109
+     - ``word_valid`` stuck at 1 in the template queue write (lane 3)
+     - Equivalent by inspection. It writes only the slot at the queue's count after the
+       edge, which is empty and written again before it is used.
+   * - seed 2, 12
+     - ``seq_bit`` loaded without ``issue`` (lane 3)
+     - Equivalent by inspection. The bit is used only with ``seq_valid``, which is set
+       only by an issue that loads it.
+   * - seed 2, 102
+     - ``read_two`` stuck at 1 in the row SRAM reads (lane 2)
+     - No effect at the ports. It adds reads of the row two above in a
+       stripe's first two rows, whose data is masked, from an SRAM that the
+       input is not writing then.
+   * - seed 2, 105
+     - ``snapshot_request_toggle`` toggling every APB cycle
+     - As far as we can see it only moves the cycle in which the core
+       takes its copy, which the specification does not fix, so the bench
+       can't tell. Not analysed further.
+
 Not covered here
 ----------------
 
@@ -266,29 +352,33 @@ Not covered here
 Results
 -------
 
-We ran the twelve runs on the RTL at commit bfd8277, in the two-state and the
-four-state simulation. All twelve pass in both.
+We ran the twelve runs on the RTL at commit ffb51a8 in the two-state
+simulation, and on the RTL at commit bfd8277 in the four-state simulation,
+before the contexts sweep was added. All twelve pass in both. The
+``contexts`` run has not been repeated in the four-state simulation since.
 
 ==================  ======  ==========  ==========  ===========  ==================================
 run                 result  2-state     4-state     clk cycles   figure
 ==================  ======  ==========  ==========  ===========  ==================================
-``workload``        pass    0.45 s      1.58 s      6,971        ``decisions_per_cycle`` 4.000000
-``unbalanced``      pass    0.60 s      1.27 s      6,571        ``starved_cycles`` 2891
-``busy_runs``       pass    0.92 s      1.33 s      10,379
-``stripe_turn``     pass    0.50 s      1.12 s      7,203
-``coder_states``    pass    1.59 s      1.78 s      17,651
-``byteout``         pass    3.00 s      1.91 s      28,459
-``contexts``        pass    0.53 s      1.19 s      5,763
-``apb_reset``       pass    0.66 s      1.03 s      7,363
-``core_reset``      pass    0.45 s      0.85 s      6,635
-``segment_ends``    pass    1.29 s      1.23 s      12,179
-``backpressure``    pass    2.30 s      1.75 s      23,995
-``control_change``  pass    0.69 s      1.30 s      8,203
+``workload``        pass    0.52 s      1.58 s      6,971        ``decisions_per_cycle`` 4.000000
+``unbalanced``      pass    0.47 s      1.27 s      6,571        ``starved_cycles`` 2891
+``busy_runs``       pass    0.83 s      1.33 s      10,379
+``stripe_turn``     pass    0.53 s      1.12 s      7,203
+``coder_states``    pass    1.20 s      1.78 s      17,651
+``byteout``         pass    1.89 s      1.91 s      28,459
+``contexts``        pass    3.28 s      not run     55,955
+``apb_reset``       pass    0.54 s      1.03 s      7,363
+``core_reset``      pass    0.29 s      0.85 s      6,635
+``segment_ends``    pass    0.53 s      1.23 s      12,179
+``backpressure``    pass    1.94 s      1.75 s      23,995
+``control_change``  pass    0.61 s      1.30 s      8,203
 ==================  ======  ==========  ==========  ===========  ==================================
 
 The two-state times exclude the build (about 50 seconds), and the four-state
 times include the compile. The twelve runs take about 13 seconds together in
-the two-state simulation, inside the 40-second budget.
+the two-state simulation, inside the 40-second budget. On the mutant check's
+netlist, which carries every mutant behind a selector, the same runs took 27
+seconds together and ``contexts`` 9.3 seconds, with the machine loaded.
 
 On the RTL at commit 0663f7f, ``apb_reset`` failed. The ``CTRL`` read in the
 first APB cycle after the power-up reset gave 0x00000000 instead of
