@@ -310,7 +310,7 @@ proc report_clock_timing {stage corners} {
   set figures [list stage $stage]
   foreach corner $corners {
     foreach {delay kind} {max setup min hold} {
-      set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
+      set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
       lappend figures ${kind}_wns_${corner}_ps [format %.1f [get_property $worst slack]]
     }
     report_clock_skew -scenes $corner -digits 1 > $reports/${stage}_skew_$corner.rpt

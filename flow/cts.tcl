@@ -27,13 +27,38 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 
 # SRAMS ON REGISTER LEAVES
+# A leaf qualifies when it drives flops and its buffers lead back to the
+# clock port through no clock gate, so that an SRAM never takes a gated
+# clock.
 proc drives_registers {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      set name [[[$iterm getInst] getMaster] getName]
-      if {[string match SDF* $name] || [string match DFF* $name]} {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match SDF* $name] || [string match DFF* $name])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc free_running {net} {
+  global clock_buffers clock_root_buffer
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
         return 1
       }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
     }
   }
   return 0
@@ -44,15 +69,17 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $clock_buffers} {
     continue
   }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net ne "NULL" && [drives_registers $net]} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [drives_registers $net] && [free_running $net]} {
     lappend leaves $inst $net
   }
 }
 if {[llength $leaves] == 0} {
-  error "the tree has no register leaves"
+  error "the tree has no free-running register leaves"
 }
+# An SRAM clock pin loads about as much as twenty flops, so each SRAM gets
+# a buffer of its own beside the nearest such leaf, fed from the same net.
+set index 0
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
@@ -61,14 +88,25 @@ foreach pin $sram_pins {
     lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "%s/clk on %s, %.1f um from its driver" \
-    [[$pin getInst] getName] [$best getName] [microns $best_distance]]
+  set feed [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/clk by %s from %s, %.1f um from the leaf" \
+    [[$pin getInst] getName] [$buffer getName] [$feed getName] [microns $best_distance]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # CONSTRAINTS ON THE TREE
 # Port budgets now count from the mean arrival at the registers.

@@ -17,7 +17,7 @@ proc worst_slack {} {
   set worst {}
   foreach corner $repair_corners {
     foreach delay {max min} {
-      set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0] slack]
+      set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0] slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }

@@ -2,6 +2,11 @@ source [file dirname [info script]]/common.tcl
 
 open_stage $results/3_gpl.odb
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that no pin drives
+# logic straight from outside.
+buffer_ports
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
