@@ -169,12 +169,10 @@ top-route: $(TOP_FINAL)/blic.def
 
 # GDS
 # Cells stay instances of the kit's layouts, and the lanes are merged in
-# from their own GDS. The SRAMs have no layout in the kit and keep their LEF
-# pins. LEF paths are given whole, so that vias keep their shapes wherever
-# the DEF lies.
+# from their own GDS. The SRAMs have no layout in the kit and stay empty.
 GDS_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-stream = klayout -zz -rd tech=$(GDS_TECH) -rd def=$< -rd lefs="$(1)" -rd gds="$(2)" -rd out=$@ \
+stream = klayout -zz -rd tech=$(GDS_TECH) -rd def=$< -rd lefs="$(1)" -rd gds="$(2)" -rd out=$@ -rd allow_empty='fakeram' \
   -r flow/stream_gds.py >$@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 $(LANE_FINAL)/blic_lane.gds: $(LANE_FINAL)/blic_lane.def flow/stream_gds.py
@@ -210,8 +208,8 @@ picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 # fails, and the target fails if either did.
 signoff-layout: lane-gds lane-views top-gds
 	status=0; \
-	signoff run signoff/blic_lane.toml --out build/signoff/blic_lane || status=1; \
-	signoff run signoff/blic.toml --out build/signoff/blic || status=1; \
+	signoff run signoff/blic_lane.toml --record --out build/signoff/blic_lane || status=1; \
+	signoff run signoff/blic.toml --record --out build/signoff/blic || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS

@@ -1,4 +1,6 @@
 # Run as: klayout -zz -rd tech=LYT -rd def=DEF -rd lefs="..." -rd gds="..." -rd out=GDS -r stream_gds.py
+import os
+import re
 import sys
 
 import pya
@@ -7,7 +9,8 @@ names = globals()
 technology = pya.Technology()
 technology.load(names["tech"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = names["lefs"].split()
+# The reader takes LEF paths from the DEF's folder, so they are made whole.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in names["lefs"].split()]
 options.lefdef_config.macro_resolution_mode = 1
 
 # DEF WITH LEF VIEWS
@@ -16,16 +19,12 @@ layout.read(names["def"], options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
-# Every cell that a GDS file draws is emptied first, so that its LEF view
-# gives way to the drawn layout when that file is read in. Macros that no
-# file draws keep their LEF pins.
-drawn = set()
-for path in names["gds"].split():
-    library = pya.Layout()
-    library.read(path)
-    drawn.update(cell.name for cell in library.each_cell())
+# Every cell but the vias loses its LEF view, and the GDS files then draw
+# the cells and hardened blocks in its place. The kit's SRAMs have no
+# layout, so they stay empty cells, as in the stock flow.
+top_index = top.cell_index()
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and cell.name in drawn:
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA"):
         cell.clear()
 for path in names["gds"].split():
     layout.read(path)
@@ -36,9 +35,10 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top.name).copy_tree(top)
 
+allowed = re.compile(names.get("allow_empty", "$^"))
 empty = []
 for cell in result.each_cell():
-    if cell.is_empty() and cell.name != top.name:
+    if cell.is_empty() and cell.name != top.name and not allowed.match(cell.name):
         empty.append(cell.name)
 if empty:
     print("cells without layout: " + " ".join(sorted(empty)))
