@@ -63,6 +63,10 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
+# The lane is tested inside the top's bench, whose byte buffers need their macro entry.
+[[macro]]
+name = "fakeram_256x64"
+
 # The lane is tested where it stands, in the top's bench, whose RTL holds the
 # byte buffers.
 [[macro]]
