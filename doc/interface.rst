@@ -120,7 +120,13 @@ after an APB reset         The APB side sends the reset values, which the core a
 =========================  ====================================================================
 
 An access in the first cycle after either reset ends behaves as in any later
-cycle.
+cycle. The end of a reset is the release of its synchronizer in that domain,
+two rising edges after the reset input rises. The core reset reaches the APB
+side through a second synchronizer: ``CORE_RESET`` reads 1 from the fall of
+``rst_n`` until the second rising edge of ``apb_pclk`` after the core's own
+synchronizer has released, and snapshot accesses get ``apb_pslverr`` over the
+same span. Likewise the core sees an APB reset until the second rising edge
+of ``clk`` after the APB synchronizer has released.
 
 Shared resources
 ----------------
