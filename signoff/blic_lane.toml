@@ -67,11 +67,6 @@ model = ["models/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
-# The lane is tested where it stands, in the top's bench, whose RTL holds the
-# byte buffers.
-[[macro]]
-name = "fakeram_256x64"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -764,7 +764,12 @@ module blic_tb;
   endtask
 
   // MAIN
+  // Both resets fall before the first clock edge, so the synchronizers see
+  // an edge of their asynchronous reset even from a random start state.
   initial begin
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     apb_presetn = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
