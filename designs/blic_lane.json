@@ -22,9 +22,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "blic_tb",
     "files": [
@@ -42,19 +50,53 @@
       "tb/blic_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=unbalanced",
+      "+test=busy_runs",
+      "+test=stripe_turn",
+      "+test=coder_states",
+      "+test=byteout",
+      "+test=contexts",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=segment_ends",
+      "+test=backpressure",
+      "+test=control_change"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/blic_model.py",
   "macros": [
-    {"name": "fakeram7_256x32"},
-    {"name": "fakeram7_64x28", "model": ["models/fakeram7_64x28.sv"]}
+    {
+      "name": "fakeram7_256x32"
+    },
+    {
+      "name": "fakeram7_64x28",
+      "model": [
+        "models/fakeram7_64x28.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/blic_lane.sdc"]},
-  "goal": {"figure": "bench_decisions_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/blic_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
