@@ -4,8 +4,24 @@ open_stage $results/3_gpl.odb
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that no pin drives
-# logic straight from outside.
+# logic straight from outside. Setup repair would take some of them out
+# again as plain buffers, so they are kept from it.
 buffer_ports
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "Port buffers kept from repair: $port_buffers"
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
