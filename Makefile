@@ -208,8 +208,8 @@ picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 # fails, and the target fails if either did.
 signoff-layout: lane-gds lane-views top-gds
 	status=0; \
-	signoff run signoff/blic_lane.toml --record --out build/signoff/blic_lane || status=1; \
-	signoff run signoff/blic.toml --record --out build/signoff/blic || status=1; \
+	taskset -c $(CPUS) signoff run signoff/blic_lane.toml --record --out build/signoff/blic_lane || status=1; \
+	taskset -c $(CPUS) signoff run signoff/blic.toml --record --out build/signoff/blic || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS
