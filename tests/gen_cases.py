@@ -692,8 +692,47 @@ def stripe_turn():
         case.wait_beat(end)
         if gap:
             case.wait_clk(gap)
+
+    # Lane 0 runs keep, keep-clear and keep (a load) in two-row stripes while
+    # the other lanes are blank. Beats come at half rate, so lane 0 is idle at
+    # each stripe end and the clear stripe starts a set number of cycles after
+    # the keep stripe's last decision, inside its store.
+    case.valid_rate(50)
+    case.configure(ctrl_value(True, 0xF), 2)
+    for gap in STORE_GAPS:
+        for keep in (False, True, True):
+            rows = store_window_rows(rng)
+            start, end = case.stripe([rows] + [[blank_row(), blank_row()] for _ in range(3)])
+            case.release(start + 1)
+            case.wait_beat(start + 1)
+            case.configure(ctrl_value(keep, 0xF))
+            case.release(end)
+            case.wait_beat(end, 20000)
+            if not keep:
+                case.wait_clk(gap)
+    case.valid_rate(100)
     case.finish()
     return case
+
+
+# Word 39 of the context store holds the gray b3 contexts with t4, t3 and t2
+# set (156 to 159). In a stripe's second row t0 is zero, so 156 and 158 are used.
+STORE_GAPS = (6, 24, 44)
+
+
+def store_window_rows(rng):
+    # A white block over eight words, with black and white texture under it,
+    # so that lane 0 codes word 39's contexts and still keeps up with the beats.
+    while True:
+        rows = [blank_row(), blank_row()]
+        rows[0][64:128] = [15] * 64
+        rows[1][64:128] = texture_row(rng, 8, 8, 0.2)[64:128]
+        uses = [0] * 256
+        for decision in binarize_stripe(rows):
+            if decision.y == 1:
+                uses[decision.ctx] += 1
+        if uses[156] + uses[158] >= 4:
+            return rows
 
 
 def coder_states():
