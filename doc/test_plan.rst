@@ -152,8 +152,13 @@ Runs
    * - ``stripe_turn``
      - Sixteen one-row stripes with contexts kept. The first beat of each
        stripe is offered 0 to 24 cycles after the last beat of the one before.
+       Then three rounds of two-row stripes in lane 0 alone (the other lanes
+       blank, beats at half rate): keep, clear and keep (a load). Each clear
+       stripe's first beat follows the keep stripe's last beat by 6, 24 or 44
+       cycles, so it starts while the keep stripe's store runs. Lane 0 codes
+       contexts 156 and 158 (word 39 of the store) in every second row.
      - Exact output across every turnaround.
-     - DR-2
+     - DR-2, DR-6
    * - ``coder_states``
      - 56 rows chosen by a search over the model's coder trace, so that every
        state (0 to 45) is coded on the MPS and the LPS path, and every state
@@ -258,12 +263,14 @@ only the outcome below.
 Mutants
 -------
 
-We ran the sign-off mutant check on the RTL at commit ffb51a8, with its
-default draw and with ``--seed 2``. Both draws pass their bars. Before the
-contexts sweep the default draw caught 24 of 30 and 13 of 20. The sweep
-catches five of its former survivors: the late fresh flag of context 125,
-the clock gate of context 229, bit 7 of the context SRAM's write data, and
-the write and load enables of contexts 225 and 243.
+We ran the sign-off mutant check of the top on the RTL at commit ffb51a8,
+with its default draw and with ``--seed 2``. Both draws passed their bars.
+Before the contexts sweep the default draw caught 24 of 30 and 13 of 20. The
+sweep catches five of its former survivors: the late fresh flag of context
+125, the clock gate of context 229, bit 7 of the context SRAM's write data,
+and the write and load enables of contexts 225 and 243. With the store
+rounds of ``stripe_turn`` (commit 154a067) the default draw gives the same
+figures and the same survivors. The ``--seed 2`` draw was not repeated.
 
 ============  ====================================  ====================================
 draw          all modules (bar 26 of 30)            control logic (bar 14 of 20)
@@ -338,6 +345,73 @@ reasons was proved by a tool.
        takes its copy, which the specification does not fix, so the bench
        can't tell. Not analysed further.
 
+Lane partition
+~~~~~~~~~~~~~~
+
+The lane is signed off with the same bench and the same twelve runs, with
+the mutants placed in ``dut.u_lane0`` alone. Lane 0 is blank in
+``unbalanced`` and ``control_change``, so the store rounds of
+``stripe_turn`` give it its own keep, clear and load sequence. Before them
+the default draw caught 25 of 30. The rounds catch ``word_stored[39]``
+inverted in ``fresh_set_first``: with the clear stripe starting 6 cycles
+after the keep stripe's last beat, word 39 is not stored yet, the mutant
+marks its contexts fresh and the store saves zeros, so the next load
+differs (stripe 18 of lane 0 fails).
+
+============  ====================================  ====================================
+draw          all modules (bar 26 of 30)            control logic (bar 14 of 20)
+============  ====================================  ====================================
+default       26 caught, 4 survive, 2 proved equal  19 caught, 1 survives, 2 proved equal
+``--seed 2``  23 caught, 7 survive, 2 proved equal  16 caught, 4 survive
+============  ====================================  ====================================
+
+The default draw meets its bar with no margin, and the ``--seed 2`` draw
+fails it. The survivors of the default draw, as we read the RTL (no reason
+was proved by a tool):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - draw, number
+     - mutant
+     - status
+   * - default 8
+     - byte queue, ``ends[1]`` shifted from ``ends[out_count]``
+     - Equivalent by inspection. The flush pushes into an empty queue,
+       because a segment has at least 256 decisions. An end flag therefore
+       only stands at the head or in the flush's own bytes, and whenever
+       ``ends[1]`` shifts (two or more bytes kept) both candidate flags
+       are 0.
+   * - default 15
+     - ``template_bits[5]`` inverted
+     - Equivalent by inspection. It swaps contexts in pairs, consistently
+       for every decision, store and load, and all contexts start alike.
+   * - default 20
+     - ``seq_current_msb`` loaded without ``issue``
+     - Equivalent by inspection. It changes ``dec_ctx`` only while
+       ``dec_valid`` is low, and every use of the index in the coder is
+       gated by the valid of its own stage.
+   * - default 32, control 103
+     - byte queue, the write of ``ends[3]`` lands in ``ends[1]``, and
+       ``data[3]`` not written when two bytes are kept
+     - Reachable, but only with four bytes in the queue. That needs a
+       3-byte flush and then two byte-outs in each of the next segment's
+       second and third decisions, back to back with the previous stripe.
+       From ``CT`` = 12 this takes three LPS decisions in a row that shift
+       by 15, so contexts 0, 64 and 128 must all be at state 45. A context
+       needs about 13,500 of its own decisions to get there, so the run
+       would exceed the mutant check's CPU limit. Not exposed.
+
+In the ``--seed 2`` draw ``stripe_keep`` loaded on every cycle (number 21)
+is equivalent by inspection, because it always takes the keep bit of the
+decision that reaches stage 1 next. The other survivors were not analysed:
+``issue_last`` inverted (0), ``pending[2]`` of the lane control (8), the
+clock of context 164's gate inverted (14), ``write_grant`` stuck at 1 in
+the run flags (17), ``emit_count[1]`` stuck at 1 in the code register's
+busy (23), the lane input's ``stripe_keep`` inverted (29), and in control
+logic four more (99, 100, 106, 109).
+
 Not covered here
 ----------------
 
@@ -363,7 +437,7 @@ run                 result  2-state     4-state     clk cycles   figure
 ``workload``        pass    0.52 s      1.58 s      6,971        ``decisions_per_cycle`` 4.000000
 ``unbalanced``      pass    0.47 s      1.27 s      6,571        ``starved_cycles`` 2891
 ``busy_runs``       pass    0.83 s      1.33 s      10,379
-``stripe_turn``     pass    0.53 s      1.12 s      7,203
+``stripe_turn``     pass    0.53 s      1.12 s      7,203 (16,979)
 ``coder_states``    pass    1.20 s      1.78 s      17,651
 ``byteout``         pass    1.89 s      1.91 s      28,459
 ``contexts``        pass    3.28 s      not run     55,955
@@ -379,6 +453,15 @@ times include the compile. The twelve runs take about 13 seconds together in
 the two-state simulation, inside the 40-second budget. On the mutant check's
 netlist, which carries every mutant behind a selector, the same runs took 27
 seconds together and ``contexts`` 9.3 seconds, with the machine loaded.
+
+The cycle count in parentheses is that of the
+``stripe_turn`` run with its store rounds (commit 154a067). We ran the
+twelve runs again there through the sign-off bench check, on a loaded
+machine. All passed, in 21 seconds together, with ``stripe_turn`` at 2.4
+seconds and ``contexts`` the longest at 5.1 seconds. Line and branch
+coverage reached 1,100 of 1,102 lines and 526 of 528 branches. In the
+lane's mutant check the longest run took 4.2 seconds of CPU (``contexts``)
+and ``stripe_turn`` 1.4 seconds.
 
 On the RTL at commit 0663f7f, ``apb_reset`` failed. The ``CTRL`` read in the
 first APB cycle after the power-up reset gave 0x00000000 instead of
