@@ -6,3 +6,9 @@ top place 2,blic,detailed placement,20.0,0.0,-2.6,,,53100.1,2270.9,69.26,top_pla
 lane place 3,blic_lane,detailed placement,66.6,0.0,-6.3,,,7536.8,2650.5,54.97,lane_place.rst
 top place 3,blic,detailed placement,-1.9,-1.9,0.5,,,53100.1,,69.36,top_place.rst
 top place 4,blic,detailed placement,80.2,0.0,4.8,,,53100.1,2348.0,69.40,top_place.rst
+lane route 1,blic_lane,GDS and sign-off,82.6,0.0,11.7,0,50,7536.8,2813.5,57.59,lane_route.rst
+lane route 2,blic_lane,GDS and sign-off,45.0,0.0,11.1,0,0,7536.8,2806.7,57.50,lane_route.rst
+top route 1,blic,GDS,-16.2,-2944.3,15.1,0,0,53100.1,,,top_route.rst
+top route 2,blic,GDS and sign-off,138.4,0.0,2.1,0,0,53100.1,2648.9,70.06,top_route.rst
+lane route 3,blic_lane,GDS and sign-off,104.4,0.0,9.5,0,0,7536.8,2786.1,57.22,lane_route.rst
+top route 3,blic,GDS and sign-off,123.5,0.0,11.0,0,0,53100.1,2686.2,70.13,top_route.rst

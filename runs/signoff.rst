@@ -1,0 +1,94 @@
+Whole sign-off runs
+===================
+
+Each level was signed off whole on its final DEF and GDS, the lane first,
+with ``signoff run signoff/NAME.toml --record`` (``make signoff-layout``
+runs both). ``signoff.csv`` beside this file holds the figures that the last
+run of each level recorded. The lane and top records (``lane_route.rst``,
+``top_route.rst``) give the layout changes between the runs.
+
+Lane
+----
+
+=============  ==========================  ====================  ====================  ====================
+check          run 1                       run 2                 run 3                 run 4
+=============  ==========================  ====================  ====================  ====================
+equiv, rtl     FAIL, SRAM clocks gated     PASS                  PASS                  PASS
+clocks         FAIL, slew 87.3 ps at TT    PASS                  PASS                  PASS
+electrical     FAIL, 3 ports unbuffered    PASS                  PASS                  PASS
+drc            50 markers (M4.S.2)         PASS                  PASS                  PASS
+bench          ERROR, no macro entry       PASS                  PASS                  PASS
+gatesim        ERROR, no macro entry       FAIL, seed 3          PASS                  PASS
+mutants        ERROR, no macro entry       FAIL, 40% and 55%     OPEN, 83% of all      OPEN, 83% of all
+ir             ERROR, no macro entry       PASS, 0.82%           PASS                  PASS, 0.82%
+setup slack    +82.6 ps                    +45.0 ps              +104.4 ps             +104.4 ps
+hold slack     +11.7 ps                    +11.1 ps              +9.5 ps               +9.5 ps
+verdict        FAIL                        FAIL                  FAIL                  OPEN
+=============  ==========================  ====================  ====================  ====================
+
+The first run also failed on pending rows left from placement (routing,
+antenna, parasitics, lvs), under which nothing failed. Run 2 failed its
+``gatesim`` on the workload from seed 3, on the synthesized netlist as well
+as on the final one::
+
+  fail synth/test=workload: fails from seed3: %Error: blic_distributor.sv:214: Assertion failed in blic_tb.dut.u_dist
+
+The same runs passed in run 3 with the bench as it then stood, so the row
+was taken off the pending list. Run 3 failed only on that stale row. Its
+mutants stood at::
+
+  fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+Run 4 signed off the layout of run 3 again with the pending list brought up
+to date, and ended::
+
+  OPEN  mutants      1 of 2 items passed, 1110 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+  SIGNOFF OPEN blic_lane (not signed off): 26 passed; open: mutants
+
+Its figures: setup slack +104.4 ps (SS), hold slack +9.5 ps (FF), power
+23.16 mW, static drop 0.82% (limit 1%), cell area 2,786.1 um2, 57.2%
+utilization and 112,830 um of signal wire. The layout itself has no open
+item. The five surviving mutants need bench tests.
+
+Top
+---
+
+=============  ==========================================  ====================
+check          run 2                                       run 3
+=============  ==========================================  ====================
+structure      FAIL, 22 unread APB inputs                  PASS
+electrical     FAIL, apb_paddr[4] unbuffered               PASS
+ir             FAIL, 1.73% VDD, 1.99% VSS (at most 1)      PASS, 0.82% and 0.78%
+drc            PASS (116 of 578 windows)                   PASS (116 of 578)
+lvs            PASS                                        PASS
+levels         OPEN, lane run 2 said FAIL                  OPEN, lane run 4 OPEN
+setup slack    +138.4 ps (rast_data[126], SS)              +123.5 ps
+hold slack     +2.1 ps (scan_in[17], FF)                   +11.0 ps
+power          117.0 mW                                    116.8 mW
+verdict        FAIL                                        OPEN
+=============  ==========================================  ====================
+
+The first top layout was not signed off. Run 2 took 34 minutes, most of it
+in the DRC deck on 116 windows. The unread inputs were then listed in the
+top's configuration with their reason.
+
+Run 3 signed off the third top layout, on the views of lane run 3, after lane
+run 4::
+
+  PASS  ir           2 of 2 items passed, 891 s      (0.82% on VDD, 0.78% on VSS)
+  OPEN  levels       0 of 1 items passed
+        fail blic_lane: build/signoff/blic_lane/report.json says OPEN
+  SIGNOFF OPEN blic (not signed off): 28 passed; open: levels
+
+The only open item at the top is the lane's own open mutants row. Cell area
+was 2,686.2 um2 and signal wire 145,350 um. The run took 37 minutes.
+
+Not checked
+-----------
+
+* Both decks sample windows: the lane's on 36 of 88, the top's on 116 of
+  578. Other windows were not run.
+* The SRAMs are black boxes in DRC and LVS, and their timing and power rest
+  on typical-only views, so those figures are estimates.
+* The top is timed on the lane's Liberty views, not flat.
