@@ -5,6 +5,8 @@ CORNER ?= SS
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include mk/checks.mk
+include mk/trace.mk
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -61,7 +63,7 @@ $(LANE)/2_scan.odb: $(LANE)/2_scan.sum
 	$(call run_stage,blic_lane,scan_swap,2_scan,$(LANE_VARS))
 
 $(LANE)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(LANE)/2_scan.odb
-$(LANE)/3_gpl.odb $(LANE)/3_gpl.def $(LANE)/reports/summary_gpl.txt &: $(LANE)/3_gpl.sum
+$(LANE)/3_gpl.odb $(LANE)/3_gpl.def $(LANE)/3_gpl.v $(LANE)/reports/summary_gpl.txt &: $(LANE)/3_gpl.sum
 	$(call run_stage,blic_lane,global_place,3_gpl,$(LANE_VARS))
 
 $(LANE)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(LANE)/3_gpl.odb
@@ -206,6 +208,14 @@ picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 # Every level is rebuilt to GDS, then signed off whole, the lane first
 # because the top rests on its run. Both runs are made even when the first
 # fails, and the target fails if either did.
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each, then
+# the project's own checks. Both parts run to the end, and a miss in either
+# fails the target.
+.PHONY: signoff
+signoff:
+	status=0; $(MAKE) signoff-layout || status=1; $(MAKE) -k checks || status=1; exit $$status
+
 signoff-layout: lane-gds lane-views top-gds
 	status=0; \
 	taskset -c $(CPUS) signoff run signoff/blic_lane.toml --record --out build/signoff/blic_lane || status=1; \
@@ -229,9 +239,12 @@ floorplan-check-refuses:
 # supply that is not joined.
 ci:
 	python3 -m pytest -q model
-	signoff run signoff/blic.toml --only lock,design,bench --out build/ci/bench
+	python3 tests/gen_cases.py --check
+	$(MAKE) unit
+	signoff run signoff/blic.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 	$(MAKE) lane-gpl
 	$(MAKE) eqcheck-lane
+	$(MAKE) eqcheck-lane-placed LANE_PLACED_NETLIST=$(LANE)/3_gpl.v
 	signoff run signoff/blic_lane.toml --early $(LANE)/3_gpl.def --out build/ci/early_lane
 	$(MAKE) build/blic/synth/blic.v
 	signoff run signoff/blic.toml --early build/blic/synth/blic.v --out build/ci/early_top

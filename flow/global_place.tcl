@@ -19,3 +19,4 @@ write_summary $reports/summary_gpl.txt [list stage gpl \
 
 save_stage 3_gpl
 write_def $results/3_gpl.def
+write_verilog $results/3_gpl.v
