@@ -44,7 +44,11 @@ Test
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty at the SS, TT and FF corners, netlist,
-SPEF, SDC and pin order of both levels) are not built yet, because the layout
-reaches placement only. Figures that rest on the fakeram views, which have a
-typical Liberty only, are estimates.
+``make signoff-layout`` builds both levels from the RTL to GDS. For each
+level it leaves the GDS, the final DEF and netlist, and the SPEF of each
+corner under ``build/<level>/final/``, and for the lane the LEF and the
+Liberty of the SS, TT and FF corners under ``build/blic_lane/abstract/``.
+The SDC of each mode is in ``constraints/``, and the pin order is the one in
+the final DEF. A hand-off target that gathers these views into one folder is
+not written yet, and the ECO revision is not built. Figures that rest on the
+fakeram views, which have a typical Liberty only, are estimates.
