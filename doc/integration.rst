@@ -45,8 +45,8 @@ Hand-off views
 --------------
 
 ``make signoff-layout`` builds both levels from the RTL to GDS. For each
-level it leaves the GDS, the final DEF and netlist, and the SPEF of each
-corner under ``build/<level>/final/``, and for the lane the LEF and the
+level it leaves the GDS, the final DEF, netlist and SPEF (one RC set serves
+every ASAP7 corner) under ``build/<level>/final/``, and for the lane the LEF and the
 Liberty of the SS, TT and FF corners under ``build/blic_lane/abstract/``.
 The SDC of each mode is in ``constraints/``, and the pin order is the one in
 the final DEF. A hand-off target that gathers these views into one folder is
