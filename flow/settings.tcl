@@ -41,6 +41,10 @@ set tap_distance 25
 
 # LANE
 set lane(utilization) 0.54
+# The clock tree, hold buffers and repair grow the cells after placement.
+# The routed lane of 14,109 cells went from 2,533 um2 (synthesis and scan
+# swap) to 2,786 um2 of cells, so the core is sized for 10% more.
+set lane(cell_growth) 0.10
 set lane(aspect) 1.5
 set lane(margin) 1.08
 set lane(max_layer) M5

@@ -6,8 +6,9 @@ link_design $design
 read_constraints
 
 # CORE SIZE
-# The core holds the netlist after scan (each flop grows into its scan twin),
-# the taps and the macros at the lane's target utilization.
+# The core holds the netlist after scan (each flop grows into its scan twin)
+# and the later growth of the cells, the taps and the macros at the lane's
+# target utilization.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -37,7 +38,8 @@ set least_height [expr {2 * [microns [$row_sram_master getHeight]] + \
 
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $lane(utilization)}]
+set growth [expr {($cell_area + $scan_growth) * $lane(cell_growth)}]
+set core_area [expr {($cell_area + $scan_growth + $growth + $macro_area) / $lane(utilization)}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [snap [expr {sqrt($core_area / $lane(aspect))}] $site_width]
   set core_height [expr {max($core_width * $lane(aspect), $least_height)}]
@@ -45,11 +47,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [snap [expr {$core_area / $core_height}] $site_width]
   set rows [expr {round($core_height / $row_height)}]
   set taps [expr {$rows * (2 + ceil($core_width / (2.0 * $tap_distance)))}]
-  set needed [expr {$cell_area + $scan_growth + $macro_area + $taps * $tap_area}]
+  set needed [expr {$cell_area + $scan_growth + $growth + $macro_area + $taps * $tap_area}]
   set core_area [expr {$needed / $lane(utilization)}]
 }
-puts [format "Lane core %.2f x %.2f um: cells %.0f, scan %.0f, taps %.0f, macros %.0f um2" \
-  $core_width $core_height $cell_area $scan_growth [expr {$taps * $tap_area}] $macro_area]
+puts [format "Lane core %.2f x %.2f um: cells %.0f, scan %.0f, growth %.0f, taps %.0f, macros %.0f um2" \
+  $core_width $core_height $cell_area $scan_growth $growth [expr {$taps * $tap_area}] $macro_area]
 
 set margin $lane(margin)
 set die_width [expr {$core_width + 2 * $margin}]
