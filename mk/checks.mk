@@ -13,13 +13,13 @@ check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # read only when both levels are final.
 SIGNOFF_LANE := build/signoff/blic_lane
 SIGNOFF_TOP := build/signoff/blic
-LANE_FINAL := $(wildcard $(SIGNOFF_LANE)/layout/final.v)
-TOP_FINAL := $(wildcard $(SIGNOFF_TOP)/layout/final.v)
-CHECK_LANE_NETLIST ?= $(or $(LANE_FINAL),build/blic_lane/place/blic_lane.v)
-CHECK_TOP_NETLIST ?= $(or $(TOP_FINAL),build/blic/place/blic.v)
-CHECK_LANE_DEF ?= $(if $(LANE_FINAL),$(SIGNOFF_LANE)/layout/final.def,build/blic_lane/place/blic_lane.def)
-CHECK_TOP_DEF ?= $(if $(TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,build/blic/place/blic.def)
-CHECK_SPEF ?= $(if $(and $(LANE_FINAL),$(TOP_FINAL)),yes)
+CHECK_LANE_FINAL := $(wildcard $(SIGNOFF_LANE)/layout/final.v)
+CHECK_TOP_FINAL := $(wildcard $(SIGNOFF_TOP)/layout/final.v)
+CHECK_LANE_NETLIST ?= $(or $(CHECK_LANE_FINAL),build/blic_lane/place/blic_lane.v)
+CHECK_TOP_NETLIST ?= $(or $(CHECK_TOP_FINAL),build/blic/place/blic.v)
+CHECK_LANE_DEF ?= $(if $(CHECK_LANE_FINAL),$(SIGNOFF_LANE)/layout/final.def,build/blic_lane/place/blic_lane.def)
+CHECK_TOP_DEF ?= $(if $(CHECK_TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,build/blic/place/blic.def)
+CHECK_SPEF ?= $(if $(and $(CHECK_LANE_FINAL),$(CHECK_TOP_FINAL)),yes)
 CHECK_LANE_LEF ?= build/blic_lane/abstract/blic_lane.lef
 
 # check_result NAME LOG
