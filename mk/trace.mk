@@ -1,7 +1,9 @@
 # LANE PORT TRACES
 # Every lane port at every clock edge of the workload run, compared cycle for
 # cycle with the RTL of the trial netlist.
-TRACE_REFERENCE ?= trial-rtl
+# The trial netlist's RTL, tagged trial-rtl, named by its commit so that a
+# clone without tags finds it too.
+TRACE_REFERENCE ?= e123feea61345452b5d1527fcc18c49aedb587d7
 TRACE_SUBJECT ?= HEAD
 TRACE_CASE ?= workload
 
