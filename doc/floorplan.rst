@@ -10,22 +10,26 @@ the plan's estimates, and they set the die outline.
 Lane
 ----
 
-The lane's core is sized for 54% utilization of cells, taps and macros after
-the scan swap.
+The lane's core is sized for 54% utilization of cells, taps and macros in
+the routed lane. The clock tree, hold buffers and repair come after the
+floorplan, so the core allows for 10% more cell area than synthesis and the
+scan swap give. The allowance is the growth seen in an earlier routed lane
+on a core sized without it (2,533 um2 estimated, 2,786 um2 routed, 57.2%).
 
 ===========================  ==========  =======================================
 item                         area (um2)  source
 ===========================  ==========  =======================================
 cells after synthesis        2,252       lane synthesis, 14,109 cells
 scan swap (DFFHQN to SDFH)   281         3,857 flops
-taps                         46          floorplan
+clock tree and repair        253         10% of the two lines above
+taps                         47          floorplan estimate
 row SRAMs, 4 x fakeram7      1,404       4 x 351 um2
 context SRAM, fakeram7       88          64x28
-total at placement           4,071
-core at 54%                  7,537       70.85 x 106.38 um
+total after routing          4,325
+core at 54%                  8,009       73.06 x 109.62 um
 ===========================  ==========  =======================================
 
-With a 1.08 um ring on each side the lane outline is 73.01 x 108.54 um. The
+With a 1.08 um ring on each side the lane outline is 75.22 x 111.78 um. The
 height is 1.5 times the width, so that two row SRAMs stand on each long edge
 with their pins facing the centre and the logic between them. The context
 SRAM sits on the east edge below them, next to the coder. All 125 signal pins
@@ -33,8 +37,8 @@ are on the south edge on M5, the pixel pins at the west end and the code pins
 at the east end, facing the band. The lane routes on M1 to M5. Its grid has
 M1 and M2 rails and M5 straps, which are also its supply pins.
 
-Placement then added repair buffers and the ``scan_en`` tree, and the placed
-lane holds 16,189 cells at 54.97%.
+Placement adds repair buffers and the ``scan_en`` tree, and the placed lane
+holds 16,272 cells at 51.9%. The routed lane holds 17,246 cells at 53.9%.
 
 Top
 ---
@@ -42,18 +46,18 @@ Top
 ====================  ==========  ==============================================
 item                  size (um)   derivation
 ====================  ==========  ==============================================
-lanes                 4 x 73.01   four lane outlines in a row
+lanes                 4 x 75.22   four lane outlines in a row
 channels              3 x 10      between the lanes, wires only
 edge strips           2 x 5       west and east of the outer lanes, wires only
-die width             334.37      sum of the above and the core ring
+die width             343.44      sum of the above and the core ring
 band                  50          south strip for the top's logic and buffers
-die height            162.00      lane height, band and ring
+die height            164.16      lane height, band and ring
 ====================  ==========  ==============================================
 
-The die is 2.06 times as wide as tall. The channels and the edge strips carry
+The die is 2.09 times as wide as tall. The channels and the edge strips carry
 wires only and have hard placement blockages, because rows shorter than 14 um
-beside a macro get no tap (DR-11). The channels are 10 um, inside the 12 um
-limit.
+beside a macro get no tap (DR-11). The channels are 10 um, which the lane
+origins' 0.432 um step turns into 9.88 to 10.32 um, inside the 12 um limit.
 
 In the band the distributor stands at the west end behind the rasterizer
 pins, the pixel bus runs east under the lanes' south edges, the counters and
