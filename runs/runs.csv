@@ -12,3 +12,5 @@ top route 1,blic,GDS,-16.2,-2944.3,15.1,0,0,53100.1,,,top_route.rst
 top route 2,blic,GDS and sign-off,138.4,0.0,2.1,0,0,53100.1,2648.9,70.06,top_route.rst
 lane route 3,blic_lane,GDS and sign-off,104.4,0.0,9.5,0,0,7536.8,2786.1,57.22,lane_route.rst
 top route 3,blic,GDS and sign-off,123.5,0.0,11.0,0,0,53100.1,2686.2,70.13,top_route.rst
+lane route 4,blic_lane,GDS and sign-off,48.1,0.0,11.1,0,0,8009.1,2789.6,53.91,lane_utilization.rst
+top route 4,blic,GDS and sign-off,119.5,0.0,7.5,0,0,55287.4,2662.8,70.81,lane_utilization.rst
