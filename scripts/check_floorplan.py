@@ -138,10 +138,11 @@ class Level:
         return {name: (master, place) for name, (master, place) in self.layout["components"].items()
                 if master.startswith(MACRO_PREFIXES)}
 
-    def check_utilization(self, target_key):
+    def check_utilization(self, target_key, growth_key=None):
         left, bottom, right, top = self.core()
         core_area = self.um(right - left) * self.um(top - bottom)
         area = 0.0
+        cell_area = 0.0
         for master, place in self.layout["components"].values():
             if master not in self.sizes:
                 self.fault(f"no LEF size for {master}")
@@ -150,12 +151,22 @@ class Level:
                 continue
             width, height = self.sizes[master]
             area += width * height
+            if not master.startswith(MACRO_PREFIXES):
+                cell_area += width * height
         utilization = 100.0 * area / core_area
         self.notes.append(f"utilization {utilization:.2f}% of a {self.um(right - left):.2f} x {self.um(top - bottom):.2f} um core")
-        if target_key:
-            target = 100.0 * float(self.setting(target_key))
-            if abs(utilization - target) > 2.0:
-                self.fault(f"utilization {utilization:.2f}% is not within 2 points of {target:.0f}%")
+        if not target_key:
+            return
+        target = 100.0 * float(self.setting(target_key))
+
+        # The target holds for the routed layout. Before the clock tree the
+        # cells still have the floorplan's growth allowance to come.
+        if growth_key:
+            growth = float(self.setting(growth_key))
+            utilization += 100.0 * growth * cell_area / core_area
+            self.notes.append(f"utilization {utilization:.2f}% with the {100.0 * growth:.0f}% cell growth still to come")
+        if abs(utilization - target) > 2.0:
+            self.fault(f"utilization {utilization:.2f}% is not within 2 points of {target:.0f}%")
 
     def check_rows(self):
         limit = float(self.settings["short_row_limit"])
@@ -318,7 +329,7 @@ def check_lane(folder, stage, sizes, directions, settings):
     def_file, summary = stage_files(folder, "blic_lane", stage)
     layout = read_def(def_file)
     level = Level("lane", folder, layout, sizes, directions, settings, "lane", summary)
-    level.check_utilization("utilization")
+    level.check_utilization("utilization", "cell_growth")
     level.check_rows()
     level.check_macros()
     level.check_layers()
