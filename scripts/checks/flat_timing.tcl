@@ -24,26 +24,52 @@ if {$::env(TOP_SPEF) ne ""} {
   set parasitics extracted
 }
 
-# Every driver must carry parasitics once they are read.
-set unannotated 0
-if {$parasitics eq "extracted"} {
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set text [sta::redirect_string_end]
-  foreach kind {unannotated {partially unannotated}} {
-    if {![regexp "Found (\\d+) $kind drivers" $text -> count]} {
-      error "unparsed annotation report:\n$text"
-    }
-    incr unannotated $count
+# Every driver with a load must carry parasitics once they are read. A
+# driver whose net reaches nothing (an unread input port, a spare adder
+# output) has no wire to extract, so it is counted apart.
+proc net_loads {driver} {
+  set port [get_ports -quiet $driver]
+  if {$port ne ""} {
+    set net [get_nets -quiet -of_objects $port]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $driver]]
   }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter direction==input]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter direction==output]]
+  return $loads
 }
 
-# CONSTRAINTS
-# The top's SDC derates only the top's own SRAM, so the lanes' SRAMs get the
-# 10% of the lane's SDC here.
-read_sdc constraints/blic_$mode.sdc
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set unannotated 0
+set unloaded 0
+if {$parasitics eq "extracted"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  foreach kind {unannotated {partially unannotated}} {
+    if {![regexp "Found (\\d+) $kind drivers" $text]} {
+      error "unparsed annotation report:\n$text"
+    }
+  }
+  set listing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line]} {
+      set listing 1
+      continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} {
+      continue
+    }
+    if {[net_loads $name] > 0} {
+      incr unannotated
+    } else {
+      incr unloaded
+    }
+  }
+}
 
 # CLOCK TREE
 # Before the tree is built a clock net carries thousands of clock pins, and
@@ -57,6 +83,20 @@ foreach instance $lanes {
   set clock_loads [expr {max($clock_loads, [clock_loads $instance/clk])}]
 }
 set tree [expr {$clock_loads <= 32}]
+
+# With a tree the SDC counts port delays from the mean clock arrival, as
+# sign-off does, so the flag must be set before it is read.
+if {$tree} {
+  set ::clock_tree_built 1
+}
+
+# CONSTRAINTS
+# The top's SDC derates only the top's own SRAM, so the lanes' SRAMs get the
+# 10% of the lane's SDC here.
+read_sdc constraints/blic_$mode.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
@@ -138,6 +178,7 @@ puts $result "corner $corner"
 puts $result "mode $mode"
 puts $result "parasitics $parasitics"
 puts $result "unannotated_drivers $unannotated"
+puts $result "unloaded_drivers $unloaded"
 puts $result "clock_tree $tree"
 puts $result "clock_port_loads $clock_loads"
 puts $result "setup_ps [format %.1f $setup]"
