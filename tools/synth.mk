@@ -33,8 +33,8 @@ EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(w
 EQ_LANE_LIBS := $(EQ_LIBS) $(SYNTH_LIB_DIR)/fakeram7_256x32.lib $(SYNTH_LIB_DIR)/fakeram7_64x28.lib
 EQ_LANE_LIST := $(subst $(space),$(comma),$(foreach lib,$(EQ_LANE_LIBS),'$(lib)'))
 
-.PHONY: eqcheck-lane eqcheck-lane-placed
-eqcheck-lane: build/blic_lane/synth/blic_lane.v
+.PHONY: equiv-lane equiv-lane-placed
+equiv-lane: build/blic_lane/synth/blic_lane.v
 	mkdir -p build/blic_lane/eqcheck
 	cd $$(readlink -f build/blic_lane/eqcheck) && rm -rf in && mkdir in
 	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --findings build/blic_lane/eqcheck/in/findings.txt -o build/blic_lane/eqcheck/in/ref.v $(LANE_RTL) >build/blic_lane/eqcheck/ref.log 2>&1 || { tail -20 build/blic_lane/eqcheck/ref.log; exit 1; }
@@ -47,7 +47,7 @@ eqcheck-lane: build/blic_lane/synth/blic_lane.v
 # scan_out, which the RTL ties low, is taken off both designs.
 LANE_PLACED_NETLIST ?= build/blic_lane/place/blic_lane.v
 
-eqcheck-lane-placed: $(LANE_PLACED_NETLIST)
+equiv-lane-placed: $(LANE_PLACED_NETLIST)
 	mkdir -p build/blic_lane/eqcheck_placed
 	cd $$(readlink -f build/blic_lane/eqcheck_placed) && rm -rf in && mkdir in
 	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --remove-port scan_out --findings build/blic_lane/eqcheck_placed/in/findings.txt -o build/blic_lane/eqcheck_placed/in/ref.v $(LANE_RTL) >build/blic_lane/eqcheck_placed/ref.log 2>&1 || { tail -20 build/blic_lane/eqcheck_placed/ref.log; exit 1; }
