@@ -243,8 +243,8 @@ ci:
 	$(MAKE) unit
 	signoff run signoff/blic.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 	$(MAKE) lane-gpl
-	$(MAKE) eqcheck-lane
-	$(MAKE) eqcheck-lane-placed LANE_PLACED_NETLIST=$(LANE)/3_gpl.v
+	$(MAKE) equiv-lane
+	$(MAKE) equiv-lane-placed LANE_PLACED_NETLIST=$(LANE)/3_gpl.v
 	signoff run signoff/blic_lane.toml --early $(LANE)/3_gpl.def --out build/ci/early_lane
 	$(MAKE) build/blic/synth/blic.v
 	signoff run signoff/blic.toml --early build/blic/synth/blic.v --out build/ci/early_top

@@ -49,7 +49,7 @@ edge under the code pins (median height 4 um).
 
 The placed netlist, with its scan flops, chains, ``scan_en`` tree and
 repairs, was proved equal to the RTL with ``scan_en`` held at 0 and
-``scan_out`` taken off both (``make eqcheck-lane-placed``, verdict
+``scan_out`` taken off both (``make equiv-lane-placed``, verdict
 EQUIVALENT).
 
 Timing at SS
