@@ -88,3 +88,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 343.44 x 164.16 um, from four lanes at 54% utilization, three channels and the south band
+[[goal]]
+figure = "die_area_um2"
+max = 56380.0

@@ -33,3 +33,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 75.22 x 111.78 um, the core sized for 54% utilization after routing
+[[goal]]
+figure = "die_area_um2"
+max = 8410.0
