@@ -7,6 +7,9 @@ include tools/pnr.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/trace.mk
+include mk/revision.mk
+include mk/eco.mk
+include mk/handoff.mk
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
