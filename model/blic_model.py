@@ -13,6 +13,9 @@ LANES = 4
 CONTEXT_WORDS = 64
 FRAME_PAYLOAD_WORDS = 32
 
+# Template revisions: t4 is (x-2, y) in the base and (x+2, y-1) in the ECO.
+REVISIONS = ('base', 'eco')
+
 KIND_RUN = 0
 KIND_MATCH = 1
 KIND_GRAY3 = 2
@@ -94,6 +97,11 @@ class LinkError(ValueError):
 def _check_contexts(contexts):
     if contexts not in (128, 256):
         raise ValueError('contexts must be 128 or 256, not %r' % (contexts,))
+
+
+def _check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError('revision must be %s, not %r' % (' or '.join(REVISIONS), revision))
 
 
 def cleared_states():
@@ -363,22 +371,33 @@ def _check_row(row, y):
             raise ValueError('row %d holds pixel value %r' % (y, value))
 
 
-def _upper_template(above, above_two, contexts):
-    # Bits t3 to t0 for every x of a row, from the two rows above. Rows are
-    # padded with two zero pixels on each side, so x sits at x + 2.
+def _upper_template(above, above_two, contexts, revision):
+    # Bits t3 to t0 for every x of a row, and t4 in the ECO revision, from the
+    # two rows above. Rows are padded with two zero pixels on each side, so x
+    # sits at x + 2.
     t0_mask = 1 if contexts == 256 else 0
-    return [((above[p - 1] >> 3) << 3) | ((above[p] >> 3) << 2)
+    t4_mask = 1 if revision == 'eco' else 0
+    return [(((above[p + 2] >> 3) & t4_mask) << 4)
+            | ((above[p - 1] >> 3) << 3) | ((above[p] >> 3) << 2)
             | ((above[p + 1] >> 3) << 1) | ((above_two[p] >> 3) & t0_mask)
             for p in range(2, STRIPE_WIDTH + 2)]
 
 
-def _template(current, upper, x):
+def _left_mask(revision):
+    # t4 and t5 from the current row: both in the base, t5 alone in the ECO
+    return 0b11 if revision == 'base' else 0b10
+
+
+def _template(current, upper, x, left_mask):
     p = x + 2
-    return ((current[p - 1] >> 3) << 5) | ((current[p - 2] >> 3) << 4) | upper[x]
+    left = ((current[p - 1] >> 3) << 1) | (current[p - 2] >> 3)
+    return ((left & left_mask) << 4) | upper[x]
 
 
-def binarize_stripe(rows, contexts=256):
+def binarize_stripe(rows, contexts=256, revision='base'):
     _check_contexts(contexts)
+    _check_revision(revision)
+    left_mask = _left_mask(revision)
     decisions = []
     add = decisions.append
     blank = [0] * (STRIPE_WIDTH + 4)
@@ -388,7 +407,7 @@ def binarize_stripe(rows, contexts=256):
     for y, row in enumerate(rows):
         _check_row(row, y)
         current = [0, 0] + list(row) + [0, 0]
-        upper = _upper_template(above, above_two, contexts)
+        upper = _upper_template(above, above_two, contexts, revision)
 
         for word in range(ROW_WORDS):
             x0 = word * WORD_PIXELS
@@ -396,7 +415,7 @@ def binarize_stripe(rows, contexts=256):
             pixels = current[x0 + 2:x0 + 10]
 
             # run decision
-            run_ctx = (KIND_RUN << 6) | _template(current, upper, x0)
+            run_ctx = (KIND_RUN << 6) | _template(current, upper, x0, left_mask)
             if pixels.count(left) == WORD_PIXELS:
                 add(Decision(run_ctx, 1, KIND_RUN, x0, y))
                 continue
@@ -407,7 +426,7 @@ def binarize_stripe(rows, contexts=256):
                 p = x + 2
                 value = current[p]
                 expected = predict(current[p - 1], above[p], above[p - 1])
-                template = _template(current, upper, x)
+                template = _template(current, upper, x, left_mask)
                 if value == expected:
                     add(Decision((KIND_MATCH << 6) | template, 1, KIND_MATCH, x, y))
                     continue
@@ -424,8 +443,10 @@ def binarize_stripe(rows, contexts=256):
     return decisions
 
 
-def decompress_stripe(segment, stripe_rows, contexts=256, states=None):
+def decompress_stripe(segment, stripe_rows, contexts=256, states=None, revision='base'):
     _check_contexts(contexts)
+    _check_revision(revision)
+    left_mask = _left_mask(revision)
     decoder = MQDecoder(segment, states)
     decode = decoder.decode
     rows = []
@@ -435,19 +456,19 @@ def decompress_stripe(segment, stripe_rows, contexts=256, states=None):
 
     for y in range(stripe_rows):
         current = [0] * (STRIPE_WIDTH + 4)
-        upper = _upper_template(above, above_two, contexts)
+        upper = _upper_template(above, above_two, contexts, revision)
 
         for word in range(ROW_WORDS):
             x0 = word * WORD_PIXELS
             left = current[x0 + 1]
-            if decode((KIND_RUN << 6) | _template(current, upper, x0)):
+            if decode((KIND_RUN << 6) | _template(current, upper, x0, left_mask)):
                 current[x0 + 2:x0 + 10] = [left] * WORD_PIXELS
                 continue
 
             for x in range(x0, x0 + WORD_PIXELS):
                 p = x + 2
                 expected = predict(current[p - 1], above[p], above[p - 1])
-                template = _template(current, upper, x)
+                template = _template(current, upper, x, left_mask)
                 if decode((KIND_MATCH << 6) | template):
                     current[p] = expected
                     continue
@@ -493,9 +514,11 @@ def unpack_context_words(words):
 
 class LaneModel:
 
-    def __init__(self, contexts=256, trace=False):
+    def __init__(self, contexts=256, trace=False, revision='base'):
         _check_contexts(contexts)
+        _check_revision(revision)
         self.contexts = contexts
+        self.revision = revision
         self.trace_enabled = trace
         self.core_reset()
 
@@ -525,7 +548,7 @@ class LaneModel:
         else:
             start = cleared_states()
 
-        decisions = binarize_stripe(rows, self.contexts)
+        decisions = binarize_stripe(rows, self.contexts, self.revision)
         segment, encoder = encode_decisions(decisions, start, self.trace_enabled)
         self.table = encoder.get_states()
 
@@ -599,8 +622,8 @@ def stripe_row_count(stripe_rows):
 
 class BlicModel:
 
-    def __init__(self, contexts=256, trace=False):
-        self.lanes = [LaneModel(contexts, trace) for _ in range(LANES)]
+    def __init__(self, contexts=256, trace=False, revision='base'):
+        self.lanes = [LaneModel(contexts, trace, revision) for _ in range(LANES)]
 
     def core_reset(self):
         for lane in self.lanes:
