@@ -40,13 +40,17 @@ set short_row_limit 14.0
 set tap_distance 25
 
 # LANE
+# The outline is frozen at 75.22 x 111.78 um. The floorplan stops if the
+# netlist would take the routed lane outside the utilization window.
+set lane(core_width) 73.062
+set lane(core_height) 109.62
+set lane(margin) 1.08
 set lane(utilization) 0.54
+set lane(utilization_window) {0.50 0.56}
 # The clock tree, hold buffers and repair grow the cells after placement.
 # The routed lane of 14,109 cells went from 2,533 um2 (synthesis and scan
-# swap) to 2,786 um2 of cells, so the core is sized for 10% more.
+# swap) to 2,786 um2 of cells, so 10% more is allowed for.
 set lane(cell_growth) 0.10
-set lane(aspect) 1.5
-set lane(margin) 1.08
 set lane(max_layer) M5
 set lane(pin_layer) M5
 set lane(chains) 4
@@ -57,6 +61,9 @@ set lane(loops) {
 }
 
 # TOP
+# The die is frozen at 343.44 x 164.16 um.
+set top(core_width) 341.28
+set top(core_height) 162.00
 set top(channel) 10.0
 set top(edge_strip) 5.0
 set top(band_height) 50.0

@@ -5,10 +5,8 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_constraints
 
-# CORE SIZE
-# The core holds the netlist after scan (each flop grows into its scan twin)
-# and the later growth of the cells, the taps and the macros at the lane's
-# target utilization.
+# CELL AREA
+# Each flop grows into its scan twin, so the twin's area is counted.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -29,30 +27,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The two stacked row SRAMs and the context SRAM below them set the least
-# height, whatever the area asks for.
-set row_sram_master [$db findMaster fakeram7_256x32]
-set context_master [$db findMaster fakeram7_64x28]
-set least_height [expr {2 * [microns [$row_sram_master getHeight]] + \
-  [microns [$context_master getHeight]] + 6 * $macro_halo + 4.0}]
-
-set tap [$db findMaster $tap_master]
-set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
-set growth [expr {($cell_area + $scan_growth) * $lane(cell_growth)}]
-set core_area [expr {($cell_area + $scan_growth + $growth + $macro_area) / $lane(utilization)}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [snap [expr {sqrt($core_area / $lane(aspect))}] $site_width]
-  set core_height [expr {max($core_width * $lane(aspect), $least_height)}]
-  set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-  set core_width [snap [expr {$core_area / $core_height}] $site_width]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps [expr {$rows * (2 + ceil($core_width / (2.0 * $tap_distance)))}]
-  set needed [expr {$cell_area + $scan_growth + $growth + $macro_area + $taps * $tap_area}]
-  set core_area [expr {$needed / $lane(utilization)}]
-}
-puts [format "Lane core %.2f x %.2f um: cells %.0f, scan %.0f, growth %.0f, taps %.0f, macros %.0f um2" \
-  $core_width $core_height $cell_area $scan_growth $growth [expr {$taps * $tap_area}] $macro_area]
-
+# CORE
+set core_width $lane(core_width)
+set core_height $lane(core_height)
 set margin $lane(margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -119,6 +96,26 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 block_short_rows $short_row_limit
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# UTILIZATION WINDOW
+# The routed utilization is foretold as sign-off counts it: cells and taps
+# with the macros over the core. The cells are those of the netlist after
+# the scan swap, with the growth allowance on top.
+set tap_area 0.0
+foreach tap [insts_of $tap_master] {
+  set master [$tap getMaster]
+  set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set growth [expr {($cell_area + $scan_growth) * $lane(cell_growth)}]
+set routed_area [expr {$cell_area + $scan_growth + $growth + $tap_area + $macro_area}]
+set utilization [expr {$routed_area / ($core_width * $core_height)}]
+puts [format "Lane core %.2f x %.2f um: cells %.0f, scan %.0f, growth %.0f, taps %.0f, macros %.0f um2, %.1f%% after routing" \
+  $core_width $core_height $cell_area $scan_growth $growth $tap_area $macro_area [expr {100 * $utilization}]]
+lassign $lane(utilization_window) lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+  error [format "the netlist would put the routed lane at %.1f%%, outside %.0f to %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+}
 
 # PINS
 # Every pin is on the south edge, facing the top's band. Pixel words are at

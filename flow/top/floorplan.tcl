@@ -22,10 +22,18 @@ set lane_height [microns [$lane_master getHeight]]
 set x_step 0.432
 set y_step 2.16
 
+# The frozen core must still hold the lanes with their channels and strips
+# over the band, each rounded up to the origin step.
+set needed_width [expr {ceil((2 * $top(edge_strip) + 4 * $lane_width + 3 * $top(channel)) / $x_step) * $x_step}]
+set needed_height [expr {ceil(($top(band_height) + $lane_height) / $y_step) * $y_step}]
+set core_width $top(core_width)
+set core_height $top(core_height)
+if {$needed_width > $core_width + 1e-6 || $needed_height > $core_height + 1e-6} {
+  error [format "lanes, channels and band need a %.2f x %.2f um core, over the frozen %.2f x %.2f um" \
+    $needed_width $needed_height $core_width $core_height]
+}
+
 set margin $top(margin)
-set core_width [expr {2 * $top(edge_strip) + 4 * $lane_width + 3 * $top(channel)}]
-set core_width [expr {ceil($core_width / $x_step) * $x_step}]
-set core_height [expr {ceil(($top(band_height) + $lane_height) / $y_step) * $y_step}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \
