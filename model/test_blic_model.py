@@ -33,10 +33,10 @@ def edge_rows(count):
     return rows
 
 
-def round_trip(rows, contexts=256, states=None):
-    decisions = binarize_stripe(rows, contexts)
+def round_trip(rows, contexts=256, states=None, revision='base'):
+    decisions = binarize_stripe(rows, contexts, revision)
     segment, encoder = encode_decisions(decisions, states)
-    decoded, final_states = decompress_stripe(segment, len(rows), contexts, states)
+    decoded, final_states = decompress_stripe(segment, len(rows), contexts, states, revision)
     assert decoded == rows
     assert final_states == encoder.get_states()
     return segment, decisions, encoder
@@ -162,8 +162,9 @@ def test_decision_counts_of_a_busy_word():
     ('edges', edge_rows(4)),
 ])
 def test_stripe_round_trip(name, rows):
-    round_trip(rows)
-    round_trip(rows, contexts=128)
+    for revision in ('base', 'eco'):
+        round_trip(rows, revision=revision)
+        round_trip(rows, contexts=128, revision=revision)
 
 
 def test_worst_row_decision_count():
@@ -174,14 +175,56 @@ def test_worst_row_decision_count():
     assert len(decisions) <= 2 * ROW_WORDS * 41
 
 
-def test_template_reads_zero_outside_the_stripe():
+@pytest.mark.parametrize('revision, last_run_ctx, last_ctx', [
+    ('base', 0b110000, 0b111100),
+    ('eco', 0b100000, 0b101100),
+])
+def test_template_reads_zero_outside_the_stripe(revision, last_run_ctx, last_ctx):
+    # In the ECO revision t4 of the first row and of the last two pixels of a
+    # row lies outside the stripe.
     rows = [[15] * STRIPE_WIDTH, [15] * (STRIPE_WIDTH - 1) + [0]]
-    decisions = binarize_stripe(rows)
+    decisions = binarize_stripe(rows, revision=revision)
     assert decisions[0].ctx == 0
     last_run = [d for d in decisions if d.y == 0 and d.x == STRIPE_WIDTH - 8][0]
-    assert last_run.ctx == 0b110000
+    assert last_run.ctx == last_run_ctx
     last = [d for d in decisions if d.y == 1 and d.x == STRIPE_WIDTH - 1 and d.kind == 1][0]
-    assert last.ctx == (1 << 6) | 0b111100
+    assert last.ctx == (1 << 6) | last_ctx
+
+
+TEMPLATE_PIXELS = {
+    'base': ((-1, 0), (-2, 0), (-1, -1), (0, -1), (1, -1), (0, -2)),
+    'eco': ((-1, 0), (2, -1), (-1, -1), (0, -1), (1, -1), (0, -2)),
+}
+
+
+@pytest.mark.parametrize('revision', ['base', 'eco'])
+def test_template_bits_follow_the_pixel_table(revision):
+    rows = random_rows(8, 3, density=0.3)
+
+    def msb(x, y):
+        inside = 0 <= x < STRIPE_WIDTH and y >= 0
+        return rows[y][x] >> 3 if inside else 0
+
+    for decision in binarize_stripe(rows, revision=revision):
+        template = 0
+        for dx, dy in TEMPLATE_PIXELS[revision]:
+            template = (template << 1) | msb(decision.x + dx, decision.y + dy)
+        assert decision.ctx == (decision.kind << 6) | template, decision
+
+
+def test_revisions_differ_only_in_t4():
+    rows = edge_rows(4)
+    base = binarize_stripe(rows)
+    eco = binarize_stripe(rows, revision='eco')
+    assert [(d.bit, d.kind, d.x, d.y) for d in base] == [(d.bit, d.kind, d.x, d.y) for d in eco]
+    assert {(b.ctx ^ e.ctx) for b, e in zip(base, eco)} == {0, 0b10000}
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        binarize_stripe([[0] * STRIPE_WIDTH], revision='t4')
+    with pytest.raises(ValueError):
+        LaneModel(revision='t4')
 
 
 def test_context_128_drops_t0():
@@ -192,8 +235,8 @@ def test_context_128_drops_t0():
 
 # CONTEXT STATES PER STRIPE
 
-def fresh_segment(rows, states=None):
-    return encode_decisions(binarize_stripe(rows), states, trace=False)
+def fresh_segment(rows, states=None, revision='base'):
+    return encode_decisions(binarize_stripe(rows, revision=revision), states, trace=False)
 
 
 def test_keep_clear_starts_cleared_and_stores_nothing():
@@ -272,6 +315,14 @@ def test_beats_round_trip():
     assert (beats[1] >> 36) & 0xF == lane_rows[1][0][9]
     assert beats_to_rows(beats) == lane_rows
     assert words_to_row(row_to_words(lane_rows[2][1])) == lane_rows[2][1]
+
+
+def test_blic_model_passes_the_revision_to_its_lanes():
+    lane_rows = [edge_rows(2) for _ in range(4)]
+    results = BlicModel(revision='eco').code_stripe(lane_rows, StripeConfig(2, False))
+    expected = fresh_segment(lane_rows[0], revision='eco')[0]
+    assert expected != fresh_segment(lane_rows[0])[0]
+    assert [result.segment for result in results] == [expected] * 4
 
 
 def test_blic_run_with_lane_enable_and_keep():
