@@ -13,6 +13,8 @@ check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # read only when both levels are final.
 SIGNOFF_LANE := build/signoff/blic_lane
 SIGNOFF_TOP := build/signoff/blic
+CHECK_LANE_CONFIG ?= signoff/blic_lane.toml
+CHECK_TOP_CONFIG ?= signoff/blic.toml
 CHECK_LANE_FINAL := $(wildcard $(SIGNOFF_LANE)/layout/final.v)
 CHECK_TOP_FINAL := $(wildcard $(SIGNOFF_TOP)/layout/final.v)
 CHECK_LANE_NETLIST ?= $(or $(CHECK_LANE_FINAL),build/blic_lane/place/blic_lane.v)
@@ -101,7 +103,8 @@ check-layout:
 	  --lane-def $(CHECK_LANE_DEF) $(if $(wildcard $(CHECK_TOP_DEF)),--top-def $(CHECK_TOP_DEF))
 
 check-ir:
-	python3 scripts/checks/ir_split.py --lane-run $(SIGNOFF_LANE) --top-run $(SIGNOFF_TOP)
+	python3 scripts/checks/ir_split.py --lane-config $(CHECK_LANE_CONFIG) --top-config $(CHECK_TOP_CONFIG) \
+	  --lane-run $(SIGNOFF_LANE) --top-run $(SIGNOFF_TOP)
 
 # REFUSALS
 # Each check must fail on a known bad input.
@@ -146,4 +149,10 @@ check-layout-refuses:
 	  --lane-def tests/checks/layout/bad_lane.def --top-def tests/checks/layout/bad_top.def
 
 check-ir-refuses:
-	! python3 scripts/checks/ir_split.py --lane-run tests/checks/ir_split/lane --top-run tests/checks/ir_split/top
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/checks/ir_split.py --lane-config tests/checks/ir_split/lane.toml \
+	  --top-config tests/checks/ir_split/top.toml --lane-run tests/checks/ir_split/lane \
+	  --top-run tests/checks/ir_split/top >$(BAD_DIR)/ir_split.txt
+	cat $(BAD_DIR)/ir_split.txt
+	grep -q '^IR SPLIT FAIL: .*lane fakeram7_64x28 configured at 0.90 mW, below 1.0 mW' $(BAD_DIR)/ir_split.txt
+	grep -q '^IR SPLIT FAIL: .*top VSS drop 1.31% over its 1%' $(BAD_DIR)/ir_split.txt

@@ -3,11 +3,13 @@ import argparse
 import csv
 import json
 import pathlib
+import re
 import sys
+import tomllib
 
-LANE_SHARE_PCT = 1.0
-TOP_SHARE_PCT = 1.0
+LEVEL_SHARE_PCT = 1.0                       # of the supply, for the lane and for the top
 TOTAL_PCT = 2.0
+RAILS = ("VDD", "VSS")
 SPECIFIED_MW = {"fakeram7_256x32": 2.0, "fakeram_256x64": 3.0, "fakeram7_64x28": 1.0}
 
 
@@ -15,76 +17,131 @@ class Unreadable(Exception):
     pass
 
 
-def ir_drop(run):
+def merge(into, table, path, where=""):
+    # Included files add up. A key may appear twice only with the same value.
+    for key, value in table.items():
+        name = f"{where}{key}"
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value, path, f"{name}.")
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
+        elif into[key] != value:
+            raise Unreadable(f"{path} sets {name} to another value than an included file")
+
+
+def read_configuration(path, seen=()):
+    path = pathlib.Path(path)
+    if path in seen:
+        raise Unreadable(f"{path} includes itself")
+    try:
+        table = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"{path}: {error}")
+    includes = table.pop("include", [])
+    configuration = {}
+    for include in [includes] if isinstance(includes, str) else includes:
+        merge(configuration, read_configuration(include, seen + (path,)), include)
+    merge(configuration, table, path)
+    return configuration
+
+
+def rail_drops(run):
     path = run / "report.json"
     try:
-        figures = json.loads(path.read_text())["figures"]
-    except (OSError, ValueError, KeyError) as error:
-        raise Unreadable(f"{path}: {error}")
-    drops = [value for key, value in figures.items() if key.startswith("ir_drop_pct")]
-    if not drops:
-        raise Unreadable(f"{path} has no ir_drop_pct figure")
-    return max(drops)
+        items = json.loads(path.read_text())["checks"]["ir"]["items"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path}: no ir items ({error})")
+    drops = {}
+    for item in items:
+        rail = item.get("name", "").removeprefix("drop/")
+        figure = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+        if rail in RAILS and figure:
+            drops[rail] = float(figure.group(1))
+    missing = [rail for rail in RAILS if rail not in drops]
+    if missing:
+        raise Unreadable(f"{path} gives no drop on {', '.join(missing)}")
+    return drops
 
 
-def macro_power(run):
-    # Power of each SRAM instance as the analysis took it, by master.
+def sram_instances(run):
+    # SRAM masters placed at this level, with the power that their Liberty
+    # gives each instance before the configured figure is added.
     path = run / "power" / "instances.tsv"
     try:
         rows = list(csv.DictReader(path.open(), delimiter="\t"))
-    except OSError as error:
-        raise Unreadable(str(error))
+        liberty = {}
+        for row in rows:
+            if row["cell"] in SPECIFIED_MW:
+                liberty.setdefault(row["cell"], []).append(float(row["total_w"]) * 1e3)
+    except (OSError, KeyError, ValueError) as error:
+        raise Unreadable(f"{path}: {error}")
     if not rows:
         raise Unreadable(f"{path} is empty")
-    columns = rows[0].keys()
-    master = next((c for c in columns if c.lower() in ("master", "cell", "lib_cell")), None)
-    total = next((c for c in columns if c.lower().startswith("total")), None)
-    if master is None or total is None:
-        raise Unreadable(f"{path} has no master or total column")
-    scale = 1e3 if total.lower().endswith(("_w", "(w)")) else 1.0
-    power = {}
-    for row in rows:
-        name = row[master]
-        if name in SPECIFIED_MW:
-            power.setdefault(name, []).append(float(row[total]) * scale)
-    return power
+    return liberty
+
+
+def judge_level(name, configuration, run):
+    entries = read_configuration(configuration).get("power", {}).get("macro_mw", {})
+    drops = rail_drops(run)
+    liberty = sram_instances(run)
+    faults = []
+
+    # SRAM POWER
+    for master in sorted(liberty):
+        count = len(liberty[master])
+        specified = SPECIFIED_MW[master]
+        configured = entries.get(master)
+        own = sum(liberty[master]) / count
+        if configured is None:
+            print(f"ir: {name} {count} x {master}, no power.macro_mw entry, specified {specified:.1f} mW")
+            faults.append(f"{name} has no power.macro_mw entry for {master}")
+            continue
+        print(f"ir: {name} {count} x {master}, power.macro_mw {configured:.2f} mW, specified {specified:.1f} mW, "
+              f"analysed at {own + configured:.2f} mW with the Liberty's own {own:.2f} mW")
+        if configured < specified:
+            faults.append(f"{name} {master} configured at {configured:.2f} mW, below {specified:.1f} mW")
+
+    # DROP SHARE
+    for rail in RAILS:
+        if drops[rail] > LEVEL_SHARE_PCT:
+            faults.append(f"{name} {rail} drop {drops[rail]:.2f}% over its {LEVEL_SHARE_PCT:.0f}%")
+    return drops, liberty, faults
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the static IR drop of both levels to their shares of the limit.")
+    parser = argparse.ArgumentParser(description="Hold the static drop of both levels to their shares of the limit.")
+    parser.add_argument("--lane-config", required=True, help="the lane's sign-off configuration")
+    parser.add_argument("--top-config", required=True, help="the top's sign-off configuration")
     parser.add_argument("--lane-run", required=True, type=pathlib.Path, help="the lane's sign-off output folder")
     parser.add_argument("--top-run", required=True, type=pathlib.Path, help="the top's sign-off output folder")
     args = parser.parse_args()
 
     try:
-        lane = ir_drop(args.lane_run)
-        top = ir_drop(args.top_run)
-        power = macro_power(args.lane_run)
-        power.update(macro_power(args.top_run))
-    except (Unreadable, ValueError) as error:
-        print(f"IR SPLIT FAIL: cannot read the drop or the macro power: {error}")
+        lane, lane_srams, lane_faults = judge_level("lane", args.lane_config, args.lane_run)
+        top, top_srams, top_faults = judge_level("top", args.top_config, args.top_run)
+    except Unreadable as error:
+        print(f"IR SPLIT FAIL: cannot read a configuration or a sign-off run: {error}")
         return 1
+    faults = lane_faults + top_faults
 
-    # MACRO POWER
-    # The drop holds only if no SRAM was analysed below its specified power.
-    # Power above it is the Liberty's own clock-pin energy counted on top.
-    low = []
-    for name, specified in SPECIFIED_MW.items():
-        values = power.get(name)
-        if not values:
-            print(f"IR SPLIT FAIL: no {name} instance in the power reports")
-            return 1
-        used = sum(values) / len(values)
-        print(f"ir: {name} analysed at {used:.2f} mW an instance, specified {specified:.1f} mW, "
-              f"{used - specified:+.2f} mW over it")
-        if min(values) < specified:
-            low.append(name)
+    # A level without its SRAMs would pass on the wrong design.
+    unplaced = sorted(set(SPECIFIED_MW) - set(lane_srams) - set(top_srams))
+    if unplaced:
+        faults.append(f"no instance of {', '.join(unplaced)} at either level")
 
-    passed = lane <= LANE_SHARE_PCT and top <= TOP_SHARE_PCT and lane + top <= TOTAL_PCT and not low
-    note = f", analysed below the specified power: {', '.join(low)}" if low else ""
-    print(f"IR SPLIT {'PASS' if passed else 'FAIL'}: lane {lane:.2f}% (share {LANE_SHARE_PCT:.0f}%), "
-          f"top {top:.2f}% (share {TOP_SHARE_PCT:.0f}%), sum {lane + top:.2f}% of {TOTAL_PCT:.0f}%{note}")
-    return 0 if passed else 1
+    parts = []
+    for rail in RAILS:
+        total = lane[rail] + top[rail]
+        parts.append(f"{rail} lane {lane[rail]:.2f}% + top {top[rail]:.2f}% = {total:.2f}%")
+        if total > TOTAL_PCT:
+            faults.append(f"{rail} sum {total:.2f}% over {TOTAL_PCT:.0f}%")
+    verdict = "FAIL" if faults else "PASS"
+    note = f"; {'; '.join(faults)}" if faults else ""
+    print(f"IR SPLIT {verdict}: {', '.join(parts)} (each level at most {LEVEL_SHARE_PCT:.0f}%, "
+          f"sum at most {TOTAL_PCT:.0f}%){note}")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
