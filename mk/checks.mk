@@ -124,7 +124,13 @@ check-flat-refuses:
 	grep -q '^FLAT TIMING FAIL: setup SS func -' $(BAD_DIR)/flat/verdict.txt
 
 check-port-clocks-refuses:
-	! python3 scripts/checks/flat_verdict.py port-clocks --corners $(addprefix tests/checks/port_clocks/,SS TT FF)
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/checks/flat_verdict.py port-clocks --corners $(addprefix tests/checks/port_clocks/,SS TT FF) \
+	  >$(BAD_DIR)/port_clocks.txt
+	cat $(BAD_DIR)/port_clocks.txt
+	grep -q '^PORT CLOCKS FAIL: .*clk FF insertion 184.3 ps, 6 registers within 71.5 ps' $(BAD_DIR)/port_clocks.txt
+	grep -qF 'farthest from the mean +71.5 ps, u_lane3/u_packer.code_data[0]$$_SDFFE_PP0P_ (u_lane3 pins, inside)' \
+	  $(BAD_DIR)/port_clocks.txt
 
 check-scan-refuses: $(CHECK_CELLS)/cells.f
 	rm -rf $(BAD_DIR)/scan && mkdir -p $(BAD_DIR)/scan

@@ -129,49 +129,76 @@ proc clock_arrival {pin clock} {
   return $arrival
 }
 
-proc capture_registers {sources} {
-  set found {}
-  foreach pin [get_fanout -from $sources -endpoints_only] {
-    lappend found {*}[clock_pin $pin]
+# Each register is kept with the buses that reach it or that it reaches, so
+# that the spread can be broken down by edge and by lane.
+set registers [dict create]
+
+proc add_register {clock pin bus} {
+  global registers
+  set name [get_full_name $pin]
+  if {![dict exists $registers $clock $name]} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    dict set registers $clock $name [list $pin $master {}]
   }
-  return $found
+  set entry [dict get $registers $clock $name]
+  if {$bus ni [lindex $entry 2]} {
+    dict set registers $clock $name [lreplace $entry 2 2 [concat [lindex $entry 2] [list $bus]]]
+  }
 }
 
-proc launch_registers {sinks} {
-  set found {}
+proc capture_registers {clock sources bus} {
+  foreach pin [get_fanout -from $sources -endpoints_only] {
+    foreach clock_pin [clock_pin $pin] {
+      add_register $clock $clock_pin $bus
+    }
+  }
+}
+
+proc launch_registers {clock sinks bus} {
   foreach pin [get_fanin -to $sinks -startpoints_only] {
     if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-      lappend found $pin
+      add_register $clock $pin $bus
     }
+  }
+}
+
+# Ports and pins are taken a bus at a time.
+proc buses {objects} {
+  set found [dict create]
+  foreach object $objects {
+    dict lappend found [regsub {\[\d+\]$} [get_full_name $object] {}] $object
   }
   return $found
 }
 
-set lane_inputs {}
-set lane_outputs {}
-foreach instance $lanes {
-  foreach pin [get_pins $instance/*] {
-    if {[regexp {/(clk|rst_n|scan_.*)$} [get_full_name $pin]]} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      lappend lane_inputs $pin
-    } else {
-      lappend lane_outputs $pin
-    }
+# TOP PORTS
+foreach {clock inputs outputs} {
+  clk {rast_data* rast_valid link_ready} {rast_ready link_data* link_valid link_frame_end}
+  apb_pclk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} {apb_prdata* apb_pready apb_pslverr}
+} {
+  dict for {bus ports} [buses [get_ports $inputs]] {
+    capture_registers $clock $ports $bus
+  }
+  dict for {bus ports} [buses [get_ports $outputs]] {
+    launch_registers $clock $ports $bus
   }
 }
 
-set groups [dict create]
-dict set groups clk [concat \
-  [capture_registers [get_ports {rast_data* rast_valid link_ready}]] \
-  [launch_registers [get_ports {rast_ready link_data* link_valid link_frame_end}]] \
-  [capture_registers $lane_inputs] [launch_registers $lane_inputs] \
-  [capture_registers $lane_outputs] [launch_registers $lane_outputs]]
-dict set groups apb_pclk [concat \
-  [capture_registers [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]] \
-  [launch_registers [get_ports {apb_prdata* apb_pready apb_pslverr}]]]
+# LANE PINS
+foreach instance $lanes {
+  set pins {}
+  foreach pin [get_pins $instance/*] {
+    if {![regexp {/(clk|rst_n|scan_.*)$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  dict for {bus members} [buses $pins] {
+    capture_registers clk $members $bus
+    launch_registers clk $members $bus
+  }
+}
 
+# ARRIVALS
 set arrivals [open $out/port_arrivals.txt w]
 set result [open $out/result.txt w]
 puts $result "corner $corner"
@@ -183,17 +210,16 @@ puts $result "clock_tree $tree"
 puts $result "clock_port_loads $clock_loads"
 puts $result "setup_ps [format %.1f $setup]"
 puts $result "hold_ps [format %.1f $hold]"
-foreach clock [dict keys $groups] {
+foreach clock {clk apb_pclk} {
   set period [get_property [get_clocks $clock] period]
-  set pins [dict create]
-  foreach pin [dict get $groups $clock] {
-    dict set pins [get_full_name $pin] $pin
-  }
   set values {}
-  foreach name [lsort [dict keys $pins]] {
-    set arrival [clock_arrival [dict get $pins $name] $clock]
-    lappend values $arrival
-    puts $arrivals "$clock [format %.1f $arrival] $name"
+  if {[dict exists $registers $clock]} {
+    foreach name [lsort [dict keys [dict get $registers $clock]]] {
+      lassign [dict get $registers $clock $name] pin master sources
+      set arrival [clock_arrival $pin $clock]
+      lappend values $arrival
+      puts $arrivals "$clock [format %.1f $arrival] $name $master [join $sources]"
+    }
   }
   set count [llength $values]
   set mean [expr {$count ? [tcl::mathop::+ {*}$values] / $count : 0.0}]
