@@ -1,28 +1,52 @@
 include tools/checks.mk
 
-CHECK_DIR := build/checks
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_SRAM_MODELS := models/fakeram7_256x32.sv models/fakeram7_64x28.sv models/fakeram_256x64.sv
 CHECK_RTL_MODELS := $(CHECK_SRAM_MODELS) models/ICGx1_ASAP7_75t_R.sv
 check_abs = $(foreach file,$(1),$(abspath $(file)))
-check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+
+# REVISION
+# make checks REVISION=eco judges the ECO revision from its own sign-off
+# runs, configurations and patched RTL, into a folder of its own.
+REVISION ?= base
+ifeq ($(REVISION),base)
+CHECK_SUFFIX :=
+CHECK_DIR := build/checks
+CHECK_DESIGN ?= design.json
+else ifeq ($(REVISION),eco)
+CHECK_SUFFIX := _eco
+CHECK_DIR := build/checks/eco
+CHECK_DESIGN ?= designs/blic_eco.json
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+CHECK_LANE_CONFIG ?= signoff/blic_lane$(CHECK_SUFFIX).toml
+CHECK_TOP_CONFIG ?= signoff/blic$(CHECK_SUFFIX).toml
+CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN) 2>/dev/null)
 
 # DATA
-# A level's final netlist, DEF and parasitics come from its sign-off run once
-# there is one, and the placed layout stands in until then. Parasitics are
-# read only when both levels are final.
-SIGNOFF_LANE := build/signoff/blic_lane
-SIGNOFF_TOP := build/signoff/blic
-CHECK_LANE_CONFIG ?= signoff/blic_lane.toml
-CHECK_TOP_CONFIG ?= signoff/blic.toml
+# A level's final netlist, DEF and parasitics come from its sign-off run
+# once there is one, and in the base the placed layout stands in until
+# then. The revision's lane is edited after routing, so it has no placed
+# stand-in. Parasitics are read only when both levels are final.
+SIGNOFF_LANE := build/signoff/blic_lane$(CHECK_SUFFIX)
+SIGNOFF_TOP := build/signoff/blic$(CHECK_SUFFIX)
 CHECK_LANE_FINAL := $(wildcard $(SIGNOFF_LANE)/layout/final.v)
 CHECK_TOP_FINAL := $(wildcard $(SIGNOFF_TOP)/layout/final.v)
+ifeq ($(REVISION),eco)
+CHECK_LANE_FINAL := $(SIGNOFF_LANE)/layout/final.v
+CHECK_TOP_FINAL := $(SIGNOFF_TOP)/layout/final.v
+endif
 CHECK_LANE_NETLIST ?= $(or $(CHECK_LANE_FINAL),build/blic_lane/place/blic_lane.v)
 CHECK_TOP_NETLIST ?= $(or $(CHECK_TOP_FINAL),build/blic/place/blic.v)
 CHECK_LANE_DEF ?= $(if $(CHECK_LANE_FINAL),$(SIGNOFF_LANE)/layout/final.def,build/blic_lane/place/blic_lane.def)
 CHECK_TOP_DEF ?= $(if $(CHECK_TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,build/blic/place/blic.def)
 CHECK_SPEF ?= $(if $(and $(CHECK_LANE_FINAL),$(CHECK_TOP_FINAL)),yes)
-CHECK_LANE_LEF ?= build/blic_lane/abstract/blic_lane.lef
+
+# The lane's abstract is the one that the top's configuration names.
+CHECK_LANE_LEF ?= $(shell python3 -c 'import sys, tomllib; \
+  print(*[m["lef"] for m in tomllib.load(open(sys.argv[1], "rb"))["macro"] if m["name"] == "blic_lane"])' \
+  $(CHECK_TOP_CONFIG) 2>/dev/null)
 
 # check_result NAME LOG
 # Passes on a zero exit and the check's own PASS line, and prints its lines.
@@ -83,15 +107,16 @@ check-scan: $(CHECK_CELLS)/cells.f
 
 # FOUR-STATE OUTPUTS AND LATENCY
 # The netlists run behind the RTL, because a register that the RTL resets
-# can still come out of synthesis without its reset.
-check-four-state: $(CHECK_CELLS)/cells.f
-	$(call check_sim,$(CHECK_DIR)/four_state/rtl,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(check_rtl) scripts/checks/four_state_tb.sv)); \
+# can still come out of synthesis without its reset. The revision's RTL is
+# made by its own rule from the listed files.
+check-four-state: $(CHECK_CELLS)/cells.f $(CHECK_DESIGN) $(CHECK_RTL)
+	$(call check_sim,$(CHECK_DIR)/four_state/rtl,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(CHECK_RTL) scripts/checks/four_state_tb.sv)); \
 	  status=$$?; $(call check_result,FOUR STATE,$(CHECK_DIR)/four_state/rtl/sim.log)
 	$(call check_gate_sim,$(CHECK_DIR)/four_state/netlist,four_state_tb,$$(cat $(CHECK_CELLS)/cells.f) $(call check_abs,$(CHECK_SRAM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) scripts/checks/four_state_tb.sv),,+design=netlist); \
 	  status=$$?; $(call check_result,FOUR STATE,$(CHECK_DIR)/four_state/netlist/sim.log)
 
-check-latency:
-	$(call check_sim,$(CHECK_DIR)/latency,latency_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(check_rtl) scripts/checks/latency_tb.sv)); \
+check-latency: $(CHECK_DESIGN) $(CHECK_RTL)
+	$(call check_sim,$(CHECK_DIR)/latency,latency_tb,$(call check_abs,$(CHECK_RTL_MODELS) $(CHECK_RTL) scripts/checks/latency_tb.sv)); \
 	  status=$$?; $(call check_result,LATENCY,$(CHECK_DIR)/latency/sim.log)
 
 # LAYOUT TARGETS AND IR DROP
@@ -138,14 +163,14 @@ check-scan-refuses: $(CHECK_CELLS)/cells.f
 	! { $(call scan_shift,$(BAD_DIR)/scan,$(BAD_DIR)/scan/blic_lane.v,$(CHECK_TOP_NETLIST)); }
 	grep -q '^SCAN SHIFT FAIL: lane' $(BAD_DIR)/scan/lane/sim.log
 
-check-four-state-refuses:
-	python3 tests/checks/bad_rtl.py frame_end_reset --out $(BAD_DIR)/frame_end_reset
+check-four-state-refuses: $(CHECK_DESIGN) $(CHECK_RTL)
+	python3 tests/checks/bad_rtl.py frame_end_reset --design $(CHECK_DESIGN) --out $(BAD_DIR)/frame_end_reset
 	! { $(call check_sim,$(BAD_DIR)/frame_end_reset/sim,four_state_tb,$(call check_abs,$(CHECK_RTL_MODELS)) $$(cat $(BAD_DIR)/frame_end_reset/rtl.f) $(abspath scripts/checks/four_state_tb.sv)); \
 	  status=$$?; $(call check_result,FOUR STATE,$(BAD_DIR)/frame_end_reset/sim/sim.log); }
 	grep -q '^FOUR STATE FAIL: RTL, [0-9]* unknown' $(BAD_DIR)/frame_end_reset/sim/sim.log
 
-check-latency-refuses:
-	python3 tests/checks/bad_rtl.py late_pixel_words --out $(BAD_DIR)/late_pixel_words
+check-latency-refuses: $(CHECK_DESIGN) $(CHECK_RTL)
+	python3 tests/checks/bad_rtl.py late_pixel_words --design $(CHECK_DESIGN) --out $(BAD_DIR)/late_pixel_words
 	! { $(call check_sim,$(BAD_DIR)/late_pixel_words/sim,latency_tb,$(call check_abs,$(CHECK_RTL_MODELS)) $$(cat $(BAD_DIR)/late_pixel_words/rtl.f) $(abspath scripts/checks/latency_tb.sv)); \
 	  status=$$?; $(call check_result,LATENCY,$(BAD_DIR)/late_pixel_words/sim/sim.log); }
 	grep -q '^LATENCY FAIL' $(BAD_DIR)/late_pixel_words/sim/sim.log

@@ -41,8 +41,8 @@ def late_pixel_words(text):
 
 
 MUTATIONS = {
-    "frame_end_reset": ("rtl/blic_framer.sv", drop_frame_end_reset),
-    "late_pixel_words": ("rtl/blic.sv", late_pixel_words),
+    "frame_end_reset": ("blic_framer.sv", drop_frame_end_reset),
+    "late_pixel_words": ("blic.sv", late_pixel_words),
 }
 
 
@@ -53,18 +53,23 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path, help="folder for the faulty copy and its file list")
     args = parser.parse_args()
 
-    target, mutate = MUTATIONS[args.mutation]
+    # The file is found by name, so that a revision's patched copy is the one changed.
+    name, mutate = MUTATIONS[args.mutation]
+    files = [pathlib.Path(file) for file in json.load(open(args.design))["files"]]
+    targets = [file for file in files if file.name == name]
+    if len(targets) != 1:
+        print(f"cannot make the faulty copy: {args.design} lists {len(targets)} files named {name}")
+        return 1
     args.out.mkdir(parents=True, exist_ok=True)
     try:
-        changed = mutate(pathlib.Path(target).read_text())
-    except ValueError as error:
+        changed = mutate(targets[0].read_text())
+    except (OSError, ValueError) as error:
         print(f"cannot make the faulty copy: {error}")
         return 1
-    copy = args.out / pathlib.Path(target).name
+    copy = args.out / name
     copy.write_text(changed)
-    files = [str(copy.resolve()) if file == target else str(pathlib.Path(file).resolve())
-             for file in json.load(open(args.design))["files"]]
-    (args.out / "rtl.f").write_text("\n".join(files) + "\n")
+    listed = [copy.resolve() if file == targets[0] else file.resolve() for file in files]
+    (args.out / "rtl.f").write_text("".join(f"{file}\n" for file in listed))
     return 0
 
 
