@@ -76,22 +76,41 @@ gray       3       gray bits ``b2``, ``b1`` and ``b0``
 
 Each template bit is the most significant bit of one neighbour of the pixel
 ``(x, y)`` that the decision belongs to. For a run decision that pixel is the
-word's pixel 0.
+word's pixel 0. Two revisions of the template are delivered. They differ in
+``t4`` alone, which the ECO revision takes from the row above so that
+diagonal mask edges code better.
 
-=====  ===============
-bit    pixel
-=====  ===============
-t5     ``(x-1, y)``
-t4     ``(x-2, y)``
-t3     ``(x-1, y-1)``
-t2     ``(x, y-1)``
-t1     ``(x+1, y-1)``
-t0     ``(x, y-2)``
-=====  ===============
+=====  ===============  ===============
+bit    base             ECO revision
+=====  ===============  ===============
+t5     ``(x-1, y)``     ``(x-1, y)``
+t4     ``(x-2, y)``     ``(x+2, y-1)``
+t3     ``(x-1, y-1)``   ``(x-1, y-1)``
+t2     ``(x, y-1)``     ``(x, y-1)``
+t1     ``(x+1, y-1)``   ``(x+1, y-1)``
+t0     ``(x, y-2)``     ``(x, y-2)``
+=====  ===============  ===============
 
 With ``CONTEXTS`` = 256 the index is ``{kind, t5, t4, t3, t2, t1, t0}``. With
 ``CONTEXTS`` = 128, ``t0`` is dropped and the index is
 ``{kind, t5, t4, t3, t2, t1}``. The synthesized design uses 256.
+
+A neighbour outside the stripe row or above the stripe's first row reads as
+zero (see Data format), in both revisions. In the ECO revision ``t4`` is
+therefore zero in a stripe's first row, as ``t3`` to ``t1`` are, and for the
+last two pixels of every row (``x`` = 2,046 and 2,047), as ``t1`` is for the
+last pixel. For example, the run decision of word 255 in row 0 of an all-15
+stripe has template ``0b110000`` in the base and ``0b100000`` in the ECO
+revision.
+
+The base revision is the frozen RTL under ``rtl/``. The ECO revision is that
+RTL with ``eco/template_t4.patch`` applied to a copy (``make eco-rtl``, see
+``freeze.rst``). Its lane carries ``(x+2, y-1)`` of pixel 7, which is pixel 1
+of the next word in the row above, in the queue bit that held ``(x-2, y)`` of
+pixel 0. No flip-flop is added and the pipeline is unchanged. Nothing in a
+frame tells the revisions apart, so a decoder must use the template of the
+revision that coded the segment. Everything else in this specification holds
+for both.
 
 MQ coder
 --------
