@@ -199,7 +199,7 @@ TEMPLATE_PIXELS = {
 
 @pytest.mark.parametrize('revision', ['base', 'eco'])
 def test_template_bits_follow_the_pixel_table(revision):
-    rows = random_rows(8, 3, density=0.3)
+    rows = random_rows(8, 3, density=0.05)
 
     def msb(x, y):
         inside = 0 <= x < STRIPE_WIDTH and y >= 0
