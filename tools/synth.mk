@@ -54,3 +54,31 @@ equiv-lane-placed: $(LANE_PLACED_NETLIST)
 	perl -0pe 's{^(module blic_lane\b.*?\);)}{my $$h = $$1; $$h =~ s/,\s*scan_out\b// or $$h =~ s/\bscan_out\s*,\s*//; $$h}sme; s/^(\s*)output(\s.*?)\bscan_out;/$$1wire$$2scan_out;/m' $(LANE_PLACED_NETLIST) >build/blic_lane/eqcheck_placed/in/blic_lane.v
 	{ cat tools/eqcheck/blic_lane_placed.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >build/blic_lane/eqcheck_placed/in/job.yaml
 	cd $$(readlink -f build/blic_lane/eqcheck_placed) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
+
+# REVISION
+# The revision's lane is synthesized from the patched copy with the same
+# script, into its own folder. Its cones are copied into the routed base, and
+# the edited netlist is proved equal to the patched RTL with scan held still.
+ECO_LANE_DESIGN := designs/blic_lane_eco.json
+ECO_SYNTH_RTL := $(if $(wildcard $(ECO_LANE_DESIGN)),$(call synth_files,$(ECO_LANE_DESIGN)))
+ECO_LANE_SYNTH := build/eco/blic_lane/synth
+ECO_LANE_NETLIST ?= build/eco/blic_lane/final/blic_lane.v
+ECO_EQUIV := build/eco/blic_lane/eqcheck
+
+$(ECO_LANE_SYNTH)/blic_lane.v: tools/synth.tcl constraints/blic_lane.sdc $(ECO_LANE_DESIGN) $(ECO_SYNTH_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl blic_lane $(@D) $(SYNTH_THREADS) $(ECO_SYNTH_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep FLOW-040 $(@D)/synth.log
+	head -7 $(@D)/cells.txt
+
+.PHONY: synth-lane-eco equiv-lane-eco
+synth-lane-eco: $(ECO_LANE_SYNTH)/blic_lane.v
+
+equiv-lane-eco: $(ECO_LANE_NETLIST)
+	mkdir -p $(ECO_EQUIV)
+	cd $$(readlink -f $(ECO_EQUIV)) && rm -rf in && mkdir in
+	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --remove-port scan_out --findings $(ECO_EQUIV)/in/findings.txt -o $(ECO_EQUIV)/in/ref.v $(ECO_SYNTH_RTL) >$(ECO_EQUIV)/ref.log 2>&1 || { tail -20 $(ECO_EQUIV)/ref.log; exit 1; }
+	perl -0pe 's{^(module blic_lane\b.*?\);)}{my $$h = $$1; $$h =~ s/,\s*scan_out\b// or $$h =~ s/\bscan_out\s*,\s*//; $$h}sme; s/^(\s*)output(\s.*?)\bscan_out;/$$1wire$$2scan_out;/m' $(ECO_LANE_NETLIST) >$(ECO_EQUIV)/in/blic_lane.v
+	{ cat tools/eqcheck/blic_lane_placed.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >$(ECO_EQUIV)/in/job.yaml
+	cd $$(readlink -f $(ECO_EQUIV)) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
