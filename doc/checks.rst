@@ -21,8 +21,35 @@ A level's final netlist, DEF and parasitics are taken from its sign-off run
 Until then the placed layout in ``build/blic_lane/place`` and
 ``build/blic/place`` stands in, without parasitics. Parasitics are read only
 when both levels are final, and clocks are propagated only when both levels
-have a tree. The make variables ``CHECK_LANE_NETLIST``, ``CHECK_TOP_NETLIST``,
-``CHECK_LANE_DEF`` and ``CHECK_TOP_DEF`` override the choice.
+have a tree. The lane's abstract is the one that the top's configuration
+names for ``blic_lane``, and the RTL is the file list of ``design.json``. The
+make variables ``CHECK_LANE_NETLIST``, ``CHECK_TOP_NETLIST``,
+``CHECK_LANE_DEF``, ``CHECK_TOP_DEF`` and ``CHECK_LANE_LEF`` override the
+choice.
+
+Revisions
+~~~~~~~~~
+
+The base revision is the default. ``make checks REVISION=eco`` runs the same
+checks on the ECO revision, with these inputs:
+
+==================  ==============================================  ======================================
+input               base                                            ECO revision
+==================  ==============================================  ======================================
+sign-off runs       ``build/signoff/blic_lane``, ``blic``           ``build/signoff/blic_lane_eco``,
+                                                                    ``blic_eco``
+configurations      ``signoff/blic_lane.toml``, ``blic.toml``       ``signoff/blic_lane_eco.toml``,
+                                                                    ``blic_eco.toml``
+RTL                 ``design.json``                                 ``designs/blic_eco.json`` (the patched
+                                                                    copy in ``build/eco/rtl``)
+results             ``build/checks``                                ``build/checks/eco``
+==================  ==============================================  ======================================
+
+The revision's lane is edited after routing, so it has no placed stand-in,
+and the checks that read the layout fail until both of its sign-off runs
+exist. The listed RTL files are prerequisites of the four-state and latency
+targets, so make builds the patched copy by its own rule before those benches
+run.
 
 Checks
 ------
@@ -32,7 +59,8 @@ target                    holds                                                 
 ========================  ============================================================  ======================
 ``check-flat``            setup at SS and hold at FF, in ``func`` and ``shift``, flat   both netlists, SPEF
 ``check-port-clocks``     clock arrival at every port register within 5% of the         same sessions
-                          period of that clock's mean, at SS, TT and FF
+                          period of that clock's mean, at SS, TT and FF, with the
+                          spread broken down by group
 ``check-scan``            a random pattern leaves every chain after exactly its         both netlists
                           length, at the lane and through the top's ports
 ``check-four-state``      no output of the top is unknown after both resets             RTL, both netlists
@@ -40,8 +68,9 @@ target                    holds                                                 
                           decision's write-back, for a lane waiting on input
 ``check-layout``          lane utilization 54% within 2 points, channels between        both DEFs
                           lanes at most 12 um, SLVT at most 32% of cells
-``check-ir``              static drop of the lane at most 1% and of the top at most     both sign-off runs
-                          1%, with the SRAM power that the analysis used
+``check-ir``              static drop of each level at most 1% and of both together     both sign-off runs and
+                          at most 2% on VDD and VSS, every SRAM configured at least     configurations
+                          at its specified power
 ========================  ============================================================  ======================
 
 Flat timing
@@ -68,6 +97,29 @@ its clock (62.5 ps on ``clk``, 500 ps on ``apb_pclk``), at each corner. The
 top's registers and the lanes' registers share one mean, because the budgets
 on both sides of a lane pin count from it. Before both levels have a tree
 the check fails, since there is no insertion delay to judge.
+
+A clock gate whose enable a port or lane pin reaches counts as a port
+register, because the port's budget counts from the gate's own clock
+arrival. Note that a gate sees the clock a level above the leaves that it
+drives, so it arrives early.
+
+Each register is kept with the buses that it meets, and the check prints the
+spread by group at each corner before its verdict. The groups are:
+
+* top ports by die edge: west (``rast_*``), east (``link_*``) and south
+  (``apb_*``),
+* lane pins by lane and by the side of the pin that the register is on, the
+  lane's own register (``inside``) or the top's (``top side``). Every lane
+  pin lies on the lane's south edge, so the side stands in for an edge,
+* clock gates apart from flops within each of these.
+
+For each group the line gives the count, the group's mean and range, and its
+earliest and latest register with their offsets from the clock's mean. The
+lines after the groups give how far apart the group means lie, the register
+farthest from the mean, and the spread of the flops alone about their own
+mean. A register that meets buses of two groups is listed in both. The
+arrivals of every register, with its cell and buses, are in
+``flat/CORNER_func/port_arrivals.txt``.
 
 Scan shift
 ~~~~~~~~~~
@@ -120,18 +172,29 @@ lanes.
 IR-drop split
 ~~~~~~~~~~~~~
 
-The drop limit of 2% is shared out as 1% for the lane and 1% for the top,
-because the drops add. The check reads each level's ``ir_drop_pct`` from its
-sign-off report and the power of each SRAM from ``power/instances.tsv``. The
-specification gives 2.0 mW per 256x32, 3.0 mW per 256x64 and 1.0 mW per
-64x28. Sign-off adds these to the fakeram Liberty's own clock-pin energy
-(about 2.15 mW per macro at 800 MHz), so the line states the power that each
-SRAM was analysed at and how far it lies above the specified figure. The
-check fails when any SRAM was analysed below its specified power, because the
-drop would then be optimistic. The column names of ``instances.tsv`` are
-taken from its header (a master or cell column and a total column). A file
-without them fails.
+The drop limit of 2% on each rail is shared out as 1% for the lane and 1%
+for the top, because the drops add. The check reads the drop of VDD and of
+VSS from the ``ir`` items of each level's ``report.json``, holds each to its
+level's 1%, and holds the sum of the two levels on each rail to 2%.
 
+The specification gives 2.0 mW per 256x32, 3.0 mW per 256x64 and 1.0 mW per
+64x28 SRAM. The drop analysis takes each SRAM's power from the fakeram
+Liberty on the workload and adds the ``power.macro_mw`` entry of its master
+from the level's configuration on top. Without an entry, only the Liberty's
+figure is used. The entries stand in the locked limits files that the
+configurations include: the 256x32 and the 64x28 in the lane's, the 256x64
+in the top's. The Liberty's own figure is 2.28 mW per macro (2.15 mW of it is
+the clock-pin energy of 1.345 pJ an edge at 800 MHz), so each SRAM is
+analysed 2.28 mW above its specified power. That is 11.4 mW more in a lane
+and 9.1 mW more for the top's byte buffers, and the drop is high by that
+much (DR-10).
+
+The check reads each level's configuration with its includes, as sign-off
+does, and a key that two files set to different values fails. The SRAM
+masters of a level are those in its run's ``power/instances.tsv``. Every one
+must have an entry of at least its specified power, and every master of the
+specification must be placed at one of the levels. The check prints the
+entry, the Liberty's figure and their sum for each master.
 Refusals
 --------
 
@@ -139,47 +202,55 @@ Refusals
 target                         bad input
 =============================  ================================================================
 ``check-flat-refuses``         80 buffers in front of ``u_lane0/pix_valid`` (``bad_netlist.py``)
-``check-port-clocks-refuses``  sessions with 71.5 ps of port-register offset at FF
+``check-port-clocks-refuses``  sessions with 71.5 ps of port-register offset at FF, which the
+                               breakdown must trace to the late lane register
 ``check-scan-refuses``         one lane flop's ``SE`` tied low (``bad_netlist.py``)
 ``check-four-state-refuses``   ``link_frame_end`` without its reset (``bad_rtl.py``)
 ``check-latency-refuses``      two more register stages in front of the lanes (``bad_rtl.py``)
 ``check-layout-refuses``       a lane DEF at 2% utilization and 75% SLVT, lanes 15 um apart
-``check-ir-refuses``           a top drop of 1.31% and a 64x28 analysed at 0.9 mW
+``check-ir-refuses``           a 64x28 configured at 0.9 mW and a top VSS drop of 1.31%,
+                               both of which must be named
 =============================  ================================================================
 
 The bad inputs and their generators are in ``tests/checks``. Every refusal
-was seen to fail as intended.
+was seen to fail as intended. The refusals that make a faulty copy of a
+netlist or the RTL take it from the revision that is judged.
 
 Results
 -------
 
-The last run used the placed netlist and DEF of each level and the RTL as
-committed. The top's netlist predates the framer's frame-end reset and the
-flow's move of the inferred clock gates' test enables onto ``scan_en``. No sign-off run of either level existed, so there were
-no parasitics and no clock tree.
+The last run of ``make -k checks`` and ``make -k checks-refuse`` was on the
+base revision, from the final netlists, DEF and parasitics of lane run 6 and
+top run 4. Every refusal failed as intended. The ECO revision was not run,
+because its sign-off runs do not exist yet.
 
 =====================  ==================================================================  ======
 check                  figure                                                              result
 =====================  ==================================================================  ======
-flat timing            setup SS ``func`` +129.5 ps, ``shift`` +988.8 ps, hold FF -11.3 ps    FAIL
-                       in both modes (ideal clocks, no parasitics)
-port-register clocks   no clock tree                                                       FAIL
+flat timing            setup SS ``func`` +46.9 ps, ``shift`` +933.1 ps, hold FF +11.1 ps   PASS
+                       in both modes
+port-register clocks   1,097 ``clk`` registers within 77.4 ps at SS, 57.9 at TT, 47.4 at   FAIL
+                       FF, limit 62.5 ps. ``apb_pclk`` within 1.6 ps
 scan shift, lane       4 chains of 962 to 965 flops, 256 bits each, none wrong             PASS
-scan shift, top        lane chains pass, chains 16 to 19 (636 to 1,046 flops) unknown       FAIL
+scan shift, top        20 chains of 636 to 1,048 flops, lane chains included               PASS
 four-state, RTL        no unknown output in 1,500 cycles, 234 link words                   PASS
-four-state, netlist    ``link_frame_end`` unknown in 143 samples                           FAIL
+four-state, netlist    no unknown output in 1,500 cycles, 234 link words                   PASS
 latency                8 edges for all 4,096 lane measurements                             PASS
-lane utilization       54.97% of a 70.85 x 106.38 um core                                  PASS
-channels               9.94, 9.94 and 10.37 um                                             PASS
-SLVT share             lane 2.1%, top 2.4%, whole block 2.1%                               PASS
-IR-drop split          no sign-off run to read                                             FAIL
+lane utilization       53.91% of a 73.06 x 109.62 um core                                  PASS
+channels               9.88, 10.31 and 9.88 um                                             PASS
+SLVT share             lane 1.8%, top 4.0%, whole block 2.3%                               PASS
+IR-drop split          VDD 0.49% + 0.53% = 1.03%, VSS 0.44% + 0.73% = 1.17%, every         PASS
+                       SRAM configured at its specified power
 =====================  ==================================================================  ======
 
-The hold miss is at the APB inputs and ``scan_in[16]`` with ideal clocks and
-a zero input delay, which the top alone shows as well. The top's chains 16
-to 19 fail because 53 clock gates that synthesis inferred have their test
-enable tied low in that netlist, so the banks behind them take no shift
-clock. The netlist's unknown ``link_frame_end`` is the missing reset that the
-RTL has since gained. Both come from the top netlist being older than those
-fixes. The routed lane of an interim run passed the scan shift and had a
-utilization of 57.6%, outside the target.
+The port-clock spread comes from the framer's eight clock gates whose enable
+``link_ready`` reaches. They see the clock 69 to 77 ps before the mean at SS,
+and without them the 1,089 flops lie within 34.1 ps of their own mean. Among
+the flops, the lanes' registers at their pins arrive 11 to 23 ps after the
+mean (lane 3 latest) and the top's port registers 2 to 14 ps before it::
+
+  top east, clock gates        8   -73.0    8.1  -77.4 u_framer.clockgate$_7 (ICGx1_ASAP7_75t_R), ...
+  top west                   131   -13.5    5.1  -16.7 u_dist.capture_data[34]$_DFF_P_ (SDFHx1_ASAP7_75t_R), ...
+  u_lane3 pins, inside       111   +23.4   27.0  +7.6 u_lane3/u_input.data_q[27]$_DFF_P_ (SDFHx1_ASAP7_75t_R), ...
+  between groups, means from -73.0 (top east, clock gates) to +23.4 (u_lane3 pins, inside), 96.4 ps apart
+  without the clock gates, 1089 registers within 34.1 ps of their own mean 315.8 ps

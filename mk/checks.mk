@@ -43,9 +43,12 @@ CHECK_LANE_DEF ?= $(if $(CHECK_LANE_FINAL),$(SIGNOFF_LANE)/layout/final.def,buil
 CHECK_TOP_DEF ?= $(if $(CHECK_TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,build/blic/place/blic.def)
 CHECK_SPEF ?= $(if $(and $(CHECK_LANE_FINAL),$(CHECK_TOP_FINAL)),yes)
 
-# The lane's abstract is the one that the top's configuration names.
-CHECK_LANE_LEF ?= $(shell python3 -c 'import sys, tomllib; \
-  print(*[m["lef"] for m in tomllib.load(open(sys.argv[1], "rb"))["macro"] if m["name"] == "blic_lane"])' \
+# The lane's abstract is the one that the top's configuration names, with
+# its [vars] filled in.
+CHECK_LANE_LEF ?= $(shell python3 -c 'import re, sys, tomllib; \
+  top = tomllib.load(open(sys.argv[1], "rb")); values = top.get("vars", {}); \
+  lef = [m["lef"] for m in top["macro"] if m["name"] == "blic_lane"][0]; \
+  print(re.sub(r"\$$(\w+)", lambda name: values.get(name.group(1), name.group(0)), lef))' \
   $(CHECK_TOP_CONFIG) 2>/dev/null)
 
 # check_result NAME LOG
