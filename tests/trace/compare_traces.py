@@ -3,6 +3,7 @@
 import argparse
 import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -35,7 +36,19 @@ def remove_worktree(path):
     subprocess.call(['git', 'worktree', 'remove', '--force', path], cwd=ROOT)
 
 
-def rtl_files(tree):
+def patched_copy(tree, patch, folder):
+    # The tree's rtl/ copied beside the build and patched there, so that
+    # neither the work tree nor a worktree is changed.
+    copy = os.path.join(folder, 'patched')
+    if os.path.exists(copy):
+        shutil.rmtree(copy)
+    shutil.copytree(os.path.join(tree, 'rtl'), os.path.join(copy, 'rtl'))
+    run(['patch', '-p1', '-d', copy, '--batch', '--forward', '--fuzz=0', '--no-backup-if-mismatch',
+         '--reject-file=-', '-i', patch], os.path.join(folder, 'patch.log'))
+    return copy
+
+
+def rtl_files(tree, sources):
     # The RTL and the SRAM and clock gate models of one tree, with the bench
     # and the harness of the work tree, so that both builds get one stimulus.
     with open(os.path.join(tree, 'design.json')) as handle:
@@ -44,20 +57,21 @@ def rtl_files(tree):
     missing = [path for path in models if not os.path.exists(path)]
     if missing:
         raise SystemExit('missing simulation models: %s' % ' '.join(missing))
-    return models + [os.path.join(tree, path) for path in design['files']] + [BENCH, HARNESS]
+    return models + [os.path.join(sources, path) for path in design['files']] + [BENCH, HARNESS]
 
 
-def build_and_run(label, tree, out, case, jobs):
+def build_and_run(label, tree, out, case, cases, patch, jobs):
     folder = os.path.join(out, label)
     os.makedirs(folder, exist_ok=True)
+    sources = patched_copy(tree, patch, folder) if patch else tree
     objects = os.path.join(folder, 'obj')
     run(['verilator', '--binary', '--timing', '--timescale', '1ns/1ps',
          '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-UNOPTFLAT', '-Wno-TIMESCALEMOD', '-Wno-ZERODLY',
          '--x-assign', '0', '--x-initial', '0', '--top-module', 'blic_trace',
-         '--Mdir', objects, '-o', 'trace', '-j', str(jobs)] + rtl_files(tree),
+         '--Mdir', objects, '-o', 'trace', '-j', str(jobs)] + rtl_files(tree, sources),
         os.path.join(folder, 'build.log'))
     log = os.path.join(folder, 'run.log')
-    run([os.path.join(objects, 'trace'), '+test=%s' % case, '+cases=%s' % CASES,
+    run([os.path.join(objects, 'trace'), '+test=%s' % case, '+cases=%s' % cases,
          '+period_ns=%s' % PERIOD_NS, '+trace=%s' % folder], log)
     with open(log) as handle:
         lines = [line.strip() for line in handle if line.strip()]
@@ -104,11 +118,15 @@ def main():
     parser.add_argument('--subject', default='HEAD',
                         help='git revision, or a folder that holds design.json, rtl/ and models/')
     parser.add_argument('--case', default='workload')
+    parser.add_argument('--cases', default=CASES, help='case folder (default: tests/cases)')
+    parser.add_argument('--patch', help='patch applied to the RTL of both sides, as for the ECO revision')
     parser.add_argument('--out', default=os.path.join(ROOT, 'build', 'trace'))
     parser.add_argument('--jobs', type=int, default=2)
     arguments = parser.parse_args()
 
     out = os.path.abspath(arguments.out)
+    cases = os.path.abspath(arguments.cases)
+    patch = os.path.abspath(arguments.patch) if arguments.patch else None
     os.makedirs(out, exist_ok=True)
     worktrees = []
     try:
@@ -121,13 +139,15 @@ def main():
             add_worktree(source, path)
             worktrees.append(path)
             trees.append(path)
-        folders = [build_and_run(label, tree, out, arguments.case, arguments.jobs)
+        folders = [build_and_run(label, tree, out, arguments.case, cases, patch, arguments.jobs)
                    for label, tree in zip(('reference', 'subject'), trees)]
     finally:
         for path in worktrees:
             remove_worktree(path)
 
-    print('%s case, %s against %s:' % (arguments.case, arguments.subject, arguments.reference))
+    print('%s case of %s, %s against %s%s:' % (
+        arguments.case, os.path.relpath(cases, ROOT), arguments.subject, arguments.reference,
+        ', both with %s' % os.path.relpath(patch, ROOT) if patch else ''))
     return 0 if compare(folders[0], folders[1], (arguments.reference, arguments.subject)) else 1
 
 
