@@ -3,52 +3,271 @@ Integration notes
 
 BLIC is delivered as one hardened block, ``blic``, that contains four placed
 copies of the lane partition ``blic_lane``. The chip carries eight such
-blocks, one per blanker link group. These notes cover what the chip team
-needs to place, connect, time and test it. Ports and registers are specified
-in ``interface.rst``.
+blocks, one per blanker link group. Ports and registers are specified in
+``interface.rst``, and the floorplan inside the block in ``floorplan.rst``.
+Figures below name the run they come from. The base layout was built from
+commit ``8e38ab4`` and signed off in lane run 6 and top run 4
+(``runs/signoff.rst``).
 
-Placement and pins
-------------------
-
-* The outline is a rectangle about twice as wide as tall, with the
-  rasterizer pins on the west edge, the blanker link pins on the east edge,
-  and APB, clocks, resets and scan on the south edge.
-* The block routes on M1 to M7. M8 and above are free for the chip, and the
-  block's supply is taken from its M7 straps.
-* The rasterizer's bus uses 810 ps of the 1.25 ns cycle outside the block, so
-  its first registers stand right behind the west pins. The link's budget is
-  450 ps each way, and APB's is 4.5 ns on ``apb_pclk``.
-
-Clocks and resets
+Placing the block
 -----------------
 
-* ``clk`` runs at 800 MHz and ``apb_pclk`` at 100 MHz. The two are
-  asynchronous, and every crossing inside the block goes through
-  ``blic_sync`` synchronizers or is held stable under a synchronized
-  handshake.
-* ``rst_n`` and ``apb_presetn`` are asynchronous, active low, and can be
-  asserted alone. What each does is specified in ``interface.rst``. The
-  rasterizer must restart at beat 0 of a stripe's first row after a core
-  reset.
-* Port budgets count from the mean clock arrival at the block's registers,
-  which the block's timing views state.
+The block is 343.44 x 164.16 um. It routes signals on M2 to M7 and has supply
+straps on M6 and M7 over its whole area, so the chip routes over it on M8 and
+M9 only. Its LEF marks M1 to M7 as occupied.
+
+* All eight copies are placed in orientation N.
+* Each origin lies on a 0.192 um grid in both directions, a common multiple
+  of the M4 and M5 pitch (0.048 um) and the M6 and M7 pitch (0.064 um). With
+  the kit's track offsets every signal pin then sits on a chip track of its
+  layer.
+* We have not tried mirrored copies. Mirroring about either axis moves the
+  pins 0.024 um off the M4 and M5 tracks, so such a copy would need its
+  origin shifted by that much.
+* The rasterizer bus uses 810 ps of the 1.25 ns cycle outside the block and
+  the link 450 ps. Each copy should therefore stand with its west edge toward
+  its rasterizer feed and its east edge toward its link.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape at the block's edge. The pin
+order is the table ``blic_pins.csv`` of the hand-off, which lists every pin
+shape with its side, its place along the side, layer and centre.
+
+=====  =====  =====  ==============================================  ================
+side   pins   layer  ports                                           span (um)
+=====  =====  =====  ==============================================  ================
+west   130    M4     ``rast_data[127:0]``, ``rast_valid``,           y 1.26 to 50.89
+                     ``rast_ready``
+east   67     M4     ``link_data[63:0]``, ``link_valid``,            y 1.45 to 50.70
+                     ``link_frame_end``, ``link_ready``
+south  126    M5     ``scan_in``, ``scan_out``, APB, ``clk``,        x 2.51 to 227.92
+                     ``rst_n``, ``scan_en`` (west to east)
+north  0
+=====  =====  =====  ==============================================  ================
+
+Within the top the lane has 123 signal pins, all on its south edge on M5
+(``blic_lane_pins.csv``), with the pixel pins at the west end and the code
+pins at the east end.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are pins of 63 M7 straps each, 0.544 um wide and
+162.02 um long (y 1.07 to 163.09), at a pitch of 5.4 um, the ``VSS`` strap
+0.672 um west of each ``VDD`` strap. The chip must drop vias from M8 onto
+every strap, because the block's drop was analysed with an ideal supply on
+all of them. Inside the block the top joins each lane's M5 straps (14 per
+net) from M6.
+
+The static drop limit of 2% is shared as 1% for the lane and 1% for the top,
+because the drops add. The chip's own drop to the M7 straps comes on top of
+these figures.
+
+=======  =====  ==============  ========
+level    limit  drop            run
+=======  =====  ==============  ========
+lane     1%     0.49% (3.5 mV)  lane run 6
+top      1%     0.73% (5.1 mV)  top run 4
+both     2%     1.22%
+=======  =====  ==============  ========
+
+The block draws 116.9 mW at TT on the sustained workload (top run 4), of
+which each lane is 23.2 mW. SRAM power comes from the fakeram Liberty and the
+specified figures, so power and drop are estimates.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 800 MHz and ``apb_pclk`` at 100 MHz. The two are
+asynchronous, and every crossing inside the block goes through a
+``blic_sync`` synchronizer or is held stable under a synchronized handshake.
+No path runs between two copies of the block.
+
+Port budgets count from the mean clock arrival at the top's own registers,
+not from the clock pin. The chip must deliver the clock to its own registers
+that talk to the block later than to the block's clock pin by this latency.
+Sign-off measured it with a BUFx4 driving the clock pin.
+
+==========  ======  ======  ======  ==========================
+clock       SS      TT      FF      run
+==========  ======  ======  ======  ==========================
+clk         284.0   210.9   170.6   top run 4 (ps)
+apb_pclk    158.5   112.8   88.0    top run 4 (ps)
+clk, lane   186.4   137.2   109.8   lane run 6 (ps, at the lane pin)
+==========  ======  ======  ======  ==========================
+
+Sign-off's skew at the port registers is 11.7 ps at the top (top run 4) and
+12.5 ps in the lane (lane run 6). The Liberty views give the block's clock
+insertion as minimum and maximum clock tree path tables, 261.7 to 324.1 ps
+for ``clk`` at SS with the sharpest input edge in the base hand-off.
+
+==================  ============  ===========  ===========  ============
+ports               clock         input max    output max   ``shift``
+==================  ============  ===========  ===========  ============
+rasterizer          ``clk``       810 ps       810 ps       5.0 ns
+blanker link        ``clk``       450 ps       450 ps       5.0 ns
+APB                 ``apb_pclk``  4.5 ns       4.5 ns       5.0 ns
+``scan_in[16]``,    ``apb_pclk``  625 ps       625 ps       5.0 ns
+``scan_out[16]``
+other scan ports    ``clk``       625 ps       625 ps       5.0 ns
+==================  ============  ===========  ===========  ============
+
+Minimum input and output delays are 0. The budgets assume a BUFx4 driving
+each input and 5 fF on each output. ``rst_n`` and ``apb_presetn`` have no
+budget at the chip. Inside the block their wires to the synchronizers are
+held to one cycle of the mode.
+
+Resets
+------
+
+Each reset is asynchronous, active low, and can be asserted alone. It is
+synchronized into its own domain by two flip-flops, which release on the
+second rising edge after the input rises. Every other flip-flop resets
+synchronously, so the clock must run while its reset is held.
+
+=================  ===============  ===================================================
+reset              clock            sequence at the chip
+=================  ===============  ===================================================
+``rst_n``          ``clk``          Hold low with ``clk`` running. ``rast_ready`` and
+                                    ``link_valid`` are low from the second rising edge.
+                                    After release the rasterizer restarts at beat 0 of a
+                                    stripe's first row, and ``rast_ready`` stays low
+                                    until the configuration has reached the core.
+``apb_presetn``    ``apb_pclk``     Hold low with ``apb_pclk`` running. ``apb_pready``
+                                    is low while the input is low and until the
+                                    synchronizer releases. ``CTRL`` and ``STRIPE_ROWS``
+                                    return to their reset values, and the core applies
+                                    them at its next stripe.
+=================  ===============  ===================================================
+
+At power-up the testbench holds ``rst_n`` low for 24 ``clk`` cycles and
+``apb_presetn`` until the next falling edge of ``apb_pclk`` after that, with
+both clocks running. Shorter pulses have not been simulated. What each domain
+sees of the other's reset is specified in ``interface.rst``.
 
 Test
 ----
 
-* Scan is full, with 20 chains: chains 0 to 15 belong to the lanes (four
-  each), and chains 16 to 19 to the top. ``scan_en`` at 1 shifts, and scan
-  shift runs at 100 MHz with both clocks at 10 ns.
-* Clock gates are ICG cells whose test enable is ``scan_en``.
+Scan is full, with 20 chains. ``scan_en`` at 1 shifts, with both clocks at
+10 ns. Clock gates are ICG cells whose test enable is ``scan_en``. The
+lanes' chains pass through the top to its ports without a flop of the top,
+and no chain mixes clocks. The scan flops have only an inverted output, so
+some chains invert.
+
+============  ==============  ============  =====  ==========
+chains        level           clock         flops  inverted
+============  ==============  ============  =====  ==========
+4k to 4k+2    lane ``k``      ``clk``       965    yes
+4k+3          lane ``k``      ``clk``       962    no
+16            top             ``apb_pclk``  636    no
+17, 18        top             ``clk``       1,048  no
+19            top             ``clk``       1,047  yes
+============  ==============  ============  =====  ==========
+
+The lengths were traced with ``scripts/checks/scan_chains.py`` on the final
+netlists of the base layout (commit ``8e38ab4``). The synchronizers' eight
+flops in ``u_cdc`` and the reset synchronizers are in no chain.
+
+Timing views
+------------
+
+Each level has a Liberty view at SS, TT and FF, written from the routed
+layout in a session with that corner alone and from the flow's SDC without
+its driving cells. The top's views read the lane's view of the same corner
+and the top's SPEF of the hand-off. A view holds the port arcs and the clock
+tree path tables, not the paths between registers, which sign-off judged
+inside the block.
+
+* The writer leaves out exceptions given with ``-to`` or ``-through``. In
+  these constraints they are the crossings between ``clk`` and
+  ``apb_pclk``, which are paths between registers, so the port arcs should
+  not change. We have not compared the views with a run that keeps them.
+* The kit has one set of extraction rules, so the SS, TT and FF SPEF of a
+  level are the same file. They come from the sign-off run, which sets the
+  cut resistances itself. The lane's views were written from the flow's own
+  extraction.
+* The fakeram views exist at the typical corner only. They stand in at every
+  corner with a 10% derate, so every figure that rests on a path through an
+  SRAM is an estimate, and so are power and drop.
+* Sign-off times the top through the lane's Liberty. Flat timing across
+  both levels is the project's own check (``make check-flat``), which gave
+  setup +46.9 ps at SS and hold +11.1 ps at FF on the layouts of lane run 6
+  and top run 4.
+* The port registers of both levels together spread 77.4 ps at SS over the
+  62.5 ps that 5% of the period allows. The row stands in
+  ``signoff/pending`` with its cause.
+
+The SDC of each mode is written from the routed layout with every port
+delay tied to the register whose clock arrives nearest the mean, so it
+needs no helper procedures.
+
+Revisions
+---------
+
+Two revisions are delivered. The base ships. The ECO revision moves context
+template bit ``t4`` from ``(x-2, y)`` to ``(x+2, y-1)`` (``spec.rst``,
+Contexts), which codes diagonal mask edges better. It may be used only
+together with a blanker decoder built for its template, because no field of
+a frame tells the revisions apart. All eight copies take one revision.
+
+===========================  ==========================  ==========================
+view                         base                        ECO revision
+===========================  ==========================  ==========================
+lane GDS, netlist, SPEF      routed base lane            base lane patched by the
+                                                         lane ECO script
+lane LEF, Liberty            from the base lane          from the patched lane
+top DEF, netlist, SPEF       base                        base, unchanged
+top GDS                      base DEF with base lane     base DEF with patched lane
+top LEF, Liberty             base top, base lane views   base top, patched lane
+                                                         views
+pins, outline, supply        same                        same
+===========================  ==========================  ==========================
 
 Hand-off views
 --------------
 
-``make signoff-layout`` builds both levels from the RTL to GDS. For each
-level it leaves the GDS, the final DEF, netlist and SPEF (one RC set serves
-every ASAP7 corner) under ``build/<level>/final/``, and for the lane the LEF and the
-Liberty of the SS, TT and FF corners under ``build/blic_lane/abstract/``.
-The SDC of each mode is in ``constraints/``, and the pin order is the one in
-the final DEF. A hand-off target that gathers these views into one folder is
-not written yet, and the ECO revision is not built. Figures that rest on the
-fakeram views, which have a typical Liberty only, are estimates.
+``make handoff`` gathers both revisions, or ``make handoff-base`` and
+``make handoff-eco`` one each, into ``build/handoff/base/`` and
+``build/handoff/eco/``. Each holds a folder per level and
+``manifest.sha256``, which ``sha256sum -c`` checks.
+
+===========================  =====================================================
+file                         content
+===========================  =====================================================
+``LEVEL.gds``                layout, the top merged with its four lanes
+``LEVEL.lef``                abstract with pins and obstructions
+``LEVEL_SS.lib`` (TT, FF)    timing view of the corner
+``LEVEL.v``                  final netlist without fill
+``LEVEL_SS.spef`` (TT, FF)   parasitics of the corner
+``LEVEL_func.sdc``,          constraints of each mode, resolved on the routed
+``LEVEL_shift.sdc``          layout
+``LEVEL_pins.csv``           pin order
+``LEVEL_signoff.txt``        verdict, inputs and figures of the sign-off run
+===========================  =====================================================
+
+Every input is a make variable, ``HANDOFF_BASE_*`` and ``HANDOFF_ECO_*`` for
+the lane's final and abstract folders, its sign-off run, the top's final
+folder, its GDS and its sign-off run. The ECO revision's top folder defaults
+to the base's. A missing input stops the target. While gathering, make also
+checks three things:
+
+* The pin table is written from the final DEF and kept only when the LEF,
+  which the router writes from the database, has the same pins, sides,
+  layers and places. ``make handoff-check-refuses`` swaps two rasterizer pins
+  in a copy of the table and expects the check to name them.
+* The top's GDS must place four copies of a lane cell that equals the lane's
+  own GDS shape for shape, so a revision can't ship the other's lane.
+* Each file must be one that a sign-off run read, by its sha256 in
+  ``report.json``: the lane's DEF and GDS in the lane's run, and the top's
+  DEF and GDS with the lane's GDS, LEF and Liberty in the top's run. A file
+  rebuilt after its run stops the target. The verdict is copied, not judged.
+
+We gathered the base from the layout of commit ``8e38ab4`` and its two
+sign-off runs, both at PASS. Every step passed: the pin tables hold 325 pins
+at the top and 125 in the lane, and both agree with their LEF. The target
+took 2.5 minutes on one core, and a second build gave the same manifest. The
+ECO revision has not been gathered, because its sign-off runs do not exist
+yet. The figures of the release are read from the ``LEVEL_signoff.txt``
+files of its hand-off and from ``runs/signoff.csv``.
