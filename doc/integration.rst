@@ -267,7 +267,10 @@ checks three things:
 We gathered the base from the layout of commit ``8e38ab4`` and its two
 sign-off runs, both at PASS. Every step passed: the pin tables hold 325 pins
 at the top and 125 in the lane, and both agree with their LEF. The target
-took 2.5 minutes on one core, and a second build gave the same manifest. The
-ECO revision has not been gathered, because its sign-off runs do not exist
-yet. The figures of the release are read from the ``LEVEL_signoff.txt``
+took 2.5 minutes on one core, and a second build gave the same manifest.
+Each check was also seen to fail: on the swapped pins, on a trial top GDS of
+the revision held against the base lane, and on the top's files held
+against the lane's sign-off run. The ECO revision has not been gathered,
+because its sign-off runs do not exist yet. Its trial lane has the same pin
+table as the base. The figures of the release are read from the ``LEVEL_signoff.txt``
 files of its hand-off and from ``runs/signoff.csv``.
