@@ -65,8 +65,8 @@ $$($(1)_lane)/blic_lane_%.sdc: constraints/blic_lane_%.sdc constraints/blic_lane
 	  SOURCE_DB=$$($(1)_lane_final)/blic_lane.odb SPEF=$$($(1)_lane)/blic_lane_SS.spef)
 	cp $$($(1)_work)/blic_lane/blic_lane_$$*.sdc $$@
 
-# The table is written from the DEF and kept only when the LEF, written by
-# another tool from the database, shows the same pins on the same sides.
+# The table is written from the DEF and kept only when the LEF, which the
+# router writes from the database, shows the same pins on the same sides.
 $$($(1)_lane)/blic_lane_pins.csv: $$($(1)_lane_final)/blic_lane.def $$($(1)_lane)/blic_lane.lef \
   scripts/handoff/pin_table.py scripts/handoff/check_pins.py
 	python3 scripts/handoff/pin_table.py --def $$< --out $$@.new
@@ -145,10 +145,10 @@ $(1)_files := $$(foreach level,blic_lane blic,$$(addprefix $$($(1)_out)/$$(level
 $$($(1)_out)/manifest.sha256: $$($(1)_files)
 	cd $$($(1)_out) && sha256sum $$(patsubst $$($(1)_out)/%,%,$$^) >manifest.sha256
 
-$$($(1)_files) $$($(1)_work)/blic/blic_SS.lib $$($(1)_work)/blic/blic.lef $$($(1)_work)/blic/blic_TT.lib \
-  $$($(1)_work)/blic/blic_FF.lib: CPUS = $$(HANDOFF_CPUS)
-$$($(1)_files) $$($(1)_work)/blic/blic_SS.lib $$($(1)_work)/blic/blic.lef $$($(1)_work)/blic/blic_TT.lib \
-  $$($(1)_work)/blic/blic_FF.lib: THREADS = $$(HANDOFF_THREADS)
+$(1)_pinned := $$($(1)_files) $$($(1)_work)/blic/blic.lef \
+  $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_work)/blic/blic_$$(corner).lib)
+$$($(1)_pinned): CPUS = $$(HANDOFF_CPUS)
+$$($(1)_pinned): THREADS = $$(HANDOFF_THREADS)
 
 handoff-$(1): $$($(1)_out)/manifest.sha256
 	cat $$<
