@@ -221,8 +221,14 @@ Results
 
 The last run of ``make -k checks`` and ``make -k checks-refuse`` was on the
 base revision, from the final netlists, DEF and parasitics of lane run 6 and
-top run 4. Every refusal failed as intended. The ECO revision was not run,
-because its sign-off runs do not exist yet.
+top run 4. Every refusal failed as intended.
+
+On the ECO revision only the RTL benches could run, on the patched copy. The
+latency was 8 edges for all 4,096 lane measurements and the four-state run
+showed no unknown output with 228 link words, both PASS. The checks that
+read the revision's layout failed, because its sign-off runs do not exist
+yet. The four-state and latency refusals failed as intended on the
+revision's RTL as well.
 
 =====================  ==================================================================  ======
 check                  figure                                                              result
