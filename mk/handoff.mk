@@ -147,8 +147,8 @@ $$($(1)_out)/manifest.sha256: $$($(1)_files)
 
 $(1)_pinned := $$($(1)_files) $$($(1)_work)/blic/blic.lef \
   $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_work)/blic/blic_$$(corner).lib)
-$$($(1)_pinned): CPUS = $$(HANDOFF_CPUS)
-$$($(1)_pinned): THREADS = $$(HANDOFF_THREADS)
+$$($(1)_pinned): private CPUS = $$(HANDOFF_CPUS)
+$$($(1)_pinned): private THREADS = $$(HANDOFF_THREADS)
 
 handoff-$(1): $$($(1)_out)/manifest.sha256
 	cat $$<
