@@ -27,3 +27,52 @@ lane outline       75.22 x 111.78        core and a 1.08 um ring
 die                343.44 x 164.16       four lanes, three 10 um channels, two
                                          5 um edge strips, a 50 um band, ring
 =================  ====================  =====================================
+
+ECO revision
+------------
+
+The ECO revision moves template bit ``t4`` from ``(x-2, y)`` to
+``(x+2, y-1)`` (``spec.rst``, Contexts). It leaves ``rtl/`` and the frozen
+scripts as they are, so that make still rebuilds the base database. The
+change is held in two patches, which make applies to copies under
+``build/eco/``:
+
+==========================  ==================================================
+patch                       change
+==========================  ==================================================
+``eco/template_t4.patch``   ``blic_template`` and ``blic_context`` (``make
+                            eco-rtl`` writes ``build/eco/rtl/``)
+``eco/lane_vectors.patch``  the lane unit bench's vector generator asks the
+                            model for the revision (``make eco-unit``)
+==========================  ==================================================
+
+A patch that does not apply without fuzz stops make. The RTL patch removes
+the register ``previous_p6_msb`` of ``blic_template`` and its gate, and adds
+no register. Every other register keeps its name, because the revision's
+frozen-logic check holds the routed lane's registers to their names.
+
+``designs/blic_eco.json`` and ``designs/blic_lane_eco.json`` list the patched
+copies, and their bench runs read the revision's cases in
+``tests/cases/eco/``, which ``tests/gen_cases.py --revision eco`` writes. Run
+``make eco-rtl`` before a sign-off run on them, because the copies are not
+committed.
+
+Trace rule for the revision
+---------------------------
+
+The revision's code ports differ from the trial RTL wherever the two ``t4``
+pixels differ, from the first row of a stripe on (the run decision of word
+255 in row 0 has context ``0b110000`` in the base and ``0b100000`` in the
+revision). A comparison with the unpatched trial RTL therefore says nothing,
+and the trial RTL can't even pass the revision's cases. We compare the
+revision with the trial RTL under the same patch, both on the revision's
+workload. A later change to ``rtl/`` or to the patch must keep that match.
+
+``make traces`` runs both comparisons, and fails if either fails:
+
+==========  ===================================  ======================================  ==============================
+comparison  subject                              reference                               cases
+==========  ===================================  ======================================  ==============================
+base        ``HEAD``                             ``e123fee``                             ``tests/cases/workload``
+revision    ``HEAD`` with ``template_t4.patch``  ``e123fee`` with ``template_t4.patch``  ``tests/cases/eco/workload``
+==========  ===================================  ======================================  ==============================
