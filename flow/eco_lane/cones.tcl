@@ -38,10 +38,23 @@ proc read_flat_netlist {file prefix} {
     }
     set inst [odb_name $name]
     set master($inst) $cell
+    # Macro buses come as concatenations, most significant bit first.
     set connections {}
-    foreach {-> pin net} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)} $body] {
+    foreach {-> pin net} [regexp -all -inline {\.(\w+)\s*\(\s*(\{[^\}]*\}|\\\S+|[^\s()]*)\s*\)} $body] {
       if {$net eq ""} continue
+      if {[string index $net 0] eq "\{"} {
+        set bits [lmap bit [split [string range $net 1 end-1] ,] {string trim $bit}]
+        set index [llength $bits]
+        foreach bit $bits {
+          incr index -1
+          lappend connections $pin\[$index\] [odb_name $bit]
+        }
+        continue
+      }
       lappend connections $pin [odb_name $net]
+    }
+    if {[llength $connections] == 0 && [string first . $body] >= 0} {
+      error "no pin connections read for $inst in $file"
     }
     set pins($inst) $connections
   }
@@ -196,7 +209,10 @@ proc signal_value {prefix net} {
     return $value_of($prefix,$net)
   }
   if {![info exists driver($net)]} {
-    set value [expr {[info exists ports($net)] ? [leaf_value "port $net"] : 0}]
+    if {![info exists ports($net)]} {
+      error "$net has no driver in the $prefix netlist"
+    }
+    set value [leaf_value "port $net"]
   } else {
     lassign $driver($net) inst pin
     set cell $master($inst)
@@ -264,8 +280,10 @@ proc register_next {prefix inst} {
 # empty for a port), and the registers that were added and removed.
 proc compare_netlists {} {
   global new_master new_pins new_ports base_master base_pins base_ports base_driver
+  global leaf_values
   read_functions
   expr {srand(8)}
+  set leaf_values(port\ scan_en) 0
   foreach net [array names base_driver] {
     signal_value base $net
     signal_number base $net
@@ -315,6 +333,50 @@ proc compare_netlists {} {
     }
   }
   return [list $changed $added $removed]
+}
+
+# EDIT CHECK
+# The edited layout's netlist is simulated like the other two, with scan_en
+# at 0, and every register, macro input and output port must match the new
+# netlist.
+proc check_edit {file} {
+  global new_master new_pins new_ports layout_master layout_pins
+  read_flat_netlist $file layout
+  set differ {}
+  foreach inst [lsort [array names new_master]] {
+    set cell $new_master($inst)
+    if {!([is_register $cell] || [is_macro $cell])} continue
+    if {![info exists layout_master($inst)]} {
+      lappend differ "$inst is missing"
+      continue
+    }
+    if {[is_register $cell]} {
+      lassign [register_next new $inst] new_root new_enable new_next
+      lassign [register_next layout $inst] layout_root layout_enable layout_next
+      if {$new_root ne $layout_root || $new_next != $layout_next} {
+        lappend differ $inst
+      }
+    } elseif {[is_macro $cell]} {
+      array unset layout_net
+      array set layout_net $layout_pins($inst)
+      foreach {pin net} $new_pins($inst) {
+        if {[pin_is_output $cell $pin]} continue
+        if {[signal_value new $net] != [signal_value layout $layout_net($pin)]} {
+          lappend differ $inst/$pin
+        }
+      }
+    }
+  }
+  foreach port [lsort [array names new_ports]] {
+    if {$new_ports($port) ne "output" || [string match scan_out* $port]} continue
+    if {[signal_value new $port] != [signal_value layout $port]} {
+      lappend differ $port
+    }
+  }
+  if {[llength $differ] > 0} {
+    error "the edited lane differs from the new netlist at [llength $differ] ends: [lrange $differ 0 9]"
+  }
+  puts "Edited lane matches the new netlist at every register, macro input and output port"
 }
 
 # CONE COPY

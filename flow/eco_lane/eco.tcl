@@ -72,6 +72,8 @@ foreach inst $removed {
   odb::dbInst_destroy $layout_inst
 }
 sweep_loadless $touched
+write_verilog -remove_cells $filler_cells $results/eco_edit.v
+check_edit $results/eco_edit.v
 puts "Cells copied from the new netlist: [llength $eco_cells]"
 puts "Cells swept: [llength $swept_cells]"
 if {[llength $kept_clock_cells] > 0} {
