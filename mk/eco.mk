@@ -1,1 +1,98 @@
 # ECO
+# The revision edits the routed base in folders of its own. It reads the
+# base's routed lane, synthesized lane and final top by path, and no base
+# target depends on anything here, so the patched RTL never rebuilds the base.
+ECO_BASE_LANE ?= build/blic_lane/final
+ECO_BASE_SYNTH ?= build/blic_lane/synth
+ECO_BASE_TOP ?= build/blic/final
+ECO_LANE_FINAL := build/eco/blic_lane/final
+ECO_LANE_ABSTRACT := build/eco/blic_lane/abstract
+ECO_TOP_FINAL := build/eco/blic/final
+
+.PHONY: eco-lane eco-views eco-gds eco-base-check eco-except-check eco-except-check-refuses signoff-eco
+
+# LANE EDIT
+ECO_LANE_VARS = SDC=constraints/blic_lane.sdc BASE_DB=$(ECO_BASE_LANE)/blic_lane.odb \
+  BASE_NETLIST=$(ECO_BASE_SYNTH)/blic_lane.v NETLIST=$(ECO_LANE_SYNTH)/blic_lane.v
+
+$(ECO_LANE_FINAL)/eco.sum: $(FLOW_COMMON) flow/eco_lane/eco.tcl flow/eco_lane/cones.tcl flow/eco_lane/registers.tcl \
+  $(ECO_LANE_HOOK_FILES) \
+  $(ECO_LANE_SYNTH)/blic_lane.v $(ECO_BASE_SYNTH)/blic_lane.v $(ECO_BASE_LANE)/blic_lane.odb
+$(ECO_LANE_FINAL)/blic_lane.odb $(ECO_LANE_FINAL)/blic_lane.def $(ECO_LANE_FINAL)/blic_lane.v \
+  $(ECO_LANE_FINAL)/blic_lane.spef $(ECO_LANE_FINAL)/reports/eco_changes.txt &: $(ECO_LANE_FINAL)/eco.sum
+	$(call run_stage,blic_lane,eco_lane/eco,eco,$(ECO_LANE_VARS))
+	grep -E '^(cells_|added_and_moved|loadless_cells)' $(ECO_LANE_FINAL)/reports/eco_changes.txt \
+	  $(ECO_LANE_FINAL)/reports/eco_loadless.txt
+
+eco-lane: $(ECO_LANE_FINAL)/blic_lane.def
+	cat $(ECO_LANE_FINAL)/reports/summary_final.txt
+
+# LANE VIEWS
+# Written as for the base, one corner a session, from the SDC without its
+# driving cells.
+$(ECO_LANE_ABSTRACT)/views.sdc: constraints/blic_lane.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< >$@
+
+ECO_ABSTRACT_VARS = SDC=$(ECO_LANE_ABSTRACT)/views.sdc SOURCE_DB=$(ECO_LANE_FINAL)/blic_lane.odb \
+  SPEF=$(ECO_LANE_FINAL)/blic_lane.spef
+
+$(ECO_LANE_ABSTRACT)/SS.sum $(ECO_LANE_ABSTRACT)/TT.sum $(ECO_LANE_ABSTRACT)/FF.sum: \
+  $(FLOW_COMMON) flow/abstract.tcl $(ECO_LANE_FINAL)/blic_lane.odb $(ECO_LANE_FINAL)/blic_lane.spef \
+  $(ECO_LANE_ABSTRACT)/views.sdc
+$(ECO_LANE_ABSTRACT)/blic_lane_SS.lib $(ECO_LANE_ABSTRACT)/blic_lane.lef &: $(ECO_LANE_ABSTRACT)/SS.sum
+	$(call run_stage,blic_lane,abstract,abstract_SS,$(ECO_ABSTRACT_VARS) CORNER=SS)
+$(ECO_LANE_ABSTRACT)/blic_lane_TT.lib: $(ECO_LANE_ABSTRACT)/TT.sum
+	$(call run_stage,blic_lane,abstract,abstract_TT,$(ECO_ABSTRACT_VARS) CORNER=TT)
+$(ECO_LANE_ABSTRACT)/blic_lane_FF.lib: $(ECO_LANE_ABSTRACT)/FF.sum
+	$(call run_stage,blic_lane,abstract,abstract_FF,$(ECO_ABSTRACT_VARS) CORNER=FF)
+
+ECO_LANE_VIEWS := $(ECO_LANE_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$(ECO_LANE_ABSTRACT)/blic_lane_$(corner).lib)
+eco-views: $(ECO_LANE_VIEWS)
+
+# GDS
+# The top is not laid out again. Its final DEF from the base is streamed with
+# the revision's lane LEF and GDS in place of the base lane's.
+$(ECO_LANE_FINAL)/blic_lane.gds: $(ECO_LANE_FINAL)/blic_lane.def flow/stream_gds.py
+	$(call stream,$(CELL_LEFS),$(CELL_GDS))
+
+$(ECO_TOP_FINAL)/blic.gds: $(ECO_BASE_TOP)/blic.def flow/stream_gds.py $(ECO_LANE_FINAL)/blic_lane.gds \
+  $(ECO_LANE_ABSTRACT)/blic_lane.lef
+	mkdir -p $(@D)
+	$(call stream,$(CELL_LEFS) $(ECO_LANE_ABSTRACT)/blic_lane.lef,$(CELL_GDS) $(ECO_LANE_FINAL)/blic_lane.gds)
+
+eco-gds: $(ECO_LANE_FINAL)/blic_lane.gds $(ECO_TOP_FINAL)/blic.gds
+
+# BASE UNTOUCHED
+# The base's databases, DEFs and GDS must come out of the revision's stages
+# with the same contents they went in with.
+ECO_BASE_FILES = $(foreach file,blic_lane.odb blic_lane.def blic_lane.gds,$(ECO_BASE_LANE)/$(file)) \
+  $(foreach file,blic.odb blic.def blic.gds,$(ECO_BASE_TOP)/$(file))
+
+eco-base-check:
+	mkdir -p build/eco
+	sha256sum $(ECO_BASE_FILES) >build/eco/base.sha256
+	$(MAKE) --no-print-directory eco-lane eco-views eco-gds
+	sha256sum -c build/eco/base.sha256
+
+# EXCEPTIONS OF THE FROZEN TABLE
+# The lane configuration names the cells that the edit adds, removes or
+# moves. They must be exactly those in the edit's own report.
+ECO_EXCEPT_CHECK = python3 flow/eco_lane/check_except.py
+
+eco-except-check: $(ECO_LANE_FINAL)/reports/eco_changes.txt
+	$(ECO_EXCEPT_CHECK) signoff/blic_lane_eco.toml $<
+
+# The check must refuse a report with one removed cell more than the table
+# names.
+eco-except-check-refuses: $(ECO_LANE_FINAL)/reports/eco_changes.txt
+	{ cat $<; echo "removed eco_unlisted_cell BUFx2_ASAP7_75t_R"; } >build/eco/changes_extra_cell.txt
+	! $(ECO_EXCEPT_CHECK) signoff/blic_lane_eco.toml build/eco/changes_extra_cell.txt
+
+# SIGN-OFF
+# The lane first, because the top's levels check reads its report.
+signoff-eco: eco-gds eco-views eco-except-check
+	status=0; \
+	taskset -c $(CPUS) signoff run signoff/blic_lane_eco.toml --out build/signoff/blic_lane_eco || status=1; \
+	taskset -c $(CPUS) signoff run signoff/blic_eco.toml --out build/signoff/blic_eco || status=1; \
+	exit $$status
