@@ -1,0 +1,111 @@
+include = "signoff/blic_lane.limits.toml"
+design = "designs/blic_lane_eco.json"
+
+[vars]
+base_lane = "build/blic_lane/final"
+
+[files]
+synth = "build/eco/blic_lane/synth/blic_lane.v"
+def = "build/eco/blic_lane/final/blic_lane.def"
+gds = "build/eco/blic_lane/final/blic_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blic_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blic_lane_shift.sdc"]
+
+# PORT BUDGETS
+# As for the base lane: the top keeps 60% of the cycle on each side.
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["code_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ctl_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the four chains stitched after the floorplan; the RTL ties scan_out low"
+
+# The fakeram Liberty states 1.345 pJ on each clock edge, which sign-off adds to
+# the specified macro power: about 2.15 mW more per macro at 800 MHz, 10.8 mW
+# for the lane's five. The analysis is high by that much.
+[power]
+mode = "func"
+workload = "test=workload"
+
+# FROZEN BASE
+# The revision is an edit of the routed base lane, so everything but the
+# logic must stay as it was. The exceptions are the cells that the edit
+# removes or moves, and any register that it adds, because a new register
+# joins the clock tree's sinks. New gates need no entry, since neither
+# placement nor the clock tree counts them. The names come from the edit's
+# report (reports/eco_changes.txt), and make eco-except-check holds the list
+# to it. The removed register previous_p6_msb also leaves its scan chain,
+# whose neighbours are joined, and hold1342 was the hold buffer on the scan
+# path out of it.
+[frozen]
+start = "$base_lane/blic_lane.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "hold1342",
+  "u_context._080_", "u_context._081_", "u_context._082_", "u_context._083_",
+  "u_template._1842_", "u_template._1844_", "u_template._2152_",
+  "u_template.previous_p6_msb$_DFFE_PP_",
+]
+reason = "the t4 move copies the new cones of the queue slot's three registers and of dec_ctx[4] into the routed lane, and sweeps the flop of pixel -2 with the gates that only it fed"
+
+# ECO SIZE
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
