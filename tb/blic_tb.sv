@@ -36,6 +36,7 @@ module blic_tb;
   localparam bit [7:0] OP_FIGURE       = 8'h43;
   localparam bit [7:0] OP_LINK_QUIET   = 8'h44;
   localparam bit [7:0] OP_WAIT_SENT    = 8'h45;
+  localparam bit [7:0] OP_STILL        = 8'h46;
 
   // REGISTERS
   localparam bit [11:0] ADDR_STATUS   = 12'h008;
@@ -44,6 +45,7 @@ module blic_tb;
   localparam bit [11:0] ADDR_LANES    = 12'h100;
 
   localparam bit [31:0] STATUS_SNAP_BUSY   = 32'h2;
+  localparam bit [31:0] STATUS_CORE_RESET  = 32'h4;
   localparam bit [31:0] STATUS_SNAP_VALID  = 32'h8;
 
   // Wait states are accepted only this many APB cycles after the APB reset
@@ -574,7 +576,8 @@ module blic_tb;
       $display("FIGURE starved_cycles %0d", starved_sum);
   endtask
 
-  task automatic check_no_bubble(logic [3:0] lanes);
+  // With never_starved, every coding cycle must be a decision.
+  task automatic check_no_bubble(logic [3:0] lanes, bit never_starved);
     logic [31:0] decisions, coding, starved;
     for (int lane = 0; lane < 4; lane++) begin
       if (!lanes[lane])
@@ -583,7 +586,49 @@ module blic_tb;
       if (coding != decisions + starved)
         fail($sformatf("lane %0d: %0d coding cycles, but %0d decisions and %0d starved cycles",
                        lane, coding, decisions, starved));
+      if (never_starved && starved != 0)
+        fail($sformatf("lane %0d: %0d starved cycles on a workload that never lets it wait",
+                       lane, starved));
     end
+  endtask
+
+  // Every coding window has closed once the run has drained, so a second
+  // snapshot some cycles later must give the same counts.
+  task automatic check_still(int cycles);
+    logic [31:0] first_read [4][3];
+    logic [31:0] decisions, coding, starved;
+    for (int lane = 0; lane < 4; lane++)
+      read_lane_counters(lane, first_read[lane][0], first_read[lane][1], first_read[lane][2]);
+    wait_clk(cycles);
+    apb_write(ADDR_SNAPSHOT, 32'h1);
+    wait_status(STATUS_SNAP_BUSY | STATUS_SNAP_VALID, STATUS_SNAP_VALID, 64);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_lane_counters(lane, decisions, coding, starved);
+      if (decisions != first_read[lane][0] || coding != first_read[lane][1] || starved != first_read[lane][2])
+        fail($sformatf("lane %0d counters move after the run: decisions %0d to %0d, coding %0d to %0d, starved %0d to %0d",
+                       lane, first_read[lane][0], decisions, first_read[lane][1], coding,
+                       first_read[lane][2], starved));
+    end
+  endtask
+
+  // The core synchronizer releases on the second clk edge after rst_n rises.
+  // CORE_RESET must still read 1 in a read whose data is taken on the second
+  // apb_pclk edge after that, and 0 in the next read.
+  task automatic release_core_reset_timed();
+    logic [31:0] status;
+    core_released_cycles = 0;
+    core_reset_on = 1'b0;
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    @(posedge apb_pclk);
+    apb_read(ADDR_STATUS, status);
+    if ((status & STATUS_CORE_RESET) == 0)
+      fail($sformatf("STATUS 0x%08h clears CORE_RESET before the second apb_pclk edge after the core release",
+                     status));
+    apb_read(ADDR_STATUS, status);
+    if ((status & STATUS_CORE_RESET) != 0)
+      fail($sformatf("STATUS 0x%08h still shows CORE_RESET three apb_pclk edges after the core release",
+                     status));
   endtask
 
   // OPERATION LOOP
@@ -693,6 +738,8 @@ module blic_tb;
             core_reset_on = 1'b1;
             rst_n = 1'b0;
             start_epoch();
+          end else if (b[1]) begin
+            release_core_reset_timed();
           end else begin
             core_released_cycles = 0;
             core_reset_on = 1'b0;
@@ -753,7 +800,9 @@ module blic_tb;
             fail($sformatf("FRAMES reads %0d, the link carried %0d", data, frames_received));
         end
 
-        OP_NO_BUBBLE: check_no_bubble(a[3:0]);
+        OP_NO_BUBBLE: check_no_bubble(a[3:0], b[0]);
+
+        OP_STILL: check_still(int'(b));
 
         OP_FIGURE: print_figure(int'(a));
 

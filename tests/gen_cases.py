@@ -48,6 +48,7 @@ OP_NO_BUBBLE = 0x42
 OP_FIGURE = 0x43
 OP_LINK_QUIET = 0x44
 OP_WAIT_SENT = 0x45
+OP_STILL = 0x46
 
 LINK_LOW = 0
 LINK_HIGH = 1
@@ -299,8 +300,11 @@ class Case:
     def figure(self, kind):
         self.op(OP_FIGURE, kind)
 
-    def no_bubble(self, lanes=0xF):
-        self.op(OP_NO_BUBBLE, lanes)
+    def no_bubble(self, lanes=0xF, never_starved=False):
+        self.op(OP_NO_BUBBLE, lanes, int(never_starved))
+
+    def still(self, cycles=64):
+        self.op(OP_STILL, 0, cycles)
 
     # register sequences
     def configure(self, ctrl, stripe_rows=None, wait=True):
@@ -331,7 +335,7 @@ class Case:
         self.read(ACTIVE_STRIPE_ROWS, self.stripe_rows)
         self.op(OP_CHECK_FRAMES)
 
-    def core_reset(self, cycles_apb=12, during=None):
+    def core_reset(self, cycles_apb=12, during=None, timed=False):
         # Beats of the old epoch that were not taken are dropped, and the next
         # stripe added starts the new epoch at beat 0 of its first row.
         restart = len(self.beats)
@@ -344,7 +348,7 @@ class Case:
         if during:
             during()
         self.wait_pclk(cycles_apb)
-        self.op(OP_CORE_RESET, restart, 0)
+        self.op(OP_CORE_RESET, restart, 2 if timed else 0)
 
     def apb_reset(self, cycles_apb=3):
         self.op(OP_APB_RESET, 0, 1)
@@ -366,6 +370,7 @@ class Case:
         self.drain(timeout)
         self.quiet()
         self.check_counters()
+        self.still()
 
     # files
     def write_files(self, directory):
@@ -618,7 +623,7 @@ def workload():
         case.stripe(stripe)
     case.finish()
     case.figure(FIGURE_DECISIONS_PER_CYCLE)
-    case.no_bubble()
+    case.no_bubble(never_starved=True)
     return case
 
 
@@ -834,8 +839,7 @@ def contexts():
     case.release(len(case.beats))
     case.wait_beat(end)
     case.wait_clk(24)
-    case.core_reset()
-    case.wait_status(CORE_RESET, 0, 8)
+    case.core_reset(timed=True)
 
     # the same sequence again after the reset
     for keep in (True, True, False, True):
