@@ -29,7 +29,14 @@ total after routing          4,325
 core at 54%                  8,009       73.06 x 109.62 um
 ===========================  ==========  =======================================
 
-With a 1.08 um ring on each side the lane outline is 75.22 x 111.78 um. The
+With a 1.08 um ring on each side the lane outline is 75.22 x 111.78 um
+(the core is 1,353 sites of 0.054 um and 406 rows, 73.062 x 109.62 um). The
+outline is frozen with the RTL, so the core sizes stand as fixed values in
+the flow's settings and are no longer computed from the netlist. The
+floorplan still foretells the routed utilization as sign-off counts it
+(cells and taps with the macros, over the core), from the netlist's cells,
+their scan twins, the 10% allowance and the taps it has placed, and stops
+when that falls outside 50 to 56%. The current netlist gives 53.9%. The
 height is 1.5 times the width, so that two row SRAMs stand on each long edge
 with their pins facing the centre and the logic between them. The context
 SRAM sits on the east edge below them, next to the coder. All 125 signal pins
@@ -54,7 +61,10 @@ band                  50          south strip for the top's logic and buffers
 die height            164.16      lane height, band and ring
 ====================  ==========  ==============================================
 
-The die is 2.09 times as wide as tall. The channels and the edge strips carry
+The die is frozen with the RTL, so the flow's settings hold its core of
+341.28 x 162.00 um as fixed values, and the floorplan stops if the lanes,
+channels, strips and band above no longer fit in it. The die is 2.09 times
+as wide as tall. The channels and the edge strips carry
 wires only and have hard placement blockages, because rows shorter than 14 um
 beside a macro get no tap (DR-11). The channels are 10 um, which the lane
 origins' 0.432 um step turns into 9.88 to 10.32 um, inside the 12 um limit.
