@@ -37,6 +37,7 @@ module blic_tb;
   localparam bit [7:0] OP_LINK_QUIET   = 8'h44;
   localparam bit [7:0] OP_WAIT_SENT    = 8'h45;
   localparam bit [7:0] OP_STILL        = 8'h46;
+  localparam bit [7:0] OP_STARVED      = 8'h47;
 
   // REGISTERS
   localparam bit [11:0] ADDR_STATUS   = 12'h008;
@@ -592,6 +593,20 @@ module blic_tb;
     end
   endtask
 
+  // A hold of the rasterizer in mid-stripe, once a lane has caught up, keeps
+  // its window open, so it counts at least that many starved cycles.
+  task automatic check_starved(logic [3:0] lanes, int least);
+    logic [31:0] decisions, coding, starved;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane])
+        continue;
+      read_lane_counters(lane, decisions, coding, starved);
+      if (starved < least)
+        fail($sformatf("lane %0d: %0d starved cycles, at least %0d expected from the hold in mid-stripe",
+                       lane, starved, least));
+    end
+  endtask
+
   // Every coding window has closed once the run has drained, so a second
   // snapshot some cycles later must give the same counts.
   task automatic check_still(int cycles);
@@ -803,6 +818,8 @@ module blic_tb;
         OP_NO_BUBBLE: check_no_bubble(a[3:0], b[0]);
 
         OP_STILL: check_still(int'(b));
+
+        OP_STARVED: check_starved(a[3:0], int'(b));
 
         OP_FIGURE: print_figure(int'(a));
 

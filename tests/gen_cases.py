@@ -49,6 +49,7 @@ OP_FIGURE = 0x43
 OP_LINK_QUIET = 0x44
 OP_WAIT_SENT = 0x45
 OP_STILL = 0x46
+OP_STARVED = 0x47
 
 LINK_LOW = 0
 LINK_HIGH = 1
@@ -305,6 +306,9 @@ class Case:
 
     def still(self, cycles=64):
         self.op(OP_STILL, 0, cycles)
+
+    def starved_at_least(self, cycles, lanes=0xF):
+        self.op(OP_STARVED, lanes, cycles)
 
     # register sequences
     def configure(self, ctrl, stripe_rows=None, wait=True):
@@ -679,9 +683,21 @@ def busy_runs():
     case.start(ctrl_value(False, 0xF), 4)
     for first in range(0, 12, 4):
         case.stripe([rows[first:first + 4] for rows in lanes])
+
+    # A blank stripe whose beats stop for HOLD cycles in its third row. The
+    # lanes have at most two rows of run words to catch up on, so each waits
+    # inside its window for the rest of the hold.
+    start, _ = case.stripe([[blank_row() for _ in range(4)] for _ in range(4)])
+    case.release(start + 2 * ROW_WORDS + 128)
+    case.wait_beat(start + 2 * ROW_WORDS + 128, 20000)
+    case.wait_clk(HOLD)
     case.finish()
     case.no_bubble()
+    case.starved_at_least(HOLD - 2 * ROW_WORDS - 100)
     return case
+
+
+HOLD = 1200
 
 
 def stripe_turn():
@@ -1045,11 +1061,32 @@ def control_change():
     case.stall(300, start)
     case.release(start)
     case.configure(ctrl_value(True, 0xA))
-    add_stripe()
+    start = add_stripe()[0]
+    case.release(start + 1)
+    case.wait_beat(start + 1)
+    keep_flips(case, rng)
     case.finish()
     if case.loads < 2:
         raise ValueError('control_change: keep after clear should load in lanes 0 and 2')
     return case
+
+
+def keep_flips(case, rng, stripes=7):
+    # One-row stripes of alternating keep, each released while the lanes still
+    # decide the busy end of the row two ahead of it. The row store then takes
+    # a stripe's keep only after the next stripe's first word is written, and
+    # every row slot holds such a stripe once.
+    keep = not case.ctrl & 2
+    for _ in range(stripes):
+        case.configure(ctrl_value(keep, 0xF))
+        row = blank_row()
+        band = 8 * rng.randrange(8, 200)
+        draw_noise(row, rng, band, band + 160, 15)
+        draw_noise(row, rng, STRIPE_WIDTH - 24, STRIPE_WIDTH, 15)
+        start, _ = case.stripe([[row] for _ in range(4)])
+        case.release(len(case.beats))
+        case.wait_beat(start + 1, 20000)
+        keep = not keep
 
 
 def diagonal_edges():
