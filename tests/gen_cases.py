@@ -176,16 +176,47 @@ def texture_row(rng, first_word, words, run_share):
     return row
 
 
-def sweep_rows(rng, count, least_uses=0):
-    # Draws again until every context has the uses asked for.
-    while True:
-        rows = []
-        for _ in range(count):
-            row = texture_row(rng, 16, 128, 0.3)
-            draw_noise(row, rng, 1280, 1664)
-            rows.append(row)
-        if min(context_uses(rows)) >= least_uses:
-            return rows
+def template_offsets():
+    # The pixel behind each template bit, relative to the pixel of the
+    # decision, found from the model's run decision of one word in row 3.
+    x, y = 8 * 128, 3
+    offsets = {}
+    for dy in (-2, -1, 0):
+        for dx in range(-3, 4):
+            if dy == 0 and dx >= 0:
+                continue
+            rows = [blank_row() for _ in range(4)]
+            rows[y + dy][x + dx] = 8
+            for decision in binarize_stripe(rows):
+                if decision.kind == 0 and decision.x == x and decision.y == y and decision.ctx & 63:
+                    offsets[(decision.ctx & 63).bit_length() - 1] = (dx, dy)
+    if sorted(offsets) != list(range(6)):
+        raise ValueError('template probe found bits %r' % sorted(offsets))
+    return [offsets[bit] for bit in range(6)]
+
+
+def sweep_rows(rng, template_rows, least_uses):
+    # Each word from word 1 on carries one template twice: at its pixel 0,
+    # for the run decision, and at its pixel 4, which misses its prediction
+    # and so adds the match, gray 3 and gray decisions. Neither the two
+    # neighbourhoods nor those of adjacent words overlap, in either revision.
+    offsets = template_offsets()
+    rows = [blank_row() for _ in range(4)]
+    word = 1
+    for y in template_rows:
+        for template in range(64):
+            for x in (8 * word, 8 * word + 4):
+                for bit, (dx, dy) in enumerate(offsets):
+                    rows[y + dy][x + dx] = 15 * ((template >> bit) & 1)
+            x = 8 * word + 4
+            prediction = predict(rows[y][x - 1], rows[y - 1][x], rows[y - 1][x - 1])
+            rows[y][x] = rng.choice([value for value in range(16)
+                                     if value not in (prediction, rows[y][8 * word - 1])])
+            word += 1
+    uses = context_uses(rows)
+    if min(uses) < least_uses:
+        raise ValueError('sweep rows use context %d only %d times' % (uses.index(min(uses)), min(uses)))
+    return rows
 
 
 def context_uses(rows):
@@ -831,14 +862,19 @@ def contexts():
         case.release(case.stripe(next_stripe())[1])
         case.wait_beat(len(case.beats), 20000)
 
-    # Three stripes that use every context twice in every lane: keep, then
-    # clear while the store of the first still runs, then keep with a load.
+    # Three stripes that use every context in every lane: keep, then clear
+    # while the store of the first still runs, then keep with a load. The
+    # clear stripe uses each context twice, so that the second use reads
+    # the state that the first wrote.
     # The lanes hold one image shifted by whole words, so that they end their
     # stripes together and the next stripe's first row is already written.
     shifts = (0, 5, 9, 14)
     case.configure(ctrl_value(True, 0xF), 4)
     for keep in (False, True, None):
-        rows = sweep_rows(rng, 4, 2)
+        if case.ctrl & 2:
+            rows = sweep_rows(rng, (3,), 1)
+        else:
+            rows = sweep_rows(rng, (2, 3), 2)
         start, end = case.stripe([shift_words(rows, words) for words in shifts])
         case.release(end)
         case.wait_beat(start + 1, 40000)
