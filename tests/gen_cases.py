@@ -1161,7 +1161,7 @@ def use_revision(revision):
 def main():
     parser = argparse.ArgumentParser(description='Write the testbench cases from the reference model.')
     parser.add_argument('--revision', choices=sorted(CASE_FOLDERS),
-                        help='template revision (default: base, or both with --check)')
+                        help='template revision (default: both)')
     parser.add_argument('--out', help='case folder (default: tests/cases, and tests/cases/eco '
                         'for the ECO revision)')
     parser.add_argument('--check', action='store_true',
@@ -1169,12 +1169,9 @@ def main():
     parser.add_argument('runs', nargs='*', help='run names (default: all)')
     arguments = parser.parse_args()
 
-    if arguments.revision:
-        revisions = [arguments.revision]
-    else:
-        revisions = sorted(CASE_FOLDERS) if arguments.check else ['base']
+    revisions = [arguments.revision] if arguments.revision else sorted(CASE_FOLDERS)
     if arguments.out and len(revisions) > 1:
-        parser.error('--out needs --revision when both revisions are checked')
+        parser.error('--out needs --revision')
     status = 0
     for revision in revisions:
         use_revision(revision)
