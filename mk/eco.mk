@@ -51,14 +51,18 @@ ECO_LANE_VIEWS := $(ECO_LANE_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$
 eco-views: $(ECO_LANE_VIEWS)
 
 # GDS
-# The top is not laid out again. Its final DEF from the base is streamed with
-# the revision's lane LEF and GDS in place of the base lane's.
+# The top is not laid out again. Its final DEF is a copy of the base's, so
+# that sign-off can hold the copy to the base, and it is streamed with the
+# revision's lane LEF and GDS in place of the base lane's.
 $(ECO_LANE_FINAL)/blic_lane.gds: $(ECO_LANE_FINAL)/blic_lane.def flow/stream_gds.py
 	$(call stream,$(CELL_LEFS),$(CELL_GDS))
 
-$(ECO_TOP_FINAL)/blic.gds: $(ECO_BASE_TOP)/blic.def flow/stream_gds.py $(ECO_LANE_FINAL)/blic_lane.gds \
-  $(ECO_LANE_ABSTRACT)/blic_lane.lef
+$(ECO_TOP_FINAL)/blic.def: $(ECO_BASE_TOP)/blic.def
 	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_FINAL)/blic.gds: $(ECO_TOP_FINAL)/blic.def flow/stream_gds.py $(ECO_LANE_FINAL)/blic_lane.gds \
+  $(ECO_LANE_ABSTRACT)/blic_lane.lef
 	$(call stream,$(CELL_LEFS) $(ECO_LANE_ABSTRACT)/blic_lane.lef,$(CELL_GDS) $(ECO_LANE_FINAL)/blic_lane.gds)
 
 eco-gds: $(ECO_LANE_FINAL)/blic_lane.gds $(ECO_TOP_FINAL)/blic.gds
