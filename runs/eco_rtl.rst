@@ -42,18 +42,19 @@ All runs use the patched copies in ``build/eco/rtl`` (``make eco-rtl``).
 =====================================================  ==============================
 run                                                    result
 =====================================================  ==============================
-top bench, 12 runs, ``designs/blic_eco.json``          16 of 16 items passed, 172 s
-top bench, 12 runs, ``designs/blic_lane_eco.json``     15 of 15 items passed, 114 s
+top bench, 12 runs, ``designs/blic_eco.json``          16 of 16 items passed, 69 s
+top bench, 12 runs, ``designs/blic_lane_eco.json``     15 of 15 items passed, 75 s
 unit benches, ``make eco-unit``                        6 of 6 ``BENCH PASS``, framer
                                                        link ``7553 words, 376
                                                        segments``, PASS
-``traces-eco``                                         ``6971 edges x 4 lanes match,
+``traces-eco``                                         ``7675 edges x 4 lanes match,
                                                        every port``
 =====================================================  ==============================
 
 The top bench runs were ``signoff run ... --only design,bench`` on scratch
-configurations in ``build/eco_spec/`` that name the two design files. Both
-report ``bench_decisions_per_cycle=4`` on the revision's workload.
+configurations in ``build/eco_spec/`` that name the two design files, at
+``8895b9d`` with the revision's cases of that commit. Both report
+``bench_decisions_per_cycle=4`` on the revision's workload.
 
 Each check was also seen to fail on the wrong revision's inputs:
 
