@@ -38,6 +38,7 @@ module blic_tb;
   localparam bit [7:0] OP_WAIT_SENT    = 8'h45;
   localparam bit [7:0] OP_STILL        = 8'h46;
   localparam bit [7:0] OP_STARVED      = 8'h47;
+  localparam bit [7:0] OP_WAIT_LANES   = 8'h48;
 
   // REGISTERS
   localparam bit [11:0] ADDR_STATUS   = 12'h008;
@@ -800,6 +801,21 @@ module blic_tb;
               fail($sformatf("lanes have not sent %0d segments after %0d cycles (%0d %0d %0d %0d)",
                              b, clk_cycles - start, segments_sent(0), segments_sent(1),
                              segments_sent(2), segments_sent(3)));
+          end
+        end
+
+        // b holds each lane's segment count in its own byte
+        OP_WAIT_LANES: begin
+          start = clk_cycles;
+          forever begin
+            @(negedge clk);
+            if (segments_sent(0) >= int'(b[7:0]) && segments_sent(1) >= int'(b[15:8])
+                && segments_sent(2) >= int'(b[23:16]) && segments_sent(3) >= int'(b[31:24]))
+              break;
+            if (clk_cycles - start > int'(a) * 64)
+              fail($sformatf("lanes have not sent %0d %0d %0d %0d segments after %0d cycles (%0d %0d %0d %0d)",
+                             b[7:0], b[15:8], b[23:16], b[31:24], clk_cycles - start, segments_sent(0),
+                             segments_sent(1), segments_sent(2), segments_sent(3)));
           end
         end
 

@@ -50,6 +50,7 @@ OP_LINK_QUIET = 0x44
 OP_WAIT_SENT = 0x45
 OP_STILL = 0x46
 OP_STARVED = 0x47
+OP_WAIT_LANES = 0x48
 
 LINK_LOW = 0
 LINK_HIGH = 1
@@ -325,6 +326,16 @@ class Case:
 
     def wait_sent(self, segments, timeout=20000):
         self.op(OP_WAIT_SENT, timeout // 64, segments)
+
+    def wait_idle(self, timeout=40000):
+        # every lane has sent each segment added so far in this epoch
+        counts = [0] * 4
+        for epoch, lane, _, _ in self.segments:
+            if epoch == self.epoch:
+                counts[lane] += 1
+        if max(counts) > 255:
+            raise ValueError('%s: too many segments to wait for' % self.name)
+        self.op(OP_WAIT_LANES, timeout // 64, sum(count << (8 * lane) for lane, count in enumerate(counts)))
 
     def quiet(self, cycles=200):
         self.op(OP_LINK_QUIET, 0, cycles)
@@ -656,6 +667,16 @@ def workload():
         if any(count != counts[0] for count in counts):
             raise ValueError('workload stripes are not balanced: %r' % counts)
         case.stripe(stripe)
+
+    # Four one-row blank stripes follow, each offered once the lanes are
+    # idle, so that every window opens and closes four more times.
+    case.release(len(case.beats))
+    case.wait_idle()
+    case.configure(ctrl_value(True, 0xF), 1)
+    for _ in range(4):
+        case.stripe([[blank_row()] for _ in range(4)])
+        case.release(len(case.beats))
+        case.wait_idle()
     case.finish()
     case.figure(FIGURE_DECISIONS_PER_CYCLE)
     case.no_bubble(never_starved=True)
@@ -1097,9 +1118,12 @@ def control_change():
     case.stall(300, start)
     case.release(start)
     case.configure(ctrl_value(True, 0xA))
-    start = add_stripe()[0]
-    case.release(start + 1)
-    case.wait_beat(start + 1)
+    add_stripe()
+
+    # The lanes drain first, so that none lags behind the others and holds
+    # back the beats of the keep flips.
+    case.release(len(case.beats))
+    case.wait_idle()
     keep_flips(case, rng)
     case.finish()
     if case.loads < 2:
