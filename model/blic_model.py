@@ -384,7 +384,7 @@ def _upper_template(above, above_two, contexts, revision):
 
 
 def _left_mask(revision):
-    # t4 and t5 from the current row: both in the base, t5 alone in the ECO
+    # Current-row bits t5 and t4 in the base, t5 alone in the ECO revision
     return 0b11 if revision == 'base' else 0b10
 
 
