@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {[string match FILLER* $cell]} continue
-  set base_cell([$inst getName]) [list $cell {*}[$inst getLocation] [$inst getPlacementStatus]]
+  set base_cell([$inst getName]) [list $cell {*}[$inst getLocation]]
 }
 
 # CHANGED ENDS
@@ -38,13 +38,11 @@ set swept_cells {}
 set kept_clock_cells {}
 set touched {}
 
-if {[llength $added] > 0} {
-  foreach inst $added {
-    add_register $inst
-  }
-  foreach inst $added {
-    lappend touched {*}[connect_register $inst]
-  }
+foreach inst $added {
+  add_register $inst
+}
+foreach inst $added {
+  lappend touched {*}[connect_register $inst]
 }
 
 foreach end $changed {
@@ -81,7 +79,8 @@ if {[llength $kept_clock_cells] > 0} {
 }
 
 # PLACEMENT
-# New cells start at the middle of what they connect to. Every other cell is
+# New cells start at the middle of what they connect to, in three passes so
+# that a chain of new cells settles between its ends. Every other cell is
 # locked while the placer legalizes, and gets its own status back after.
 proc connected_points {inst} {
   set points {}
@@ -114,7 +113,7 @@ foreach pass {1 2 3} {
 }
 
 proc free_cells {} {
-  global base_cell eco_cells
+  global base_cell
   set free {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -178,7 +177,7 @@ proc reroute {nets} {
   return $count
 }
 
-set rerouted [reroute $touched]
+reroute $touched
 
 # TIMING
 proc extracted_slack {name} {
@@ -211,7 +210,7 @@ if {$worst < 0} {
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0
   set touched [legalize_free_cells]
-  incr rerouted [reroute $touched]
+  reroute $touched
   set worst [extracted_slack eco_repair]
   puts [format "Worst slack after repair %.1f ps" $worst]
 }
