@@ -15,8 +15,12 @@ ECO_TOP_FINAL := build/eco/blic/final
 ECO_LANE_VARS = SDC=constraints/blic_lane.sdc BASE_DB=$(ECO_BASE_LANE)/blic_lane.odb \
   BASE_NETLIST=$(ECO_BASE_SYNTH)/blic_lane.v NETLIST=$(ECO_LANE_SYNTH)/blic_lane.v
 
-$(ECO_LANE_FINAL)/eco.sum: $(FLOW_COMMON) flow/eco_lane/eco.tcl flow/eco_lane/cones.tcl flow/eco_lane/registers.tcl \
-  $(ECO_LANE_HOOK_FILES) \
+# The Makefile sets its own list of common flow files after this include, so
+# it is named again here.
+ECO_FLOW_COMMON := flow/settings.tcl flow/common.tcl
+ECO_LANE_SCRIPTS := flow/eco_lane/eco.tcl flow/eco_lane/cones.tcl flow/eco_lane/registers.tcl
+
+$(ECO_LANE_FINAL)/eco.sum: $(ECO_FLOW_COMMON) $(ECO_LANE_SCRIPTS) $(ECO_LANE_HOOK_FILES) \
   $(ECO_LANE_SYNTH)/blic_lane.v $(ECO_BASE_SYNTH)/blic_lane.v $(ECO_BASE_LANE)/blic_lane.odb
 $(ECO_LANE_FINAL)/blic_lane.odb $(ECO_LANE_FINAL)/blic_lane.def $(ECO_LANE_FINAL)/blic_lane.v \
   $(ECO_LANE_FINAL)/blic_lane.spef $(ECO_LANE_FINAL)/reports/eco_changes.txt &: $(ECO_LANE_FINAL)/eco.sum
@@ -38,7 +42,7 @@ ECO_ABSTRACT_VARS = SDC=$(ECO_LANE_ABSTRACT)/views.sdc SOURCE_DB=$(ECO_LANE_FINA
   SPEF=$(ECO_LANE_FINAL)/blic_lane.spef
 
 $(ECO_LANE_ABSTRACT)/SS.sum $(ECO_LANE_ABSTRACT)/TT.sum $(ECO_LANE_ABSTRACT)/FF.sum: \
-  $(FLOW_COMMON) flow/abstract.tcl $(ECO_LANE_FINAL)/blic_lane.odb $(ECO_LANE_FINAL)/blic_lane.spef \
+  $(ECO_FLOW_COMMON) flow/abstract.tcl $(ECO_LANE_FINAL)/blic_lane.odb $(ECO_LANE_FINAL)/blic_lane.spef \
   $(ECO_LANE_ABSTRACT)/views.sdc
 $(ECO_LANE_ABSTRACT)/blic_lane_SS.lib $(ECO_LANE_ABSTRACT)/blic_lane.lef &: $(ECO_LANE_ABSTRACT)/SS.sum
 	$(call run_stage,blic_lane,abstract,abstract_SS,$(ECO_ABSTRACT_VARS) CORNER=SS)
