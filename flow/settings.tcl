@@ -79,10 +79,11 @@ set sync_flop_pattern {*stage\[*\]*}
 
 # PLACEMENT
 # Repairs keep to the cells that synthesis maps to. They add no flop without
-# a scan twin, no latch, no new clock gate or scan flop, and none of the
-# smallest sizes that synthesis bars for pin density.
+# a scan twin, no latch, no clock gate and none of the smallest sizes that
+# synthesis bars for pin density. A scan flop may take another size of its
+# own kind, because synthesis leaves some x1 flops with over 20 loads.
 set min_layer M2
-set dont_use_cells {DFFHQx4* DFFLQ* DHL* DLL* ICG* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set dont_use_cells {DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.66
 set scan_tree_fanout 24
 set scan_tree_buffer BUFx4_ASAP7_75t_R
