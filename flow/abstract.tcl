@@ -12,9 +12,93 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# PIN REGISTERS
+# Registers that take a lane input or drive a lane output, as the port clock
+# check gathers them, and their mean late rising clock arrival.
+proc clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r \S+:(\S+)} $text -> arrival]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+set data_inputs {}
+foreach port [get_ports -filter direction==input] {
+  if {![regexp {^(clk|rst_n|scan_.*)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set pin_registers [dict create]
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+  foreach clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK] {
+    dict set pin_registers [get_full_name $clock_pin] $clock_pin
+  }
+}
+foreach pin [get_fanin -to [get_ports {pix_credit code_* sts_*}] -startpoints_only] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+    dict set pin_registers [get_full_name $pin] $pin
+  }
+}
+set arrivals [lmap pin [dict values $pin_registers] {clock_arrival $pin}]
+set pin_latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "Pin registers: %d, mean clock arrival %.1f ps" [llength $arrivals] $pin_latency]
+
 # VIEWS
 set corner $::env(CORNER)
-write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+set view $results/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+
+# The top's tree balances the lane at the middle of the view's shortest and
+# longest clock path, the mean of all its registers. Both tables are shifted
+# so that their middle at a sharp edge is the pin registers' mean instead,
+# and the pin registers then meet the top's own port registers.
+set file [open $view]
+set lines [split [read $file] \n]
+close $file
+set clock_pin 0
+set tree_path ""
+set firsts {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("?(\w+)"?\)} $line -> name]} {
+    set clock_pin [expr {$name eq "clk"}]
+  }
+  if {$clock_pin && [regexp {timing_type : (min|max)_clock_tree_path} $line -> tree_path]} {
+    continue
+  }
+  if {$clock_pin && $tree_path ne "" && [regexp {values\("([^"]*)"\)} $line -> values]} {
+    lappend firsts [lindex [split $values ,] 0]
+  }
+}
+if {[llength $firsts] != 4} {
+  error "expected four clock tree path tables on clk in $view, found [llength $firsts]"
+}
+set middle [expr {([tcl::mathop::+ {*}$firsts]) / 4.0}]
+set shift [expr {$pin_latency - $middle}]
+puts [format "Clock tree paths of the view shifted by %+.1f ps, from a middle of %.1f ps" $shift $middle]
+
+set edited {}
+set clock_pin 0
+set tree_path ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("?(\w+)"?\)} $line -> name]} {
+    set clock_pin [expr {$name eq "clk"}]
+    set tree_path ""
+  }
+  if {[regexp {timing_type : (\w+)} $line -> type]} {
+    set tree_path [expr {$clock_pin && [string match *_clock_tree_path $type] ? $type : ""}]
+  }
+  if {$tree_path ne "" && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head values tail]} {
+    set values [join [lmap value [split $values ,] {format %.2f [expr {$value + $shift}]}] ,]
+    set line "$head$values$tail"
+  }
+  lappend edited $line
+}
+set file [open $view w]
+puts -nonewline $file [join $edited \n]
+close $file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

@@ -22,9 +22,48 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins held off the tree: [llength $sram_pins]"
 
+# PORT CLOCK GATES
+# A clock gate whose enable comes from a port or a lane pin is timed as a
+# port register, and the tree balances only its registers, so the gate sees
+# the clock a gate and a buffer (about 65 ps at SS) ahead of them. Its
+# registers are built half that late instead, so that the gate and they
+# straddle the mean arrival.
+set port_sources {}
+foreach port [get_ports -filter direction==input] {
+  if {![regexp {^(clk|apb_pclk|rst_n|apb_presetn|scan_.*)$} [get_full_name $port]]} {
+    lappend port_sources $port
+  }
+}
+foreach lane_pin [get_pins -quiet u_lane*/*] {
+  if {[get_property $lane_pin direction] eq "output"} {
+    lappend port_sources $lane_pin
+  }
+}
+set port_gates {}
+foreach pin [get_fanout -from $port_sources -endpoints_only] {
+  set inst [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $inst ref_name]]} {
+    lappend port_gates [get_full_name $inst]
+  }
+}
+set port_gates [lsort -unique $port_gates]
+puts "Clock gates with port enables: [llength $port_gates]"
+
+set gated_clocks {}
+foreach name $port_gates {
+  foreach iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gated_clocks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+if {[llength $gated_clocks] > 0} {
+  set_clock_latency $port_gate_lag $gated_clocks
+}
+
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
+  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -latency_as_skew
 
 # SRAMS ON REGISTER LEAVES
 # A leaf qualifies when it drives flops and its buffers lead back to the

@@ -100,6 +100,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 35
 set clock_sink_cluster 24
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set port_gate_lag 32
 set setup_margin 10
 set hold_margin 12
 
