@@ -105,6 +105,55 @@ proc open_stage {db {corners {}}} {
   set_dont_use $dont_use_cells
 }
 
+# PORT HOLD MARGIN
+# With both corners loaded the SDC's mean-arrival reference is a pin that
+# suits SS and FF together, and at the top it arrives up to 8 ps after the FF
+# mean that sign-off refers port delays to. On the last top the flow read
+# hold on input port paths up to 13.6 ps better than sign-off did, against
+# 2.3 ps on internal paths. Repair therefore gives the registers and lanes
+# that take an input port a wider hold uncertainty of their own, for its
+# calls only, so that their paths get the margin of the level. scan_en is
+# left out, because it reaches every register and holds by far.
+proc port_capture_clocks {} {
+  set inputs {}
+  foreach port [get_ports -filter direction==input] {
+    if {![regexp {^(clk|apb_pclk|rst_n|apb_presetn|scan_en)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set clocks [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    foreach clock_pin [get_pins -quiet [list $inst/CLK $inst/clk]] {
+      dict set clocks [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clocks]
+}
+
+proc widen_port_hold {} {
+  global level hold_margin
+  if {$level(port_hold_margin) <= $hold_margin} {
+    return {}
+  }
+  set sdc [open $::env(SDC)]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set_clock_uncertainty -hold (\S+)} $text -> uncertainty]} {
+    error "no hold uncertainty in $::env(SDC)"
+  }
+  set pins [port_capture_clocks]
+  set_clock_uncertainty -hold [expr {$uncertainty + $level(port_hold_margin) - $hold_margin}] $pins
+  puts "Hold margin of $level(port_hold_margin) ps at [llength $pins] port capture clock pins"
+  return $pins
+}
+
+proc restore_port_hold {pins} {
+  if {[llength $pins] > 0} {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # HOOKS
 # A stage may hand one step to the router's own commands through a hook
 # file of the same name, where the make include names a folder of them.

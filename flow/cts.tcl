@@ -158,7 +158,9 @@ report_clock_skew -digits 1 > $reports/cts_skew_before_repair.rpt
 # REPAIR AT BOTH CORNERS
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set port_clocks [widen_port_hold]
+repair_timing -hold -hold_margin $tree_hold_margin
+restore_port_hold $port_clocks
 detailed_placement
 check_placement -verbose
 

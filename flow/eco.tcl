@@ -12,12 +12,14 @@ proc read_extraction {name} {
   read_spef $results/$name.spef
 }
 
+# The worst setup slack, and the worst hold slack less the hold margin.
 proc worst_slack {} {
-  global repair_corners
+  global repair_corners hold_margin
   set worst {}
   foreach corner $repair_corners {
-    foreach delay {max min} {
+    foreach delay {max min} margin [list 0 $hold_margin] {
       set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0] slack]
+      set slack [expr {$slack - $margin}]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
@@ -28,11 +30,14 @@ proc worst_slack {} {
 
 read_extraction 7_route
 report_clock_timing eco_before $repair_corners
+set port_clocks [widen_port_hold]
 set before [worst_slack]
-puts [format "Routed worst slack %.1f ps" $before]
+puts [format "Routed worst slack %.1f ps, hold counted against its margins" $before]
 
 # REPAIR
-# Only a routed design that misses setup or hold at some corner is changed.
+# Only a routed design that misses setup, or keeps less than the hold
+# margin, at some corner is changed. Hold is first repaired here on
+# extracted wires.
 # The repaired cells are placed and their nets routed again around the
 # wires that stay.
 if {$before < 0} {
@@ -48,9 +53,12 @@ if {$before < 0} {
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
   }
+  restore_port_hold $port_clocks
+  set port_clocks {}
   read_extraction 8_eco
   report_clock_timing eco_after $repair_corners
-  puts [format "Worst slack after the ECO %.1f ps" [worst_slack]]
+  puts [format "Worst slack after the ECO %.1f ps, hold counted against its margin" [worst_slack]]
 }
+restore_port_hold $port_clocks
 
 save_stage 8_eco

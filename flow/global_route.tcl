@@ -18,10 +18,13 @@ estimate_parasitics -global_routing
 report_clock_timing grt_first $repair_corners
 
 # REPAIR ON ROUTED ESTIMATES
+# Hold is repaired after the tree and on the extracted routes, not here. The
+# setup repair reshapes nets into and out of the lanes after its own hold
+# fixes, so a hold pass at this stage padded lane output paths that the
+# extracted routes then held by 50 ps and more.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

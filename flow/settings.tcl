@@ -101,8 +101,19 @@ set clock_max_skew 35
 set clock_sink_cluster 24
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set port_gate_lag 32
+
+# REPAIR MARGINS
+# On near-critical endpoints of the last routed runs the flow's hold slack
+# at FF was at most 2.3 ps (lane) and 2.2 ps (top internal paths) above
+# sign-off's, so repair keeps 4 ps. Input port paths of the top read up to
+# 13.6 ps better in the flow and get a margin of their own. After the tree
+# the clock wires are still estimates, so only misses of over 10 ps are
+# mended there, and the rest waits for the extracted routes.
 set setup_margin 10
-set hold_margin 12
+set hold_margin 4
+set tree_hold_margin -10
+set lane(port_hold_margin) 4
+set top(port_hold_margin) 14
 
 # ROUTING
 # M2 carries most pin access, so it keeps the largest reserve.
