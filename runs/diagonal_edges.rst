@@ -29,12 +29,12 @@ template only selects the context. We ran::
 
     python3 tests/gen_cases.py --check diagonal_edges workload
 
-which prints for each revision::
+at ``03a5751``, which prints for each revision::
 
     base revision, tests/cases
-    diagonal_edges   4096 beats ( 16 rows),    8 segments,   46 operations, decisions [8616, 7632, 7932, 8119], bytes [392, 362, 381, 375]
+    diagonal_edges   4096 beats ( 16 rows),    8 segments,   47 operations, decisions [8616, 7632, 7932, 8119], bytes [392, 362, 381, 375]
     eco revision, tests/cases/eco
-    diagonal_edges   4096 beats ( 16 rows),    8 segments,   46 operations, decisions [8616, 7632, 7932, 8119], bytes [390, 332, 385, 319]
+    diagonal_edges   4096 beats ( 16 rows),    8 segments,   47 operations, decisions [8616, 7632, 7932, 8119], bytes [390, 332, 385, 319]
 
 =============================  =========  ==========  =========  ==========
 case                           decisions  base bytes  ECO bytes  change
@@ -44,7 +44,7 @@ case                           decisions  base bytes  ECO bytes  change
 ``diagonal_edges`` lane 2      7,932      381         385        +1.0%
 ``diagonal_edges`` lane 3      8,119      375         319        -14.9%
 ``diagonal_edges``, all lanes  32,299     1,510       1,426      -5.6%
-``workload``, all lanes        20,128     1,095       1,066      -2.6%
+``workload``, all lanes        24,224     1,127       1,098      -2.6%
 =============================  =========  ==========  =========  ==========
 
 The revision gains most where edges move left or by two pixels a row. Edges
