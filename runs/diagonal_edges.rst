@@ -66,7 +66,8 @@ ECO       ``build/eco/rtl``,              ``BENCH PASS``       546
           ``tests/cases/eco``
 ========  ==============================  ===================  ===========
 
-Both runs take 9,955 clock cycles.
+Both runs take 9,955 clock cycles. They were made with the bench and cases
+of ``2b63a0e``, before the bench checked that the counters stand still.
 
 What was not checked
 --------------------
