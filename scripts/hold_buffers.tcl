@@ -108,6 +108,9 @@ proc group_of {loads first} {
     set inst [$load getInst]
     set pin [[$load getMTerm] getName]
     if {[[$inst getMaster] isBlock]} {
+      if {[string match fakeram* [[$inst getMaster] getName]]} {
+        return [list "SRAM inputs" $starts]
+      }
       return [list "lane inputs" $starts]
     }
     if {$pin in {SI SE}} {
@@ -135,7 +138,7 @@ set chains 0
 # A port's delay counts from the register that the SDC's helper picked as
 # nearest the mean arrival.
 set port_launch [dict create]
-foreach clock {clk apb_pclk} {
+foreach clock [lmap clock_object [all_clocks] {get_name $clock_object}] {
   dict set port_launch $clock [lindex [clock_arrival [get_full_name [lindex [at_mean_arrival $clock] end]]] 1]
 }
 foreach inst [$block getInsts] {
