@@ -67,8 +67,8 @@ The comparison only covers what the workload exercises, and ``scan_en`` and
 ``scan_in`` stay at zero throughout.
 
 The base rows above were run before the revision's comparison was added.
-The latest runs of ``make traces``, at ``97bbd85`` with the bench that also
-waits for the counters to stand still after each run, gave:
+The latest runs of ``make traces``, in a clean worktree of ``03a5751``
+(workload with four one-row blank stripes added), gave:
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +79,11 @@ waits for the counters to stand still after each run, gave:
      - output
    * - ``traces-base``: HEAD against ``trial-rtl``, ``tests/cases``
      - match
-     - ``7675 edges x 4 lanes match, every port``
+     - ``8987 edges x 4 lanes match, every port``
    * - ``traces-eco``: HEAD against ``trial-rtl``, both with
        ``eco/template_t4.patch``, ``tests/cases/eco``
      - match
-     - ``7675 edges x 4 lanes match, every port``
+     - ``8987 edges x 4 lanes match, every port``
    * - patched HEAD against ``trial-rtl`` without the patch,
        ``tests/cases/eco``
      - fails
@@ -101,4 +101,7 @@ Each comparison takes about 70 seconds on four cores, almost all of it in
 the two builds, and about 4.5 minutes on one. Both sides take the bench and
 the cases from the work tree, so the work tree must not change during a
 run. One of our runs failed with ``unknown operation 0x4600000000000040``
-when the bench and its cases were rewritten between the two builds.
+when the bench and its cases were rewritten between the two builds, so we
+now run ``make traces`` in a clean worktree of the commit to be recorded.
+At ``97bbd85`` both comparisons had matched with 7675 edges, before the
+workload grew.
