@@ -47,7 +47,7 @@ top bench, 12 runs, ``designs/blic_lane_eco.json``     15 of 15 items passed, 75
 unit benches, ``make eco-unit``                        6 of 6 ``BENCH PASS``, framer
                                                        link ``7553 words, 376
                                                        segments``, PASS
-``traces-eco``                                         ``7675 edges x 4 lanes match,
+``traces-eco``                                         ``8987 edges x 4 lanes match,
                                                        every port``
 =====================================================  ==============================
 
