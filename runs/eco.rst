@@ -140,8 +140,10 @@ signal without it. Sign-off's equivalence check found it::
 We made the netlist reader take buses bit by bit and stop at any net that
 has no driver, and the edit now simulates its own result against the new
 netlist before placement. On that first netlist the new check stops with
-the same three registers. The equivalence checker ran 13 minutes on it
-without a verdict before we stopped it.
+the same three registers, and ``make equiv-lane-eco`` fails after 11
+minutes with no proof::
+
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
 Other checks seen to fail
 -------------------------
