@@ -93,10 +93,21 @@ macro at 800 MHz, so the analysis is high by about 10.8 mW in a lane and
 Clocking
 --------
 
-``clk`` reaches every lane through its south-edge pin and the top's tree,
-which is balanced against each lane's insertion delay from its timing view.
+``clk`` reaches every lane through its south-edge pin and the top's tree.
 The lane's tree drives about 3,900 flops, 330 ICG cells and five SRAM clock
 pins. ``apb_pclk`` drives only the APB registers, its half of ``blic_cdc`` and
 its reset synchronizer at the south centre. Port registers at the west, east
-and south edges must see the clock within 5% of the period of the mean
-arrival.
+and south edges, and the lanes' pin registers with the top's registers on
+the other side of each lane pin, must see the clock within 5% of the period
+(62.5 ps) of their mean arrival.
+
+The top's tree balances a lane at the middle of its view's shortest and
+longest clock path. Each view is therefore written with both paths shifted
+so that their middle is the mean arrival of the lane's pin registers (about
+197 ps at SS after the lane's clock pin), not of all its registers, and
+the pin registers meet the top's own.
+
+Eight framer clock gates take ``link_ready`` into their enables, so they
+count as port registers, and the tree puts each a gate and a buffer (about
+65 ps at SS) ahead of the 16 registers it drives. Those registers are built
+32 ps late, which puts the gates and them on either side of the mean.

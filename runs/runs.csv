@@ -14,3 +14,8 @@ lane route 3,blic_lane,GDS and sign-off,104.4,0.0,9.5,0,0,7536.8,2786.1,57.22,la
 top route 3,blic,GDS and sign-off,123.5,0.0,11.0,0,0,53100.1,2686.2,70.13,top_route.rst
 lane route 4,blic_lane,GDS and sign-off,48.1,0.0,11.1,0,0,8009.1,2789.6,53.91,lane_utilization.rst
 top route 4,blic,GDS and sign-off,119.5,0.0,7.5,0,0,55287.4,2662.8,70.81,lane_utilization.rst
+top route 5,blic,GDS,1.1,0.0,6.7,,0,55287.4,,,port_clocks.rst
+lane route 5,blic_lane,GDS and timing sign-off,86.3,0.0,10.4,,0,8009.1,,53.87,port_clocks.rst
+top route 6,blic,GDS and timing sign-off,124.4,0.0,9.7,,0,55287.4,,70.84,port_clocks.rst
+lane route 6,blic_lane,GDS and timing sign-off,44.6,0.0,10.2,0,0,8009.1,2778.4,53.77,flow_closure.rst
+top route 7,blic,GDS and timing sign-off,149.1,0.0,4.4,1,0,55287.4,2674.2,70.83,flow_closure.rst
