@@ -45,7 +45,7 @@ at the east end, facing the band. The lane routes on M1 to M5. Its grid has
 M1 and M2 rails and M5 straps, which are also its supply pins.
 
 Placement adds repair buffers and the ``scan_en`` tree, and the placed lane
-holds 16,272 cells at 51.9%. The routed lane holds 17,246 cells at 53.9%.
+holds 16,286 cells at 51.8%. The routed lane holds 17,166 cells at 53.8%.
 
 Top
 ---
