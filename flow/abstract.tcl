@@ -58,47 +58,50 @@ write_timing_model -library_name ${design}_$corner $view
 set file [open $view]
 set lines [split [read $file] \n]
 close $file
-set clock_pin 0
-set tree_path ""
-set firsts {}
-foreach line $lines {
-  if {[regexp {^\s*pin\("?(\w+)"?\)} $line -> name]} {
-    set clock_pin [expr {$name eq "clk"}]
+
+# Line numbers of the values in the clock pin's clock tree path tables.
+proc tree_path_values {lines} {
+  set found {}
+  set clock_pin 0
+  set tree_path 0
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?(\w+)"?\)} $line -> name]} {
+      set clock_pin [expr {$name eq "clk"}]
+      set tree_path 0
+    }
+    if {[regexp {timing_type : (\w+)} $line -> type]} {
+      set tree_path [expr {$clock_pin && [string match *_clock_tree_path $type]}]
+    }
+    if {$tree_path && [regexp {^\s*values\("} $line]} {
+      lappend found $index
+    }
+    incr index
   }
-  if {$clock_pin && [regexp {timing_type : (min|max)_clock_tree_path} $line -> tree_path]} {
-    continue
-  }
-  if {$clock_pin && $tree_path ne "" && [regexp {values\("([^"]*)"\)} $line -> values]} {
-    lappend firsts [lindex [split $values ,] 0]
-  }
+  return $found
 }
-if {[llength $firsts] != 4} {
-  error "expected four clock tree path tables on clk in $view, found [llength $firsts]"
+
+set value_lines [tree_path_values $lines]
+if {[llength $value_lines] != 4} {
+  error "expected four clock tree path tables on clk in $view, found [llength $value_lines]"
 }
-set middle [expr {([tcl::mathop::+ {*}$firsts]) / 4.0}]
+set firsts [lmap index $value_lines {
+  regexp {values\("([^,"]*)} [lindex $lines $index] -> first
+  set first
+}]
+set middle [expr {[tcl::mathop::+ {*}$firsts] / 4.0}]
 set shift [expr {$pin_latency - $middle}]
 puts [format "Clock tree paths of the view shifted by %+.1f ps, from a middle of %.1f ps" $shift $middle]
 
-set edited {}
-set clock_pin 0
-set tree_path ""
-foreach line $lines {
-  if {[regexp {^\s*pin\("?(\w+)"?\)} $line -> name]} {
-    set clock_pin [expr {$name eq "clk"}]
-    set tree_path ""
-  }
-  if {[regexp {timing_type : (\w+)} $line -> type]} {
-    set tree_path [expr {$clock_pin && [string match *_clock_tree_path $type] ? $type : ""}]
-  }
-  if {$tree_path ne "" && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head values tail]} {
-    set values [join [lmap value [split $values ,] {format %.2f [expr {$value + $shift}]}] ,]
-    set line "$head$values$tail"
-  }
-  lappend edited $line
+foreach index $value_lines {
+  regexp {^(\s*values\(")([^"]*)("\).*)$} [lindex $lines $index] -> head values tail
+  set values [join [lmap value [split $values ,] {format %.2f [expr {$value + $shift}]}] ,]
+  lset lines $index "$head$values$tail"
 }
 set file [open $view w]
-puts -nonewline $file [join $edited \n]
+puts -nonewline $file [join $lines \n]
 close $file
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
