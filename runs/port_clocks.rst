@@ -75,8 +75,8 @@ parasitics, and the promising ones through routing.
 
 For the lanes, ``flow/abstract.tcl`` now measures the pin registers' mean
 clock arrival in each view's session and shifts the view's clock tree path
-tables so that their middle at a sharp edge equals it: by +13.3 ps at SS,
-+9.8 ps at TT and +7.2 ps at FF. The top's tree then balances the lanes'
+tables so that their middle at a sharp edge equals it: by +12.7 ps at SS,
++9.2 ps at TT and +6.7 ps at FF. The top's tree then balances the lanes'
 pin registers, not the mean of all their registers, against its own.
 
 Results
