@@ -51,11 +51,8 @@ puts "Clock gates with port enables: [llength $port_gates]"
 
 set gated_clocks {}
 foreach name $port_gates {
-  foreach iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend gated_clocks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
+  set gated_net [get_nets -of_objects [get_pins $name/GCLK]]
+  lappend gated_clocks {*}[get_pins -of_objects $gated_net -filter direction==input]
 }
 if {[llength $gated_clocks] > 0} {
   set_clock_latency $port_gate_lag $gated_clocks
