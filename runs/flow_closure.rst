@@ -55,22 +55,21 @@ functional mode, where ``scan_en`` is held at 0.
 Results
 -------
 
-================================  ===============  ===============
-figure                            8e38ab4          final
-================================  ===============  ===============
-lane setup, SS (sign-off)         +48.1 ps         +44.6 ps
-lane hold, FF (sign-off)          +11.1 ps         +10.2 ps
-lane utilization                  53.91%           53.77%
-lane placed cells                 16,023           15,943
-lane hold cells                   492              473
-top setup, SS (sign-off)          +119.5 ps        +149.1 ps
-top hold, FF (sign-off)           +7.5 ps         +4.4 ps
-top placed cells                  17,572           17,139
-top hold cells                    2,225            1,607
-port clocks, SS / TT / FF         77.4 / 57.9 /    42.3 / 29.0 /
-                                  47.4 ps          22.6 ps
-flat timing, setup SS / hold FF   +46.9 / +11.1    +42.5 / +4.5 ps
-================================  ===============  ===============
+============================  ================  ================
+figure                        8e38ab4           final
+============================  ================  ================
+lane setup, SS (sign-off)     +48.1 ps          +44.6 ps
+lane hold, FF (sign-off)      +11.1 ps          +10.2 ps
+lane utilization              53.91%            53.77%
+lane placed cells             16,023            15,943
+lane hold cells               492               473
+top setup, SS (sign-off)      +119.5 ps         +149.1 ps
+top hold, FF (sign-off)       +7.5 ps           +4.4 ps
+top placed cells              17,572            17,139
+top hold cells                2,225             1,607
+port clocks, SS, TT, FF (ps)  77.4, 57.9, 47.4  42.3, 29.0, 22.6
+flat setup SS, hold FF (ps)   +46.9, +11.1      +42.5, +4.5
+============================  ================  ================
 
 The project's checks ran on the netlists and parasitics of those timing
 runs (``make check-port-clocks check-flat`` with ``SIGNOFF_LANE`` and
@@ -86,7 +85,8 @@ Not checked
 -----------
 
 No whole sign-off run was made on these layouts. The lane's timing group
-passed (8 checks), and so did the top's. A first top run that also took the
-levels check failed it, because no whole lane run has judged this GDS.
-Power, drop, DRC, LVS, the benches and the scan shift check were not rerun.
-The SRAM figures rest on typical-only views.
+passed (8 checks), and so did the top's, and the top's power check passed
+on its own (``top_power``, see ``top_hold.rst``). A first top run that also
+took the levels check failed it, because no whole lane run has judged this
+GDS. The lane's power, drop, DRC, LVS, the benches and the scan shift
+check were not rerun. The SRAM figures rest on typical-only views.

@@ -100,9 +100,9 @@ lane inputs     93      120    9.1                  11.7 ps
 ==============  ======  =====  ========  =========  ===========
 
 Sign-off figures are from its timing group on the final layout
-(``build/flow_checks/top_timing``). Power is the timer's estimate at TT
-with its default activity, taken the same way on both databases, because
-sign-off's power check was not rerun.
+(``build/flow_checks/top_timing``) and its power check
+(``build/flow_checks/top_power``, the workload at TT). Power is the top's
+own cells, without the lanes and the byte buffers.
 
 =============================  ================  ================
 figure                         8e38ab4           final
@@ -111,7 +111,8 @@ hold cells                     2,225             1,607
 hold cell area                 176.2 um2         125.8 um2
 placed cells                   17,572            17,139
 cell area                      2,662.8 um2       2,674.2 um2
-power, TT estimate             18.452 mW         18.717 mW
+power of the top's cells       3.03 mW           3.24 mW
+clock power                    1.15 mW           1.37 mW
 hold, FF, func (sign-off)      +7.5 ps           +4.4 ps
 hold, FF, shift (sign-off)     +7.5 ps           +4.4 ps
 hold, FF (flow)                +15.8 ps          +6.0 ps
@@ -129,6 +130,7 @@ limit asks for.
 Not checked
 -----------
 
-Sign-off ran its timing group only, so power, drop, DRC and LVS were not
-rerun on the final layouts. The figures per group come from our own script
-and rest on the SRAMs' typical-only views.
+Sign-off ran its timing and power groups only, so drop, DRC and LVS were
+not rerun on the final layouts, and the lanes' power was not rerun. The
+figures per group come from our own script and rest on the SRAMs'
+typical-only views.
