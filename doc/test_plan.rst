@@ -62,15 +62,22 @@ code    operation           action
                             seen within ``b`` cycles
 0x30    wait clk            ``b`` cycles of ``clk``
 0x31    wait pclk           ``b`` cycles of ``apb_pclk``
-0x32    core reset          assert (``b`` = 1) or release ``rst_n``, the next epoch starting at beat ``a``
+0x32    core reset          assert (``b`` = 1) or release ``rst_n``, the next epoch starting at beat ``a``;
+                            with ``b`` = 2 the release is followed by two timed ``STATUS`` reads (below)
 0x33    APB reset           assert (``b`` = 1) or release ``apb_presetn``
 0x40    drain               wait until every released beat is accepted and every expected
                             segment of the epoch has arrived, at most ``b`` cycles
 0x41    frames              ``FRAMES`` equals the frames received in the epoch
-0x42    no bubble           ``LANEk_CODING`` equals decisions plus starved cycles
+0x42    no bubble           ``LANEk_CODING`` equals decisions plus starved cycles, for the lanes in
+                            ``a``; with ``b`` = 1 no lane counts a starved cycle either
 0x43    figure              print ``decisions_per_cycle`` (``a`` = 1) or ``starved_cycles`` (2)
 0x44    link quiet          no link word for ``b`` cycles
 0x45    wait sent           wait until every lane has sent ``b`` segments in the epoch, at most ``64 a`` cycles
+0x46    still               read every lane's counters, wait ``b`` cycles, take a second snapshot
+                            and compare
+0x47    starved             ``LANEk_STARVED`` is at least ``b`` for the lanes in ``a``
+0x48    wait lanes          wait until lane ``k`` has sent ``b[8k+7:8k]`` segments in the epoch,
+                            at most ``64 a`` cycles
 ======  ==================  =============================================================
 
 Stimulus and checks
@@ -117,6 +124,9 @@ Every run checks the following.
   follows, and after a snapshot every lane's ``LANEk_DECISIONS`` and
   ``LANEk_BYTES``, ``ACTIVE_CTRL``, ``ACTIVE_STRIPE_ROWS`` and ``FRAMES`` equal
   the model's counts and the bench's own frame count.
+* Closed windows: a second snapshot 64 cycles later gives the same
+  decisions, coding cycles and starved cycles in every lane, because every
+  coding window has closed once the run has drained.
 
 Runs
 ----
@@ -133,10 +143,12 @@ Runs
      - Twelve mask-like rows (polygons with graded edges, gray ramps and blank
        areas) in four stripes of three rows, with contexts kept. The lanes
        hold one image shifted by whole words, so every row costs every lane
-       the same decisions. A beat is offered every cycle and ``link_ready``
-       stays high.
+       the same decisions. Then four one-row blank stripes, each offered once
+       every lane is idle, so each window closes five times. A beat is
+       offered every cycle and ``link_ready`` stays high.
      - Prints ``FIGURE decisions_per_cycle``. Coding cycles equal decisions
-       plus starved cycles.
+       and no lane counts a starved cycle, which a window left open for a
+       cycle after a stripe's last decision would show.
      - DR-2, DR-5, DR-9
    * - ``unbalanced``
      - Lane 0 blank and lanes 1 to 3 increasingly dense, in two stripes of two
@@ -146,8 +158,11 @@ Runs
    * - ``busy_runs``
      - Rows of runs, each followed by a row that starts with one to four busy
        words or has a busy word every 9 to 32 words, with runs between them. A
-       beat is offered every cycle.
-     - Coding cycles equal decisions plus starved cycles.
+       beat is offered every cycle. A last blank stripe of four rows stops its
+       beats for 1,200 cycles in its third row.
+     - Coding cycles equal decisions plus starved cycles. Every lane counts
+       at least 588 starved cycles, which is the hold less the two rows of run
+       words that a lane may still have to code and 100 cycles of pipeline.
      - DR-1
    * - ``stripe_turn``
      - Sixteen one-row stripes with contexts kept. The first beat of each
@@ -177,13 +192,21 @@ Runs
      - DR-4
    * - ``contexts``
      - Keep from reset, keep, clear, keep (a load) and keep in one-row
-       stripes. Then three four-row stripes of gray noise and black and white
-       texture, which use each of the 256 contexts at least twice in every
-       lane: keep, clear starting while the first stripe's store runs, and
-       keep with a load. Once every lane has sent those segments, a blank
-       stripe follows, and a core reset 24 cycles after its last beat falls
-       inside the store. The first sequence runs again after the reset.
+       stripes. Then three four-row stripes that use each of the 256
+       contexts in every lane: keep, clear starting while the first stripe's
+       store runs, and keep with a load. Each word from word 1 on carries one
+       template at its pixel 0 and again at its pixel 4, which misses its
+       prediction, so the word adds one decision of every kind in that
+       template. The keep stripes set the 64 templates in row 3, the clear
+       stripe in rows 2 and 3, so that there every context is used twice.
+       The generator finds each template bit's pixel by probing the model.
+       Once every lane has sent those segments, a blank stripe follows, and a
+       core reset 24 cycles after its last beat falls inside the store. The
+       first sequence runs again after the reset.
      - Exact output after the reset, and a prefix of it before.
+       ``CORE_RESET`` reads 1 in a read whose data is taken on the second
+       ``apb_pclk`` edge after the core synchronizer releases, and 0 in the
+       read after it.
      - DR-6, S-1
    * - ``apb_reset``
      - An APB reset in mid-stripe after three configuration writes, and
@@ -221,7 +244,13 @@ Runs
      - Lane 0 blank and lane 3 dense. ``CTX_KEEP`` and ``LANE_ENABLE`` change
        right after the first beat of a stripe, while lane 3 still codes the
        stripe before, giving keep, keep, clear, clear and keep (a load).
-       ``ENABLE`` is then cleared and set again at a stripe boundary.
+       ``ENABLE`` is then cleared and set again at a stripe boundary. Once
+       the lanes are idle, seven one-row stripes of alternating keep follow,
+       all lanes alike, each with a busy band and three busy words at its
+       end. The lanes run two rows behind the beats, so each stripe's first
+       word is written about 20 cycles before the row store takes the first
+       word of the stripe ahead of it, and every row slot holds such a
+       stripe.
      - Each stripe is coded with the settings of its first beat, and a
        stripe's first beat waits while ``ENABLE`` is clear.
      - R2-1, R2-2, S-1
@@ -240,9 +269,15 @@ only the outcome below.
   states while the synchronizer releases, for at most six cycles. It must then
   give the same result as a later access. Everywhere else a wait state fails.
 * A core reset reaches the APB side through a synchronizer, so ``CORE_RESET``
-  may still read 1 just after ``rst_n`` rises. The first access after a core
-  reset is therefore a ``CTRL`` read, whose result doesn't depend on it.
-  ``CORE_RESET`` must then clear within eight ``STATUS`` reads.
+  still reads 1 for a few APB cycles after ``rst_n`` rises. In
+  ``core_reset`` the first access after the reset is a ``CTRL`` read, whose
+  result doesn't depend on it, and ``CORE_RESET`` must then clear within
+  eight ``STATUS`` reads. In ``contexts`` the bench holds it to the span that
+  ``interface.rst`` gives. It waits for the second ``clk`` edge after
+  ``rst_n`` rises and the next ``apb_pclk`` edge, then reads ``STATUS``. The
+  read data is registered in the setup phase, on the second ``apb_pclk``
+  edge after the release, and must show ``CORE_RESET``. The next read must
+  not.
 * ``rast_ready`` is a register with a synchronous reset, so the reset checks
   start at the second rising edge after the reset is asserted.
 * After an APB reset alone the bench waits 40 APB cycles before it offers the
@@ -263,154 +298,216 @@ only the outcome below.
 Mutants
 -------
 
-We ran the sign-off mutant check of the top on the RTL at commit ffb51a8,
-with its default draw and with ``--seed 2``. Both draws passed their bars.
-Before the contexts sweep the default draw caught 24 of 30 and 13 of 20. The
-sweep catches five of its former survivors: the late fresh flag of context
-125, the clock gate of context 229, bit 7 of the context SRAM's write data,
-and the write and load enables of contexts 225 and 243. With the store
-rounds of ``stripe_turn`` (commit 154a067) the default draw gives the same
-figures and the same survivors. The ``--seed 2`` draw was not repeated.
+We ran the sign-off mutant check of both levels on the RTL and bench at
+commit 10ae7a8, with the default draw and with ``--seed 2``. The lane
+partition uses the same bench and twelve runs, with its mutants in
+``dut.u_lane0`` alone. The draw follows the RTL's text, which is frozen, so
+each draw holds the same mutants as in the runs before the bench changes
+listed below. Each check took 5 to 11 minutes on four cores.
 
-============  ====================================  ====================================
-draw          all modules (bar 26 of 30)            control logic (bar 14 of 20)
-============  ====================================  ====================================
-default       27 caught, 3 survive                  15 caught, 5 survive
-``--seed 2``  29 caught, 1 survives, 2 redrawn      18 caught, 2 survive, 2 proved equal
-============  ====================================  ====================================
+==============  ====================  ======================
+draw            all (bar 26 of 30)    control (bar 14 of 20)
+==============  ====================  ======================
+top, default    27, now 28            15, now 16
+top, seed 2     29, now 29            18, now 18
+lane, default   26, now 26            19, now 19
+lane, seed 2    23, now 25            16, now 18
+==============  ====================  ======================
 
-The survivors, and why no run catches them, as we read the RTL. None of these
-reasons was proved by a tool.
+The figures count caught mutants. Mutants that a proof showed equal or that
+were set aside by rule are redrawn and not counted. Both top draws now meet
+28 of 30 and 16 of 20. Neither lane draw does, and the ``--seed 2`` draw of
+the lane still fails its bar by one. Every lane survivor but two is equal
+to the design at the lane's ports or can't reach the top's ports, as argued
+below, and the two others need a coder state that no run of a few seconds
+reaches.
+
+These changes caught the former survivors:
+
+* The workload must count no starved cycle, and its four blank one-row
+  stripes close each window four more times. A window that stays open one
+  cycle after a stripe's last decision shows there, as does a word that
+  reaches the coder a cycle late after runs.
+* After the ``contexts`` run's core reset, ``CORE_RESET`` must read 1 up to
+  the second ``apb_pclk`` edge after the core synchronizer releases, as
+  ``interface.rst`` states.
+* The keep flips of ``control_change`` write a stripe's first word before
+  the row store takes the keep of the stripe ahead of it.
+
+The end-of-run check that the counters stand still and the starved-cycle
+floor of ``busy_runs`` caught no mutant in these draws. We saw both fail on
+a bad input: the first with ``pending`` of lane 0's control forced to 1
+(``core_reset``, coding cycles 2,205 then 2,885), the second with its floor
+raised to 4,096 in a copy of the case (lane 0 counts 3,849).
+
+Survivors
+~~~~~~~~~
+
+Each survivor of every draw, before and after the changes. A reason marked
+"by inspection" is our reading of the RTL and was not proved by a tool.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 38 52
+   :widths: 13 34 14 39
 
    * - draw, number
      - mutant
+     - test
      - status
-   * - default 8
+   * - top default 8
      - ``u_cdc.snapshot_take`` without ``core_side_rst_n``
-     - No effect at the ports. It differs only in the first cycle of a reset,
-       when a request toggle has just reached the core. The extra copy goes
-       into the core's snapshot register, which the APB side loads only after
-       a new request, whose own copy overwrites it first.
-   * - default 12
+     - none
+     - Survives. No effect at the ports by inspection. It differs only in the
+       first cycle of a reset, and the copy it takes is overwritten by the
+       next request's own copy before the APB side loads it.
+   * - top default 12
      - ``word_stored[14]`` stuck at 0 in ``fresh_deferred`` (lane 1)
-     - No input reaches it. It acts only while a store runs behind a cleared
-       stripe, at most 64 cycles, which is inside that stripe's first row.
-       There the row above reads as zero, so ``t3`` is 0, and word 14 holds
-       only contexts with ``t3`` set.
-   * - default 24
+     - none
+     - Survives, unreachable by inspection. It acts only while a store runs
+       behind a cleared stripe, at most 64 cycles, inside that stripe's
+       first row, where ``t3`` is 0. Word 14 holds only contexts with ``t3``
+       set.
+   * - top default 24
      - ``u_core_reset_apb.stage[0]`` stuck at 1
-     - The APB side sees the end of a core reset one APB cycle earlier. The
-       specification gives no latency for this synchronizer, so the bench
-       can't require the later release.
-   * - default 96
+     - ``contexts``
+     - Caught. ``CORE_RESET`` clears one ``apb_pclk`` edge early.
+   * - top default 96
      - ``RUN`` case item stuck in ``word_end`` (lane 3)
-     - Equivalent by inspection. A run word always leaves at its ``RUN`` step, so
-       ``head_run`` is 0 in every other step.
-   * - default 99
-     - ``row_keep[3]`` written on every row start (lane 2)
-     - Reachable in principle, when a later stripe's first word is written
-       before the row store reads the first word of a stripe's row in slot
-       3. One-row stripes of alternating keep that end in busy words did not
-       expose it. Open.
-   * - default 100
+     - none
+     - Survives, equal by inspection. A run word always leaves at its
+       ``RUN`` step, so ``head_run`` is 0 in every other step.
+   * - top default 99
+     - ``row_keep[3]`` written at every row start (lane 2)
+     - ``control_change``
+     - Caught by the keep flips (lane 2, stripe 7).
+   * - top default 100
      - ``read_gap`` ignored in the row store's issue (lane 0)
-     - Reads of the row in progress come closer, which only delays writes
-       and credits. The three-entry queue limits the reads. We have not
-       found an input that overruns the write buffer. Open.
-   * - default 106
+     - none
+     - Survives. Reads of the row in progress come closer only for the
+       words that refill an empty queue, each of which holds at least nine
+       decisions. The writes and credits that wait for them are a cycle or
+       two later, and no run saw a lane starve for it.
+   * - top default 106
      - ``write_valid`` stuck at 1 for context 172 (lane 1)
-     - Visible when the lane stops right after a decision in that context,
-       which then updates again each idle cycle. Context 172 codes gray bit
-       3, after which only ``code_hold`` can stop a lane. Not exposed.
-   * - default 109
+     - none
+     - Survives. Visible only when ``code_hold`` stops the lane right after
+       a decision in context 172, a gray-3 decision that is never a
+       pixel's last. Not exposed.
+   * - top default 109
      - ``word_valid`` stuck at 1 in the template queue write (lane 3)
-     - Equivalent by inspection. It writes only the slot at the queue's count after the
-       edge, which is empty and written again before it is used.
-   * - seed 2, 12
+     - none
+     - Survives, equal by inspection. It writes only the slot at the
+       queue's count after the edge, which is empty and written again
+       before it is used.
+   * - top seed 2, 12
      - ``seq_bit`` loaded without ``issue`` (lane 3)
-     - Equivalent by inspection. The bit is used only with ``seq_valid``, which is set
-       only by an issue that loads it.
-   * - seed 2, 102
+     - none
+     - Survives, equal by inspection. The bit is used only with
+       ``seq_valid``, which only an issue that loads it sets.
+   * - top seed 2, 102
      - ``read_two`` stuck at 1 in the row SRAM reads (lane 2)
-     - No effect at the ports. It adds reads of the row two above in a
-       stripe's first two rows, whose data is masked, from an SRAM that the
-       input is not writing then.
-   * - seed 2, 105
+     - none
+     - Survives. No effect at the ports by inspection. It adds reads of
+       the row two above in a stripe's first two rows, whose data is
+       masked, from an SRAM that the input is not writing then.
+   * - top seed 2, 105
      - ``snapshot_request_toggle`` toggling every APB cycle
-     - As far as we can see it only moves the cycle in which the core
-       takes its copy, which the specification does not fix, so the bench
-       can't tell. Not analysed further.
-
-Lane partition
-~~~~~~~~~~~~~~
-
-The lane is signed off with the same bench and the same twelve runs, with
-the mutants placed in ``dut.u_lane0`` alone. Lane 0 is blank in
-``unbalanced`` and ``control_change``, so the store rounds of
-``stripe_turn`` give it its own keep, clear and load sequence. Before them
-the default draw caught 25 of 30. The rounds catch ``word_stored[39]``
-inverted in ``fresh_set_first``: with the clear stripe starting 6 cycles
-after the keep stripe's last beat, word 39 is not stored yet, the mutant
-marks its contexts fresh and the store saves zeros, so the next load
-differs (stripe 18 of lane 0 fails).
-
-============  ====================================  ====================================
-draw          all modules (bar 26 of 30)            control logic (bar 14 of 20)
-============  ====================================  ====================================
-default       26 caught, 4 survive, 2 proved equal  19 caught, 1 survives, 2 proved equal
-``--seed 2``  23 caught, 7 survive, 2 proved equal  16 caught, 4 survive
-============  ====================================  ====================================
-
-The default draw meets its bar with no margin, and the ``--seed 2`` draw
-fails it. The survivors of the default draw, as we read the RTL (no reason
-was proved by a tool):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 38 52
-
-   * - draw, number
-     - mutant
-     - status
-   * - default 8
+     - none
+     - Survives. It only moves the cycle in which the core takes its copy,
+       which the specification does not fix. Not analysed further.
+   * - lane default 8
      - byte queue, ``ends[1]`` shifted from ``ends[out_count]``
-     - Equivalent by inspection. The flush pushes into an empty queue,
-       because a segment has at least 256 decisions. An end flag therefore
-       only stands at the head or in the flush's own bytes, and whenever
-       ``ends[1]`` shifts (two or more bytes kept) both candidate flags
-       are 0.
-   * - default 15
+     - none
+     - Survives, equal by inspection. The flush pushes into an empty
+       queue, because a segment has at least 256 decisions, so two bytes
+       stay only behind the flush's end byte, where both candidate flags
+       are the next segment's and 0.
+   * - lane default 15
      - ``template_bits[5]`` inverted
-     - Equivalent by inspection. It swaps contexts in pairs, consistently
-       for every decision, store and load, and all contexts start alike.
-   * - default 20
+     - none
+     - Survives, equal by inspection. It swaps contexts in pairs for every
+       decision, store and load alike, and all contexts start alike.
+   * - lane default 20
      - ``seq_current_msb`` loaded without ``issue``
-     - Equivalent by inspection. It changes ``dec_ctx`` only while
+     - none
+     - Survives, equal by inspection. It changes ``dec_ctx`` only while
        ``dec_valid`` is low, and every use of the index in the coder is
        gated by the valid of its own stage.
-   * - default 32, control 103
+   * - lane default 32, control 103
      - byte queue, the write of ``ends[3]`` lands in ``ends[1]``, and
        ``data[3]`` not written when two bytes are kept
-     - Reachable, but only with four bytes in the queue. That needs a
-       3-byte flush and then two byte-outs in each of the next segment's
-       second and third decisions, back to back with the previous stripe.
-       From ``CT`` = 12 this takes three LPS decisions in a row that shift
-       by 15, so contexts 0, 64 and 128 must all be at state 45. A context
-       needs about 13,500 of its own decisions to get there, so the run
-       would exceed the mutant check's CPU limit. Not exposed.
-
-In the ``--seed 2`` draw ``stripe_keep`` loaded on every cycle (number 21)
-is equivalent by inspection, because it always takes the keep bit of the
-decision that reaches stage 1 next. The other survivors were not analysed:
-``issue_last`` inverted (0), ``pending[2]`` of the lane control (8), the
-clock of context 164's gate inverted (14), ``write_grant`` stuck at 1 in
-the run flags (17), ``emit_count[1]`` stuck at 1 in the code register's
-busy (23), the lane input's ``stripe_keep`` inverted (29), and in control
-logic four more (99, 100, 106, 109).
+     - none
+     - Survive. Reachable only with four bytes queued, after a three-byte
+       flush and two byte-outs in each of the next segment's second and
+       third decisions, back to back. That takes three LPS decisions that
+       shift by 15, so contexts 0, 64 and 128 must all be at state 45. In
+       the model's coder, context 128 reached only state 40 after 400,000
+       decisions of dark pixels that miss their prediction, so no run of a
+       few seconds gets there.
+   * - lane seed 2, 0
+     - ``issue_last`` inverted
+     - ``workload``
+     - Caught. Lane 0 counts 7 starved cycles.
+   * - lane seed 2, 8
+     - ``pending[2]`` of the lane control inverted
+     - ``workload``
+     - Caught. Lane 0 counts 2 starved cycles.
+   * - lane seed 2, 14
+     - clock of context 164's gate inverted
+     - none
+     - Survives, unreachable by inspection. The state is written half a
+       cycle early, which only an urgent store of word 41 in that cycle
+       reads. The store takes a word every cycle and ends inside the next
+       stripe's first row, where ``t2`` is 0, and context 164 has ``t2`` set.
+   * - lane seed 2, 17
+     - ``write_grant`` stuck at 1 in the run flag write
+     - none
+     - Survives, unreachable by inspection. The flag at the next write
+       position is written early and again when the word is granted. The
+       row store reads a flag only once its word is written, or takes the
+       write's own flag when it forwards. The row two back, which shares
+       the bank, has passed that word already.
+   * - lane seed 2, 21
+     - ``stripe_keep`` of the coder loaded every cycle
+     - none
+     - Survives, equal by inspection. It always takes the keep bit of the
+       decision in the context register, which is the stripe's own keep
+       whenever ``store_start`` reads it.
+   * - lane seed 2, 23
+     - ``emit_count[1]`` stuck at 1 in the code register's ``busy``
+     - none
+     - Survives. It only holds ``sts_idle`` low, and the top leaves
+       ``sts_idle`` unconnected, so no run of this bench can see it. The
+       lane's unit bench checks ``sts_idle`` at its end, but the mutant
+       check doesn't run it.
+   * - lane seed 2, 29
+     - ``stripe_keep`` of the lane input inverted
+     - none
+     - Survives, equal by inspection. It changes the keep bit of every word
+       but a stripe's first, and keep is used only with the stripe's first
+       decision.
+   * - lane seed 2, 99
+     - ``write_word == word`` stuck at 0 in the row store's forward
+     - ``workload``
+     - Caught. A word the lane waits for reaches the coder late.
+   * - lane seed 2, 100
+     - ``!forward`` stuck at 1 in ``read_current``
+     - ``workload``
+     - Caught. A forwarded word also reads the SRAM, delaying its write and
+       the next credit.
+   * - lane seed 2, 106
+     - byte queue, a constant of the shift condition of ``data``
+     - none
+     - Survives. It differs only when a byte stays behind a segment end
+       while the next segment's bytes arrive. That needs the next stripe's
+       first decisions to make byte-outs at once, from trained contexts at
+       state 43 or above. Not attempted.
+   * - lane seed 2, 109
+     - ``seq_kind[1]`` inverted
+     - none
+     - Survives, equal by inspection. It swaps the run with the gray-3
+       contexts and the match with the gray contexts, for every decision,
+       store and load alike.
 
 Not covered here
 ----------------
@@ -426,42 +523,41 @@ Not covered here
 Results
 -------
 
-We ran the twelve runs on the RTL at commit ffb51a8 in the two-state
-simulation, and on the RTL at commit bfd8277 in the four-state simulation,
-before the contexts sweep was added. All twelve pass in both. The
-``contexts`` run has not been repeated in the four-state simulation since.
+We ran the twelve runs through the sign-off bench and coverage checks of the
+top on the RTL and bench at commit 10ae7a8 (``--only bench,coverage``), on
+a loaded machine. All twelve pass. The table gives each run's CPU time there
+and in the top's mutant check with no mutant on, which carries every mutant
+behind a selector, against the same runs at commit 8e38ab4. The four-state
+simulation was not repeated for these changes.
 
-==================  ======  ==========  ==========  ===========  ==================================
-run                 result  2-state     4-state     clk cycles   figure
-==================  ======  ==========  ==========  ===========  ==================================
-``workload``        pass    0.52 s      1.58 s      6,971        ``decisions_per_cycle`` 4.000000
-``unbalanced``      pass    0.47 s      1.27 s      6,571        ``starved_cycles`` 2891
-``busy_runs``       pass    0.83 s      1.33 s      10,379
-``stripe_turn``     pass    0.53 s      1.12 s      7,203 (16,979)
-``coder_states``    pass    1.20 s      1.78 s      17,651
-``byteout``         pass    1.89 s      1.91 s      28,459
-``contexts``        pass    3.28 s      not run     55,955
-``apb_reset``       pass    0.54 s      1.03 s      7,363
-``core_reset``      pass    0.29 s      0.85 s      6,635
-``segment_ends``    pass    0.53 s      1.23 s      12,179
-``backpressure``    pass    1.94 s      1.75 s      23,995
-``control_change``  pass    0.61 s      1.30 s      8,203
-==================  ======  ==========  ==========  ===========  ==================================
+==================  ===============  ===============  ==================  ==================================
+run                 clk cycles       bench CPU        mutant check CPU    figure
+==================  ===============  ===============  ==================  ==================================
+``workload``        6,971 / 8,987    0.47 / 0.85 s    0.93 / 1.47 s       ``decisions_per_cycle`` 4.000000
+``unbalanced``      6,571 / 7,275    0.45 / 0.64 s    0.81 / 1.20 s       ``starved_cycles`` 2891
+``busy_runs``       10,379 / 13,363  0.69 / 1.10 s    1.16 / 1.90 s
+``stripe_turn``     16,979 / 17,683  1.37 / 1.47 s    2.22 / 2.27 s
+``coder_states``    17,651 / 18,355  1.06 / 1.64 s    1.99 / 1.80 s
+``byteout``         28,459 / 29,163  2.02 / 2.59 s    3.67 / 2.93 s
+``contexts``        55,955 / 25,051  4.10 / 1.87 s    6.12 / 3.09 s
+``apb_reset``       7,363 / 8,067    0.44 / 0.78 s    0.85 / 1.34 s
+``core_reset``      6,635 / 7,339    0.44 / 0.86 s    0.83 / 0.90 s
+``segment_ends``    12,179 / 12,883  0.69 / 0.91 s    1.66 / 2.11 s
+``backpressure``    23,995 / 24,699  1.33 / 2.03 s    3.13 / 3.21 s
+``control_change``  8,203 / 17,115   0.49 / 1.62 s    1.13 / 1.70 s
+==================  ===============  ===============  ==================  ==================================
 
-The two-state times exclude the build (about 50 seconds), and the four-state
-times include the compile. The twelve runs take about 13 seconds together in
-the two-state simulation, inside the 40-second budget. On the mutant check's
-netlist, which carries every mutant behind a selector, the same runs took 27
-seconds together and ``contexts`` 9.3 seconds, with the machine loaded.
+Each pair is before and after. The load on the machine differed between the
+two runs, so only large changes in CPU time mean something. ``contexts`` fell
+from 56,000 to 25,000 cycles, and every run now stays under 4.3 seconds,
+a third of the mutant check's 13-second limit, with ``backpressure`` the
+longest at 3.2 seconds. The twelve runs take 16 seconds together in the bench
+check and 24 seconds in the mutant check, inside the 40-second budget.
 
-The cycle count in parentheses is that of the
-``stripe_turn`` run with its store rounds (commit 154a067). We ran the
-twelve runs again there through the sign-off bench check, on a loaded
-machine. All passed, in 21 seconds together, with ``stripe_turn`` at 2.4
-seconds and ``contexts`` the longest at 5.1 seconds. Line and branch
-coverage reached 1,100 of 1,102 lines and 526 of 528 branches. In the
-lane's mutant check the longest run took 4.2 seconds of CPU (``contexts``)
-and ``stripe_turn`` 1.4 seconds.
+Line and branch coverage is unchanged by the shorter sweep: 1,100 of 1,102
+lines and 526 of 528 branches before and after. The two lines left are the
+coder table's entries for state 46 and its default, which no decision
+reaches.
 
 On the RTL at commit 0663f7f, ``apb_reset`` failed. The ``CTRL`` read in the
 first APB cycle after the power-up reset gave 0x00000000 instead of
@@ -477,4 +573,6 @@ one byte too long and a wrong stripe number in copies of the ``workload``
 case, and, at the ports of a wrapper around the RTL, a flipped trailer bit,
 ``rast_ready`` forced high during the core reset and ``apb_prdata`` nonzero
 outside the access phase. Each ended its run with the expected ``ERROR``
-line.
+line. The checks added with the mutant work failed as listed under
+Mutants: the starved-cycle checks and the timed ``CORE_RESET`` read on
+mutants, the standing counters and the ``busy_runs`` floor on bad inputs.
