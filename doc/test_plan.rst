@@ -194,11 +194,12 @@ Runs
      - Keep from reset, keep, clear, keep (a load) and keep in one-row
        stripes. Then three four-row stripes that use each of the 256
        contexts in every lane: keep, clear starting while the first stripe's
-       store runs, and keep with a load. Each word from word 1 on carries one
-       template at its pixel 0 and again at its pixel 4, which misses its
-       prediction, so the word adds one decision of every kind in that
-       template. The keep stripes set the 64 templates in row 3, the clear
-       stripe in rows 2 and 3, so that there every context is used twice.
+       store runs, and keep with a load. Words 1 to 64 of a row each carry
+       one of the 64 templates at their pixel 0 and again at their pixel 4,
+       which misses its prediction, so each word adds one decision of every
+       kind in its template. The keep stripes hold the templates in row 3,
+       the clear stripe in rows 2 and 3 (words 1 to 128), so that there
+       every context is used twice.
        The generator finds each template bit's pixel by probing the model.
        Once every lane has sent those segments, a blank stripe follows, and a
        core reset 24 cycles after its last beat falls inside the store. The
