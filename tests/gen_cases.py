@@ -1133,7 +1133,7 @@ def control_change():
 
 def keep_flips(case, rng, stripes=7):
     # One-row stripes of alternating keep, each released while the lanes still
-    # decide the busy end of the row two ahead of it. The row store then takes
+    # decide the busy end of the row two before it. The row store then takes
     # a stripe's keep only after the next stripe's first word is written, and
     # every row slot holds such a stripe once.
     keep = not case.ctrl & 2
