@@ -108,12 +108,18 @@ Offsets are from the check's mean at SS. The two ends are now the framer's
 gates and their own registers, 33 and 42 ps either side of the mean. The
 lanes' pin registers lie within 17 ps of it.
 
-The balance has a cost. The lanes' clock pins now arrive about 110 ps
-after the clock port at SS, 15 ps earlier than before, while the top's own
-registers arrive about 40 ps later, so the top's tree is that much deeper
-(sign-off's latency above). Sign-off's port skew at the top
-rose to 33.4 ps, because it counts the framer's gated registers and not
-their gates. Both stay within the 62.5 ps limit.
+The top's own registers now arrive about 40 ps later than on 8e38ab4
+(sign-off's latency above), while the lanes' clock pins arrive about 15 ps
+earlier. A further run built the lanes' pin registers 20 ps early inside
+the lane, so that the views needed a shift of -10.6 ps instead of
++12.7 ps at SS. The top's tree kept the same latency (135 to 381 ps), so
+the view shift is not what made it deeper, and the cause is not isolated.
+That run put the lanes' pin registers 12 to 25 ps early against the top's
+and kept 1,828 hold cells at the top, so it was dropped.
+
+Sign-off's port skew at the top rose to 33.4 ps, because it counts the
+framer's gated registers and not their gates. It stays within the 62.5 ps
+limit.
 
 Not checked
 -----------

@@ -122,10 +122,10 @@ setup, SS (sign-off)           +119.5 ps         +149.1 ps
 The worst hold path is now ``u_buf2.input_data[49]`` into the byte
 buffer's ``wd_in[49]`` at FF, where the flow and sign-off differ by
 1.6 ps, against 8.3 ps on the old worst path. Cell area and power did not
-fall with the hold cells: the top's tree is about 40 ps deeper since it
-balances the lanes' pin registers, and repair at global routing still puts
-slew buffers on nets into and over the lanes (1,874 in this run), which no
-limit asks for.
+fall with the hold cells. The top's tree is about 40 ps deeper, for a
+cause not yet isolated (``port_clocks.rst``), repair upsized 591 of the
+top's scan flops, and repair at global routing still puts slew buffers on
+nets into and over the lanes (1,874 in this run), which no limit asks for.
 
 Not checked
 -----------
