@@ -19,3 +19,5 @@ lane route 5,blic_lane,GDS and timing sign-off,86.3,0.0,10.4,,0,8009.1,,53.87,po
 top route 6,blic,GDS and timing sign-off,124.4,0.0,9.7,,0,55287.4,,70.84,port_clocks.rst
 lane route 6,blic_lane,GDS and timing sign-off,44.6,0.0,10.2,0,0,8009.1,2778.4,53.77,flow_closure.rst
 top route 7,blic,GDS and timing sign-off,149.1,0.0,4.4,1,0,55287.4,2674.2,70.83,flow_closure.rst
+lane route 7,blic_lane,GDS,23.0,0.0,8.1,,0,8009.1,,,port_clocks.rst
+top route 8,blic,GDS,19.3,0.0,6.0,,0,55287.4,,,port_clocks.rst
