@@ -4,11 +4,10 @@ Hold cells at the top
 The routed top of 8e38ab4 placed 17,572 cells against the 11,584 of
 synthesis, and 2,225 of them were hold cells (``hold*``, BUFx2 and BUFx4).
 We counted them by the pin that each chain of hold cells serves, with
-``scripts/hold_buffers.tcl`` on the final database and its SPEF at FF::
-
-  CORNER=FF DB=build/blic/final/blic.odb SPEF=build/blic/final/blic.spef \
-    SDC=constraints/blic.sdc BLOCK_LIB=build/blic_lane/abstract/blic_lane_FF.lib \
-    OUT=hold_FF.txt laypnr -exit scripts/hold_buffers.tcl
+``scripts/hold_buffers.tcl`` on the final database and its SPEF at FF. The
+script runs in a batch session of the router and takes ``CORNER``, ``DB``,
+``SPEF``, ``SDC``, ``BLOCK_LIB`` (the lane's view at that corner) and
+``OUT`` from the environment.
 
 The skew is the capture register's clock arrival less the launch's, where
 an input port launches at the register that its delay refers to.
