@@ -34,7 +34,8 @@ all: lane-place
 # of the low cores that other jobs are pinned to.
 LAYOUT_THREADS ?= 8
 LAYOUT_CPUS ?= 7-14
-LAYOUT_TARGETS := lane-cts lane-route lane-gds lane-views top-cts top-route top-gds signoff-layout
+LAYOUT_TARGETS := lane-cts lane-route lane-gds lane-views top-cts top-route top-gds signoff-layout \
+  eco-lane eco-views eco-gds eco-base-check signoff-eco
 $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 $(LAYOUT_TARGETS): CPUS = $(LAYOUT_CPUS)
 
@@ -207,22 +208,35 @@ $(TOP_FINAL)/blic.png: $(TOP_FINAL)/blic.def scripts/layout_picture.tcl $(LANE_A
 
 picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 
-# SIGN-OFF OF THE LAYOUT
-# Every level is rebuilt to GDS, then signed off whole, the lane first
-# because the top rests on its run. Both runs are made even when the first
-# fails, and the target fails if either did.
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks. Both parts run to the end, and a miss in either
-# fails the target.
+# Both revisions from a clean checkout to GDS, the sign-off command on each
+# level, the project's own checks on each revision, the trace comparisons and
+# the hand-off views. Every part runs to the end, and a miss in any fails the
+# target. The base comes first, because the revision edits its routed lane.
+# Whole sign-off runs take the cores given here, one run at a time. With
+# RELEASE=1 each run applies the release bars.
+SIGNOFF_CPUS ?= $(LAYOUT_CPUS)
+SIGNOFF_JOBS ?= $(LAYOUT_THREADS)
+SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
+signoff_run = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
+
 .PHONY: signoff
 signoff:
-	status=0; $(MAKE) signoff-layout || status=1; $(MAKE) -k checks || status=1; exit $$status
+	status=0; \
+	$(MAKE) signoff-layout || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco-base-check || status=1; \
+	$(MAKE) eco-except-check || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) -k checks REVISION=eco || status=1; \
+	$(MAKE) traces || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 signoff-layout: lane-gds lane-views top-gds
 	status=0; \
-	taskset -c $(CPUS) signoff run signoff/blic_lane.toml --record --out build/signoff/blic_lane || status=1; \
-	taskset -c $(CPUS) signoff run signoff/blic.toml --record --out build/signoff/blic || status=1; \
+	$(call signoff_run,blic_lane) || status=1; \
+	$(call signoff_run,blic) || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS

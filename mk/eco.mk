@@ -99,8 +99,8 @@ eco-except-check-refuses: $(ECO_LANE_FINAL)/reports/eco_changes.txt
 
 # SIGN-OFF
 # The lane first, because the top's levels check reads its report.
-signoff-eco: eco-gds eco-views eco-except-check
+signoff-eco: eco-gds eco-views
 	status=0; \
-	taskset -c $(CPUS) signoff run signoff/blic_lane_eco.toml --out build/signoff/blic_lane_eco || status=1; \
-	taskset -c $(CPUS) signoff run signoff/blic_eco.toml --out build/signoff/blic_eco || status=1; \
+	$(call signoff_run,blic_lane_eco) || status=1; \
+	$(call signoff_run,blic_eco) || status=1; \
 	exit $$status
