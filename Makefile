@@ -83,11 +83,12 @@ lane-place: $(LANE)/reports/summary.txt
 	cat $<
 
 # ROUTE STAGES
-# route_stages DESIGN PLACE ROUTE FINAL VARIABLES: clock tree, global and
-# detailed routing, the ECO on the routed database, then fill and the final
-# database, DEF, netlist and SPEF.
+# route_stages DESIGN PLACE ROUTE FINAL VARIABLES [TREE_INPUTS]: clock tree,
+# global and detailed routing, the ECO on the routed database, then fill and
+# the final database, DEF, netlist and SPEF. The top's tree is balanced to the
+# lane views, so they are inputs of its tree stage.
 define route_stages
-$(3)/5_cts.sum: $$(FLOW_COMMON) flow/cts.tcl $(2)/4_place.odb
+$(3)/5_cts.sum: $$(FLOW_COMMON) flow/cts.tcl $(2)/4_place.odb $(6)
 $(3)/5_cts.odb: $(3)/5_cts.sum
 	$$(call run_stage,$(1),cts,5_cts,$(5) SOURCE_DB=$(2)/4_place.odb)
 
@@ -166,7 +167,7 @@ $(TOP)/reports/summary.txt: $(TOP)/report.sum
 top-place: $(TOP)/reports/summary.txt
 	cat $<
 
-$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS)))
+$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS),$(LANE_VIEWS)))
 
 top-cts: $(TOP_ROUTE)/5_cts.odb
 	cat $(TOP_ROUTE)/reports/summary_cts.txt
