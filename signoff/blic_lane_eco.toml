@@ -91,13 +91,11 @@ workload = "test=workload"
 # placement nor the clock tree counts them. The names come from the edit's
 # report (reports/eco_changes.txt), and make eco-except-check holds the list
 # to it. The removed register previous_p6_msb also leaves its scan chain,
-# whose neighbours are joined, and hold1342 was the hold buffer on the scan
-# path out of it.
+# whose neighbours are joined.
 [frozen]
 start = "$base_lane/blic_lane.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "hold1342",
   "u_context._080_", "u_context._081_", "u_context._082_", "u_context._083_",
   "u_template._1842_", "u_template._1844_", "u_template._2152_",
   "u_template.previous_p6_msb$_DFFE_PP_",
