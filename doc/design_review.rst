@@ -204,3 +204,63 @@ Found while writing the specification
        (64 cycles without a decision). The latency limit applies to a lane
        with no load pending.
      - ``contexts``, coder unit bench
+
+Review of the ECO revision
+--------------------------
+
+The revision moves template bit t4 from ``(x-2, y)`` to ``(x+2, y-1)`` as a
+patch on the routed base (``doc/freeze.rst``). Its build and its RTL patch
+were reviewed before the edit script was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E-1
+     - The patched ``blic_template.sv`` is newer than the lane netlist, so
+       make would synthesize and lay out the lane afresh instead of editing
+       the routed base. New Liberty sums would then floorplan and route the
+       top again, although its database must stay untouched, and the only
+       top GDS rule merges the base lane's GDS. A new file under the router
+       hooks would also join a wildcard and change the base's route and ECO
+       sums.
+     - high
+     - The revision builds in ``build/eco`` from the base's routed lane
+       database and final top DEF, read by path, and no base target depends
+       on the patched RTL. Its own rules write the lane views and stream the
+       unchanged top DEF with the revision's lane GDS and LEF. Hooks are
+       listed by name.
+     - ``make eco-base-check`` compares the sha256 of the base lane and top
+       databases, DEFs and GDS before and after the revision's stages
+       (``runs/eco.rst``); the top's ``[frozen]`` table in
+       ``signoff/blic_eco.toml`` keeps all of the base top
+   * - E-2
+     - Reading the row above leaves ``previous_p6_msb``, its gate,
+       ``current_msb[0]`` of each queue entry and ``seq_current_msb[0]``
+       without a load, while new flops would carry the new pixel.
+     - medium
+     - ``eco/template_t4.patch`` feeds ``word_above_next[7]`` into the queue
+       slot of ``current_msb[0]``, whose flops are already gated and on the
+       scan chains, and ``blic_context`` reads t4 from that slot and the
+       row-above bits. ``previous_p6_msb`` and its gate are removed, no flop
+       is added, and every other register keeps its name.
+     - Synthesis of both lanes: 3,857 flops in the base and 3,856 in the
+       revision, ``u_template.previous_p6_msb`` the only difference
+       (``runs/eco_rtl.rst``). The edit's report lists no cell without a
+       load, and the lane's structure check passes (``runs/eco.rst``)
+   * - E-3
+     - The revision's code ports differ from the trial RTL's wherever
+       ``(x-2, y)`` and ``(x+2, y-1)`` differ, so a comparison with the
+       unpatched trial RTL cannot pass. Row 0, word 255 has context
+       ``0b110000`` in the base and ``0b100000`` in the revision.
+     - medium
+     - The revision is compared with the trial RTL under the same patch, both
+       on the revision's cases, and ``doc/freeze.rst`` states the rule.
+     - ``make traces`` runs both comparisons (``runs/trace_compare.rst``);
+       the unpatched trial RTL on the revision's workload fails its bench at
+       the first payload word
