@@ -252,7 +252,8 @@ floorplan-check-refuses:
 	! $(CHECK_FLOORPLAN) --lane tests/cases/floorplan/bad_lane
 
 # CI
-# The lane is taken through global placement, where the stages stop on a
+# Both revisions' benches run, the base's with coverage and mutants. The lane
+# is taken through global placement, where the stages stop on a
 # constraint gap, an SDC line that matches nothing, an illegal macro or a
 # supply that is not joined.
 ci:
@@ -260,6 +261,8 @@ ci:
 	python3 tests/gen_cases.py --check
 	$(MAKE) unit
 	signoff run signoff/blic.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
+	$(MAKE) eco-unit
+	signoff run signoff/blic_eco.toml --only lock,design,bench --out build/ci/bench_eco
 	$(MAKE) lane-gpl
 	$(MAKE) equiv-lane
 	$(MAKE) equiv-lane-placed LANE_PLACED_NETLIST=$(LANE)/3_gpl.v
