@@ -396,6 +396,44 @@ module blic_tb;
     endcase
   end
 
+  // LANE STATUS PORTS
+  // The top leaves sts_idle unconnected, so the lane's own bench reads the
+  // status ports of every lane instance directly. Only the lane design sets
+  // BLIC_LANE_PORTS, because the top's bench must stay at the top's ports.
+`ifdef BLIC_LANE_PORTS
+  wire [3:0] lane_idle     = {dut.u_lane3.sts_idle, dut.u_lane2.sts_idle,
+                              dut.u_lane1.sts_idle, dut.u_lane0.sts_idle};
+  wire [3:0] lane_coding   = {dut.u_lane3.sts_coding, dut.u_lane2.sts_coding,
+                              dut.u_lane1.sts_coding, dut.u_lane0.sts_coding};
+  wire [3:0] lane_starved  = {dut.u_lane3.sts_starved, dut.u_lane2.sts_starved,
+                              dut.u_lane1.sts_starved, dut.u_lane0.sts_starved};
+
+  always @(posedge clk) begin
+    if (core_reset_on) begin
+      if (core_reset_edges >= 1 && {lane_idle, lane_coding, lane_starved} !== 12'd0)
+        fail($sformatf("lane status ports idle %b, coding %b, starved %b during the core reset",
+                       lane_idle, lane_coding, lane_starved));
+    end else if (core_released_cycles > 8) begin
+      if ($isunknown({lane_idle, lane_coding, lane_starved}))
+        fail($sformatf("lane status ports unknown: idle %b, coding %b, starved %b",
+                       lane_idle, lane_coding, lane_starved));
+      if ((lane_idle & lane_coding) != 4'd0)
+        fail($sformatf("sts_idle %b together with sts_coding %b", lane_idle, lane_coding));
+      if ((lane_starved & ~lane_coding) != 4'd0)
+        fail($sformatf("sts_starved %b outside sts_coding %b", lane_starved, lane_coding));
+    end
+  end
+
+  // Called once the run has drained and every window has closed.
+  task automatic check_lanes_idle();
+    if (lane_idle !== 4'hF)
+      fail($sformatf("sts_idle %b after the run has drained", lane_idle));
+  endtask
+`else
+  task automatic check_lanes_idle();
+  endtask
+`endif
+
   // APB MONITOR
   always @(posedge apb_pclk) begin
     if (apb_reset_on) begin
@@ -625,6 +663,7 @@ module blic_tb;
                        lane, first_read[lane][0], decisions, first_read[lane][1], coding,
                        first_read[lane][2], starved));
     end
+    check_lanes_idle();
   endtask
 
   // The core synchronizer releases on the second clk edge after rst_n rises.
