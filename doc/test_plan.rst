@@ -128,6 +128,31 @@ Every run checks the following.
   decisions, coding cycles and starved cycles in every lane, because every
   coding window has closed once the run has drained.
 
+Lane status ports
+~~~~~~~~~~~~~~~~~
+
+The top leaves ``sts_idle`` unconnected, so no check at the top's ports can
+see it. With ``BLIC_LANE_PORTS`` defined, the bench also reads the status
+ports of the four lane instances (``dut.u_laneK.sts_idle``, ``sts_coding``
+and ``sts_starved``). These exist in the RTL and in the netlists, because the
+lane is a hardened block with the same ports. Only the lane's sign-off should
+define it, because there ``dut.u_lane0`` is the design and these are its
+ports, while the top's bench must stay at the top's ports.
+
+In every cycle the bench checks the following.
+
+* All three ports of every lane are low from the second rising edge after a
+  core reset is asserted, and known from eight cycles after it ends.
+* ``sts_idle`` is never high together with ``sts_coding``.
+* ``sts_starved`` is never high without ``sts_coding``.
+
+Once a run has drained and its closed-window check has passed, every
+lane's ``sts_idle`` must be high. The specification doesn't say how soon
+``sts_idle`` rises after a window closes, or whether a code word that the
+lane is offering counts as pending, so ``sts_idle`` is not compared in the
+cycles between. ``sts_coding`` and ``sts_starved`` also reach the counters,
+where the checks above cover them.
+
 Runs
 ----
 
