@@ -76,9 +76,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched after the floorplan; the RTL ties scan_out low"
 
-# The fakeram Liberty states 1.345 pJ on each clock edge, which sign-off adds to
-# the specified macro power: about 2.15 mW more per macro at 800 MHz, 10.8 mW
-# for the lane's five. The analysis is high by that much.
+# The locked limits add the specified SRAM power to each macro instance, and
+# sign-off adds it to the fakeram Liberty's own 2.28 mW (1.345 pJ on each
+# clock edge at 800 MHz and 0.13 mW of leakage), so the drop analysis is
+# high by 2.28 mW per macro. make check-ir holds the entries to the
+# specified figures (doc/checks.rst).
 [power]
 mode = "func"
 workload = "test=workload"
