@@ -359,6 +359,8 @@ These changes caught the former survivors:
   ``interface.rst`` states.
 * The keep flips of ``control_change`` write a stripe's first word before
   the row store takes the keep of the stripe ahead of it.
+* With ``BLIC_LANE_PORTS``, every lane's ``sts_idle`` must be high once a
+  run has drained (see Lane status ports).
 
 The end-of-run check that the counters stand still and the starved-cycle
 floor of ``busy_runs`` caught no mutant in these draws. We saw both fail on
@@ -466,10 +468,16 @@ Each survivor of every draw, before and after the changes. A reason marked
      - Survive. Reachable only with four bytes queued, after a three-byte
        flush and two byte-outs in each of the next segment's second and
        third decisions, back to back. That takes three LPS decisions that
-       shift by 15, so contexts 0, 64 and 128 must all be at state 45. In
-       the model's coder, context 128 reached only state 40 after 400,000
-       decisions of dark pixels that miss their prediction, so no run of a
-       few seconds gets there.
+       shift by 15, so contexts 0, 64 and 128 must all be at state 45.
+       Pixels that miss their prediction are LPS decisions and keep a
+       context low. MPS decisions raise it quickly, through the jump from
+       state 5 to 38. In the model's coder a cleared context reaches state
+       45 after 13,549 MPS decisions, and contexts 0, 64 and 128 together
+       after 14,042 decisions when an LPS in a fourth context at state 14
+       brings A back to 0xAC02 whenever that saves MPS decisions. That is
+       about 14,000 lane cycles, which fits in a run. The rows that give
+       this order of decisions and the segment turn around it have not
+       been searched for.
    * - lane seed 2, 0
      - ``issue_last`` inverted
      - ``workload``
@@ -501,11 +509,10 @@ Each survivor of every draw, before and after the changes. A reason marked
        whenever ``store_start`` reads it.
    * - lane seed 2, 23
      - ``emit_count[1]`` stuck at 1 in the code register's ``busy``
-     - none
-     - Survives. It only holds ``sts_idle`` low, and the top leaves
-       ``sts_idle`` unconnected, so no run of this bench can see it. The
-       lane's unit bench checks ``sts_idle`` at its end, but the mutant
-       check doesn't run it.
+     - every run, with ``BLIC_LANE_PORTS``
+     - Caught by ``unbalanced`` (``sts_idle 0000 after the run has
+       drained``). It only holds ``sts_idle`` low, which the top leaves
+       unconnected, so it survives in a bench built without the define.
    * - lane seed 2, 29
      - ``stripe_keep`` of the lane input inverted
      - none
@@ -527,7 +534,13 @@ Each survivor of every draw, before and after the changes. A reason marked
      - Survives. It differs only when a byte stays behind a segment end
        while the next segment's bytes arrive. That needs the next stripe's
        first decisions to make byte-outs at once, from trained contexts at
-       state 43 or above. Not attempted.
+       state 43 or above. A cleared context reaches state 43 after 3,356
+       MPS decisions, about 13 blank rows for context 0. A short try with
+       blank stripes of 14 to 24 rows and kept contexts, each followed by a
+       stripe whose first word makes an LPS in context 0, did not catch
+       it, because the next decisions use contexts that are still cleared
+       and shift too little. Contexts 64 and 128 would need training too,
+       as for survivor 32.
    * - lane seed 2, 109
      - ``seq_kind[1]`` inverted
      - none
@@ -602,3 +615,22 @@ outside the access phase. Each ended its run with the expected ``ERROR``
 line. The checks added with the mutant work failed as listed under
 Mutants: the starved-cycle checks and the timed ``CORE_RESET`` read on
 mutants, the standing counters and the ``busy_runs`` floor on bad inputs.
+
+The lane status port checks were compiled with ``BLIC_LANE_PORTS`` and run
+in ``workload`` with a lane port forced from a wrapper module around the
+bench. Each forced value ended the run with its own ``ERROR`` line, and the
+run without a force passed.
+
+============================================  ===============================================
+forced value                                  result
+============================================  ===============================================
+none                                          ``BENCH PASS``
+lane 0 ``sts_idle`` low from the start        ``sts_idle 1110 after the run has drained``
+lane 0 ``sts_idle`` high for the first 20 ns  ``lane status ports idle 0001, coding 0000,
+                                              starved 0000 during the core reset``
+lane 2 ``sts_idle`` high from 2 us            ``sts_idle 0100 together with sts_coding 1111``
+lane 1 ``sts_starved`` high from 2 us         ``sts_starved 0010 outside sts_coding 0000``
+============================================  ===============================================
+
+All twelve runs pass with the define on the RTL at commit 375d07c, in 0.7
+to 3.0 seconds of CPU each.
