@@ -324,29 +324,34 @@ only the outcome below.
 Mutants
 -------
 
-We ran the sign-off mutant check of both levels on the RTL and bench at
-commit 10ae7a8, with the default draw and with ``--seed 2``. The lane
-partition uses the same bench and twelve runs, with its mutants in
-``dut.u_lane0`` alone. The draw follows the RTL's text, which is frozen, so
-each draw holds the same mutants as in the runs before the bench changes
-listed below. Each check took 5 to 11 minutes on four cores.
+We ran the sign-off mutant check of both levels with the default draw and
+with ``--seed 2``, on the RTL and bench at commit 10ae7a8 and again at
+commit 63f4c1a, which adds the lane status port checks. The lane partition
+uses the same bench and twelve runs, with its mutants in ``dut.u_lane0``
+alone. At 63f4c1a the lane's bench was compiled with ``BLIC_LANE_PORTS``,
+set in the bench's defines of a copy of ``designs/blic_lane.json``, because
+the committed description does not set it yet. The draw follows the RTL's
+text, which is frozen, so each draw holds the same mutants in every column
+below. Each check took 5 to 12 minutes on four cores. The runs at 63f4c1a
+are in ``build/mut2/`` (``top_default``, ``top_seed2``, ``lane_default``
+and ``lane_seed2``).
 
 ==============  ====================  ======================
 draw            all (bar 26 of 30)    control (bar 14 of 20)
 ==============  ====================  ======================
-top, default    27, now 28            15, now 16
-top, seed 2     29, now 29            18, now 18
-lane, default   26, now 26            19, now 19
-lane, seed 2    23, now 25            16, now 18
+top, default    27, 28, 28            15, 16, 16
+top, seed 2     29, 29, 29            18, 18, 18
+lane, default   26, 26, 26            19, 19, 19
+lane, seed 2    23, 25, 26            16, 18, 18
 ==============  ====================  ======================
 
-The figures count caught mutants. Mutants that a proof showed equal or that
-were set aside by rule are redrawn and not counted. Both top draws now meet
-28 of 30 and 16 of 20. Neither lane draw does, and the ``--seed 2`` draw of
-the lane still fails its bar by one. Every lane survivor but two is equal
-to the design at the lane's ports or can't reach the top's ports, as argued
-below, and the two others need a coder state that no run of a few seconds
-reaches.
+Each cell gives the caught mutants with the bench before the changes
+listed below, at 10ae7a8 and at 63f4c1a. Mutants that a proof showed equal
+or that were set aside by rule are redrawn and not counted. Both top draws
+meet 28 of 30 and 16 of 20. Both lane draws now pass their bars, but
+neither meets 28 of 30. Every lane survivor left but three is equal to the
+design at the lane's ports or unreachable, as argued below. The other three
+need a segment turn in the byte queue that no run makes yet.
 
 These changes caught the former survivors:
 
@@ -371,7 +376,8 @@ raised to 4,096 in a copy of the case (lane 0 counts 3,849).
 Survivors
 ~~~~~~~~~
 
-Each survivor of every draw, before and after the changes. A reason marked
+Each survivor of every draw, before and after the changes, with its
+status at commit 63f4c1a. A reason marked
 "by inspection" is our reading of the RTL and was not proved by a tool.
 
 .. list-table::
@@ -597,6 +603,10 @@ Line and branch coverage is unchanged by the shorter sweep: 1,100 of 1,102
 lines and 526 of 528 branches before and after. The two lines left are the
 coder table's entries for state 46 and its default, which no decision
 reaches.
+
+At commit 63f4c1a the top's bench and coverage checks pass again with the
+same coverage (``build/mut2/cov``), and the lane's bench check, built with
+``BLIC_LANE_PORTS``, passes all twelve runs (``build/mut2/lane_bench``).
 
 On the RTL at commit 0663f7f, ``apb_reset`` failed. The ``CTRL`` read in the
 first APB cycle after the power-up reset gave 0x00000000 instead of
