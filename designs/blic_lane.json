@@ -49,9 +49,6 @@
       "rtl/blic.sv",
       "tb/blic_tb.sv"
     ],
-    "defines": [
-      "BLIC_LANE_PORTS"
-    ],
     "inc": [],
     "data": [
       "tests/cases"

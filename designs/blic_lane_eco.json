@@ -49,9 +49,6 @@
       "build/eco/rtl/blic.sv",
       "tb/blic_tb.sv"
     ],
-    "defines": [
-      "BLIC_LANE_PORTS"
-    ],
     "inc": [],
     "data": [
       "tests/cases/eco"
