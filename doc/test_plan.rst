@@ -135,9 +135,12 @@ The top leaves ``sts_idle`` unconnected, so no check at the top's ports can
 see it. With ``BLIC_LANE_PORTS`` defined, the bench also reads the status
 ports of the four lane instances (``dut.u_laneK.sts_idle``, ``sts_coding``
 and ``sts_starved``). These exist in the RTL and in the netlists, because the
-lane is a hardened block with the same ports. Only the lane's sign-off should
-define it, because there ``dut.u_lane0`` is the design and these are its
-ports, while the top's bench must stay at the top's ports.
+lane is a hardened block with the same ports. The define is set in neither
+sign-off configuration, because sign-off's design check counts every
+``dut.u_laneK`` reference as the bench reaching inside the design, also in
+the lane's own run (``fail bench/inside: 12 places where the bench reaches
+inside the design``). The checks therefore run only in bench builds made by
+hand, and the lane's mutant figures in sign-off are those without them.
 
 In every cycle the bench checks the following.
 
@@ -348,8 +351,10 @@ lane, seed 2    23, 25, 26            16, 18, 18
 Each cell gives the caught mutants with the bench before the changes
 listed below, at 10ae7a8 and at 63f4c1a. Mutants that a proof showed equal
 or that were set aside by rule are redrawn and not counted. Both top draws
-meet 28 of 30 and 16 of 20. Both lane draws now pass their bars, but
-neither meets 28 of 30. Every lane survivor left but three is equal to the
+meet 28 of 30 and 16 of 20. Neither lane draw meets 28 of 30. In
+sign-off, where the lane's bench is built without ``BLIC_LANE_PORTS``, the
+seed 2 draw catches 25 of 30 and misses its bar of 26 (the default draw,
+which sign-off judges, catches 26). Every lane survivor left but three is equal to the
 design at the lane's ports or unreachable, as argued below. The other three
 need a segment turn in the byte queue that no run makes yet.
 
@@ -516,9 +521,10 @@ status at commit 63f4c1a. A reason marked
    * - lane seed 2, 23
      - ``emit_count[1]`` stuck at 1 in the code register's ``busy``
      - every run, with ``BLIC_LANE_PORTS``
-     - Caught by ``unbalanced`` (``sts_idle 0000 after the run has
-       drained``). It only holds ``sts_idle`` low, which the top leaves
-       unconnected, so it survives in a bench built without the define.
+     - Survives in sign-off. A bench built with the define catches it in
+       ``unbalanced`` (``sts_idle 0000 after the run has drained``), but
+       sign-off refuses that bench (see Lane status ports). It only holds
+       ``sts_idle`` low, which the top leaves unconnected.
    * - lane seed 2, 29
      - ``stripe_keep`` of the lane input inverted
      - none
