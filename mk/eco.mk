@@ -9,7 +9,7 @@ ECO_LANE_FINAL := build/eco/blic_lane/final
 ECO_LANE_ABSTRACT := build/eco/blic_lane/abstract
 ECO_TOP_FINAL := build/eco/blic/final
 
-.PHONY: eco-lane eco-views eco-gds eco-base-check eco-except-check eco-except-check-refuses signoff-eco
+.PHONY: eco-lane eco-views eco-gds eco-base-check eco-except-check eco-except-check-refuses signoff-eco eco-picture
 
 # LANE EDIT
 ECO_LANE_VARS = SDC=constraints/blic_lane.sdc BASE_DB=$(ECO_BASE_LANE)/blic_lane.odb \
@@ -104,3 +104,9 @@ signoff-eco: eco-gds eco-views
 	$(call signoff_run,blic_lane_eco) || status=1; \
 	$(call signoff_run,blic_eco) || status=1; \
 	exit $$status
+
+# PICTURE
+$(ECO_LANE_FINAL)/blic_lane.png: $(ECO_LANE_FINAL)/blic_lane.def scripts/layout_picture.tcl
+	$(call draw,$(CELL_LEFS),600)
+
+eco-picture: $(ECO_LANE_FINAL)/blic_lane.png
