@@ -80,7 +80,7 @@ reason = "scan flops are swapped in and the top's four chains stitched after the
 # specified figures (doc/checks.rst).
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=eco"
 
 # APB bits that no register field takes
 [[allow]]

@@ -83,7 +83,7 @@ reason = "scan flops are swapped in and the four chains stitched after the floor
 # specified figures (doc/checks.rst).
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=eco"
 
 # FROZEN BASE
 # The revision is an edit of the routed base lane, so everything but the
