@@ -5,9 +5,10 @@ BLIC is delivered as one hardened block, ``blic``, that contains four placed
 copies of the lane partition ``blic_lane``. The chip carries eight such
 blocks, one per blanker link group. Ports and registers are specified in
 ``interface.rst``, and the floorplan inside the block in ``floorplan.rst``.
-Figures below name the run they come from. The base layout was built from
-commit ``8e38ab4`` and signed off in lane run 6 and top run 4
-(``runs/signoff.rst``).
+Figures below name the run they come from. The base layout was rebuilt
+clean from commit ``b2ea19c`` and signed off there, in the lane run at
+``b2ea19c`` and the top run at ``b2ea19c``. The record is
+``runs/release.rst``.
 
 Placing the block
 -----------------
@@ -65,17 +66,22 @@ The static drop limit of 2% is shared as 1% for the lane and 1% for the top,
 because the drops add. The chip's own drop to the M7 straps comes on top of
 these figures.
 
-=======  =====  ==============  ========
-level    limit  drop            run
-=======  =====  ==============  ========
-lane     1%     0.49% (3.5 mV)  lane run 6
-top      1%     0.73% (5.1 mV)  top run 4
-both     2%     1.22%
-=======  =====  ==============  ========
+=======  =====  ===============  ===============  ===================
+level    limit  ``VDD`` drop     ``VSS`` drop     run
+=======  =====  ===============  ===============  ===================
+lane     1%     0.49% (3.45 mV)  0.44% (3.08 mV)  lane run at b2ea19c
+top      1%     0.53% (3.74 mV)  0.73% (5.14 mV)  top run at b2ea19c
+both     2%     1.03%            1.17%            the clean rebuild
+=======  =====  ===============  ===============  ===================
 
-The block draws 116.9 mW at TT on the sustained workload (top run 4), of
-which each lane is 23.2 mW. SRAM power comes from the fakeram Liberty and the
-specified figures, so power and drop are estimates.
+The sums are those of the project's check on the clean rebuild::
+
+  IR SPLIT PASS: VDD lane 0.49% + top 0.53% = 1.03%, VSS lane 0.44% + top 0.73% = 1.17%
+
+The block draws 117.24 mW at TT on the sustained workload (top run at
+b2ea19c). Each lane counts in it with the 23.22 mW of the lane run at
+b2ea19c. SRAM power comes from the fakeram Liberty and the specified
+figures, so power and drop are estimates.
 
 Clocks and port budgets
 -----------------------
@@ -90,18 +96,21 @@ not from the clock pin. The chip must deliver the clock to its own registers
 that talk to the block later than to the block's clock pin by this latency.
 Sign-off measured it with a BUFx4 driving the clock pin.
 
-==========  ======  ======  ======  ==========================
+==========  ======  ======  ======  ===========================================
 clock       SS      TT      FF      run
-==========  ======  ======  ======  ==========================
-clk         284.0   210.9   170.6   top run 4 (ps)
-apb_pclk    158.5   112.8   88.0    top run 4 (ps)
-clk, lane   186.4   137.2   109.8   lane run 6 (ps, at the lane pin)
-==========  ======  ======  ======  ==========================
+==========  ======  ======  ======  ===========================================
+clk         323.4   240.4   194.2   top run at b2ea19c (ps)
+apb_pclk    161.7   115.0   89.8    top run at b2ea19c (ps)
+clk, lane   191.3   140.4   112.2   lane run at b2ea19c (ps, at the lane pin)
+==========  ======  ======  ======  ===========================================
 
-Sign-off's skew at the port registers is 11.7 ps at the top (top run 4) and
-12.5 ps in the lane (lane run 6). The Liberty views give the block's clock
-insertion as minimum and maximum clock tree path tables, 261.7 to 324.1 ps
-for ``clk`` at SS with the sharpest input edge in the base hand-off.
+Sign-off's skew at the ``clk`` port registers at SS is 33.4 ps at the top
+(top run at b2ea19c) and 5.4 ps in the lane (lane run at b2ea19c). The
+limit is 62.5 ps. The Liberty views give the clock insertion as minimum and
+maximum clock tree path tables. The lane's SS view of the clean rebuild,
+which the top run at b2ea19c read, gives 179.5 to 209.9 ps for ``clk`` with
+the sharpest input edge. The clean rebuild has written no Liberty view of
+the top, so the block's range is not quoted here.
 
 ==================  ============  ===========  ===========  ============
 ports               clock         input max    output max   ``shift``
@@ -167,7 +176,7 @@ chains        level           clock         flops  inverted
 ============  ==============  ============  =====  ==========
 
 The lengths were traced with ``scripts/checks/scan_chains.py`` on the final
-netlists of the base layout (commit ``8e38ab4``). The synchronizers' eight
+netlists of the clean rebuild. The synchronizers' eight
 flops in ``u_cdc`` and the reset synchronizers are in no chain.
 
 Timing views
@@ -192,12 +201,19 @@ inside the block.
   corner with a 10% derate, so every figure that rests on a path through an
   SRAM is an estimate, and so are power and drop.
 * Sign-off times the top through the lane's Liberty. Flat timing across
-  both levels is the project's own check (``make check-flat``), which gave
-  setup +46.9 ps at SS and hold +11.1 ps at FF on the layouts of lane run 6
-  and top run 4.
-* The port registers of both levels together spread 77.4 ps at SS over the
-  62.5 ps that 5% of the period allows. The row stands in
-  ``signoff/pending`` with its cause.
+  both levels is the project's own check (``make check-flat``). On the
+  clean rebuild it gave setup +42.5 ps at SS and hold +4.5 ps at FF::
+
+    FLAT TIMING PASS: setup SS func +42.5 ps, setup SS shift +919.5 ps, hold FF func +4.5 ps, hold FF shift +4.5 ps
+
+* The 1,097 ``clk`` port registers of both levels together spread 42.3 ps
+  at SS on the clean rebuild. That is within the 62.5 ps that 5% of the
+  period allows, so the check passes. ``signoff/pending`` is empty::
+
+    PORT CLOCKS PASS: clk SS insertion 343.1 ps, 1097 registers within 42.3 ps; clk TT insertion 256.1 ps, 1097 registers within 29.0 ps; clk FF insertion 207.6 ps, 1097 registers within 22.6 ps; apb_pclk SS insertion 173.4 ps, 55 registers within 0.6 ps; apb_pclk TT 125.9 ps, 0.7 ps; apb_pclk FF 99.4 ps, 0.7 ps (limit 5% of each period)
+
+  The check counts the registers at the top's ports and at the lanes' pins
+  flat, so its insertion is not the sign-off latency in the table above.
 
 The SDC of each mode is written from the routed layout with every port
 delay tied to the register whose clock arrives nearest the mean, so it
@@ -264,13 +280,15 @@ checks three things:
   DEF and GDS with the lane's GDS, LEF and Liberty in the top's run. A file
   rebuilt after its run stops the target. The verdict is copied, not judged.
 
-We gathered the base from the layout of commit ``8e38ab4`` and its two
-sign-off runs, both at PASS. Every step passed: the pin tables hold 325 pins
-at the top and 125 in the lane, and both agree with their LEF. The target
-took 2.5 minutes on one core, and a second build gave the same manifest.
-Each check was also seen to fail: on the swapped pins, on a trial top GDS of
-the revision held against the base lane, and on the top's files held
-against the lane's sign-off run. The ECO revision has not been gathered,
-because its sign-off runs do not exist yet. Its trial lane has the same pin
-table as the base. The figures of the release are read from the ``LEVEL_signoff.txt``
+We first gathered the base from the earlier layout of commit ``8e38ab4``
+and its two sign-off runs, both at PASS. Every step passed: the pin tables
+hold 325 pins at the top and 125 in the lane, and both agree with their LEF.
+The target took 2.5 minutes on one core, and a second build gave the same
+manifest. Each check was also seen to fail: on the swapped pins, on a trial
+top GDS of the revision held against the base lane, and on the top's files
+held against the lane's sign-off run. The clean rebuild has not been
+gathered yet. Neither has the ECO revision. Its lane run in the clean
+rebuild's clone passed, and its top run had not finished when these notes
+were written. Its trial lane has the same pin table as the base. The
+figures of the release are read from the ``LEVEL_signoff.txt``
 files of its hand-off and from ``runs/signoff.csv``.
