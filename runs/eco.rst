@@ -10,6 +10,45 @@ and the top GDS follow with ``make eco-views eco-gds``. The top is not laid
 out again: its DEF is a copy of the base's, streamed with the revision's
 lane.
 
+On the rebuilt base
+-------------------
+
+In the clean rebuild (``release.rst``) the same script edited the base
+rebuilt with the closure flow. The changed registers were the same four
+register inputs and the one removed flop. Synthesis of the base maps the old
+cones to the same cells as before, but the rebuilt base's hold repair no
+longer put a buffer on the scan path out of ``previous_p6_msb``, so the
+frozen table's exceptions lost ``hold1342``:
+
+============  =====  ==================================================
+change        count  cells
+============  =====  ==================================================
+added         18     ``eco_cell_1`` to ``eco_cell_18``
+removed       8      ``u_template.previous_p6_msb``, ``u_template._1842_``,
+                     ``_1844_``, ``_2152_``, ``u_context._080_`` to
+                     ``_083_``
+resized       0
+moved         0
+============  =====  ==================================================
+
+Added and moved cells come to 18, against the limit of 300, and no cell is
+left without a load. Sign-off counts 81 nets with changed wiring. The whole
+sign-off run of the revision's lane passed, with every frozen item
+unchanged::
+
+  frozen placement pass 0 changes
+  frozen clock_tree pass 0 changes
+  goals eco_cells pass 18 (at most 300)
+  equiv registers pass 3856 of 3856 registers' next states proved equal to the synthesised netlist
+  SIGNOFF PASS blic_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its setup slack is +44.6 ps at SS and its hold slack +10.3 ps at FF, against
++44.6 and +10.2 ps in the base. The runs below the next heading were made
+first, on the earlier base.
+
+Earlier base
+------------
+
 These runs used a copy of the base's build at 8e38ab4, given to make as
 ``ECO_BASE_LANE``, ``ECO_BASE_SYNTH`` and ``ECO_BASE_TOP``, on three cores
 with three threads.

@@ -21,3 +21,7 @@ lane route 6,blic_lane,GDS and timing sign-off,44.6,0.0,10.2,0,0,8009.1,2778.4,5
 top route 7,blic,GDS and timing sign-off,149.1,0.0,4.4,1,0,55287.4,2674.2,70.83,flow_closure.rst
 lane route 7,blic_lane,GDS,23.0,0.0,8.1,,0,8009.1,,,port_clocks.rst
 top route 8,blic,GDS,19.3,0.0,6.0,,0,55287.4,,,port_clocks.rst
+release lane,blic_lane,GDS and whole sign-off (PASS),44.6,0.0,10.2,0,0,8009.1,2778.4,53.77,release.rst
+release top,blic,GDS and whole sign-off (PASS),149.1,0.0,4.4,1,0,55287.4,2674.2,,release.rst
+release ECO lane,blic_lane_eco,ECO edit and whole sign-off (PASS),44.6,0.0,10.3,0,0,8009.1,2779.2,53.78,release.rst
+release ECO top,blic_eco,GDS and whole sign-off (PASS),149.1,0.0,4.4,1,0,55287.4,2674.2,,release.rst

@@ -1,0 +1,135 @@
+Clean rebuild and release runs
+==============================
+
+We cloned the repository at commit ``b2ea19c`` into an empty folder, linked
+its ``build`` to an empty folder under ``/var/cache``, and ran ``make
+signoff``. The layout stages ran on eight pinned cores with eight threads,
+as in every earlier run, and the whole sign-off runs on all fifteen cores
+(``SIGNOFF_CPUS=0-14 SIGNOFF_JOBS=15``). The rebuilt base lane, top and
+revision lane have the same DEF, byte for byte, as the build on which the
+closure runs were made (``flow_closure.rst``).
+
+The first attempt asked for the release bars in the same runs
+(``--record --release``). Sign-off refuses that combination::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so ``make signoff`` now writes the record (``--record``) and the release
+bars are a second run of each configuration (``RELEASE=1``). The own checks
+of that attempt ran on placed layouts and failed for want of sign-off runs;
+they are not counted.
+
+Base
+----
+
+Both levels were rebuilt from the RTL in 5 minutes and signed off whole,
+the lane in 10 minutes and the top in 23::
+
+  SIGNOFF PASS blic_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in the clone, which has no locked folder beside
+it. ``signoff lock`` passes in the working repository.
+
+=============================  ====================  ====================
+figure                         blic_lane             blic
+=============================  ====================  ====================
+setup slack, SS                +44.6 ps              +149.1 ps
+hold slack, FF (func, shift)   +10.2 ps              +4.4 ps
+die                            75.22 x 111.78 um,    343.44 x 164.16 um,
+                               8,408.3 um2 (goal     56,379.1 um2 (goal
+                               8,410)                56,380)
+utilization                    53.77%                n/a
+placed cells                   15,943                17,139
+power at TT, workload          23.22 mW              117.24 mW
+static drop, VDD and VSS       0.49%, 0.44%          0.53%, 0.73%
+port skew, clk                 5.4 ps                33.4 ps
+mutants, all and control       26 of 30, 19 of 20    28 of 30, 16 of 20
+coverage, lines and branches   99.7%, 99.4%          99.8%, 99.6%
+throughput                     4.0                   4.0
+DRC windows                    36 of 96              119 of 595
+=============================  ====================  ====================
+
+The worst paths are those of ``flow_closure.rst``::
+
+  setup/func/SS 0.044645 ns, u_coder.u_code.high_carry$_DFF_P_/QN to u_coder.u_code.final_byte[2]$_DFFE_PP_/D
+  hold/func/FF 0.010164 ns, u_decision.seq_two_msb[6]$_DFFE_PP_/QN to u_template.entry[224]$_DFFE_PP_/SI
+  setup/func/SS 0.14908 ns, scan_in[15] to u_lane3/scan_in[3]
+  hold/func/FF 0.004438 ns, u_buf2.input_data[49]$_DFF_P_/QN to u_buf2.u_sram.u_ram/wd_in[49]
+
+The project's checks then ran on both runs' netlists, DEF and parasitics::
+
+  FLAT TIMING PASS: setup SS func +42.5 ps, setup SS shift +919.5 ps, hold FF func +4.5 ps, hold FF shift +4.5 ps
+  PORT CLOCKS PASS: clk SS insertion 343.1 ps, 1097 registers within 42.3 ps; clk TT ... 29.0 ps; clk FF ... 22.6 ps
+  SCAN SHIFT PASS: lane, 4 chains, 1221 cycles at 10 ns
+  SCAN SHIFT PASS: top with its lanes, 20 chains, 1304 cycles at 10 ns
+  FOUR STATE PASS: RTL, no unknown output in 1500 core cycles
+  FOUR STATE PASS: netlist, no unknown output in 1500 core cycles
+  LATENCY PASS: 8 to 8 edges from acceptance to the first write-back, limit 9
+  LAYOUT TARGETS PASS: lane utilization 53.77% of a 73.06 x 109.62 um core, target 54 +/- 2
+  LAYOUT TARGETS PASS: top channels 9.88, 10.31, 9.88 um, limit 12
+  LAYOUT TARGETS PASS: SLVT lane 2.5% of 15943 cells, top 5.6% of 17139, whole block 3.2%, limit 32%
+  IR SPLIT PASS: VDD lane 0.49% + top 0.53% = 1.03%, VSS lane 0.44% + top 0.73% = 1.17%
+
+ECO revision
+------------
+
+``make eco-base-check`` edited the revision into the rebuilt base lane,
+wrote its views and both GDS, and found the base's databases, DEFs and GDS
+unchanged (``blic_lane.odb``, ``.def``, ``.gds``, ``blic.odb``, ``.def``,
+``.gds``: ``OK``). The edit added 18 cells and removed 8, and moved or
+resized none (``eco.rst``). ``make eco-except-check`` then held the lane's
+frozen exceptions to the edit's report (``ECO EXCEPT PASS: 8 cells``).
+
+The revision's first sign-off runs in this rebuild stopped on their power
+and drop checks, because the configurations named the workload as the base
+does, while the revision's runs carry its cases::
+
+  run error power.workload is plusargs, or one of the bench's runs: test=workload,cases=eco, ...
+
+The configurations were corrected in commit ``ff3284a``, which changes no
+build input, and both runs were made again on the same build, the lane in
+10 minutes and the top in 26::
+
+  SIGNOFF PASS blic_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+=============================  ====================  ====================
+figure                         blic_lane_eco         blic_eco
+=============================  ====================  ====================
+setup slack, SS                +44.6 ps              +149.1 ps
+hold slack, FF                 +10.3 ps              +4.4 ps
+die                            8,408.3 um2           56,379.1 um2
+frozen items                   ports, pins, pin      ports, netlist, clock
+                               order, outline,       tree, logic: 0
+                               placement, clock      changes
+                               tree: 0 changes
+ECO cells added or moved       18 (at most 300)      none
+equivalence                    3,856 of 3,856        as the base
+                               registers proved
+                               equal to the patched
+                               synthesis
+power at TT, workload          23.22 mW              117.23 mW
+static drop, VDD and VSS       0.49%, 0.44%          0.53%, 0.73%
+mutants, all and control       26 of 30, 19 of 20    27 of 30, 16 of 20
+throughput                     4.0                   4.0
+=============================  ====================  ====================
+
+The top's frozen table starts from the base top's final netlist, and its DEF
+is the base's, copied. The levels check read the revision lane's own run
+(``build/signoff/blic_lane_eco/report.json says PASS``). The revision's own
+checks passed with the same figures as the base, but for the lane's cells::
+
+  FLAT TIMING PASS: setup SS func +42.5 ps, setup SS shift +919.5 ps, hold FF func +4.5 ps, hold FF shift +4.5 ps
+  PORT CLOCKS PASS: clk SS insertion 343.1 ps, 1097 registers within 42.3 ps; ...
+  SCAN SHIFT PASS: lane, 4 chains, 1221 cycles at 10 ns
+  SCAN SHIFT PASS: top with its lanes, 20 chains, 1304 cycles at 10 ns
+  FOUR STATE PASS: RTL, no unknown output in 1500 core cycles
+  FOUR STATE PASS: netlist, no unknown output in 1500 core cycles
+  LATENCY PASS: 8 to 8 edges from acceptance to the first write-back, limit 9
+  LAYOUT TARGETS PASS: lane utilization 53.78% of a 73.06 x 109.62 um core, target 54 +/- 2
+  LAYOUT TARGETS PASS: SLVT lane 2.6% of 15953 cells, top 5.6% of 17139, whole block 3.2%, limit 32%
+  IR SPLIT PASS: VDD lane 0.49% + top 0.53% = 1.03%, VSS lane 0.44% + top 0.73% = 1.17%
+
+The flat timing and port clock figures equal the base's because the edit
+touches no path near the worst ones and no clock pin.

@@ -13,71 +13,96 @@ one top (`blic`) holding four placed copies of the hardened lane
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the review table in
 `doc/design_review.rst`, the test plan in `doc/test_plan.rst`, the project's
-own checks in `doc/checks.rst`, the RTL freeze in `doc/freeze.rst` and the
-integration notes in `doc/integration.rst`.
+own checks in `doc/checks.rst`, the RTL freeze and the ECO rule in
+`doc/freeze.rst` and the integration notes in `doc/integration.rst`.
+
+## Revisions
+
+Two revisions are delivered. The base ships. The ECO revision moves template
+bit t4 from pixel (x-2, y) to (x+2, y-1), which codes diagonal mask edges
+better, and needs the matching decoder. It is the patch `eco/template_t4.patch`
+applied to a copy of the frozen RTL, and its layout is one script
+(`flow/eco_lane/`) that edits the routed base lane, so all four placements
+change at once and the top stays untouched.
 
 ## Status
 
-Both levels pass the sign-off command whole, in both modes and at every
-corner: lane run 6 and top run 4 ended `SIGNOFF PASS` (`runs/signoff.rst`).
-The layout was built from commit `8e38ab4` with the RTL frozen at `e123fee`.
-The design is still not signed off, because two of the project's own checks
-miss (port-register clock spread and the IR-drop split's macro power). Both
-are listed in `signoff/pending` with their figures. The ECO revision and the
-gathered hand-off views are not built yet.
+One clean rebuild (a fresh clone of commit `b2ea19c` with an empty build
+folder, `make signoff`) rebuilt the base from the RTL to GDS, edited the ECO
+revision into its routed lane and signed off all four configurations whole:
+`blic_lane`, `blic`, `blic_lane_eco` and `blic_eco` ended `SIGNOFF PASS`,
+with the outline goals, and every project check passed on both revisions.
+The revision's sign-off configurations were corrected in `ff3284a` (the name
+of their power workload), which changes no build input, and its runs were
+made on the same build. `signoff/pending` is empty. The run record is
+`runs/release.rst`, and the release bars (`signoff run --release`) are
+recorded there too.
+
+Open: the lane's mutant score meets its bar (26 of 30) without the margin of
+two that we aim for, in both draws, and the lane's `--seed 2` draw catches 25
+of 30 (`doc/test_plan.rst` lists every survivor with its status).
 
 ## Targets
 
-| target | limit | measured | run |
+Figures from the clean rebuild of `b2ea19c` (`runs/release.rst`). The
+revision's figures equal the base's where a single value is given.
+
+| target | limit | base | ECO revision |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, 27 checks | lane run 6 |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks | top run 4 |
-| throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.000 | bench `+test=workload`, in both runs |
-| setup slack at SS, lane / top | at least 0 | +48.1 ps / +119.5 ps | lane run 6, top run 4 |
-| hold slack at FF, lane / top | at least 0 | +11.1 ps / +7.5 ps | lane run 6, top run 4 |
-| flat setup at SS, hold at FF | at least 0 | +46.9 ps, +11.1 ps | `make check-flat` on the same layouts |
-| placed WNS at SS (trial netlist) | no worse than -62 ps | lane +66.6 ps, top +80.2 ps | `runs/lane_place.rst` run 3, `runs/top_place.rst` run 4 |
-| lane utilization | 54% | 53.9% | lane run 6 |
-| channels between lanes | at most 12 um | 9.88 to 10.31 um | `make check-layout` |
-| SLVT share | at most 32% | lane 1.8%, top 4.0%, block 2.3% | `make check-layout` on lane run 6 and top run 4 |
-| static drop, lane / top | 1% each | 0.49% / 0.73% | lane run 6, top run 4 |
-| port-register clock spread | within 5% of the period | 77.4 ps over 1,097 registers across both levels (62.5 allowed); sign-off's port skew 12.5 ps in the lane, 11.7 ps at the top | `make check-port-clocks` (pending) |
-| latency, port to state update | at most 9 cycles | 8 in all 4,096 measurements | `make check-latency` |
-| lane cells | about 22,000 (bound 44,000) | 14,109 synthesized, 16,023 placed | lane synthesis, lane run 6 |
-| top's own cells | about 13,000 (bound 26,000) | 11,584 synthesized, 17,572 placed | top synthesis, top run 4 |
-| `CONTEXTS` | 128 or 256 | 256 (10,898 lane cells at 128) | lane synthesis |
-| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 19 / 27, 15 | lane run 6, top run 4 |
-| coverage, lines and branches | 90% | 99.8% and 99.6% (top) | top run 4 |
-| die | about twice as wide as tall | 343.44 x 164.16 um | top run 4 |
+| sign-off, lane / top | SIGNOFF PASS | PASS (27) / PASS (28) | PASS (28) / PASS (29) |
+| throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 |
+| setup slack at SS, lane / top | at least 0 | +44.6 ps / +149.1 ps | +44.6 ps / +149.1 ps |
+| hold slack at FF, lane / top | at least 0 | +10.2 ps / +4.4 ps | +10.3 ps / +4.4 ps |
+| flat timing, setup SS / hold FF | at least 0 | +42.5 ps / +4.5 ps | +42.5 ps / +4.5 ps |
+| port-register clocks, clk at SS | within 62.5 ps (5%) | 42.3 ps over 1,097 registers | 42.3 ps |
+| lane utilization | 54% | 53.77% | 53.78% |
+| die, lane / top | at most 8,410 / 56,380 um2 | 8,408.3 / 56,379.1 um2 | same outline |
+| channels between lanes | at most 12 um | 9.88 to 10.31 um | same |
+| SLVT share of the block | at most 32% | 3.2% | 3.2% |
+| static drop, lane + top | 1% each, 2% together | VDD 0.49 + 0.53%, VSS 0.44 + 0.73% | same |
+| latency, port to state update | at most 9 cycles | 8 | 8 |
+| lane cells | about 22,000 | 14,109 synthesized, 15,943 placed | 13,955 synthesized, 15,953 placed |
+| top's own cells | about 13,000 | 11,584 synthesized, 17,139 placed | unchanged |
+| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 19 / 28, 16 | 26, 19 / 27, 16 |
+| coverage, lines and branches (top) | 90% | 99.8% and 99.6% | 99.8% and 99.6% |
+| ECO size | at most 300 cells added or moved | | 18 added, 8 removed, none moved |
+| frozen base under the ECO | unchanged | | lane placement and clock tree, whole top: 0 changes |
+| lane port traces against the trial RTL | every edge | see `runs/trace_compare.rst` | see `runs/trace_compare.rst` |
+| compressed size of `diagonal_edges` | recorded | 1,510 bytes | 1,426 bytes (model, `runs/diagonal_edges.rst`) |
 
 Timing through the fakeram macros rests on their typical-only Liberty with a
 10% derate, and their power on what the fakeram Liberty states, so those
-figures are estimates. The DRC deck samples windows of the die (119 of 595 at
-the top).
+figures are estimates. The DRC deck samples windows of the die (36 of 96 in
+the lane, 119 of 595 at the top).
 
 ## Running it
 
 `make ci` is the test command, and `.ci/run` installs what it needs and calls
-it. It runs the model's tests, checks that the generated test cases are up to
-date, runs the unit testbenches and the sign-off command's lock, design,
-bench, coverage and mutant checks on the top-level testbench, takes the lane
-through global placement with its constraint, macro and supply checks, proves
-the synthesized and the globally placed lane equal to the RTL, runs the early
+it. It runs the model's tests, checks that both revisions' generated cases
+are up to date, runs the unit testbenches of both revisions, the sign-off
+command's lock, design, bench, coverage and mutant checks on the top-level
+testbench and the bench of the ECO revision, takes the lane through global
+placement with its constraint, macro and supply checks, proves the
+synthesized and the globally placed lane equal to the RTL, runs the early
 sign-off of both levels, and holds the placed lane to its floorplan and scan
-targets. It took 11 minutes on this machine.
+targets.
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
-command whole on each (`make signoff-layout`) and then the project's own
-checks (`make checks`). Other targets: `make unit`, `make traces` (lane port
-traces against the frozen RTL), `make lane-place`, `make top-place`,
-`make picture`, `make checks-refuse` (each own check failing on its bad
-input).
+`make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
+command whole on each level, runs the project's own checks, edits the ECO
+revision into the routed base (checking that the base's databases and GDS
+stay as they were), signs off the revision at both levels, runs the own
+checks on it, compares the lane port traces of both revisions with the trial
+RTL and gathers the hand-off views (`make handoff`, into `build/handoff/base`
+and `build/handoff/eco`). `RELEASE=1` applies the release bars. Other
+targets: `make unit`, `make eco-unit`, `make traces`, `make lane-place`,
+`make top-place`, `make eco-lane`, `make picture`, `make checks-refuse` (each
+own check failing on its bad input).
 
 ## Tools
 
 The project needs the machine's sign-off command (`signoff`, run from the
 project's root), the design tools listed with their versions in
 `tools/README.rst` (synthesis, place and route, simulation and equivalence),
-OpenROAD and KLayout, Verilator, Python 3 with pytest, and the ASAP7 platform
-under `$FLOW_HOME`. Only `SIGNOFF PASS` from the sign-off command, with the
-project's own checks passing, counts as signed off.
+OpenROAD and KLayout, Verilator, GNU patch, Python 3 with pytest, and the
+ASAP7 platform under `$FLOW_HOME`. Only `SIGNOFF PASS` from the sign-off
+command, with the project's own checks passing, counts as signed off.
