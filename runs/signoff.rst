@@ -1,6 +1,10 @@
 Whole sign-off runs
 ===================
 
+The runs below led up to the clean rebuild. Its runs of both levels and of
+the ECO revision, all ``SIGNOFF PASS``, are in ``release.rst``, and
+``signoff.csv`` now holds their figures.
+
 Each level was signed off whole on its final DEF and GDS, the lane first,
 with ``signoff run signoff/NAME.toml --record`` (``make signoff-layout``
 runs both). ``signoff.csv`` beside this file holds the figures that the last
@@ -128,8 +132,12 @@ check-layout       PASS    lane 53.91%, channels 9.88 to 10.31 um, SLVT 2.3% of 
 check-ir           FAIL    lane 0.49%, top 0.73%, byte buffers below their specified power
 =================  ======  ==========================================================
 
-The three failures stand in ``signoff/pending`` with their causes. They were
-not diagnosed further in this run. The earlier run of these checks was on
+The three failures stood in ``signoff/pending`` with their causes. The
+flat timing session had read the SDC without the tree flagged, the IR split
+read the SRAM power from the wrong source, and the port register spread was
+set by the framer's clock gates and the lanes' latency
+(``port_clocks.rst``). All three pass in the clean rebuild
+(``release.rst``). The earlier run of these checks was on
 placed layouts without a clock tree or parasitics, so these are their first
 figures on routed layouts.
 
