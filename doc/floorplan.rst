@@ -84,11 +84,11 @@ Power
 -----
 
 The static IR-drop limit of 2% is shared as 1% for the lane and 1% for the
-top, because the drops add. The analysis uses 2.0 mW per 256x32, 3.0 mW per
-256x64 and 1.0 mW per 64x28 SRAM. The sign-off command adds these to the
-fakeram Liberty's own clock-pin energy of 1.345 pJ an edge, about 2.15 mW per
-macro at 800 MHz, so the analysis is high by about 10.8 mW in a lane and
-8.6 mW at the top (DR-10).
+top, because the drops add. The SRAM power that the analysis uses, and how
+``check-ir`` holds it to the specified figures, is set out once in
+``doc/checks.rst`` (IR-drop split). The analysis is high by the fakeram
+Liberty's own 2.28 mW per macro, 11.4 mW in a lane and 9.1 mW at the top
+(DR-10).
 
 Clocking
 --------
