@@ -286,9 +286,11 @@ hold 325 pins at the top and 125 in the lane, and both agree with their LEF.
 The target took 2.5 minutes on one core, and a second build gave the same
 manifest. Each check was also seen to fail: on the swapped pins, on a trial
 top GDS of the revision held against the base lane, and on the top's files
-held against the lane's sign-off run. The clean rebuild has not been
-gathered yet. Neither has the ECO revision. Its lane run in the clean
-rebuild's clone passed, and its top run had not finished when these notes
-were written. Its trial lane has the same pin table as the base. The
-figures of the release are read from the ``LEVEL_signoff.txt``
-files of its hand-off and from ``runs/signoff.csv``.
+held against the lane's sign-off run. The clean rebuild's ``make signoff``
+then gathered both revisions from its four sign-off runs, all at PASS. Both
+top GDS place four equal copies of their own lane (516,967 and 517,294
+items), both pin tables agree with their LEF (323 signal pins at the top,
+123 in the lane, and two supply pins each), and every file matched the run
+that read it. ASAP7 has one set of extraction rules, so the SPEF files of
+the three corners are equal. The figures of the release are read from the
+``LEVEL_signoff.txt`` files of its hand-off and from ``runs/signoff.csv``.

@@ -133,3 +133,26 @@ checks passed with the same figures as the base, but for the lane's cells::
 
 The flat timing and port clock figures equal the base's because the edit
 touches no path near the worst ones and no clock pin.
+
+Traces and hand-off
+-------------------
+
+``make traces`` compared the lane ports of both revisions with the trial
+RTL, each on its own workload (``trace_compare.rst``)::
+
+  traces-base: 8987 edges x 4 lanes match, every port
+  traces-eco:  8987 edges x 4 lanes match, every port
+
+``make handoff`` gathered both revisions into ``build/handoff/base`` and
+``build/handoff/eco`` (``doc/integration.rst``)::
+
+  gds check: blic places 4 copies of blic_lane, equal to build/handoff/base/blic_lane/blic_lane.gds (516967 items)
+  gds check: blic places 4 copies of blic_lane, equal to build/handoff/eco/blic_lane/blic_lane.gds (517294 items)
+  pin check: blic LEF and table agree on 323 signal pins and 2 supply pins (west 130, south 126, east 67, north 0, interior 126)
+  pin check: blic_lane LEF and table agree on 123 signal pins and 2 supply pins (west 0, south 123, east 0, north 0, interior 28)
+  sign-off record: blic_lane PASS, 2 inputs match the run
+  sign-off record: blic_eco PASS, 7 inputs match the run
+
+The rest of ``make signoff`` after the corrected configurations (the
+revision's runs, its checks, the traces and the hand-off) took 46 minutes and
+exited 0.

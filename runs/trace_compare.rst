@@ -67,8 +67,9 @@ The comparison only covers what the workload exercises, and ``scan_en`` and
 ``scan_in`` stay at zero throughout.
 
 The base rows above were run before the revision's comparison was added.
-The latest runs of ``make traces``, in a clean worktree of ``03a5751``
-(workload with four one-row blank stripes added), gave:
+The runs of ``make traces`` in a clean worktree of ``03a5751`` (workload
+with four one-row blank stripes added), and again in the clean rebuild of
+``b2ea19c`` as part of ``make signoff`` (``release.rst``), gave:
 
 .. list-table::
    :header-rows: 1

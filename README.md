@@ -67,7 +67,7 @@ revision's figures equal the base's where a single value is given.
 | coverage, lines and branches (top) | 90% | 99.8% and 99.6% | 99.8% and 99.6% |
 | ECO size | at most 300 cells added or moved | | 18 added, 8 removed, none moved |
 | frozen base under the ECO | unchanged | | lane placement and clock tree, whole top: 0 changes |
-| lane port traces against the trial RTL | every edge | see `runs/trace_compare.rst` | see `runs/trace_compare.rst` |
+| lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes match | 8,987 edges x 4 lanes match (both sides patched) |
 | compressed size of `diagonal_edges` | recorded | 1,510 bytes | 1,426 bytes (model, `runs/diagonal_edges.rst`) |
 
 Timing through the fakeram macros rests on their typical-only Liberty with a
