@@ -39,7 +39,7 @@ their scan twins, the 10% allowance and the taps it has placed, and stops
 when that falls outside 50 to 56%. The current netlist gives 53.9%. The
 height is 1.5 times the width, so that two row SRAMs stand on each long edge
 with their pins facing the centre and the logic between them. The context
-SRAM sits on the east edge below them, next to the coder. All 125 signal pins
+SRAM sits on the east edge below them, next to the coder. All 123 signal pins
 are on the south edge on M5, the pixel pins at the west end and the code pins
 at the east end, facing the band. The lane routes on M1 to M5. Its grid has
 M1 and M2 rails and M5 straps, which are also its supply pins.
