@@ -85,7 +85,8 @@ testbench and the bench of the ECO revision, takes the lane through global
 placement with its constraint, macro and supply checks, proves the
 synthesized and the globally placed lane equal to the RTL, runs the early
 sign-off of both levels, and holds the placed lane to its floorplan and scan
-targets.
+targets. In a clean clone with an empty home folder it took 24 minutes on
+four cores, while a sign-off run shared the machine.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
