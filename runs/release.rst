@@ -156,3 +156,34 @@ RTL, each on its own workload (``trace_compare.rst``)::
 The rest of ``make signoff`` after the corrected configurations (the
 revision's runs, its checks, the traces and the hand-off) took 46 minutes and
 exited 0.
+
+Release bars
+------------
+
+After the record runs, each configuration was run again whole with the
+release bars (``signoff run signoff/NAME.toml --release``, on eleven cores)
+on the same build, one run at a time. Each compares its figures with the
+record that the runs above wrote (``runs/signoff.csv``)::
+
+  SIGNOFF PASS blic_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS blic_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lane's run took 19 minutes, the top's 39 and the revision lane's 20.
+The revision top's run with the release bars was started and stopped at
+once, because it would have ended after this session's last landing. It has
+not been run. Its record run above passed whole, with the same checks.
+
+Not checked
+-----------
+
+* ``lock`` is not applicable in the clone, which has no locked folder beside
+  it. ``signoff lock`` passes in the working repository.
+* The DRC deck ran on sampled windows (36 of 96 in the lane, 119 of 595 at
+  the top). It leaves 13,310 markers in 8 rules that stock blocks also break
+  unjudged, as the command states.
+* Timing and power through the SRAMs rest on typical-only fakeram views, so
+  those figures are estimates. The SRAMs are black boxes in DRC and LVS.
+* The lane's mutant score has no margin over its bar in either draw
+  (``doc/test_plan.rst``).
+* ``signoff run signoff/blic_eco.toml --release`` has not been run.

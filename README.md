@@ -34,13 +34,16 @@ revision into its routed lane and signed off all four configurations whole:
 with the outline goals, and every project check passed on both revisions.
 The revision's sign-off configurations were corrected in `ff3284a` (the name
 of their power workload), which changes no build input, and its runs were
-made on the same build. `signoff/pending` is empty. The run record is
-`runs/release.rst`, and the release bars (`signoff run --release`) are
-recorded there too.
+made on the same build. `signoff/pending` is empty. With the release bars
+(`signoff run --release`), `blic_lane`, `blic` and `blic_lane_eco` passed
+again on the same build, and the run of `blic_eco` has not been made. This
+is release 1.0 of both revisions. The run record is `runs/release.rst`.
 
-Open: the lane's mutant score meets its bar (26 of 30) without the margin of
-two that we aim for, in both draws, and the lane's `--seed 2` draw catches 25
-of 30 (`doc/test_plan.rst` lists every survivor with its status).
+Open: the lane's mutants meet the sign-off bar (26 of 30 in the default
+draw) without the margin of two that we aim for, and the `--seed 2` draw
+catches 25 of 30, one under the bar (`doc/test_plan.rst` lists every
+survivor with its status). The release-bar run of `blic_eco` is still to be
+made.
 
 ## Targets
 
