@@ -215,10 +215,11 @@ picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 # the hand-off views. Every part runs to the end, and a miss in any fails the
 # target. The base comes first, because the revision edits its routed lane.
 # Whole sign-off runs take the cores given here, one run at a time. With
-# RELEASE=1 each run applies the release bars.
+# RELEASE=1 each run applies the release bars in place of writing the
+# record, because sign-off refuses both in one run.
 SIGNOFF_CPUS ?= $(LAYOUT_CPUS)
 SIGNOFF_JOBS ?= $(LAYOUT_THREADS)
-SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 signoff_run = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
 .PHONY: signoff

@@ -97,7 +97,8 @@ revision into the routed base (checking that the base's databases and GDS
 stay as they were), signs off the revision at both levels, runs the own
 checks on it, compares the lane port traces of both revisions with the trial
 RTL and gathers the hand-off views (`make handoff`, into `build/handoff/base`
-and `build/handoff/eco`). `RELEASE=1` applies the release bars. Other
+and `build/handoff/eco`). `RELEASE=1` applies the release bars in place of writing the record
+(sign-off refuses both in one run). Other
 targets: `make unit`, `make eco-unit`, `make traces`, `make lane-place`,
 `make top-place`, `make eco-lane`, `make picture`, `make checks-refuse` (each
 own check failing on its bad input).
