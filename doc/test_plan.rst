@@ -355,8 +355,10 @@ meet 28 of 30 and 16 of 20. Neither lane draw meets 28 of 30. In
 sign-off, where the lane's bench is built without ``BLIC_LANE_PORTS``, the
 seed 2 draw catches 25 of 30 and misses its bar of 26 (the default draw,
 which sign-off judges, catches 26). Every lane survivor left but three is equal to the
-design at the lane's ports or unreachable, as argued below. The other three
-need a segment turn in the byte queue that no run makes yet.
+design at the lane's ports or unreachable, as argued below. Of the other
+three, lane default 32 and control 103 need four bytes in the byte queue
+at a segment turn, which no run makes yet, and lane seed 2, 106 turned out
+to be unreachable.
 
 These changes caught the former survivors:
 
@@ -382,7 +384,8 @@ Survivors
 ~~~~~~~~~
 
 Each survivor of every draw, before and after the changes, with its
-status at commit 63f4c1a. A reason marked
+status at commit 63f4c1a. The byte queue rows (lane default 32 and lane
+seed 2, 106) were revised on the same RTL at commit ac2592a. A reason marked
 "by inspection" is our reading of the RTL and was not proved by a tool.
 
 .. list-table::
@@ -478,17 +481,24 @@ status at commit 63f4c1a. A reason marked
      - none
      - Survive. Reachable only with four bytes queued, after a three-byte
        flush and two byte-outs in each of the next segment's second and
-       third decisions, back to back. That takes three LPS decisions that
-       shift by 15, so contexts 0, 64 and 128 must all be at state 45.
-       Pixels that miss their prediction are LPS decisions and keep a
-       context low. MPS decisions raise it quickly, through the jump from
-       state 5 to 38. In the model's coder a cleared context reaches state
-       45 after 13,549 MPS decisions, and contexts 0, 64 and 128 together
-       after 14,042 decisions when an LPS in a fourth context at state 14
-       brings A back to 0xAC02 whenever that saves MPS decisions. That is
-       about 14,000 lane cycles, which fits in a run. The rows that give
-       this order of decisions and the segment turn around it have not
-       been searched for.
+       third decisions, back to back. We tried every state of contexts 0,
+       64 and 128 on both paths in the model's coder, and only three LPS
+       decisions at state 45 give it, each shifting by 15. Context 128 must
+       then hold the opposite of the new stripe's first gray-3 bit.
+       A stripe with a nonzero pixel makes an LPS in context 0 at its first
+       word that is not a run, and an LPS in context 64 at that pixel, so
+       the segment before the turn leaves both at state 43 at best and must
+       raise them to 45 again. The segment must also make a byte-out, or its
+       flush has two bytes only. In the model at ac2592a, after the rows
+       of ``coder_states``, lane 0 holds context 0 at 45, 64 at 21 and 128
+       at 20. A four-row stripe of a white row and a white pixel at the
+       start of every word raises context 64 to 41 (44 with five rows,
+       11,528 decisions), but leaves context 0 at 43, and context 128 is
+       coded only after a miss in context 64. A single context climbs from
+       state 43 to 45 in about 6,550 MPS decisions of its own, so each of
+       the 14 or more renormalizations at states 38 to 44 needs A brought
+       to within Qe of 0x8000 by other contexts. Rows that do this have not
+       been found.
    * - lane seed 2, 0
      - ``issue_last`` inverted
      - ``workload``
@@ -543,16 +553,18 @@ status at commit 63f4c1a. A reason marked
    * - lane seed 2, 106
      - byte queue, a constant of the shift condition of ``data``
      - none
-     - Survives. It differs only when a byte stays behind a segment end
-       while the next segment's bytes arrive. That needs the next stripe's
-       first decisions to make byte-outs at once, from trained contexts at
-       state 43 or above. A cleared context reaches state 43 after 3,356
-       MPS decisions, about 13 blank rows for context 0. A short try with
-       blank stripes of 14 to 24 rows and kept contexts, each followed by a
-       stripe whose first word makes an LPS in context 0, did not catch
-       it, because the next decisions use contexts that are still cleared
-       and shift too little. Contexts 64 and 128 would need training too,
-       as for survivor 32.
+     - Survives, unreachable. The mutant writes ``push_byte1`` into
+       ``data[2]`` whenever ``data[2]`` shifts from ``data[3]``, which
+       needs three bytes kept and one leaving, so a segment's end byte at
+       the head of a full queue. We searched every state of the queue's
+       fill and end flags with up to two bytes pushed a cycle and flushes
+       of one to three bytes at least two cycles apart, and none keeps
+       three bytes. Flushes on consecutive cycles do reach it, so the
+       search can find one. Segments are at least 256 decisions apart. A
+       scratch copy of ``coder_states`` with the column stripe above and
+       a turn in which lane 0 keeps the end byte while the next segment's
+       first byte arrives (probed in lane 0's queue) passed with the
+       mutant on.
    * - lane seed 2, 109
      - ``seq_kind[1]`` inverted
      - none
