@@ -67,6 +67,14 @@ model = ["models/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The lane's own bench drives its ports directly, where sts_idle can be read
+# and code_hold set at will, which the top's ports do not allow.
+[[extra_bench]]
+top = "blic_lane_tb"
+files = ["tb/blic_lane_tb.sv"]
+plusargs = ["+test=mixed", "+test=code_hold", "+test=stripe_reset"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -70,6 +70,17 @@ model = ["models/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
+# LANE BENCH
+[[extra_bench]]
+top = "blic_lane_tb"
+files = ["tb/blic_lane_tb.sv"]
+plusargs = [
+  "+test=mixed +cases=tests/cases/eco/lane",
+  "+test=code_hold +cases=tests/cases/eco/lane",
+  "+test=stripe_reset +cases=tests/cases/eco/lane",
+]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
