@@ -17,6 +17,7 @@ module blic_lane_tb;
   localparam int HOLD_DRAIN     = 4;    // edges in which issued decisions may still write back
   localparam int FIRST_DECISION = 7;    // port register load to sts_decision, waiting on input
   localparam int CREDIT_START   = 4;    // edges from the reset release to the first credit
+  localparam int IDLE_WAIT      = 400;  // edges from the last code word to sts_idle
 
   // SETTINGS
   localparam int HOLD_RANDOM = 1;
@@ -143,6 +144,41 @@ module blic_lane_tb;
     return int'(random_state % 32'(range));
   endfunction
 
+  // STATE
+  int  edge_count = 0;
+  bit  reset_on = 1'b1;
+  int  reset_edges = 0;                 // edges sampled in the current reset
+  int  released_edges = 0;              // edges since the reset was released
+  int  epoch_first = 0;                 // first stripe of the current epoch
+
+  int  send_stripe = 0;                 // stripe of the next word to send
+  int  send_word = 0;                   // its word within the stripe
+  int  last_first = -1;                 // stripe whose first word was sent last
+  int  credits = 0;
+  int  credit_pulses = 0;               // credits since the reset was released
+  int  first_credit_edge = 0;
+  int  cut_wait = -1;                   // edges left before the core reset, when counting
+  int  reset_left = 8;                  // edges left in the core reset
+  int  idle_edges = 0;
+  int  idle_wait = 0;                   // edges spent waiting for sts_idle before a stripe
+
+  int  rx_stripe = 0;                   // stripe of the next expected code word
+  int  rx_word = 0;                     // its word within the segment
+  int  decisions = 0;                   // decisions in the current epoch
+  int  code_words = 0;
+
+  bit  hold_seen = 1'b0;                // code_hold as the lane sampled it at the last edge
+  int  hold_edge = 0;                   // first edge of the current hold
+  int  hold_words = 0;
+  int  last_hold_edge = -100;
+  int  hold_left = 0;
+  int  hold_pulses = 0;
+  int  hold_next_length = 0;
+  int  hold_lengths [10] = '{1, 2, 3, 4, 5, 8, 9, 13, 24, 60};
+
+  int  latency_stripe = -1;             // stripe whose first decision is timed
+  int  load_stripe = -1;                // stripe whose first decision may wait for a load
+
   // CASE LOADING
   task automatic load_case();
     int word_index = 0;
@@ -202,40 +238,6 @@ module blic_lane_tb;
       fail("code.hex is shorter than stripes.hex says");
     rx_stripe = next_coded(0);
   endtask
-
-  // STATE
-  int  edge_count = 0;
-  bit  reset_on = 1'b1;
-  int  reset_edges = 0;                 // edges sampled in the current reset
-  int  released_edges = 0;              // edges since the reset was released
-  int  epoch_first = 0;                 // first stripe of the current epoch
-
-  int  send_stripe = 0;                 // stripe of the next word to send
-  int  send_word = 0;                   // its word within the stripe
-  int  last_first = -1;                 // stripe whose first word was sent last
-  int  credits = 0;
-  int  credit_pulses = 0;               // credits since the reset was released
-  int  first_credit_edge = 0;
-  int  cut_wait = -1;                   // edges left before the core reset, when counting
-  int  reset_left = 8;                  // edges left in the core reset
-  int  idle_edges = 0;
-
-  int  rx_stripe = 0;                   // stripe of the next expected code word
-  int  rx_word = 0;                     // its word within the segment
-  int  decisions = 0;                   // decisions in the current epoch
-  int  code_words = 0;
-
-  bit  hold_seen = 1'b0;                // code_hold as the lane sampled it at the last edge
-  int  hold_edge = 0;                   // first edge of the current hold
-  int  hold_words = 0;
-  int  last_hold_edge = -100;
-  int  hold_left = 0;
-  int  hold_pulses = 0;
-  int  hold_next_length = 0;
-  int  hold_lengths [10] = '{1, 2, 3, 4, 5, 8, 9, 13, 24, 60};
-
-  int  latency_stripe = -1;             // stripe whose first decision is timed
-  int  load_stripe = -1;                // stripe whose first decision may wait for a load
 
   // the next stripe at or after 'from' that sends code words
   function automatic int next_coded(int from);
@@ -479,6 +481,15 @@ module blic_lane_tb;
     end
 
     // PIXEL WORDS
+    if (!reset_on && !all_sent() && send_word == 0 && stripe_wait_idle[send_stripe]
+        && rx_stripe >= send_stripe && !sts_idle)
+      idle_wait = idle_wait + 1;
+    else
+      idle_wait = 0;
+    if (idle_wait > IDLE_WAIT)
+      fail($sformatf("sts_idle stays low %0d cycles after the segments before stripe %0d have arrived",
+                     idle_wait, send_stripe));
+
     send = 1'b0;
     if (!reset_on && cut_wait < 0 && credits > 0 && !all_sent()) begin
       if (send_word != 0)
@@ -561,7 +572,7 @@ module blic_lane_tb;
     while (idle_edges == 0) begin
       @(negedge clk);
       settle = settle + 1;
-      if (settle > 400)
+      if (settle > IDLE_WAIT)
         fail("sts_idle stays low after the run has drained");
     end
     repeat (100) @(negedge clk);
