@@ -651,6 +651,374 @@ def byteout_score(found, lane, trace):
     return len(events - found[lane]) * 4 + gain, events
 
 
+# FOUR BYTES IN THE BYTE QUEUE
+
+# The byte queue holds four bytes only when a flush of three bytes is followed
+# by two byte-outs in each of the next segment's second and third decisions.
+# Those are LPS decisions at state 45 in contexts 0, 64 and 128, the first
+# decisions of a stripe whose first pixel is 1.
+QUEUE_CONTEXTS = (128, 64, 0)
+QUEUE_BAND_WORDS = 16
+
+
+def template_pixel_decisions(template, value, expected):
+    if value == expected:
+        return [(64 | template, 1)]
+    decisions = [(64 | template, 0), (128 | template, value >> 3),
+                 (192 | template, (value >> 2) & 1), (192 | template, (value >> 1) & 1)]
+    if (value >> 1) != (expected >> 1):
+        decisions.append((192 | template, value & 1))
+    return decisions
+
+
+class IntervalCoder:
+    # Interval register and context states of the MQ coder, without C
+
+    __slots__ = ('index', 'mps', 'interval')
+
+    def __init__(self, index, mps, interval=0x8000):
+        self.index = index
+        self.mps = mps
+        self.interval = interval
+
+    def copy(self):
+        return IntervalCoder(self.index[:], self.mps[:], self.interval)
+
+    def encode(self, context, bit):
+        state = self.index[context]
+        qe, next_mps, next_lps, switch = blic_model.QE_TABLE[state]
+        interval = self.interval - qe
+        if bit == self.mps[context]:
+            if interval & 0x8000:
+                self.interval = interval
+                return
+            if interval < qe:
+                interval = qe
+            self.index[context] = next_mps
+        else:
+            if interval >= qe:
+                interval = qe
+            if switch:
+                self.mps[context] ^= 1
+            self.index[context] = next_lps
+        while not interval & 0x8000:
+            interval <<= 1
+        self.interval = interval
+
+
+def top_state_distances():
+    # Fewest decisions of one context from each (state, MPS) to state 45 with MPS 1
+    table = blic_model.QE_TABLE
+    earlier = {}
+    for state in range(len(table)):
+        for mps in (0, 1):
+            if mps:
+                following = (table[state][1], 1)
+            else:
+                following = (table[state][2], 1 - mps if table[state][3] else mps)
+            earlier.setdefault(following, []).append((state, mps))
+    distances = {(45, 1): 0}
+    queue = [(45, 1)]
+    for node in queue:
+        for previous in earlier.get(node, []):
+            if previous not in distances:
+                distances[previous] = distances[node] + 1
+                queue.append(previous)
+    return distances
+
+
+TOP_DISTANCE = top_state_distances()
+
+
+def queue_turn_ready(states, rows):
+    # The stripe leaves the three contexts at state 45 with MPS 1 and its
+    # flush pushes three bytes, which needs a byte-out before the flush.
+    encoder = MQEncoder(states, trace=False)
+    for decision in binarize_stripe(rows):
+        encoder.encode(decision.ctx, decision.bit)
+    if any((encoder.index[context], encoder.mps[context]) != (45, 1) for context in QUEUE_CONTEXTS):
+        return False
+    before = len(encoder.emitted)
+    segment = encoder.flush()
+    return before > 0 and len(segment) + 1 - before == 3
+
+
+class BandPosition:
+    # A point of the search inside the band of words at the left of a row
+
+    __slots__ = ('coder', 'rows', 'row', 'above', 'above_two', 'x', 'word')
+
+    def __init__(self, coder, rows, row, above, above_two, x, word):
+        self.coder = coder
+        self.rows = rows
+        self.row = row
+        self.above = above
+        self.above_two = above_two
+        self.x = x
+        self.word = word
+
+    def key(self):
+        p = self.x + 2
+        return (len(self.rows), self.x, self.coder.interval, self.row[p - 1], self.row[p - 2], self.word)
+
+
+class QueueFillSearch:
+    # Rows that raise contexts 128, 64 and 0 to state 45 with MPS 1, in that
+    # order. A renormalization at state 44 needs A within 5 of 0x8000, which
+    # the gray decisions of pixels outside template 0 are picked to reach.
+    # Once 64 is raised, each pixel in template 0 must match, or 64 takes an
+    # LPS.
+
+    VALUES = (0, 15, 1, 8, 5, 12, 3, 10)
+
+    def __init__(self, states, seed, width=2000):
+        self.band = WORD_PIXELS * QUEUE_BAND_WORDS
+        self.tail_runs = ROW_WORDS - QUEUE_BAND_WORDS
+        self.width = width
+        self.rng = random.Random(seed)
+        self.left_mask = 0b11 if REVISION == 'base' else 0b10
+        self.right_mask = 1 if REVISION == 'eco' else 0
+        self.start = list(states)
+
+    def template(self, row, above, above_two, x):
+        p = x + 2
+        left = ((row[p - 1] >> 3) << 1) | (row[p - 2] >> 3)
+        return (((left & self.left_mask) << 4) | (((above[p + 2] >> 3) & self.right_mask) << 4)
+                | ((above[p - 1] >> 3) << 3) | ((above[p] >> 3) << 2) | ((above[p + 1] >> 3) << 1)
+                | (above_two[p] >> 3))
+
+    @staticmethod
+    def emit(coder, decisions, watched, target):
+        status = 'ok'
+        for context, bit in decisions:
+            if context in watched:
+                before = TOP_DISTANCE.get((coder.index[context], coder.mps[context]), 99)
+                coder.encode(context, bit)
+                after = TOP_DISTANCE.get((coder.index[context], coder.mps[context]), 99)
+                if after > before:
+                    return 'bad'
+                if after < before and context == target:
+                    status = 'hit'
+            else:
+                coder.encode(context, bit)
+        return status
+
+    def children(self, position, watched, target):
+        x = position.x
+        row = position.row
+        p = x + 2
+        template = self.template(row, position.above, position.above_two, x)
+        found = []
+
+        # dark runs to the end of the row
+        if x == self.band:
+            coder = position.coder.copy()
+            decisions = [(template, 1)] + [(0, 1)] * (self.tail_runs - 1)
+            status = self.emit(coder, decisions, watched, target)
+            if status != 'bad':
+                blank = [0] * (self.band + 6)
+                found.append((BandPosition(coder, position.rows + (tuple(row),), blank, row,
+                                           position.above, 0, None), status))
+            return found
+
+        # run word, or the run decision of a busy word
+        word = position.word
+        if word is None:
+            left = row[p - 1]
+            if x + WORD_PIXELS < self.band or left == 0:
+                coder = position.coder.copy()
+                status = self.emit(coder, [(template, 1)], watched, target)
+                if status != 'bad':
+                    filled = row[:]
+                    filled[p:p + WORD_PIXELS] = [left] * WORD_PIXELS
+                    found.append((BandPosition(coder, position.rows, filled, position.above,
+                                               position.above_two, x + WORD_PIXELS, None), status))
+            if template == 0 and 0 in watched:
+                return found
+            coder = position.coder.copy()
+            if self.emit(coder, [(template, 0)], watched, target) == 'bad':
+                return found
+            position = BandPosition(coder, position.rows, row, position.above, position.above_two,
+                                    x, (True, left))
+            word = position.word
+
+        # pixel values, the last of the band dark so that the runs follow
+        equal, left = word
+        expected = predict(row[p - 1], position.above[p], position.above[p - 1])
+        last = x % WORD_PIXELS == WORD_PIXELS - 1
+        if template == 0 and 64 in watched:
+            values = {expected}
+        elif template == 0:
+            values = set(range(8, 16)) | {expected}
+        else:
+            values = set(self.VALUES) | {expected}
+        for value in sorted(values):
+            if last and equal and value == left:
+                continue
+            if x == self.band - 1 and value:
+                continue
+            coder = position.coder.copy()
+            status = self.emit(coder, template_pixel_decisions(template, value, expected), watched, target)
+            if status == 'bad':
+                continue
+            filled = row[:]
+            filled[p] = value
+            following = None if last else (equal and value == left, left)
+            found.append((BandPosition(coder, position.rows, filled, position.above,
+                                       position.above_two, x + 1, following), status))
+        return found
+
+    def viable(self, position, watched, target, depth):
+        if depth == 0:
+            return True
+        return any(self.viable(child, watched, target, depth - 1)
+                   for child, _ in self.children(position, watched, target))
+
+    def next_hit(self, start, watched, target, skip, layers=400):
+        # A hit is taken only where the search can go on from it, because
+        # a row can end in pixels that no raised context allows.
+        frontier = [start]
+        for _ in range(layers):
+            seen = set()
+            following = []
+            for position in frontier:
+                for child, status in self.children(position, watched, target):
+                    if status == 'hit':
+                        if self.viable(child, watched, target, 10):
+                            if not skip:
+                                return child
+                            skip -= 1
+                        continue
+                    key = child.key()
+                    if key not in seen:
+                        seen.add(key)
+                        following.append(child)
+            if not following:
+                return None
+            if len(following) > self.width:
+                following = self.rng.sample(following, self.width)
+            frontier = following
+        return None
+
+    def finish(self, position):
+        # run words and matching pixels to the end of the row
+        watched = set(QUEUE_CONTEXTS)
+        if position.x or position.word is not None:
+            rows_before = len(position.rows)
+            while len(position.rows) == rows_before:
+                options = self.children(position, watched, None)
+                if not options:
+                    return None
+                position = options[0][0]
+        return [list(row[2:self.band + 2]) + [0] * (STRIPE_WIDTH - self.band) for row in position.rows]
+
+    def rows(self, row_limit=64):
+        index = [state for state, _ in self.start]
+        mps = [bit for _, bit in self.start]
+        blank = [0] * (self.band + 6)
+        position = BandPosition(IntervalCoder(index, mps), (), blank, blank, blank, 0, None)
+        taken = []
+        skip = 0
+        while True:
+            wanted = [context for context in QUEUE_CONTEXTS
+                      if TOP_DISTANCE[(position.coder.index[context], position.coder.mps[context])]]
+            if not wanted:
+                rows = self.finish(position)
+                if rows is not None and queue_turn_ready(self.start, rows):
+                    return rows
+                hit = None
+            else:
+                target = wanted[0]
+                watched = set(QUEUE_CONTEXTS[:QUEUE_CONTEXTS.index(target) + 1])
+                hit = self.next_hit(position, watched, target, skip)
+
+            # back to the previous hit, to take the next one found there
+            if hit is None or len(hit.rows) >= row_limit:
+                if not taken:
+                    raise ValueError('no rows found that fill the byte queue')
+                position, skip = taken.pop()
+                skip += 1
+                continue
+            taken.append((position, skip))
+            position = hit
+            skip = 0
+
+
+# Band rows of lane 0 in the byteout run, as pixel values in hex, found by
+# QueueFillSearch from the context states that the run's earlier stripes
+# leave (python3 tests/gen_cases.py --queue-search byteout).
+QUEUE_FILL_ROWS = {
+    'base': (
+        ('8008008000000000800800800000000080080080000000008008008000000000'
+         '8008008000000000803801801801800800811830880081185588118a11833800'),
+        ('00000000855811800000000081180000000000008085580fffffffffaf0088ff'
+         'ffffffff008000bbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbbb055f33f0'),
+        ('88818511850150c4581f0001111111111818c80ccccccccccccccccccccccccc'
+         '1af58f1a515580011111111111111111111111118acfc5accccccccc88818800'),
+        ('30f5c3088888888808ca309c0180000bbbbbbbbbbbbbbbbb1813a05000000000'
+         '00000000fb880803111fc080a3a010c1c1808a110a8c8185c18c0183a5051f80'),
+        ('53f5c088153a31ca88f8c30a103ff05c8ac85f53c810faca8aaa5fc750c050f1'
+         '530b01855555555555555555a07f80c000000000000000000000000000000000'),
+        ('000000008c85c110000000001bcf18f33333333333333333505a1b8fffffffff'
+         'fffffffffc0a508a30910f01ac5835f85a850ff0153533c3333180f3a3380000'),
+        ('0000000ccccccccca3a100011111111111111111511100811111111111111111'
+         '1111111111111111fac35fc00000000000000000153530000000001000000000'),
+        ('0000000111111111111111111035501111111111511100000000000888888888'
+         '8888888805511100000000000111110f53000080353530830000a00088830000'),
+        ('0000000000000000550000000000000000000000000000000000000000000000'
+         '0000000005511100015555000000000080f0c081022430831110000800808500'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '88fcfcf1f3000000000000000000000000000880122430000000000000000000'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '0000000000000000000000000000000000000000000000000000000000000000'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '0000000080a30000000000000000000000000000000000000000000000000000'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '0000000000080a30000000000000000000000000000000000000000000000000'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '0000000088a88110000000000000000000000000000000000000000000000000'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '00000000000080a9180faa500000000000000000000000000000000000000000'),
+    ),
+    'eco': (
+        ('8080808080808080808080808080808180808181808081838081808000000000'
+         '81818818888888888888888808c0808081908c08fa58ff3800a38cac38381800'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '000000008338c0f11111111111111111f1f0ff5c3fa3a8cf1af50446c5108ff0'),
+        ('fa0dd5aaaaf10ee3ff18001111111111f100551838381a3888888888f1800000'
+         '0000000111111111111111111000000c08a1f080000000000000000000000000'),
+        ('000000000000000000000000000000010000508aaaaaaaaaaaaaaaaaaaaaaaaa'
+         '5555555511105500000000000000000111111111101100000111111100003500'),
+        ('00000000310000803008a000000000008000000ccccccccc0fa8c85aaaaaaaaa'
+         'aacaac0000000000000000000000000001c01188801100000000000000000000'),
+        ('00000000000000003000088c8ac0000308f000000000000000000000f0c80c8c'
+         'cccccccc000000000000000000000000000000008f8f00000000000000000000'),
+        ('000000000000000000000000000fa00f018fa00a5acaca800000000000000000'
+         '0000000000000000000000000000000000000000000000000000000000000000'),
+        ('0000000000000000000000000000000000000003333333333333333333333333'
+         '000a510111111111111111111111111111111111835000000000000000000000'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '000000000000000000000000000000000000000008c000000000000000000000'),
+        ('0000000000000000000000000000000000000000000000000000000000000000'
+         '0000000000000000000000000000000000000000818f00000000000000000000'),
+    ),
+}
+QUEUE_SEARCH = False
+
+
+def queue_fill_rows(states):
+    if QUEUE_SEARCH:
+        rows = QueueFillSearch(states, seed=32).rows()
+        print("    '%s': (" % REVISION)
+        for row in rows:
+            text = ''.join('%x' % value for value in row[:WORD_PIXELS * QUEUE_BAND_WORDS])
+            print("        ('%s'\n         '%s')," % (text[:64], text[64:]))
+        print('    ),')
+        return rows
+    return [[int(digit, 16) for digit in text] + [0] * (STRIPE_WIDTH - len(text))
+            for text in QUEUE_FILL_ROWS[REVISION]]
+
+
 # RUNS
 
 def workload():
@@ -853,7 +1221,30 @@ def byteout():
             search.commit(row, search.attempt(row))
             stripe.append([row])
         case.stripe(stripe)
+
+    # Lane 0 ends a keep stripe with contexts 0, 64 and 128 at state 45 and a
+    # flush of three bytes, and the next stripe, which follows without a gap,
+    # starts with an LPS in each. Its second and third decisions make two
+    # byte-outs each, so the byte queue holds four bytes.
+    case.release(len(case.beats))
+    case.wait_beat(len(case.beats), 20000)
+    states = case.model.lanes[0].stored
+    rows = queue_fill_rows(states)
+    if not queue_turn_ready(states, rows):
+        raise ValueError('byteout: the queue rows no longer fill the byte queue, '
+                         'run python3 tests/gen_cases.py --queue-search byteout')
+    case.configure(ctrl_value(True, 0xF), len(rows))
+    start, _ = case.stripe([rows] + [[blank_row() for _ in rows] for _ in range(3)])
+    case.release(start + 1)
+    case.wait_beat(start + 1, 40000)
+    case.configure(ctrl_value(True, 0xF), 1)
+    turn = blank_row()
+    turn[0] = 1
+    case.stripe([[turn]] + [[blank_row()] for _ in range(3)])
     case.finish(40000)
+    pushed = [len(entry.emitted) for entry in case.traces[0][-1][:3]]
+    if pushed != [0, 2, 2]:
+        raise ValueError('byteout: the stripe turn pushes %r bytes' % pushed)
     totals = {}
     for lane in range(4):
         for trace in case.traces[lane]:
@@ -1190,8 +1581,12 @@ def main():
                         'for the ECO revision)')
     parser.add_argument('--check', action='store_true',
                         help='regenerate into a scratch folder and compare with --out')
+    parser.add_argument('--queue-search', action='store_true',
+                        help='search the byteout run\'s queue rows again and print them')
     parser.add_argument('runs', nargs='*', help='run names (default: all)')
     arguments = parser.parse_args()
+    global QUEUE_SEARCH
+    QUEUE_SEARCH = arguments.queue_search
 
     revisions = [arguments.revision] if arguments.revision else sorted(CASE_FOLDERS)
     if arguments.out and len(revisions) > 1:
