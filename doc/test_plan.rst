@@ -140,7 +140,8 @@ sign-off configuration, because sign-off's design check counts every
 ``dut.u_laneK`` reference as the bench reaching inside the design, also in
 the lane's own run (``fail bench/inside: 12 places where the bench reaches
 inside the design``). The checks therefore run only in bench builds made by
-hand, and the lane's mutant figures in sign-off are those without them.
+hand. In sign-off the lane bench below checks the same ports on the lane
+alone.
 
 In every cycle the bench checks the following.
 
@@ -324,6 +325,219 @@ only the outcome below.
   cycle is a decision or a starved cycle, so ``LANEk_CODING`` equals
   ``LANEk_DECISIONS`` plus ``LANEk_STARVED``.
 
+Lane bench
+----------
+
+The lane is hardened and handed over on its own, so it has a bench of its
+own as well. ``blic_lane_tb`` (``tb/blic_lane_tb.sv``) drives one
+``blic_lane`` at its ports, in the roles of the distributor and the byte
+buffer, and compares what the lane sends with ``LaneModel``. Both lane
+sign-off configurations name it under ``[[extra_bench]]``, so that sign-off's
+coverage and mutant checks run it beside the top bench. Sign-off's bench
+check runs only the design's own bench.
+
+At the lane's ports the bench sees what the top hides. ``sts_idle`` is read
+directly, ``code_hold`` is set at will rather than by a byte buffer's fill,
+credits are counted for one lane, ``ctl_enable`` and ``ctl_ctx_keep`` change
+between first words, and the first decision of a stripe can be timed from
+the lane's port register.
+
+Cases
+~~~~~
+
+``tests/gen_lane_cases.py`` codes every stripe with the model and writes
+``tests/cases/lane/NAME/``, and with the revision's template
+``tests/cases/eco/lane/NAME/``. The revision's configuration passes
+``+cases=tests/cases/eco/lane``. After a change to the model or the
+generator we run::
+
+    python3 tests/gen_lane_cases.py            # both revisions
+    python3 tests/gen_lane_cases.py --check    # fail if the committed cases are stale
+
+================  ==============================================================
+file              contents
+================  ==============================================================
+``settings.hex``  a header (0x4C, format, stripe count, watchdog cycles), then
+                  the share of credits used, the hold mode, its percentage, the
+                  longest random pulse, the seed, and the stripe, word, delay
+                  and length of a core reset
+``stripes.hex``   per stripe: enable ``[63]``, keep ``[62]``, a load in the
+                  model ``[61]``, wait for ``sts_idle`` ``[60]``, rows
+                  ``[59:48]``, decisions ``[47:24]``, segment bytes ``[23:0]``
+``words.hex``     the pixel words of every stripe in order, zero words left out
+``code.hex``      the code words of the coded stripes, as the lane packs them
+================  ==============================================================
+
+Stimulus
+~~~~~~~~
+
+The bench keeps the credits it has received and sends at most one word per
+credit. In each cycle with a credit it sends the next word with the run's
+share, so gaps fall at random. A stripe's first word carries its
+``ctl_enable`` and ``ctl_ctx_keep``. In every other cycle both inputs are
+random, as are ``pix_data`` and ``pix_last`` while ``pix_valid`` is low. A
+stripe marked to wait is sent once every earlier segment has arrived and
+``sts_idle`` has been high for four cycles. ``code_hold`` pulses start at
+random, or after a decision, a stripe's first word, a segment's first word
+and the word before a segment's last, with lengths of 1 to 60 cycles and at
+least one low cycle between two pulses. No pulse starts while a first
+decision is being timed. Scan inputs are held at 0.
+
+Checks
+~~~~~~
+
+* Code words: the valid bytes of each word (low byte first), ``code_bytes``
+  and ``code_end`` equal the model's segment. A code word while no coded
+  stripe is open fails, which covers a disabled stripe.
+* Decisions: the ``sts_decision`` pulses never exceed the decisions of the
+  stripes whose first word has been sent, and include every decision of a
+  stripe by its last code word. Where the next stripe starts after that
+  word, the two bounds make the count of the stripe exact. The epoch's total
+  is exact at the end.
+* Status: ``sts_starved`` and ``sts_decision`` only with ``sts_coding``, and
+  ``sts_idle`` never with it. Every cycle of the window is a decision or a
+  starved cycle, except within six cycles of a hold and while a context load
+  stalls the coder. ``sts_idle`` stays low from a stripe's first decision
+  until its last code word.
+* Reset: ``pix_credit``, ``code_valid`` and the four status ports are low
+  from the second edge that samples ``rst_n`` low, and known after the
+  release, as are ``code_data``, ``code_bytes`` and ``code_end`` with
+  ``code_valid``.
+* Credits: the first credit comes within four edges of the release, the ten
+  initial credits on consecutive edges, the bench never holds more than ten,
+  and it holds all ten again once the run has drained.
+* Hold: at most 8 code words follow the first edge that samples
+  ``code_hold`` high, and no decision writes back later than four edges
+  after it while the hold lasts.
+* Latency: a coded stripe sent to an idle lane without a context load makes
+  its first decision exactly seven edges after the edge that loads its first
+  word into the port register. ``spec.rst`` gives lane edges 0 and 6 for the
+  port register and the write-back, and ``sts_decision`` is seen at the
+  following edge.
+* Idle: ``sts_idle`` rises within 400 cycles once every segment sent so far
+  has arrived, both before a stripe that waits for it and at the end of the
+  run. There it stays high for 100 cycles without a code word or decision.
+
+The specification gives no figure for the first credit after a reset or for
+how long issued decisions take to write back after a hold. On the RTL the
+first credit comes on the second edge after the release and the last
+decision on the fourth edge after the hold, so the bench allows four edges
+for both. Bytes past ``code_bytes`` in a segment's last word are not
+compared. ``sts_idle`` may rise at the edge that carries the last code word.
+The decision bounds do not see a decision moved from a stripe into the next
+when the two run back to back.
+
+Runs
+~~~~
+
+CPU times are from Verilator builds of the bench like sign-off's, with the
+bench at commit 382f0c3. Each run passes on both revisions in 0.04 to 0.44
+seconds.
+
+================  ==================================================  ========  ========
+run               drives                                              cycles    CPU
+================  ==================================================  ========  ========
+``mixed``         Ten stripes of one or two rows (mask shapes, noise  8,209     0.13 s
+                  bands, dots, blank rows): keep from reset, keep
+                  back to back, a disabled stripe with content, a
+                  clear stripe and a keep stripe sent to an idle
+                  lane, two loads after clear stripes, and a
+                  disabled blank stripe between two coded ones. 55%
+                  of the credits are used, with no hold.
+``code_hold``     Three dense two-row stripes and four one-row noise  25,384    0.40 s
+                  stripes back to back, so that flushes meet the
+                  next stripe's first decisions, then a stripe sent
+                  to an idle lane. Every credit is used. 841 hold
+                  pulses, at random (3%, up to 12 cycles) and after
+                  events.
+``stripe_reset``  A core reset of six cycles 40 cycles after word     2,848     0.04 s
+                  300 of the second stripe, while it codes. Then
+                  keep from the reset, a clear stripe sent to an
+                  idle lane and keep with a load. 80% of the credits
+                  are used, with random holds (2%, up to 6 cycles).
+================  ==================================================  ========  ========
+
+Both sign-off configurations pass ``--only design,bench,coverage`` at
+382f0c3 (``build/lanetb/bench``, and ``build/lanetb/clean_bench_eco`` from a
+clean export of the commit). There the three lane runs pass under coverage
+in 0.08 to 0.63 seconds of CPU each, and in the mutant check with no mutant
+on in 0.06 to 0.54 seconds. Coverage is 697 of 699 lines and 348 of 350
+branches with or without the lane bench. The two left are the coder table's
+entries for state 46.
+
+On the base RTL the three runs also pass in the four-state simulator, with
+the unit benches' SRAM and clock gate models.
+
+Failures seen
+~~~~~~~~~~~~~
+
+Each check was seen to fail once on a bad input, with the bench at 382f0c3.
+Case copies of ``mixed`` lie in ``build/lanetb/bad/cases`` and were run with
+``+test=NAME +cases=build/lanetb/bad/cases``. Forced ports come from a
+wrapper module that instantiates the bench and forces one of its nets. Bench
+copies change one constant. Each run below ended with the ``ERROR`` line
+shown and ``BENCH FAIL``, and the same builds pass without the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - bad input
+     - message
+   * - one byte of code word 3 flipped
+     - ``stripe 0 code word 3: 0x42c079ce32112d33, expected
+       0x42c079ce32116d33``
+   * - stripe 0 one byte longer
+     - ``stripe 0 code word 7: code_bytes 6, code_end 1, expected 7 and 1``
+   * - stripe 0 one decision fewer
+     - ``decision 1343 of the epoch, but the stripes sent so far hold 1342``
+   * - stripe 0 one decision more
+     - ``stripe 1 ends its segment after 434 of its 435 decisions``
+   * - ``ctl_enable`` forced high on disabled stripe 2, its decision count
+       raised
+     - ``code word 0x437cdecd82944dcf while only disabled stripe 2 is open``
+   * - watchdog of 2,000 cycles
+     - ``watchdog: 2001 cycles, 2 of 10 stripes sent, code words of stripe 3
+       due``
+   * - ``sts_idle`` forced high for the first 5 ns
+     - ``during the core reset: pix_credit 0, code_valid 0, ... sts_idle 1``
+   * - ``sts_coding`` forced to X for a cycle at 3 us (four-state simulator)
+     - ``unknown output after the reset: ... sts_coding x ...``
+   * - ``sts_idle`` forced high from 2 us
+     - ``sts_idle together with sts_coding``
+   * - ``sts_starved`` forced high from 100 ns
+     - ``sts_starved without sts_coding``
+   * - ``sts_coding`` forced low from 3 us
+     - ``sts_decision without sts_coding``
+   * - ``sts_starved`` forced low from 100 ns
+     - ``a cycle of the coding window with neither a decision nor sts_starved``
+   * - ``sts_idle`` forced high from the first fall of ``sts_coding``
+     - ``sts_idle while stripe 1 has made 435 decisions and 1 of its code words
+       are due``
+   * - ``sts_idle`` forced low from 2 us
+     - ``sts_idle stays low 401 cycles after the segments before stripe 3 have
+       arrived``
+   * - ``sts_idle`` forced low from 9.5 us
+     - ``sts_idle stays low after the run has drained``
+   * - ``pix_credit`` forced high for 20 ns
+     - ``11 credits held, at most 10 are allowed``
+   * - ``pix_credit`` forced low for the first 6 cycles after the release
+     - ``no credit 5 edges after the reset``
+   * - ``pix_credit`` forced low at the fourth initial credit
+     - ``initial credits stop after 3``
+   * - ``pix_credit`` forced low at one credit after 5 us
+     - ``8 credits held after the run, expected all 10 back``
+   * - ``HOLD_WORDS`` 0 (``code_hold``)
+     - ``code word 1 since code_hold was sampled high at edge 186``
+   * - ``HOLD_DRAIN`` 3 (``code_hold``)
+     - ``decision 4 edges after code_hold was sampled high at edge 89``
+   * - ``FIRST_DECISION`` 6, and 8 (``mixed``)
+     - ``stripe 3: first decision 7 edges after the port register took its
+       first word, expected 6 (and 8)``
+
+Each revision's cases also fail on the other revision's RTL at the first
+code word of stripe 0.
+
 Mutants
 -------
 
@@ -353,12 +567,36 @@ listed below, at 10ae7a8 and at 63f4c1a. Mutants that a proof showed equal
 or that were set aside by rule are redrawn and not counted. Both top draws
 meet 28 of 30 and 16 of 20. Neither lane draw meets 28 of 30. In
 sign-off, where the lane's bench is built without ``BLIC_LANE_PORTS``, the
-seed 2 draw catches 25 of 30 and misses its bar of 26 (the default draw,
+seed 2 draw caught 25 of 30 and missed its bar of 26 (the default draw,
 which sign-off judges, catches 26). Every lane survivor left but three is equal to the
 design at the lane's ports or unreachable, as argued below. Of the other
 three, lane default 32 and control 103 need four bytes in the byte queue
 at a segment turn, which no run makes yet, and lane seed 2, 106 turned out
 to be unreachable.
+
+With the lane bench at 382f0c3 we ran both lane draws again in sign-off,
+one at a time (``--only mutants -j 4``), from a clean export of the commit
+(``build/lanetb/clean_lane_default`` and ``build/lanetb/clean_lane_seed2``,
+5.5 and 6 minutes on four cores). The draws hold the same mutants as
+before.
+
+==============  ===========================  ===========================
+lane draw       sign-off at 63f4c1a          sign-off at 382f0c3
+==============  ===========================  ===========================
+default         26 of 30, 19 of 20           26 of 30, 19 of 20
+seed 2          25 of 30, 18 of 20           26 of 30, 18 of 20
+==============  ===========================  ===========================
+
+The lane bench catches seed 2, 23 in each of its three runs, so the seed 2
+draw now meets its bar of 26. It caught no other survivor. Sign-off counts
+an extra bench only outside a release. At a release the top bench alone
+binds, and there the seed 2 draw stays at 25 of 30 (83.3%), while the
+default draw, which sign-off judges, catches 26 with the top bench alone. The survivors
+of the default draw (8, 15, 20, 32 and 103) and of the seed 2 draw (14,
+17, 21, 29, 106 and 109) all pass its runs, and in both draws every other
+mutant was caught by the top bench first. The same runs at 936bada, before
+the wait for ``sts_idle`` had its own bound, gave the same counts, with
+survivor 23 ending each lane run at the watchdog.
 
 These changes caught the former survivors:
 
@@ -373,6 +611,8 @@ These changes caught the former survivors:
   the row store takes the keep of the stripe ahead of it.
 * With ``BLIC_LANE_PORTS``, every lane's ``sts_idle`` must be high once a
   run has drained (see Lane status ports).
+* In sign-off the lane bench requires ``sts_idle`` to rise within 400
+  cycles before a stripe that waits for it and at the end of every run.
 
 The end-of-run check that the counters stand still and the starved-cycle
 floor of ``busy_runs`` caught no mutant in these draws. We saw both fail on
@@ -385,7 +625,8 @@ Survivors
 
 Each survivor of every draw, before and after the changes, with its
 status at commit 63f4c1a. The byte queue rows (lane default 32 and lane
-seed 2, 106) were revised on the same RTL at commit ac2592a. A reason marked
+seed 2, 106) were revised on the same RTL at commit ac2592a, and the lane
+rows were checked against the lane bench at 382f0c3. A reason marked
 "by inspection" is our reading of the RTL and was not proved by a tool.
 
 .. list-table::
@@ -530,11 +771,14 @@ seed 2, 106) were revised on the same RTL at commit ac2592a. A reason marked
        whenever ``store_start`` reads it.
    * - lane seed 2, 23
      - ``emit_count[1]`` stuck at 1 in the code register's ``busy``
-     - every run, with ``BLIC_LANE_PORTS``
-     - Survives in sign-off. A bench built with the define catches it in
-       ``unbalanced`` (``sts_idle 0000 after the run has drained``), but
-       sign-off refuses that bench (see Lane status ports). It only holds
-       ``sts_idle`` low, which the top leaves unconnected.
+     - lane bench, every run
+     - Caught in sign-off at 382f0c3. It only holds ``sts_idle`` low, which
+       the top leaves unconnected. Each lane run fails before its first
+       stripe that waits for the lane to be idle (``mixed``: ``sts_idle
+       stays low 401 cycles after the segments before stripe 3 have
+       arrived``). The top bench built with ``BLIC_LANE_PORTS`` also
+       catches it in ``unbalanced``, but sign-off refuses that bench (see
+       Lane status ports).
    * - lane seed 2, 29
      - ``stripe_keep`` of the lane input inverted
      - none
@@ -577,7 +821,8 @@ Not covered here
 
 * The 9-cycle latency from the rasterizer port to a state update can't be
   seen at the top's ports. The design review gives it to latency assertions
-  in the lane and the distributor, and this bench doesn't check it.
+  in the lane and the distributor, and this bench doesn't check it. The lane
+  bench checks the lane's part at its ports.
 * The framer's round-robin order, a snapshot request while ``SNAP_BUSY`` is
   set, and a counter event in the snapshot's cycle depend on timing that the
   bench doesn't control, so they are not checked.
