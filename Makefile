@@ -260,6 +260,7 @@ floorplan-check-refuses:
 ci:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
+	python3 tests/gen_lane_cases.py --check
 	$(MAKE) unit
 	signoff run signoff/blic.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 	$(MAKE) eco-unit
