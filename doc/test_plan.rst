@@ -259,9 +259,18 @@ Runs
    * - ``segment_ends``
      - 24 one-row stripes, mostly blank, with ``link_ready`` low until the
        rasterizer is blocked. Some segments are a multiple of 8 bytes long and
-       one is exactly 256 bytes.
+       one is exactly 256 bytes. Then a 13-row keep stripe (16 in the ECO
+       revision) whose first 16 words of each row in lane 0 come from a
+       search of the model's coder (``python3 tests/gen_cases.py
+       --queue-search segment_ends``), the other lanes blank. It leaves
+       contexts 0, 64 and 128 at state 45 with MPS 1 and ends with a
+       three-byte flush. A one-row stripe follows without a gap, whose first
+       pixel in lane 0 is 1, so its second and third decisions make two
+       byte-outs each and lane 0's byte queue holds four bytes. The generator
+       stops with an error if the rows no longer do this in the model.
      - The rasterizer is blocked for 2,000 cycles, and the output is exact
-       once ``link_ready`` rises.
+       once ``link_ready`` rises. The output after the four-byte turn is
+       exact.
      - DR-8
    * - ``backpressure``
      - Four stripes of two rows, the first row of the first two being noise
@@ -565,7 +574,7 @@ lane, seed 2    23, 25, 26            16, 18, 18
 Each cell gives the caught mutants with the bench before the changes
 listed below, at 10ae7a8 and at 63f4c1a. Mutants that a proof showed equal
 or that were set aside by rule are redrawn and not counted. Both top draws
-meet 28 of 30 and 16 of 20. Neither lane draw meets 28 of 30. In
+meet 28 of 30 and 16 of 20. Neither lane draw met 28 of 30. In
 sign-off, where the lane's bench is built without ``BLIC_LANE_PORTS``, the
 seed 2 draw caught 25 of 30 and missed its bar of 26 (the default draw,
 which sign-off judges, catches 26). Every lane survivor left but three is equal to the
@@ -598,6 +607,28 @@ mutant was caught by the top bench first. The same runs at 936bada, before
 the wait for ``sts_idle`` had its own bound, gave the same counts, with
 survivor 23 ending each lane run at the watchdog.
 
+With the four-byte turn in ``segment_ends`` at commit 31c06b9, the
+lane's default draw catches 26 of 30 and 20 of 20, in the release-bar run
+of ``blic_lane`` (``build/signoff/blic_lane``) as in a run of its own
+(``build/q32/lane_default``). The seed 2 draw catches 26 of 30 and 18 of 20,
+and 25 of 30 with the top bench alone (``build/mut/final_lane_seed2``). The
+top's default draw stays at 28 of 30 and 16 of 20 (``build/q32/top_default``).
+
+To see whether any survivor shows at the lane's ports at all, we built the
+top bench with a probe that prints every port of ``dut.u_lane0`` at each
+``clk`` edge, against sign-off's mutated netlists of both lane draws at
+commit ac2592a, and compared each survivor's trace with the trace without a
+mutant in all twelve runs. Default 8, 15, 20, 32 and 103 and seed 2, 14, 17,
+21, 29, 106 and 109 left every port of lane 0 unchanged in every cycle of
+every run. Seed 2, 23 changed ``sts_idle`` alone. The probe was a scratch
+build and is not committed.
+
+Every survivor of both lane draws is now unreachable or equal at the lane's
+ports by the analysis in the table below, so no better test can add the two
+mutants of margin that we aimed for without a change to the design or the
+draw, which we don't make. The shortfall stands as the project's own row
+``mutant-margin`` in ``signoff/pending``.
+
 These changes caught the former survivors:
 
 * The workload must count no starved cycle, and its four blank one-row
@@ -624,9 +655,9 @@ Survivors
 ~~~~~~~~~
 
 Each survivor of every draw, before and after the changes, with its
-status at commit 63f4c1a. The byte queue rows (lane default 32 and lane
-seed 2, 106) were revised on the same RTL at commit ac2592a, and the lane
-rows were checked against the lane bench at 382f0c3. A reason marked
+status at commit 63f4c1a. The byte queue rows (lane default 32, control 103
+and seed 2, 106) were revised on the same RTL at commits ac2592a and
+31c06b9, and the lane rows were checked against the lane bench at 382f0c3. A reason marked
 "by inspection" is our reading of the RTL and was not proved by a tool.
 
 .. list-table::
@@ -716,30 +747,29 @@ rows were checked against the lane bench at 382f0c3. A reason marked
      - Survives, equal by inspection. It changes ``dec_ctx`` only while
        ``dec_valid`` is low, and every use of the index in the coder is
        gated by the valid of its own stage.
-   * - lane default 32, control 103
-     - byte queue, the write of ``ends[3]`` lands in ``ends[1]``, and
-       ``data[3]`` not written when two bytes are kept
-     - none
-     - Survive. Reachable only with four bytes queued, after a three-byte
-       flush and two byte-outs in each of the next segment's second and
-       third decisions, back to back. We tried every state of contexts 0,
-       64 and 128 on both paths in the model's coder, and only three LPS
-       decisions at state 45 give it, each shifting by 15. Context 128 must
-       then hold the opposite of the new stripe's first gray-3 bit.
-       A stripe with a nonzero pixel makes an LPS in context 0 at its first
-       word that is not a run, and an LPS in context 64 at that pixel, so
-       the segment before the turn leaves both at state 43 at best and must
-       raise them to 45 again. The segment must also make a byte-out, or its
-       flush has two bytes only. In the model at ac2592a, after the rows
-       of ``coder_states``, lane 0 holds context 0 at 45, 64 at 21 and 128
-       at 20. A four-row stripe of a white row and a white pixel at the
-       start of every word raises context 64 to 41 (44 with five rows,
-       11,528 decisions), but leaves context 0 at 43, and context 128 is
-       coded only after a miss in context 64. A single context climbs from
-       state 43 to 45 in about 6,550 MPS decisions of its own, so each of
-       the 14 or more renormalizations at states 38 to 44 needs A brought
-       to within Qe of 0x8000 by other contexts. Rows that do this have not
-       been found.
+   * - lane default 32
+     - byte queue, the write of ``ends[3]`` that a push makes with three
+       bytes kept lands in ``ends[1]``
+     - ``segment_ends`` (four bytes queued)
+     - Survives, unreachable. The mutated write acts only when three bytes
+       are kept, which needs four bytes queued with a segment's end byte at
+       their head. Within a segment every byte leaves in the cycle after it
+       is pushed. A flush pushes three bytes onto an empty queue, and its end
+       byte reaches the head one cycle later with at most two bytes behind
+       it, because a decision pushes at most two. The search of the queue's
+       states under seed 2, 106 finds no state with three bytes kept.
+       ``segment_ends`` fills lane 0's queue to four bytes (two kept and two
+       pushed, clk cycle 15,991 in a probe of the RTL), and the mutant passes
+       it.
+   * - lane control 103
+     - byte queue, ``data[3]`` not written when two bytes are kept
+     - ``segment_ends``
+     - Caught at 31c06b9. The queue holds four bytes at the run's last
+       stripe turn, and the stale ``data[3]`` shows in lane 0's stripe 25
+       (``payload 0x18a00300bf000000, expected 0x18a0030000000000``). The
+       rows were found by steering the coder's interval register through the
+       gray-bit decisions of pixels outside template 0, so that contexts 0,
+       64 and 128 climb to state 45 together in one 13-row stripe.
    * - lane seed 2, 0
      - ``issue_last`` inverted
      - ``workload``
@@ -854,6 +884,14 @@ run                 clk cycles       bench CPU        mutant check CPU    figure
 ``backpressure``    23,995 / 24,699  1.33 / 2.03 s    3.13 / 3.21 s
 ``control_change``  8,203 / 17,115   0.49 / 1.62 s    1.13 / 1.70 s
 ==================  ===============  ===============  ==================  ==================================
+
+At commit 31c06b9 ``segment_ends`` grew from 12,883 to 17,515 clk cycles
+with the four-byte turn, and from 0.86 to 1.22 s in the bench check, 1.03
+to 1.46 s in the lane's mutant check and 1.83 to 2.39 s in the top's
+(``build/q32``, on a loaded machine). The top's mutant check then took 27
+seconds over all runs. A first version that appended the turn to
+``byteout`` (commit 3726d61) took that run to 35,691 cycles and 5.5 s in the
+top's mutant check, over the 4.3-second guide, so it was moved.
 
 Each pair is before and after. The load on the machine differed between the
 two runs, so only large changes in CPU time mean something. ``contexts`` fell
