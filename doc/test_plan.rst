@@ -577,11 +577,11 @@ or that were set aside by rule are redrawn and not counted. Both top draws
 meet 28 of 30 and 16 of 20. Neither lane draw met 28 of 30. In
 sign-off, where the lane's bench is built without ``BLIC_LANE_PORTS``, the
 seed 2 draw caught 25 of 30 and missed its bar of 26 (the default draw,
-which sign-off judges, catches 26). Every lane survivor left but three is equal to the
-design at the lane's ports or unreachable, as argued below. Of the other
-three, lane default 32 and control 103 need four bytes in the byte queue
-at a segment turn, which no run makes yet, and lane seed 2, 106 turned out
-to be unreachable.
+which sign-off judges, catches 26). At 63f4c1a every lane survivor but
+three was equal to the design at the lane's ports or unreachable, as argued
+below. The other three (lane default 32 and control 103, and lane seed 2,
+106) needed four bytes in the byte queue at a segment turn, which the
+changes below reach.
 
 With the lane bench at 382f0c3 we ran both lane draws again in sign-off,
 one at a time (``--only mutants -j 4``), from a clean export of the commit
@@ -845,6 +845,32 @@ and seed 2, 106) were revised on the same RTL at commits ac2592a and
      - Survives, equal by inspection. It swaps the run with the gray-3
        contexts and the match with the gray contexts, for every decision,
        store and load alike.
+
+ECO revision
+~~~~~~~~~~~~
+
+The revision's configurations draw their mutants from the patched RTL, so
+their draws differ from the base's. In the release-bar runs of ``blic_eco``
+at commits ac2592a and 31c06b9 the top's default draw caught 27 of 30 and
+16 of 20, one mutant over its bar. The revision's lane catches 26 of 30 and
+20 of 20 at 31c06b9, with the same survivors as the base lane. Its survivors are the base top's 8 and 12 and its
+control 96, 100, 106 and 109 (same mutants, same status as above), and
+survivor 1, ``fresh_set_late[31]`` stuck at 0 for context 125 of lane 2,
+which the base bench catches in ``contexts``.
+
+Survivor 1 is reachable. It shows when a cleared stripe starts while the
+store of a keep stripe still runs and a context of a word not yet stored is
+read after the store passes it, because the context then keeps its old
+state instead of the cleared one. A probe of both revisions' RTL in
+``contexts`` found the store passing word 31 with context 125's fresh flag
+low in both, at clk cycle 7,695 (base) and 7,599 (revision). The base then
+reads the stale state 0x01, while the revision's context 125 holds 0x00,
+which equals the cleared state, so the mutant changes nothing there. In the
+model, the keep sweep leaves 10 to 16 contexts of every lane in their
+cleared state in either revision (13 in the revision's lane 2, context 125
+among them), and even a two-row sweep leaves two to five. A sweep that
+leaves no context in its cleared state would catch this mutant for every
+context. It has not been written.
 
 Not covered here
 ----------------

@@ -170,20 +170,73 @@ record that the runs above wrote (``runs/signoff.csv``)::
   SIGNOFF PASS blic_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 The lane's run took 19 minutes, the top's 39 and the revision lane's 20.
-The revision top's run with the release bars was started and stopped at
-once, because it would have ended after this session's last landing. It has
-not been run. Its record run above passed whole, with the same checks.
+The revision top's run with the release bars was not made on that build.
+Its record run above passed whole, with the same checks.
+
+Rebuild and release bars at 31c06b9
+-----------------------------------
+
+The build folder was later emptied, so both revisions were laid out again
+from the RTL in the working repository (commit ``820c94b``, whose build
+inputs equal ``b2ea19c``'s) in 7 minutes, eight threads on cores 7 to 14.
+Every layout figure of the runs below equals the record's, which the
+``record`` check confirmed in each run.
+
+With that build, ``signoff run --release`` of the revision's two
+configurations at commit ``ac2592a`` gave the first release-bar run of
+``blic_eco``. ``lock`` now applies, because the working repository has the
+locked folder beside it::
+
+  SIGNOFF PASS blic_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Commits ``936bada`` to ``31c06b9`` then added the lane's own testbench as
+an extra sign-off bench of both lane configurations and the four-byte byte
+queue turn to ``segment_ends`` (``doc/test_plan.rst``). They change no
+build input. ``make signoff RELEASE=1 SIGNOFF_CPUS=4-14 SIGNOFF_JOBS=11`` at
+``31c06b9`` found every layout stage up to date, ran all four
+configurations whole with the release bars, one at a time, and then every
+project check, the edit checks, the trace comparisons and the hand-off::
+
+  SIGNOFF PASS blic_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS blic_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The runs took 14, 28, 11 and 28 minutes on eleven cores. Their
+figures equal those of the record runs above, but for the lane mutants,
+which now catch 20 of 20 in control logic in both lane configurations
+(19 of 20 before), and the extra bench runs::
+
+  blic_lane      setup +44.6 ps, hold +10.2 ps, 8,408.3 um2, 23.22 mW, mutants 26 of 30 and 20 of 20
+  blic           setup +149.1 ps, hold +4.4 ps, 56,379 um2, 117.24 mW, mutants 28 of 30 and 16 of 20
+  blic_lane_eco  setup +44.6 ps, hold +10.3 ps, 8,408.3 um2, 23.22 mW, mutants 26 of 30 and 20 of 20
+  blic_eco       setup +149.1 ps, hold +4.4 ps, 56,379 um2, 117.23 mW, mutants 27 of 30 and 16 of 20
+
+The project's checks on the base gave the same lines as the record run's
+(flat timing +42.5 ps setup and +4.5 ps hold, port clocks 42.3 ps at SS,
+scan shift through 4 and 20 chains, four-state RTL and netlist, latency 8,
+layout targets, IR split), and ``make eco-base-check`` found the base's
+databases, DEFs and GDS unchanged. The
+revision's checks gave the same lines as its record run, ``make
+eco-except-check`` held the lane's frozen exceptions to the edit
+(``ECO EXCEPT PASS: 8 cells``), ``make traces`` matched 8,987 edges x 4
+lanes on every port in both revisions, and ``make handoff`` checked both
+revisions' GDS, pin tables and sign-off records as before. The whole
+``make signoff RELEASE=1`` took 90 minutes and exited 0.
 
 Not checked
 -----------
 
-* ``lock`` is not applicable in the clone, which has no locked folder beside
-  it. ``signoff lock`` passes in the working repository.
+* ``lock`` is not applicable in the clone of ``b2ea19c``, which has no locked
+  folder beside it. It passed in the runs at ``ac2592a`` and ``31c06b9``.
 * The DRC deck ran on sampled windows (36 of 96 in the lane, 119 of 595 at
   the top). It leaves 13,310 markers in 8 rules that stock blocks also break
   unjudged, as the command states.
 * Timing and power through the SRAMs rest on typical-only fakeram views, so
   those figures are estimates. The SRAMs are black boxes in DRC and LVS.
-* The lane's mutant score has no margin over its bar in either draw
-  (``doc/test_plan.rst``).
-* ``signoff run signoff/blic_eco.toml --release`` has not been run.
+* The lane's mutant draws catch 26 of 30, with no margin over the bar of 26
+  that the release binds (``doc/test_plan.rst``, and the project's own row
+  ``mutant-margin`` in ``signoff/pending``). The revision top's default draw
+  catches 27 of 30.
+* The release-bar runs at ``31c06b9`` were made before that row was added.

@@ -25,3 +25,6 @@ release lane,blic_lane,GDS and whole sign-off (PASS),44.6,0.0,10.2,0,0,8009.1,27
 release top,blic,GDS and whole sign-off (PASS),149.1,0.0,4.4,1,0,55287.4,2674.2,,release.rst
 release ECO lane,blic_lane_eco,ECO edit and whole sign-off (PASS),44.6,0.0,10.3,0,0,8009.1,2779.2,53.78,release.rst
 release ECO top,blic_eco,GDS and whole sign-off (PASS),149.1,0.0,4.4,1,0,55287.4,2674.2,,release.rst
+rebuild lane at 31c06b9,blic_lane,GDS and whole sign-off with release bars (PASS),44.6,0.0,10.2,0,0,8009.1,2778.4,53.77,release.rst
+rebuild top at 31c06b9,blic,GDS and whole sign-off with release bars (PASS),149.1,0.0,4.4,1,0,55287.4,2674.2,,release.rst
+rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with release bars (PASS),44.6,0.0,10.3,0,0,8009.1,2779.2,53.78,release.rst

@@ -27,32 +27,36 @@ change at once and the top stays untouched.
 
 ## Status
 
-One clean rebuild (a fresh clone of commit `b2ea19c` with an empty build
-folder, `make signoff`) rebuilt the base from the RTL to GDS, edited the ECO
-revision into its routed lane and signed off all four configurations whole:
-`blic_lane`, `blic`, `blic_lane_eco` and `blic_eco` ended `SIGNOFF PASS`,
-with the outline goals, and every project check passed on both revisions.
-The revision's sign-off configurations were corrected in `ff3284a` (the name
-of their power workload), which changes no build input, and its runs were
-made on the same build. `signoff/pending` is empty. With the release bars
-(`signoff run --release`), `blic_lane`, `blic` and `blic_lane_eco` passed
-again on the same build, and the run of `blic_eco` has not been made. This
-is release 1.0 of both revisions. The run record is `runs/release.rst`.
+Both revisions are released. One clean rebuild (a fresh clone of commit
+`b2ea19c` with an empty build folder, `make signoff`) rebuilt the base from
+the RTL to GDS, edited the ECO revision into its routed lane and signed off
+all four configurations whole: `blic_lane`, `blic`, `blic_lane_eco` and
+`blic_eco` ended `SIGNOFF PASS`, with the outline goals, and every project
+check passed on both revisions. That run wrote the record
+(`runs/signoff.csv`). The build was then made again from an empty build
+folder in the working repository, and `make signoff RELEASE=1` at commit
+`31c06b9` ran all four configurations whole with the release bars: each
+ended `SIGNOFF PASS`, with the same layout figures as the record, and every
+project check, the trace comparisons and the hand-off passed again. The run
+record is `runs/release.rst`.
 
-Open: the lane's mutants meet the sign-off bar (26 of 30 in the default
-draw) without the margin of two that we aim for, and the `--seed 2` draw
-catches 25 of 30, one under the bar (`doc/test_plan.rst` lists every
-survivor with its status). The release-bar run of `blic_eco` is still to be
-made.
+Open: the lane's mutants meet the sign-off bar with 26 of 30 in the default
+draw (20 of 20 in control logic) and 26 of 30 with `--seed 2` (25 of 30 at a
+release, where the lane's own testbench does not count), without the margin
+of two that we aim for. Every survivor left is unreachable or equal at the
+lane's ports by our analysis, so the shortfall stands in `signoff/pending`
+as the project's own row `mutant-margin` (`doc/test_plan.rst` lists every
+survivor with its status).
 
 ## Targets
 
-Figures from the clean rebuild of `b2ea19c` (`runs/release.rst`). The
-revision's figures equal the base's where a single value is given.
+Figures from the release-bar runs at `31c06b9`, whose layouts equal those
+of the record run of `b2ea19c` (`runs/release.rst`). The revision's figures
+equal the base's where a single value is given.
 
 | target | limit | base | ECO revision |
 |---|---|---|---|
-| sign-off, lane / top | SIGNOFF PASS | PASS (27) / PASS (28) | PASS (28) / PASS (29) |
+| sign-off with the release bars, lane / top | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) |
 | throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 |
 | setup slack at SS, lane / top | at least 0 | +44.6 ps / +149.1 ps | +44.6 ps / +149.1 ps |
 | hold slack at FF, lane / top | at least 0 | +10.2 ps / +4.4 ps | +10.3 ps / +4.4 ps |
@@ -66,7 +70,7 @@ revision's figures equal the base's where a single value is given.
 | latency, port to state update | at most 9 cycles | 8 | 8 |
 | lane cells | about 22,000 | 14,109 synthesized, 15,943 placed | 13,955 synthesized, 15,953 placed |
 | top's own cells | about 13,000 | 11,584 synthesized, 17,139 placed | unchanged |
-| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 19 / 28, 16 | 26, 19 / 27, 16 |
+| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | 26, 20 / 27, 16 |
 | coverage, lines and branches (top) | 90% | 99.8% and 99.6% | 99.8% and 99.6% |
 | ECO size | at most 300 cells added or moved | | 18 added, 8 removed, none moved |
 | frozen base under the ECO | unchanged | | lane placement and clock tree, whole top: 0 changes |
@@ -88,8 +92,9 @@ testbench and the bench of the ECO revision, takes the lane through global
 placement with its constraint, macro and supply checks, proves the
 synthesized and the globally placed lane equal to the RTL, runs the early
 sign-off of both levels, and holds the placed lane to its floorplan and scan
-targets. In a clean clone with an empty home folder it took 24 minutes on
-four cores, while a sign-off run shared the machine.
+targets, and regenerates the lane testbench's cases to compare them. In a
+clean clone of commit `31c06b9` with an empty home folder it took 19 minutes
+on four cores, while a sign-off run shared the machine.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
