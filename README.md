@@ -93,8 +93,8 @@ placement with its constraint, macro and supply checks, proves the
 synthesized and the globally placed lane equal to the RTL, runs the early
 sign-off of both levels, and holds the placed lane to its floorplan and scan
 targets, and regenerates the lane testbench's cases to compare them. In a
-clean clone of commit `31c06b9` with an empty home folder it took 19 minutes
-on four cores, while a sign-off run shared the machine.
+clean clone of commit `a6c39f0` with an empty home folder it took 19 minutes
+on four cores.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
