@@ -71,6 +71,9 @@ target                    holds                                                 
 ``check-ir``              static drop of each level at most 1% and of both together     both sign-off runs and
                           at most 2% on VDD and VSS, every SRAM configured at least     configurations
                           at its specified power
+``check-power-groups``    power, count and area by group for the lane, the top's own    both sign-off runs,
+                          cells and the block, each level adding up to sign-off's       DEFs and
+                          power within 0.1%, and the flops' clocking and load by unit   configurations
 ========================  ============================================================  ======================
 
 Flat timing
@@ -195,22 +198,87 @@ masters of a level are those in its run's ``power/instances.tsv``. Every one
 must have an entry of at least its specified power, and every master of the
 specification must be placed at one of the levels. The check prints the
 entry, the Liberty's figure and their sum for each master.
+
+Power by group
+~~~~~~~~~~~~~~
+
+We table power, count and area by group for each level, so that two builds
+can be compared group by group. Names and power come from each level's
+per-instance power table in its sign-off run (``power/instances.tsv``, TT on
+the workload), and areas from the level's final DEF with the cell and SRAM
+LEFs. Masters are matched first and instance names after, and every placed
+instance must fall in exactly one group:
+
+=======================  =====================================================
+group                    rule
+=======================  =====================================================
+SRAMs                    master ``fakeram*``
+flops                    master ``DFF*`` or ``SDF*``
+clock gates              master ``ICG*``
+clock tree buffers       ``clkbuf_*`` and ``sram_clock_buffer_*``
+hold buffers             ``hold*``
+global-route repair      ``load_slew*``, ``max_length*`` and ``wire*``
+rebuffers                ``rebuffer*``
+remapped cells           ``remap*``
+split and cloned cells   ``split*`` and ``clone*``
+port buffers             ``input*`` and ``output*``
+scan buffers             ``scan_en_buffer_*`` and ``scan_out_buffer_*``
+ECO cells                ``eco_cell_*``, in the revision's lane
+combinational logic      a last name part that starts with ``_``, or a ``$``
+                         anywhere in the name
+=======================  =====================================================
+
+Fill, taps and end caps are counted apart and left out, and they must draw
+no power. The clock tree buffers are split into roots behind gates (a
+``clkbuf_0_*`` whose input net a clock gate drives in the DEF), leaves
+(``clkbuf_leaf_*``) and trunk, which holds the rest and the SRAM clock
+buffers. A table of the sinks per buffer follows each level.
+
+The power table holds only the fakeram Liberty's own power for an SRAM
+(2.28 mW). Sign-off adds the ``power.macro_mw`` entry of the master on top,
+so the SRAM row adds the same entry from the level's configuration and is an
+estimate. The block is the top's own cells plus each lane instance at the
+lane's figures.
+
+The check fails when an instance matches no group, when the DEF and the
+power table do not hold the same instances with the same masters (fill and
+taps aside), or when a level's groups and SRAM entries do not add up to
+``power_mw`` of its ``report.json`` within 0.1%. The top counts each lane
+instance at the lane run's ``power_mw`` for this. No table is written on a
+failure. The tables go to ``power_groups.rst`` and ``power_groups.csv`` in
+the results folder. ``POWER_BEFORE_LANE`` and ``POWER_BEFORE_TOP``, each a
+sign-off folder and a final DEF, add the change of every group against
+earlier runs.
+
+The flop table follows each flop's clock pin up through buffers and
+inverters. A flop is gated when a clock gate stands on the way and
+free-running when the way ends at the clock port, and any other cell on the
+way fails the check. Its load rate is the toggle rate of its ``Q`` or ``QN``
+pin in sign-off's activity file over the cycle rate of its clock port (half
+the port's toggle rate). The rate counts changes, so a flop that loads the
+value it already holds counts as holding. Flops are grouped by unit, which
+is the leading ``u_*`` part of the instance name.
+
 Refusals
 --------
 
-=============================  ================================================================
-target                         bad input
-=============================  ================================================================
-``check-flat-refuses``         80 buffers in front of ``u_lane0/pix_valid`` (``bad_netlist.py``)
-``check-port-clocks-refuses``  sessions with 71.5 ps of port-register offset at FF, which the
-                               breakdown must trace to the late lane register
-``check-scan-refuses``         one lane flop's ``SE`` tied low (``bad_netlist.py``)
-``check-four-state-refuses``   ``link_frame_end`` without its reset (``bad_rtl.py``)
-``check-latency-refuses``      two more register stages in front of the lanes (``bad_rtl.py``)
-``check-layout-refuses``       a lane DEF at 2% utilization and 75% SLVT, lanes 15 um apart
-``check-ir-refuses``           a 64x28 configured at 0.9 mW and a top VSS drop of 1.31%,
-                               both of which must be named
-=============================  ================================================================
+==============================  ================================================================
+target                          bad input
+==============================  ================================================================
+``check-flat-refuses``          80 buffers in front of ``u_lane0/pix_valid`` (``bad_netlist.py``)
+``check-port-clocks-refuses``   sessions with 71.5 ps of port-register offset at FF, which the
+                                breakdown must trace to the late lane register
+``check-scan-refuses``          one lane flop's ``SE`` tied low (``bad_netlist.py``)
+``check-four-state-refuses``    ``link_frame_end`` without its reset (``bad_rtl.py``)
+``check-latency-refuses``       two more register stages in front of the lanes (``bad_rtl.py``)
+``check-layout-refuses``        a lane DEF at 2% utilization and 75% SLVT, lanes 15 um apart
+``check-ir-refuses``            a 64x28 configured at 0.9 mW and a top VSS drop of 1.31%,
+                                both of which must be named
+``check-power-groups-refuses``  a small lane and top with an instance of no group, a DEF
+                                instance missing from the power table, a flop clocked through
+                                an AND gate and a top total 1% off sign-off's, each of which
+                                must be named, and no table written
+==============================  ================================================================
 
 The bad inputs and their generators are in ``tests/checks``. Every refusal
 was seen to fail as intended. The refusals that make a faulty copy of a
@@ -260,3 +328,12 @@ mean (lane 3 latest) and the top's port registers 2 to 14 ps before it::
   u_lane3 pins, inside       111   +23.4   27.0  +7.6 u_lane3/u_input.data_q[27]$_DFF_P_ (SDFHx1_ASAP7_75t_R), ...
   between groups, means from -73.0 (top east, clock gates) to +23.4 (u_lane3 pins, inside), 96.4 ps apart
   without the clock gates, 1089 registers within 34.1 ps of their own mean 315.8 ps
+
+The power groups came later and were run on their own, on the sign-off runs
+of both revisions of the 31c06b9 build, and both passed. The base gives
+2.809 mW outside the SRAMs per lane, 3.242 mW for the top's own cells and
+14.477 mW of the block's 117.240 mW. The revision, compared with the base
+through ``POWER_BEFORE_LANE`` and ``POWER_BEFORE_TOP``, gives 14.467 mW of
+117.231 mW, with 18 ECO cells per lane. ``make check-power-groups-refuses``
+failed as intended. The release 1.0 tables are kept in
+``runs/power_groups_1_0.rst``.

@@ -57,8 +57,9 @@ check_result = grep -h '^$(1) \(PASS\|FAIL\)' $(2) || echo "$(1) FAIL: no result
   [ $$status -eq 0 ] && ! grep -q '^$(1) FAIL' $(2) && grep -q '^$(1) PASS' $(2)
 
 .PHONY: checks checks-refuse check-flat check-port-clocks check-scan check-four-state check-latency \
-  check-layout check-ir check-flat-sessions
-checks: check-flat check-port-clocks check-scan check-four-state check-latency check-layout check-ir
+  check-layout check-ir check-power-groups check-flat-sessions
+checks: check-flat check-port-clocks check-scan check-four-state check-latency check-layout check-ir \
+  check-power-groups
 
 # FLAT TIMING
 # flat_session CORNER MODE TOP_NETLIST FOLDER
@@ -134,12 +135,24 @@ check-ir:
 	python3 scripts/checks/ir_split.py --lane-config $(CHECK_LANE_CONFIG) --top-config $(CHECK_TOP_CONFIG) \
 	  --lane-run $(SIGNOFF_LANE) --top-run $(SIGNOFF_TOP)
 
+# POWER BY GROUP
+# The lane abstract gives the directions of the lane pins on the top's clock
+# nets. POWER_BEFORE_LANE and POWER_BEFORE_TOP, each a sign-off folder and a
+# final DEF, add the change against earlier runs.
+check-power-groups:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/power_groups.py $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE_LEF)) \
+	  --lane $(SIGNOFF_LANE) $(CHECK_LANE_DEF) --top $(SIGNOFF_TOP) $(CHECK_TOP_DEF) \
+	  --lane-config $(CHECK_LANE_CONFIG) --top-config $(CHECK_TOP_CONFIG) --flops \
+	  $(if $(POWER_BEFORE_LANE),--before-lane $(POWER_BEFORE_LANE) --before-top $(POWER_BEFORE_TOP)) \
+	  --rst $(CHECK_DIR)/power_groups.rst --csv $(CHECK_DIR)/power_groups.csv
+
 # REFUSALS
 # Each check must fail on a known bad input.
 .PHONY: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
-  check-latency-refuses check-layout-refuses check-ir-refuses
+  check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
 checks-refuse: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
-  check-latency-refuses check-layout-refuses check-ir-refuses
+  check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
 
 BAD_DIR := $(CHECK_DIR)/bad
 
@@ -190,3 +203,19 @@ check-ir-refuses:
 	cat $(BAD_DIR)/ir_split.txt
 	grep -q '^IR SPLIT FAIL: .*lane fakeram7_64x28 configured at 0.90 mW, below 1.0 mW' $(BAD_DIR)/ir_split.txt
 	grep -q '^IR SPLIT FAIL: .*top VSS drop 1.31% over its 1%' $(BAD_DIR)/ir_split.txt
+
+POWER_BAD := tests/checks/power_groups
+
+check-power-groups-refuses:
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/power_groups.py $(addprefix --lef ,$(CHECK_LEFS) tests/checks/layout/lane_outline.lef) \
+	  --lane $(POWER_BAD)/lane $(POWER_BAD)/lane.def --top $(POWER_BAD)/top $(POWER_BAD)/top.def \
+	  --lane-config $(POWER_BAD)/lane.toml --top-config $(POWER_BAD)/top.toml --flops \
+	  --rst $(BAD_DIR)/power_groups.rst --csv $(BAD_DIR)/power_groups.csv >$(BAD_DIR)/power_groups.txt
+	cat $(BAD_DIR)/power_groups.txt
+	grep -q '^POWER GROUPS FAIL: lane: 1 instances match no group, first spare_cell_7' $(BAD_DIR)/power_groups.txt
+	grep -q '^POWER GROUPS FAIL: lane: 1 instances are in the DEF but not the power table, first rebuffer3' \
+	  $(BAD_DIR)/power_groups.txt
+	grep -qF 'passes _100_ (AND2x2_ASAP7_75t_R), neither a buffer nor a gate' $(BAD_DIR)/power_groups.txt
+	grep -q '^POWER GROUPS FAIL: top: groups add up to 9.712 mW and sign-off gives 9.810 mW' $(BAD_DIR)/power_groups.txt
+	! test -e $(BAD_DIR)/power_groups.rst
