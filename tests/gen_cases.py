@@ -232,6 +232,112 @@ def context_uses(rows):
     return uses
 
 
+def pixel_template(rows, y, x):
+    def bit(row, column):
+        if row < 0 or not 0 <= column < STRIPE_WIDTH:
+            return 0
+        return rows[row][column] >> 3
+
+    if REVISION == 'base':
+        t4 = bit(y, x - 2)
+    else:
+        t4 = bit(y - 1, x + 2)
+    return ((bit(y, x - 1) << 5) | (t4 << 4) | (bit(y - 1, x - 1) << 3) | (bit(y - 1, x) << 2)
+            | (bit(y - 1, x + 1) << 1) | bit(y - 2, x))
+
+
+def word_decisions(rows, y, word):
+    # (pixel, context, bit) of one word, as binarize_stripe gives them
+    first = WORD_PIXELS * word
+    row = rows[y]
+    above = rows[y - 1] if y else blank_row()
+    left = row[first - 1] if first else 0
+    run_context = pixel_template(rows, y, first)
+    if row[first:first + WORD_PIXELS].count(left) == WORD_PIXELS:
+        return [(first, run_context, 1)]
+    decisions = [(first, run_context, 0)]
+    for x in range(first, first + WORD_PIXELS):
+        expected = predict(row[x - 1] if x else 0, above[x], above[x - 1] if x else 0)
+        decisions += [(x, context, bit) for context, bit in
+                      template_pixel_decisions(pixel_template(rows, y, x), row[x], expected)]
+    return decisions
+
+
+def cleared_contexts(table):
+    return [context for context, state in enumerate(table) if state == (0, 0)]
+
+
+def cleared_alike(index, mps):
+    # States 6 and 14 share Qe with state 0, so with MPS 0 they code a
+    # decision as the cleared state does.
+    return [context for context in range(256)
+            if not mps[context] and blic_model.QE_TABLE[index[context]][0] == 0x5601]
+
+
+def steer_sweep(rows, y, words, shifts, lane_states):
+    # An MPS at state 0 leaves the state as it is while A minus Qe stays at
+    # 0x8000 or above, so a context that the sweep uses only that way ends
+    # it cleared. Pixel 4 of each word, and where that is not enough the low
+    # bits of pixel 7, are picked so that in every lane the contexts of the
+    # word and of the next word up to its pixel 4 leave the cleared state
+    # and those alike. The template bits of the sweep keep their values.
+    coders = []
+    for shift, states in zip(shifts, lane_states):
+        coder = IntervalCoder([index for index, _ in states], [mps for _, mps in states])
+        for decision in binarize_stripe(shift_words(rows, shift)):
+            if decision.y < y:
+                coder.encode(decision.ctx, decision.bit)
+        for _ in range(shift):
+            coder.encode(0, 1)
+        for word in range(words[0]):
+            for _, context, bit in word_decisions(rows, y, word):
+                coder.encode(context, bit)
+        coders.append(coder)
+
+    def score(word):
+        following = word_decisions(rows, y, word + 1)
+        fourth = WORD_PIXELS * (word + 1) + 4
+        end = next((number + 1 for number, (x, _, _) in enumerate(following) if x == fourth),
+                   len(following))
+        decisions = word_decisions(rows, y, word) + following[:end]
+        used = {context for _, context, _ in decisions}
+        lost = 0
+        cleared = 0
+        for coder in coders:
+            trial = coder.copy()
+            for _, context, bit in decisions:
+                trial.encode(context, bit)
+            alike = cleared_alike(trial.index, trial.mps)
+            lost += len(used.intersection(alike))
+            cleared += len(alike)
+        return lost, cleared
+
+    row = rows[y]
+    for word in words:
+        x = WORD_PIXELS * word + 4
+        expected = predict(row[x - 1], rows[y - 1][x], rows[y - 1][x - 1])
+        values = [value for value in range(16) if value not in (expected, row[x - 5])]
+        if row[x] in values:
+            values.remove(row[x])
+            values.insert(0, row[x])
+        last = row[x + 3]
+        best = None
+        for lows in ([last & 7], range(8)):
+            for value in values:
+                for low in lows:
+                    row[x] = value
+                    row[x + 3] = (last & 8) | low
+                    result = score(word)
+                    if best is None or result < best[0]:
+                        best = (result, value, row[x + 3])
+            if not best[0][0]:
+                break
+        _, row[x], row[x + 3] = best
+        for coder in coders:
+            for _, context, bit in word_decisions(rows, y, word):
+                coder.encode(context, bit)
+
+
 # CASE
 
 class Case:
@@ -1298,7 +1404,23 @@ def contexts():
             rows = sweep_rows(rng, (3,), 1)
         else:
             rows = sweep_rows(rng, (2, 3), 2)
+
+        # The keep sweep must leave no context cleared, or a fresh flag that
+        # the store fails to set reads back the cleared state. The base's
+        # cases keep the unsteered sweep, on which its mutant draws were made.
+        if keep is False and REVISION == 'eco':
+            states = [lane.stored if lane.stored_valid else blic_model.cleared_states()
+                      for lane in case.model.lanes]
+            steer_sweep(rows, 3, range(1, 65), shifts, states)
         start, end = case.stripe([shift_words(rows, words) for words in shifts])
+        if keep is False:
+            tables = [lane.table for lane in case.model.lanes]
+            cleared = [len(cleared_contexts(table)) for table in tables]
+            alike = [len(cleared_alike(*zip(*table))) for table in tables]
+            case.summary = ('contexts of each lane left by the keep sweep in the cleared state: %s, '
+                            'with its Qe and MPS: %s' % (cleared, alike))
+            if REVISION == 'eco' and any(cleared):
+                raise ValueError('contexts: the keep sweep leaves %r contexts cleared' % cleared)
         case.release(end)
         case.wait_beat(start + 1, 40000)
         if keep is not None:
