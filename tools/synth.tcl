@@ -51,11 +51,15 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # CLOCK GATES
-# Instantiated gates stay. Banks of 16 bits or more with a shared enable get
-# the same ICG cell, with its test enable tied low. The scan step must move
-# every ICG test enable onto scan_en, or the banks behind these gates will
-# not shift.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+# Instantiated gates stay. Banks with a shared enable get the same ICG cell,
+# with its test enable tied low. The scan step must move every ICG test
+# enable onto scan_en, or the banks behind these gates will not shift. At
+# the top a gate pays from four bits on, because a free-running flop there
+# costs about twice a gate's own power. The lane keeps the banks of 16 bits
+# that its routed base was built with.
+set gate_bits(blic_lane) 16
+set gate_bits(blic) 4
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits($design)
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/$design.sdc
