@@ -190,8 +190,12 @@ module blic_framer (
     end
   end
 
+  // The CRC and the FIFO read the word only behind item_valid, so it loads
+  // only for a header or a read word. A trailer keeps the last word.
   always_ff @(posedge clk) begin
-    item_data <= emit_header ? header : read_word;
+    if (emit_header || any_read) begin
+      item_data <= emit_header ? header : read_word;
+    end
   end
 
   always_ff @(posedge clk) begin

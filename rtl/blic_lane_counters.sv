@@ -28,8 +28,14 @@ module blic_lane_counters (
   logic [15:0] write_bytes_q;
   logic        frame_sent_q;
 
+  // Byte counts are read only with their write strobe, so each lane's
+  // field loads only on a write, which lets synthesis gate its clock.
   always_ff @(posedge clk) begin
-    write_bytes_q <= write_bytes;
+    for (int k = 0; k < 4; k++) begin
+      if (write_valid[k]) begin
+        write_bytes_q[4*k +: 4] <= write_bytes[4*k +: 4];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -51,10 +57,12 @@ module blic_lane_counters (
   // COUNTERS
   logic [31:0] count      [16];           // lane k at 4k: decisions, coding, starved, bytes
   logic [31:0] count_next [16];
+  logic [15:0] count_step;
   logic [31:0] frames;
   logic [31:0] frames_next;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
+    assign count_step[4*k +: 4] = {write_valid_q[k], starved_q[k], coding_q[k], decision_q[k]};
     assign count_next[4*k]     = count[4*k] + 32'(decision_q[k]);
     assign count_next[4*k + 1] = count[4*k + 1] + 32'(coding_q[k]);
     assign count_next[4*k + 2] = count[4*k + 2] + 32'(starved_q[k]);
@@ -70,10 +78,15 @@ module blic_lane_counters (
       end
       frames <= '0;
     end else begin
+      // A counter loads only when it steps, so that its clock can be gated.
       for (int i = 0; i < 16; i++) begin
-        count[i] <= count_next[i];
+        if (count_step[i]) begin
+          count[i] <= count_next[i];
+        end
       end
-      frames <= frames_next;
+      if (frame_sent_q) begin
+        frames <= frames_next;
+      end
     end
   end
 
