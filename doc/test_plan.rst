@@ -230,6 +230,9 @@ Runs
        the clear stripe in rows 2 and 3 (words 1 to 128), so that there
        every context is used twice.
        The generator finds each template bit's pixel by probing the model.
+       In the revision's case it also picks the keep stripe's pixel 4 of
+       each word, and where needed the low bits of pixel 7, so that no
+       context of any lane is left in its cleared state (see ECO revision).
        Once every lane has sent those segments, a blank stripe follows, and a
        core reset 24 cycles after its last beat falls inside the store. The
        first sequence runs again after the reset.
@@ -853,10 +856,11 @@ The revision's configurations draw their mutants from the patched RTL, so
 their draws differ from the base's. In the release-bar runs of ``blic_eco``
 at commits ac2592a and 31c06b9 the top's default draw caught 27 of 30 and
 16 of 20, one mutant over its bar. The revision's lane catches 26 of 30 and
-20 of 20 at 31c06b9, with the same survivors as the base lane. Its survivors are the base top's 8 and 12 and its
-control 96, 100, 106 and 109 (same mutants, same status as above), and
-survivor 1, ``fresh_set_late[31]`` stuck at 0 for context 125 of lane 2,
-which the base bench catches in ``contexts``.
+20 of 20 at 31c06b9, with the same survivors as the base lane. The top's
+survivors were the base top's 8 and 12 and its control 96, 100, 106 and 109
+(same mutants, same status as above), and survivor 1, ``fresh_set_late[31]``
+stuck at 0 for context 125 of lane 2, which the base bench catches in
+``contexts``.
 
 Survivor 1 is reachable. It shows when a cleared stripe starts while the
 store of a keep stripe still runs and a context of a word not yet stored is
@@ -864,13 +868,85 @@ read after the store passes it, because the context then keeps its old
 state instead of the cleared one. A probe of both revisions' RTL in
 ``contexts`` found the store passing word 31 with context 125's fresh flag
 low in both, at clk cycle 7,695 (base) and 7,599 (revision). The base then
-reads the stale state 0x01, while the revision's context 125 holds 0x00,
-which equals the cleared state, so the mutant changes nothing there. In the
-model, the keep sweep leaves 10 to 16 contexts of every lane in their
-cleared state in either revision (13 in the revision's lane 2, context 125
-among them), and even a two-row sweep leaves two to five. A sweep that
-leaves no context in its cleared state would catch this mutant for every
-context. It has not been written.
+reads the stale state 0x01, while the revision's context 125 held 0x00,
+which equals the cleared state, so the mutant changed nothing there. In the
+model the unsteered keep sweep leaves 10 to 16 contexts of every lane in
+their cleared state in either revision (13 in the revision's lane 2,
+context 125 among them).
+
+Since commit ebda17e the generator steers that sweep in the revision's
+case. An MPS at state 0 leaves the state unchanged while A minus Qe stays at
+0x8000 or above, so a context that the sweep codes only that way ends it
+cleared. For each word of the template row the generator tries every value
+of pixel 4 that still misses its prediction and keeps the word from being a
+run, and where none is enough also the low bits of pixel 7, on a copy of
+each lane's interval register and context states. It keeps the value that
+leaves the fewest contexts of the word, and of the next word up to its
+pixel 4, in state 0, 6 or 14 with MPS 0, since these share the cleared
+state's Qe. Template bits keep their values, so every context is still
+used. The generator stops with an error
+if the model leaves any context of any lane cleared, which it did with the
+steering taken out (``the keep sweep leaves [13, 15, 13, 15] contexts
+cleared``). The base's case keeps the unsteered sweep, so the base draws
+above still stand.
+
+Contexts of each revision lane at the end of the keep sweep, in the model,
+before and after the steering:
+
+======  =================  ==============================
+lane    cleared            state 0, 6 or 14 with MPS 0
+======  =================  ==============================
+0       13, 0              29, 2
+1       15, 0              31, 3
+2       13, 0              30, 5
+3       15, 0              32, 3
+======  =================  ==============================
+
+To see the effect on the RTL we built the top bench with a scratch copy of
+the revision's RTL, in which two plusargs select one lane and one context
+whose late fresh set is held off, and ran ``contexts`` once for every
+context of every lane. With the cases before ebda17e, 946 of the 1,024
+runs failed. The 78 that passed are the 56 cleared contexts, context 167
+of every lane and 18 contexts that the cleared stripe reads while the
+store still runs. Context 167 ends the sweep in state 6 with MPS 0, and the
+cleared stripe codes it with three MPS decisions without renormalization
+and an LPS with exchange, which leave A and C the same from state 0 and
+state 6. With the cases at ebda17e, 1,006 runs fail, among them lane 2,
+context 125 (``lane 2 stripe 6 byte 296: payload 0xe054d06aaa2e9756,
+expected 0x46cdcf6aaa2e9756``). The 18 that pass are contexts 0, 64, 96,
+128, 160, 192 and 224, each in some of the lanes. The store takes their
+word when the cleared stripe first reads them, and the write-back of that
+decision clears the fresh flag one cycle later whether or not the late set
+acted, so these mutants are equal in this run by inspection. The probe was
+a scratch build and is not committed.
+
+We ran the revision top's draws at ebda17e, one at a time on four cores,
+from a clean export of the commit (``build/mut/eco_top_default`` and
+``build/mut/eco_top_seed2``, 11 and 9 minutes). The seed 2 draw of the
+revision top had not been run before.
+
+===============  =======================  =======================
+draw             all (bar 26 of 30)       control (bar 14 of 20)
+===============  =======================  =======================
+default          28 (27 at 31c06b9)       16 (16 at 31c06b9)
+seed 2           29                       18
+===============  =======================  =======================
+
+``contexts`` catches default survivor 1, so it is no longer open. The
+default draw's survivors are 8 and 12 and control 96, 100, 106 and 109,
+the base top's mutants with the status given above. The seed 2 draw's
+survivors are 13, which is the base's seed 2, 12 (``seq_bit`` loaded
+without ``issue`` in lane 3), and control 102 and 105, the base's seed 2,
+102 and 105, again with the status given above. Its mutants 24 and 26 were
+set aside by rule and control 90 and 97 (``issue`` stuck at 1 in the row
+store's output registers of lanes 2 and 0) were proved equal, and all four
+were redrawn.
+
+The revision's bench, design and coverage checks pass at ebda17e
+(``--only lock,design,bench,coverage``, ``build/mut/eco_top_bench``). All
+twelve runs pass, ``contexts`` in 1.57 s of CPU and all twelve in 13.0 s,
+with 1,099 of 1,101 lines and 526 of 528 branches covered. The two left
+are the coder table's entries for state 46.
 
 Not covered here
 ----------------
@@ -930,6 +1006,15 @@ Line and branch coverage is unchanged by the shorter sweep: 1,100 of 1,102
 lines and 526 of 528 branches before and after. The two lines left are the
 coder table's entries for state 46 and its default, which no decision
 reaches.
+
+At commit ebda17e the revision's ``contexts`` grew from 24,667 to 24,707
+clk cycles with the steered sweep. In the revision top's mutant check with
+no mutant on it took 3.64 s of CPU, and 3.56 s in the second run
+(``build/mut/eco_top_default``), against 3.30 and 2.84 s in the release-bar
+run at 31c06b9 (``build/signoff/blic_eco``) on a machine loaded
+differently. The twelve runs took 28.6 s together, against 26.1 s. The
+longest is ``byteout`` at 4.08 and 4.20 s (4.05 and 3.90 s before), which
+the change does not touch and which is close to the 4.3-second guide.
 
 At commit 63f4c1a the top's bench and coverage checks pass again with the
 same coverage (``build/mut2/cov``), and the lane's bench check, built with
