@@ -9,5 +9,6 @@ PNR = taskset -c $(CPUS) $(PNR_BIN) -threads $(THREADS) -no_splash -exit
 # list, and a hook added for one stage must not redo the others.
 PNR_HOOKS := tools/hooks
 PNR_COMMON_HOOKS := $(PNR_HOOKS)/repair_limits.tcl
+PNR_CTS_HOOKS := $(PNR_HOOKS)/clock_tree.tcl
 PNR_HOOK_FILES := $(PNR_HOOKS)/detail_route.tcl $(PNR_HOOKS)/eco.tcl
 ECO_LANE_HOOK_FILES := $(PNR_HOOKS)/detail_route.tcl
