@@ -15,7 +15,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach sram,fakeram7_256x32 fakeram7_64x28 fakeram_256x64,$(PLATFORM_LEF)/$(sram).lef)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_COMMON_HOOKS)
 
 LANE := build/blic_lane/place
 LANE_ROUTE := build/blic_lane/route
@@ -55,26 +55,27 @@ run_stage = cd $(CURDIR) && mkdir -p $(dir $<)logs && \
   { tail -30 $(dir $<)logs/$(3).out; exit 1; }
 
 # LANE
-LANE_VARS = NETLIST=build/blic_lane/synth/blic_lane.v SDC=constraints/blic_lane.sdc
+LANE_SDC := constraints/blic_lane.sdc
+LANE_VARS = NETLIST=build/blic_lane/synth/blic_lane.v SDC=$(LANE_SDC)
 
 $(LANE)/1_floorplan.sum: $(FLOW_COMMON) flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/check_macros.tcl \
   build/blic_lane/synth/blic_lane.v constraints/blic_lane.sdc
 $(LANE)/1_floorplan.odb: $(LANE)/1_floorplan.sum
 	$(call run_stage,blic_lane,lane/floorplan,1_floorplan,$(LANE_VARS))
 
-$(LANE)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(LANE)/1_floorplan.odb
+$(LANE)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(LANE)/1_floorplan.odb $(LANE_SDC)
 $(LANE)/2_scan.odb: $(LANE)/2_scan.sum
 	$(call run_stage,blic_lane,scan_swap,2_scan,$(LANE_VARS))
 
-$(LANE)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(LANE)/2_scan.odb
+$(LANE)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(LANE)/2_scan.odb $(LANE_SDC)
 $(LANE)/3_gpl.odb $(LANE)/3_gpl.def $(LANE)/3_gpl.v $(LANE)/reports/summary_gpl.txt &: $(LANE)/3_gpl.sum
 	$(call run_stage,blic_lane,global_place,3_gpl,$(LANE_VARS))
 
-$(LANE)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(LANE)/3_gpl.odb
+$(LANE)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(LANE)/3_gpl.odb $(LANE_SDC)
 $(LANE)/4_place.odb $(LANE)/blic_lane.def $(LANE)/blic_lane.v &: $(LANE)/4_place.sum
 	$(call run_stage,blic_lane,place,4_place,$(LANE_VARS))
 
-$(LANE)/report.sum: $(FLOW_COMMON) flow/report.tcl $(LANE)/4_place.odb
+$(LANE)/report.sum: $(FLOW_COMMON) flow/report.tcl $(LANE)/4_place.odb $(LANE_SDC)
 $(LANE)/reports/summary.txt: $(LANE)/report.sum
 	$(call run_stage,blic_lane,report,report,$(LANE_VARS))
 
@@ -83,33 +84,33 @@ lane-place: $(LANE)/reports/summary.txt
 	cat $<
 
 # ROUTE STAGES
-# route_stages DESIGN PLACE ROUTE FINAL VARIABLES [TREE_INPUTS]: clock tree,
+# route_stages DESIGN PLACE ROUTE FINAL VARIABLES SDC [TREE_INPUTS]: clock tree,
 # global and detailed routing, the ECO on the routed database, then fill and
 # the final database, DEF, netlist and SPEF. The top's tree is balanced to the
 # lane views, so they are inputs of its tree stage.
 define route_stages
-$(3)/5_cts.sum: $$(FLOW_COMMON) flow/cts.tcl $(2)/4_place.odb $(6)
+$(3)/5_cts.sum: $$(FLOW_COMMON) flow/cts.tcl $$(PNR_CTS_HOOKS) $(2)/4_place.odb $(6) $(7)
 $(3)/5_cts.odb: $(3)/5_cts.sum
 	$$(call run_stage,$(1),cts,5_cts,$(5) SOURCE_DB=$(2)/4_place.odb)
 
-$(3)/6_grt.sum: $$(FLOW_COMMON) flow/global_route.tcl $(3)/5_cts.odb
+$(3)/6_grt.sum: $$(FLOW_COMMON) flow/global_route.tcl $(3)/5_cts.odb $(6)
 $(3)/6_grt.odb: $(3)/6_grt.sum
 	$$(call run_stage,$(1),global_route,6_grt,$(5))
 
-$(3)/7_route.sum: $$(FLOW_COMMON) flow/detail_route.tcl $$(PNR_HOOK_FILES) $(3)/6_grt.odb
+$(3)/7_route.sum: $$(FLOW_COMMON) flow/detail_route.tcl $$(PNR_HOOK_FILES) $(3)/6_grt.odb $(6)
 $(3)/7_route.odb: $(3)/7_route.sum
 	$$(call run_stage,$(1),detail_route,7_route,$(5))
 
-$(3)/8_eco.sum: $$(FLOW_COMMON) flow/eco.tcl $$(PNR_HOOK_FILES) $(3)/7_route.odb
+$(3)/8_eco.sum: $$(FLOW_COMMON) flow/eco.tcl $$(PNR_HOOK_FILES) $(3)/7_route.odb $(6)
 $(3)/8_eco.odb: $(3)/8_eco.sum
 	$$(call run_stage,$(1),eco,8_eco,$(5))
 
-$(4)/final.sum: $$(FLOW_COMMON) flow/finish.tcl $(3)/8_eco.odb
+$(4)/final.sum: $$(FLOW_COMMON) flow/finish.tcl $(3)/8_eco.odb $(6)
 $(4)/$(1).odb $(4)/$(1).def $(4)/$(1).v $(4)/$(1).spef &: $(4)/final.sum
 	$$(call run_stage,$(1),finish,final,$(5) SOURCE_DB=$(3)/8_eco.odb)
 endef
 
-$(eval $(call route_stages,blic_lane,$(LANE),$(LANE_ROUTE),$(LANE_FINAL),$(LANE_VARS)))
+$(eval $(call route_stages,blic_lane,$(LANE),$(LANE_ROUTE),$(LANE_FINAL),$(LANE_VARS),$(LANE_SDC)))
 
 lane-cts: $(LANE_ROUTE)/5_cts.odb
 	cat $(LANE_ROUTE)/reports/summary_cts.txt
@@ -140,7 +141,8 @@ LANE_VIEWS := $(LANE_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$(LANE_AB
 lane-views lane-abstract: $(LANE_VIEWS)
 
 # TOP
-TOP_VARS = NETLIST=build/blic/synth/blic.v SDC=constraints/blic.sdc \
+TOP_SDC := constraints/blic.sdc
+TOP_VARS = NETLIST=build/blic/synth/blic.v SDC=$(TOP_SDC) \
   BLOCK_LEFS=$(LANE_ABSTRACT)/blic_lane.lef BLOCK_LIBS=$(LANE_ABSTRACT)/blic_lane_{corner}.lib
 
 $(TOP)/1_floorplan.sum: $(FLOW_COMMON) flow/top/floorplan.tcl flow/top/pdn.tcl flow/check_macros.tcl \
@@ -148,26 +150,26 @@ $(TOP)/1_floorplan.sum: $(FLOW_COMMON) flow/top/floorplan.tcl flow/top/pdn.tcl f
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sum
 	$(call run_stage,blic,top/floorplan,1_floorplan,$(TOP_VARS))
 
-$(TOP)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(TOP)/1_floorplan.odb
+$(TOP)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(TOP)/1_floorplan.odb $(TOP_SDC)
 $(TOP)/2_scan.odb: $(TOP)/2_scan.sum
 	$(call run_stage,blic,scan_swap,2_scan,$(TOP_VARS))
 
-$(TOP)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(TOP)/2_scan.odb
+$(TOP)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(TOP)/2_scan.odb $(TOP_SDC)
 $(TOP)/3_gpl.odb $(TOP)/3_gpl.def &: $(TOP)/3_gpl.sum
 	$(call run_stage,blic,global_place,3_gpl,$(TOP_VARS))
 
-$(TOP)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(TOP)/3_gpl.odb
+$(TOP)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(TOP)/3_gpl.odb $(TOP_SDC)
 $(TOP)/4_place.odb $(TOP)/blic.def $(TOP)/blic.v &: $(TOP)/4_place.sum
 	$(call run_stage,blic,place,4_place,$(TOP_VARS))
 
-$(TOP)/report.sum: $(FLOW_COMMON) flow/report.tcl $(TOP)/4_place.odb
+$(TOP)/report.sum: $(FLOW_COMMON) flow/report.tcl $(TOP)/4_place.odb $(TOP_SDC)
 $(TOP)/reports/summary.txt: $(TOP)/report.sum
 	$(call run_stage,blic,report,report,$(TOP_VARS))
 
 top-place: $(TOP)/reports/summary.txt
 	cat $<
 
-$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS),$(LANE_VIEWS)))
+$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS),$(TOP_SDC),$(LANE_VIEWS)))
 
 top-cts: $(TOP_ROUTE)/5_cts.odb
 	cat $(TOP_ROUTE)/reports/summary_cts.txt

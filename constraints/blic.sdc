@@ -49,7 +49,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # The stitch gives each clock its own chains in the order of the clock names,
 # so chain 16 holds the top's apb_pclk flops and its ports are timed on
 # apb_pclk. Chains 0 to 15 are the lanes' and 17 to 19 the top's clk chains.
-set core_scan_in [get_ports scan_en]
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain == 16} continue
@@ -60,6 +60,14 @@ set_input_delay {*}$core -max 625 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 625 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# scan_en changes only between shift and capture, with the clocks stopped or
+# at the shift period, and sign-off holds it constant in both modes. Here it
+# stays free, so that the gated registers are timed and the chains get hold
+# repair, and it may take the whole core period to reach every register.
+# The functional mode gives it the budget of the other ports again.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 set_input_delay {*}$apb -max 625 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]

@@ -5,3 +5,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # CLOCKS, DERATES, PORTS AND CROSSINGS
 source [file join [file dirname [info script]] blic.sdc]
+
+# SCAN ENABLE BUDGET
+# The shared constraints let scan_en take the whole period in the flow. It is
+# held at 0 here, and keeps the functional budget of the other ports.
+set_input_delay {*}$core -max 625 [get_ports scan_en]

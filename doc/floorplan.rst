@@ -94,8 +94,9 @@ Clocking
 --------
 
 ``clk`` reaches every lane through its south-edge pin and the top's tree.
-The lane's tree drives about 3,900 flops, 330 ICG cells and five SRAM clock
-pins. ``apb_pclk`` drives only the APB registers, its half of ``blic_cdc`` and
+The lane's tree drives about 1,000 free-running flops, 330 ICG cells and
+five SRAM clock pins, and the ICG cells drive the other 2,860 flops
+directly, with no buffer behind them. ``apb_pclk`` drives only the APB registers, its half of ``blic_cdc`` and
 its reset synchronizer at the south centre. Port registers at the west, east
 and south edges, and the lanes' pin registers with the top's registers on
 the other side of each lane pin, must see the clock within 5% of the period
@@ -107,7 +108,17 @@ so that their middle is the mean arrival of the lane's pin registers (about
 197 ps at SS after the lane's clock pin), not of all its registers, and
 the pin registers meet the top's own.
 
-Eight framer clock gates take ``link_ready`` into their enables, so they
-count as port registers, and the tree puts each a gate and a buffer (about
-65 ps at SS) ahead of the 16 registers it drives. Those registers are built
-32 ps late, which puts the gates and them on either side of the mean.
+A clock gate drives its registers directly wherever one of the ICG sizes
+can carry their pins and wire within 50 ps at SS. The gate is then sized
+for that load, so it runs ahead of its registers by its own delay only.
+Both levels' trees aim at 60 ps at SS, which is about 45 ps at TT against
+sign-off's 60 ps. Gates whose registers spread too far keep a small tree
+behind them.
+
+The framer's clock gates take ``link_ready`` into their enables, so they
+count as port registers. As leaves of the tree they run about 40 ps ahead
+of the registers they drive, and the two lie on either side of the mean
+with no latency asked of the tree. In release 1.0 each such gate had a
+buffer behind it, and its registers were asked for 32 ps of latency, which
+the tree builder met by building the whole tree about 26 ps later
+(``runs/recovery_1_1.rst``).

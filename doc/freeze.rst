@@ -13,6 +13,19 @@ failing test, and its lane port traces must match the frozen RTL cycle for
 cycle on the sustained workload (``make traces``, which compares every lane
 port at every clock edge of the ``workload`` run with commit ``e123fee``).
 
+Release 1.1
+-----------
+
+Release 1.1 changes three registers of the top, with the power tables of
+release 1.0 as the reason (``runs/power_groups_1_0.rst``): the event
+counters of ``blic_lane_counters`` load only when they step and their byte
+counts only with a write, and the framer's item word loads only for a
+header or a read word. Each register held its value in over 97% of cycles
+on a free-running clock, and now sits behind a clock gate that synthesis
+infers. No lane file changed. The lane port traces still match ``e123fee``
+on every edge of the workload in both revisions (``make traces``), and
+sign-off proves the top's netlist equal to the changed RTL.
+
 Outline
 -------
 

@@ -103,6 +103,10 @@ proc open_stage {db {corners {}}} {
   read_constraints
   set_routing_layers -signal $min_layer-$level(max_layer) -clock M4-$level(max_layer)
   set_dont_use $dont_use_cells
+  set hook [hook_file repair_limits]
+  if {$hook ne ""} {
+    source $hook
+  }
 }
 
 # PORT HOLD MARGIN

@@ -22,45 +22,65 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins held off the tree: [llength $sram_pins]"
 
-# PORT CLOCK GATES
-# A clock gate whose enable comes from a port or a lane pin is timed as a
-# port register, and the tree balances only its registers, so the gate sees
-# the clock a gate and a buffer (about 65 ps at SS) ahead of them. Its
-# registers are built half that late instead, so that the gate and they
-# straddle the mean arrival.
-set port_sources {}
-foreach port [get_ports -filter direction==input] {
-  if {![regexp {^(clk|apb_pclk|rst_n|apb_presetn|scan_.*)$} [get_full_name $port]]} {
-    lappend port_sources $port
+# LEAF CLOCK GATES
+# A gate drives its registers directly where a size of it can carry their
+# load within the slew aim. It then runs ahead of its registers only by its
+# own delay, so a gate whose enable comes from a port and its registers
+# straddle the mean arrival with no latency asked for. The load is the
+# registers' clock pins and a wire as long as the pins' span.
+proc gated_load {net} {
+  global clock_gate_wire_cap
+  set xs {}
+  set ys {}
+  set pins 0.0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set lib_pin [get_lib_pins -quiet [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+      set pins [expr {$pins + [get_property [lindex $lib_pin 0] capacitance]}]
+    }
   }
+  set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [expr {$pins + $clock_gate_wire_cap * $span}]
 }
-foreach lane_pin [get_pins -quiet u_lane*/*] {
-  if {[get_property $lane_pin direction] eq "output"} {
-    lappend port_sources $lane_pin
-  }
-}
-set port_gates {}
-foreach pin [get_fanout -from $port_sources -endpoints_only] {
-  set inst [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $inst ref_name]]} {
-    lappend port_gates [get_full_name $inst]
-  }
-}
-set port_gates [lsort -unique $port_gates]
-puts "Clock gates with port enables: [llength $port_gates]"
 
-set gated_clocks {}
-foreach name $port_gates {
-  set gated_net [get_nets -of_objects [get_pins $name/GCLK]]
-  lappend gated_clocks {*}[get_pins -of_objects $gated_net -filter direction==input]
+set leaf_gates {}
+foreach inst [insts_of ICG*] {
+  set name [$inst getName]
+  set load [gated_load [[$inst findITerm GCLK] getNet]]
+  set chosen {}
+  foreach {limit master} $clock_gate_sizes {
+    if {$load <= $limit} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  lappend leaf_gates $name
 }
-if {[llength $gated_clocks] > 0} {
-  set_clock_latency $port_gate_lag $gated_clocks
+puts "Clock gates driving their registers directly: [llength $leaf_gates]"
+if {[llength $leaf_gates] > 0} {
+  detailed_placement
+}
+set leaf_cells [get_cells -quiet $leaf_gates]
+if {[llength $leaf_cells] != [llength $leaf_gates]} {
+  error "found [llength $leaf_cells] of [llength $leaf_gates] leaf clock gates"
 }
 
 # TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -latency_as_skew
+# The tree builder's own options (leaf gates, slew aim, port lag built as
+# skew) are set in its hook.
+set hook [hook_file clock_tree]
+if {$hook eq ""} {
+  error "the clock tree stage has no hook"
+}
+source $hook
 
 # SRAMS ON REGISTER LEAVES
 # A leaf qualifies when it drives flops and its buffers lead back to the
@@ -77,7 +97,7 @@ proc drives_registers {net} {
 }
 
 proc free_running {net} {
-  global clock_buffers clock_root_buffer
+  global clock_buffers clock_root_buffers
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -89,7 +109,7 @@ proc free_running {net} {
       return 0
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+    if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffers]} {
       return 0
     }
     set net [[$inst findITerm A] getNet]
@@ -154,7 +174,7 @@ report_clock_skew -digits 1 > $reports/cts_skew_before_repair.rpt
 
 # REPAIR AT BOTH CORNERS
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $level(setup_margin)
 set port_clocks [widen_port_hold]
 repair_timing -hold -hold_margin $tree_hold_margin
 restore_port_hold $port_clocks

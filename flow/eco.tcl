@@ -47,7 +47,7 @@ if {$before < 0} {
   } else {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $level(setup_margin)
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

@@ -24,7 +24,7 @@ report_clock_timing grt_first $repair_corners
 # extracted routes then held by 50 ps and more.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $level(setup_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

@@ -96,24 +96,36 @@ set port_buffer BUFx2_ASAP7_75t_R
 set repair_corners {SS FF}
 set clock_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 35
 set clock_sink_cluster 24
+# Sign-off allows 60 ps of clock slew at TT. The tree aims at 60 ps at SS,
+# which leaves about 15 ps at TT, in place of the 37.5 ps that the libraries
+# would set and that took a buffer behind every clock gate.
+set clock_max_slew 60
+# A clock gate drives its registers directly, with no tree behind it, where
+# one of these sizes holds their load (fF) within 50 ps at SS by its
+# Liberty. The load is the pins' and 0.2 fF for each micron of the pins'
+# span, which covers the leaf layers and the branches of a small net.
+set clock_gate_sizes {3.2 ICGx1_ASAP7_75t_R 9.2 ICGx3_ASAP7_75t_R 12 ICGx4_ASAP7_75t_R 14.5 ICGx5_ASAP7_75t_R}
+set clock_gate_wire_cap 0.2
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set port_gate_lag 32
 
 # REPAIR MARGINS
-# On near-critical endpoints of the last routed runs the flow's hold slack
-# at FF was at most 2.3 ps (lane) and 2.2 ps (top internal paths) above
-# sign-off's, so repair keeps 4 ps. Input port paths of the top read up to
-# 13.6 ps better in the flow and get a margin of their own. After the tree
-# the clock wires are still estimates, so only misses of over 10 ps are
-# mended there, and the rest waits for the extracted routes.
-set setup_margin 10
+# On near-critical register endpoints of the routed runs the flow's hold
+# slack at FF was at most 2.4 ps above an FF session on sign-off's
+# extraction, so repair keeps 4 ps. Input port paths of the top read up to
+# 5.7 ps better in the flow and keep 10 ps. After the tree the clock wires
+# are still estimates, so only misses of over 10 ps are mended there, and
+# the rest waits for the extracted routes. Setup repair keeps each level
+# near the slack it signed off with in release 1.0 (+44.6 ps in the lane and
+# +149.1 ps at the top), less what sign-off reads better than the flow.
+set lane(setup_margin) 40
+set top(setup_margin) 140
 set hold_margin 4
 set tree_hold_margin -10
 set lane(port_hold_margin) 4
-set top(port_hold_margin) 14
+set top(port_hold_margin) 10
 
 # ROUTING
 # M2 carries most pin access, so it keeps the largest reserve.
