@@ -61,6 +61,13 @@ set gate_bits(blic_lane) 16
 set gate_bits(blic) 4
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits($design)
 
+# The link's output registers keep their multiplexers. They stand along the
+# east edge, far apart, and take link_ready into their enable, so a shared
+# gate would be a port register well ahead of its registers' clock.
+if {$design eq "blic"} {
+    set_clock_gating -except {u_framer/link_data*}
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/$design.sdc
 
