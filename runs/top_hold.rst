@@ -123,8 +123,10 @@ buffer's ``wd_in[49]`` at FF, where the flow and sign-off differ by
 1.6 ps, against 8.3 ps on the old worst path. Cell area and power did not
 fall with the hold cells. The top's tree is about 40 ps deeper, for a
 cause not yet isolated (``port_clocks.rst``), repair upsized 591 of the
-top's scan flops, and repair at global routing still puts slew buffers on
-nets into and over the lanes (1,874 in this run), which no limit asks for.
+top's scan flops, and repair at global routing still puts in slew buffers
+(1,874 in this run) that no limit asks for. Release 1.1 found the causes of
+all three (``recovery_1_1.rst``). Most of those buffers sit on short nets in
+the band, and not over the lanes as first thought (``top_buffering.rst``).
 
 Not checked
 -----------
