@@ -301,18 +301,7 @@ Slew buffers at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nearly all ``load_slew`` and ``max_length`` cells were put in by the
-electrical repair after global routing::
-
-  Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
-          0 |     +0.0% |       0 |       0 |             0 |     14960
-      final |     +0.4% |     844 |    1874 |          1769 |         0
-  RSZ-9914  165 nets meet their limits too narrowly for what routing may add.
-  RSZ-0037  Found 224 long wires.
-  RSZ-9970  Found 4 net(s) ahead of set or reset pins or into blocks that switching neighbours could flip.
-  RSZ-9972  Found 1916 net(s) into or over blocks that need sharper edges.
-  RSZ-0038  Inserted 1874 buffers in 1769 nets.
-  RSZ-9976  Among hardened blocks, switching neighbours may throw wires with edges over 71.263.
-            53 pin(s) have such: u_framer._2258_/C has 127.424.
+electrical repair after global routing (the router's lines are in ``tools/logs/top_buffering.txt``).
 
 The cure for disturbed nets found 1,916 nets, besides 224 long wires and
 165 nets with too little margin for routing. No repair line of release 1.0
@@ -354,21 +343,11 @@ of 370 um from the south port to the four lanes, the ``SE`` pins of all
 end, beside its 167 ``scan_en_buffer`` cells and 64 ``load_slew`` cells.
 
 With 625 ps of input delay, ``scan_en`` started the worst path of every
-setup repair in release 1.0. Placement began on the lane pin::
-
-     Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |    TNS     |  Viol  |  Worst
-            | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            | Endpts |  Endpt
-          0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -97.645 |     -101.0 |      2 | u_lane0/scan_en
-      final |     260 |     728 |       84 |      0 |     0 |    -0.0% |   43.185 |        0.0 |      0 | u_lane3/scan_en
+setup repair in release 1.0. Placement began on the lane pin (the router's lines are in ``tools/logs/top_buffering.txt``).
 
 The clock tree stage then found 643 failing endpoints, and every worst
 endpoint that its table names is the ``SE`` pin of a ``u_cdc`` flop on
-``apb_pclk`` or the lane pin ``u_lane0/scan_en``::
-
-          0 |       0 |       0 |        0 |      0 |     0 |    +0.0% | -118.083 |   -50097.9 |    643 | u_cdc.snapshot_apb\[138\]$_DFF_P_/SE
-         1s |       0 |    1201 |        0 |      0 |     0 |    +0.0% |  -85.351 |   -57559.5 |    643 | u_cdc.snapshot_apb\[138\]$_DFF_P_/SE
-        27c |     107 |    2306 |      110 |      0 |     0 |    +0.1% |  -39.103 |   -31339.8 |    643 | u_lane0/scan_en
-      final |     107 |    2306 |      110 |      0 |     0 |    +0.1% |  -33.617 |    -8778.4 |    594 | u_cdc.cfg_held\[2\]$_DFFE_PP_/SE
+``apb_pclk`` or the lane pin ``u_lane0/scan_en`` (the router's lines are in ``tools/logs/top_buffering.txt``).
 
 It ended 17.8 ps short on ``scan_en`` into ``u_cdc.cfg_held[13]``, resized
 2,306 cells and rebuilt 345 cones of logic (the 660 ``remap`` cells). The
@@ -407,10 +386,7 @@ registers directly (``clkbuf`` 278 to 148), and the candidate's placement
 buffered 148 input ports against 72, which we did not look into.
 
 The candidate's tree and global-route stages took their setup repairs
-back::
-
-  RSZ-9930  The repair is taken back (WNS 136.771, TNS -8.6, area +0.1%): timed in full, it ended worse than it began.
-  RSZ-9930  The repair is taken back (WNS 161.345, TNS 0.0, area +0.8%): it cost hold slack.
+back (the router's lines are in ``tools/logs/top_buffering.txt``).
 
 Placement's setup repair found no failing endpoint and still resized 752
 cells (289 up) and rebuilt 87 cones. The electrical repairs put in 17
