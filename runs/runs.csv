@@ -28,3 +28,12 @@ release ECO top,blic_eco,GDS and whole sign-off (PASS),149.1,0.0,4.4,1,0,55287.4
 rebuild lane at 31c06b9,blic_lane,GDS and whole sign-off with release bars (PASS),44.6,0.0,10.2,0,0,8009.1,2778.4,53.77,release.rst
 rebuild top at 31c06b9,blic,GDS and whole sign-off with release bars (PASS),149.1,0.0,4.4,1,0,55287.4,2674.2,,release.rst
 rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with release bars (PASS),44.6,0.0,10.3,0,0,8009.1,2779.2,53.78,release.rst
+1.1 run 2 top,blic,GDS (flow timing),11.6,0.0,5.4,,,,,,recovery_1_1.rst
+1.1 run 3 lane,blic_lane,GDS (flow timing),46.2,0.0,11.4,,,8009.1,,52.47,recovery_1_1.rst
+1.1 run 3 top,blic,GDS (flow timing),26.4,0.0,8.2,,,,,,recovery_1_1.rst
+1.1 run 4 top,blic,GDS (flow timing),151.6,0.0,9.5,,,,,,recovery_1_1.rst
+1.1 run 5 top,blic,GDS and sign-off slack (PASS),165.8,0.0,8.5,,,,,,recovery_1_1.rst
+1.1 run 7 top,blic,GDS (flow timing),96.0,0.0,9.6,,,,,,recovery_1_1.rst
+1.1 run 8 lane,blic_lane,GDS and sign-off slack (PASS),82.5,0.0,10.9,,,8009.1,2687.9,52.64,recovery_1_1.rst
+1.1 run 8 top,blic,GDS and sign-off slack (PASS),152.7,0.0,8.2,,,,,,recovery_1_1.rst
+1.1 run 9 top,blic,GDS and sign-off slack (PASS),153.7,0.0,8.5,,,55287.4,2371.7,,recovery_1_1.rst
