@@ -5,10 +5,17 @@ BLIC is delivered as one hardened block, ``blic``, that contains four placed
 copies of the lane partition ``blic_lane``. The chip carries eight such
 blocks, one per blanker link group. Ports and registers are specified in
 ``interface.rst``, and the floorplan inside the block in ``floorplan.rst``.
-Figures below name the run they come from. The base layout was rebuilt
-clean from commit ``b2ea19c`` and signed off there, in the lane run at
-``b2ea19c`` and the top run at ``b2ea19c``. The record is
-``runs/release.rst``.
+Figures below are those of release 1.1 and name the run they come from.
+Release 1.1 was built from a clean clone of commit ``fa8af5f`` and signed
+off in the lane run and the top run of that clean build. Its clock trees,
+power and inserted cells differ from release 1.0 (``runs/recovery_1_1.rst``),
+whose runs at ``b2ea19c`` are recorded in ``runs/release.rst``. The
+outline, pins and supply straps did not change, and the ``PINS`` sections
+of both levels' final DEFs are equal to those of release 1.0.
+
+The revision's sign-off runs, the release-bar runs and the hand-off of
+release 1.1 had not finished when these figures were taken. The statements
+that rest on them are marked below as those of release 1.0.
 
 Placing the block
 -----------------
@@ -66,22 +73,27 @@ The static drop limit of 2% is shared as 1% for the lane and 1% for the top,
 because the drops add. The chip's own drop to the M7 straps comes on top of
 these figures.
 
-=======  =====  ===============  ===============  ===================
+=======  =====  ===============  ===============  ======================================
 level    limit  ``VDD`` drop     ``VSS`` drop     run
-=======  =====  ===============  ===============  ===================
-lane     1%     0.49% (3.45 mV)  0.44% (3.08 mV)  lane run at b2ea19c
-top      1%     0.53% (3.74 mV)  0.73% (5.14 mV)  top run at b2ea19c
-both     2%     1.03%            1.17%            the clean rebuild
-=======  =====  ===============  ===============  ===================
+=======  =====  ===============  ===============  ======================================
+lane     1%     0.49% (3.45 mV)  0.44% (3.08 mV)  lane run, clean build of ``fa8af5f``
+top      1%     0.53% (3.68 mV)  0.72% (5.07 mV)  top run, clean build of ``fa8af5f``
+both     2%     1.02%            1.16%            IR split check, clean build of
+                                                  ``fa8af5f``
+=======  =====  ===============  ===============  ======================================
 
-The sums are those of the project's check on the clean rebuild::
+The sums are those of the project's check on the clean build of
+``fa8af5f``::
 
-  IR SPLIT PASS: VDD lane 0.49% + top 0.53% = 1.03%, VSS lane 0.44% + top 0.73% = 1.17%
+  IR SPLIT PASS: VDD lane 0.49% + top 0.53% = 1.02%, VSS lane 0.44% + top 0.72% = 1.16% (each level at most 1%, sum at most 2%)
 
-The block draws 117.24 mW at TT on the sustained workload (top run at
-b2ea19c). Each lane counts in it with the 23.22 mW of the lane run at
-b2ea19c. SRAM power comes from the fakeram Liberty and the specified
-figures, so power and drop are estimates.
+The block draws 114.98 mW at TT on the sustained workload (top run of the
+clean build of ``fa8af5f``). Each lane counts in it with the 22.89 mW of
+the lane run of that build. That is 2.26 mW less than release 1.0 drew
+(117.24 mW). The saving lies outside the SRAMs, mostly in the clock
+trees and the top's flops (``runs/power_groups_1_1.rst``). SRAM power comes
+from the fakeram Liberty and the specified figures, so power and drop are
+estimates.
 
 Clocks and port budgets
 -----------------------
@@ -96,21 +108,32 @@ not from the clock pin. The chip must deliver the clock to its own registers
 that talk to the block later than to the block's clock pin by this latency.
 Sign-off measured it with a BUFx4 driving the clock pin.
 
-==========  ======  ======  ======  ===========================================
-clock       SS      TT      FF      run
-==========  ======  ======  ======  ===========================================
-clk         323.4   240.4   194.2   top run at b2ea19c (ps)
-apb_pclk    161.7   115.0   89.8    top run at b2ea19c (ps)
-clk, lane   191.3   140.4   112.2   lane run at b2ea19c (ps, at the lane pin)
-==========  ======  ======  ======  ===========================================
+==========  ======  ======  ======  ==============================================
+clock       SS      TT      FF      run (ps)
+==========  ======  ======  ======  ==============================================
+clk         277.5   206.3   167.2   top run, clean build of ``fa8af5f``
+apb_pclk    152.0   108.8   85.0    top run, clean build of ``fa8af5f``
+clk, lane   178.3   130.8   104.1   lane run, clean build of ``fa8af5f``, at the
+                                    lane pin
+==========  ======  ======  ======  ==============================================
 
-Sign-off's skew at the ``clk`` port registers at SS is 33.4 ps at the top
-(top run at b2ea19c) and 5.4 ps in the lane (lane run at b2ea19c). The
-limit is 62.5 ps. The Liberty views give the clock insertion as minimum and
-maximum clock tree path tables. The lane's SS view of the clean rebuild,
-which the top run at b2ea19c read, gives 179.5 to 209.9 ps for ``clk`` with
-the sharpest input edge. The clean rebuild has written no Liberty view of
-the top, so the block's range is not quoted here.
+Release 1.1 rebuilt both clock trees with the clock gates as leaves, and
+the top's tree no longer carries the latency that the framer's port-fed
+gates had asked of it. ``clk`` therefore reaches the top's registers
+45.9 ps earlier at SS than in release 1.0 (323.4 ps), ``apb_pclk`` 9.7 ps
+earlier (161.7 ps), and the lane's latency from its pin is 13.0 ps
+shorter (191.3 ps). Chip-level clock balancing must use the figures of
+this table, not those of release 1.0.
+
+Sign-off's skew at the ``clk`` port registers at SS is 15.3 ps at the top
+(top run, clean build of ``fa8af5f``) and 11.0 ps in the lane (lane run of
+that build), against 33.4 and 5.4 ps in release 1.0. The limit is 62.5 ps.
+The Liberty views give the clock insertion as minimum and maximum clock
+tree path tables. The lane's SS view of the clean build of ``fa8af5f``,
+which its top run read, gives 172.6 to 210.3 ps for ``clk`` with the
+sharpest input edge (179.5 to 209.9 ps in release 1.0). The clean build has
+written no Liberty view of the top, so the block's range is not quoted
+here.
 
 ==================  ============  ===========  ===========  ============
 ports               clock         input max    output max   ``shift``
@@ -176,7 +199,8 @@ chains        level           clock         flops  inverted
 ============  ==============  ============  =====  ==========
 
 The lengths were traced with ``scripts/checks/scan_chains.py`` on the final
-netlists of the clean rebuild. The synchronizers' eight
+netlists of the clean build of ``fa8af5f``, and they equal those of release
+1.0. The synchronizers' eight
 flops in ``u_cdc`` and the reset synchronizers are in no chain.
 
 Timing views
@@ -202,15 +226,19 @@ inside the block.
   SRAM is an estimate, and so are power and drop.
 * Sign-off times the top through the lane's Liberty. Flat timing across
   both levels is the project's own check (``make check-flat``). On the
-  clean rebuild it gave setup +42.5 ps at SS and hold +4.5 ps at FF::
+  clean build of ``fa8af5f`` it gave setup +69.7 ps at SS and hold +8.5 ps
+  at FF, where release 1.0 had +42.5 and +4.5 ps::
 
-    FLAT TIMING PASS: setup SS func +42.5 ps, setup SS shift +919.5 ps, hold FF func +4.5 ps, hold FF shift +4.5 ps
+    FLAT TIMING PASS: setup SS func +69.7 ps, setup SS shift +858.3 ps, hold FF func +8.5 ps, hold FF shift +8.5 ps (extracted parasitics, propagated clocks)
 
-* The 1,097 ``clk`` port registers of both levels together spread 42.3 ps
-  at SS on the clean rebuild. That is within the 62.5 ps that 5% of the
-  period allows, so the check passes. ``signoff/pending`` is empty::
+* The 1,100 ``clk`` port registers of both levels together spread 58.1 ps
+  at SS on the clean build of ``fa8af5f``. That is within the 62.5 ps that
+  5% of the period allows, so the check passes, but with 4.4 ps to spare
+  where release 1.0 spread 42.3 ps. The framer's eleven remaining port-fed
+  clock gates set the early end, 50 to 58 ps ahead of the mean.
+  ``signoff/pending`` has no row for this check::
 
-    PORT CLOCKS PASS: clk SS insertion 343.1 ps, 1097 registers within 42.3 ps; clk TT insertion 256.1 ps, 1097 registers within 29.0 ps; clk FF insertion 207.6 ps, 1097 registers within 22.6 ps; apb_pclk SS insertion 173.4 ps, 55 registers within 0.6 ps; apb_pclk TT 125.9 ps, 0.7 ps; apb_pclk FF 99.4 ps, 0.7 ps (limit 5% of each period)
+    PORT CLOCKS PASS: clk SS insertion 310.4 ps, 1100 registers within 58.1 ps; clk TT insertion 232.2 ps, 1100 registers within 43.4 ps; clk FF insertion 188.9 ps, 1100 registers within 34.7 ps; apb_pclk SS insertion 164.0 ps, 58 registers within 34.9 ps; apb_pclk TT insertion 118.2 ps, 58 registers within 24.8 ps; apb_pclk FF insertion 92.1 ps, 58 registers within 19.1 ps (limit 5% of each period, extracted parasitics, propagated clocks)
 
   The check counts the registers at the top's ports and at the lanes' pins
   flat, so its insertion is not the sign-off latency in the table above.
@@ -286,11 +314,18 @@ hold 325 pins at the top and 125 in the lane, and both agree with their LEF.
 The target took 2.5 minutes on one core, and a second build gave the same
 manifest. Each check was also seen to fail: on the swapped pins, on a trial
 top GDS of the revision held against the base lane, and on the top's files
-held against the lane's sign-off run. The clean rebuild's ``make signoff``
-then gathered both revisions from its four sign-off runs, all at PASS. Both
+held against the lane's sign-off run. For release 1.0, ``make signoff`` on
+the clean rebuild of ``b2ea19c`` then gathered both revisions from its four
+sign-off runs, all at PASS. Both
 top GDS place four equal copies of their own lane (516,967 and 517,294
 items), both pin tables agree with their LEF (323 signal pins at the top,
 123 in the lane, and two supply pins each), and every file matched the run
 that read it. ASAP7 has one set of extraction rules, so the SPEF files of
-the three corners are equal. The figures of the release are read from the
-``LEVEL_signoff.txt`` files of its hand-off and from ``runs/signoff.csv``.
+the three corners are equal.
+
+The hand-off of release 1.1 has not been gathered yet, so its GDS, pin and
+sign-off record checks have not run. The item counts above belong to
+release 1.0, whose lane layout differs from that of release 1.1. The
+figures of release 1.1 in this note were read from the report of each
+sign-off run of the clean build of ``fa8af5f`` and from the project's
+check lines of that build.
