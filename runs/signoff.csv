@@ -1,60 +1,60 @@
 name,figure,value
 blic,bench_decisions_per_cycle,4
 blic,bench_starved_cycles,2891
-blic,cell_area_um2,2674.21
+blic,cell_area_um2,2371.74
 blic,core_area_um2,15849
 blic,die_area_um2,56379.1
 blic,excepted_endpoints,2376
 blic,exceptions,14
-blic,hold_slack_ns,0.004438
+blic,hold_slack_ns,0.008532
 blic,max_delays_ns,11.25
 blic,period_ns,1.25
-blic,power_mw,117.24
-blic,setup_slack_ns,0.149077
-blic,synth_cells,11584
-blic,timed_endpoints,16452
-blic,wire_length_um,154069
+blic,power_mw,114.976
+blic,setup_slack_ns,0.153696
+blic,synth_cells,11444
+blic,timed_endpoints,16964
+blic,wire_length_um,149197
 blic_eco,bench_decisions_per_cycle,4
 blic_eco,bench_starved_cycles,2891
-blic_eco,cell_area_um2,2674.21
+blic_eco,cell_area_um2,2371.74
 blic_eco,core_area_um2,15849
 blic_eco,die_area_um2,56379.1
 blic_eco,excepted_endpoints,2376
 blic_eco,exceptions,14
-blic_eco,hold_slack_ns,0.004438
+blic_eco,hold_slack_ns,0.008532
 blic_eco,max_delays_ns,11.25
 blic_eco,period_ns,1.25
-blic_eco,power_mw,117.231
-blic_eco,setup_slack_ns,0.149077
-blic_eco,synth_cells,11584
-blic_eco,timed_endpoints,16452
-blic_eco,wire_length_um,154069
+blic_eco,power_mw,114.968
+blic_eco,setup_slack_ns,0.153696
+blic_eco,synth_cells,11444
+blic_eco,timed_endpoints,16964
+blic_eco,wire_length_um,149197
 blic_lane,bench_decisions_per_cycle,4
 blic_lane,bench_starved_cycles,2891
-blic_lane,cell_area_um2,2778.42
+blic_lane,cell_area_um2,2687.91
 blic_lane,core_area_um2,8009.06
 blic_lane,die_area_um2,8408.32
 blic_lane,excepted_endpoints,0
 blic_lane,exceptions,2
-blic_lane,hold_slack_ns,0.010164
+blic_lane,hold_slack_ns,0.010937
 blic_lane,period_ns,1.25
-blic_lane,power_mw,23.2177
-blic_lane,setup_slack_ns,0.044645
+blic_lane,power_mw,22.8912
+blic_lane,setup_slack_ns,0.082454
 blic_lane,synth_cells,14109
 blic_lane,timed_endpoints,16652
-blic_lane,wire_length_um,111836
+blic_lane,wire_length_um,108495
 blic_lane_eco,bench_decisions_per_cycle,4
 blic_lane_eco,bench_starved_cycles,2891
-blic_lane_eco,cell_area_um2,2779.15
+blic_lane_eco,cell_area_um2,2688.58
 blic_lane_eco,core_area_um2,8009.06
 blic_lane_eco,die_area_um2,8408.32
-blic_lane_eco,eco_cells,18
+blic_lane_eco,eco_cells,17
 blic_lane_eco,excepted_endpoints,0
 blic_lane_eco,exceptions,2
-blic_lane_eco,hold_slack_ns,0.010267
+blic_lane_eco,hold_slack_ns,0.009312
 blic_lane_eco,period_ns,1.25
-blic_lane_eco,power_mw,23.2154
-blic_lane_eco,setup_slack_ns,0.044645
+blic_lane_eco,power_mw,22.8891
+blic_lane_eco,setup_slack_ns,0.082526
 blic_lane_eco,synth_cells,13955
 blic_lane_eco,timed_endpoints,16648
-blic_lane_eco,wire_length_um,111942
+blic_lane_eco,wire_length_um,108583
