@@ -654,6 +654,19 @@ a bad input: the first with ``pending`` of lane 0's control forced to 1
 (``core_reset``, coding cycles 2,205 then 2,885), the second with its floor
 raised to 4,096 in a copy of the case (lane 0 counts 3,849).
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes three registers of the top (``doc/freeze.rst``) and
+none of the lane. The draw follows each expression's text, so the lanes'
+draws are those above. The top's default draw at commit ``fa8af5f`` (the
+test command in a clean clone, and the release build's sign-off) caught 28
+of 30 and 16 of 20, with the same survivors as before: 8 and 12, and
+control 96, 100, 106 and 109. The revision's top, whose draw follows the patched RTL, caught 28 of 30
+and 16 of 20 in the release build's sign-off, with the same survivors, so
+survivor 1 stays caught at ``fa8af5f``. The seed 2 draws were not run again
+at ``fa8af5f``.
+
 Survivors
 ~~~~~~~~~
 
