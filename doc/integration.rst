@@ -13,9 +13,8 @@ whose runs at ``b2ea19c`` are recorded in ``runs/release.rst``. The
 outline, pins and supply straps did not change, and the ``PINS`` sections
 of both levels' final DEFs are equal to those of release 1.0.
 
-The revision's sign-off runs, the release-bar runs and the hand-off of
-release 1.1 had not finished when these figures were taken. The statements
-that rest on them are marked below as those of release 1.0.
+The same build then signed off the revision and gathered the hand-off of
+both revisions (``runs/release.rst``).
 
 Placing the block
 -----------------
@@ -323,9 +322,9 @@ items), both pin tables agree with their LEF (323 signal pins at the top,
 that read it. ASAP7 has one set of extraction rules, so the SPEF files of
 the three corners are equal.
 
-The hand-off of release 1.1 has not been gathered yet, so its GDS, pin and
-sign-off record checks have not run. The item counts above belong to
-release 1.0, whose lane layout differs from that of release 1.1. The
-figures of release 1.1 in this note were read from the report of each
-sign-off run of the clean build of ``fa8af5f`` and from the project's
-check lines of that build.
+For release 1.1 the same target ran in ``make signoff`` on the clean build
+of ``fa8af5f``. Both top GDS place four equal copies of their own lane
+(515,339 and 515,593 items), both pin tables agree with their LEF with the
+same pins as in release 1.0, and every file matched the run that read it.
+The figures of release 1.1 in this note were read from the report of each
+sign-off run of that build and from the project's check lines.
