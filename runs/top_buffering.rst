@@ -462,3 +462,64 @@ Not checked
   kept, so its cells were not followed stage by stage.
 * The driver units and the register names quoted as one-off counts come
   from a look at the DEFs outside the script.
+
+Release 1.1
+-----------
+
+The released layout is the clean build of ``fa8af5f`` (``release.rst``).
+It differs from the candidate in one synthesis change: the link's output
+registers keep their multiplexers, so their gates and trees are gone. The
+same script, with the release's DEF in place of the candidate's
+(``/var/cache/blic/release11/build/blic/final/blic.def``, sha256
+76a921a77df1), prints:
+
+=================  ===========  ===========
+kind               release 1.0  release 1.1
+=================  ===========  ===========
+load_slew                1,788           34
+max_length                  75            0
+wire                         2            0
+rebuffer                 1,155          541
+remap                      660          158
+hold                     1,607        1,372
+input                       72          146
+output                     121          121
+scan_en_buffer             167          179
+scan_out_buffer              3            3
+clkbuf                     278          151
+sram_clock_buffer            4            4
+all inserted             5,932        2,709
+=================  ===========  ===========
+
+=================  ===========  =====  =====  ==========  ==========  =============
+kind               layout       cells   band  into lanes  over lanes  into and over
+=================  ===========  =====  =====  ==========  ==========  =============
+load_slew          release 1.0  1,788  1,416         227          31            114
+load_slew          release 1.1     34     21          12           0              1
+max_length         release 1.0     75     51           3          20              1
+wire               release 1.0      2      1           0           0              1
+rebuffer           release 1.0  1,155    647         116          19            373
+rebuffer           release 1.1    541    344         176           8             13
+remap              release 1.0    660    660           0           0              0
+remap              release 1.1    158    158           0           0              0
+hold               release 1.0  1,607  1,270         318           0             19
+hold               release 1.1  1,372  1,178         184           8              2
+input              release 1.0     72     68           4           0              0
+input              release 1.1    146    136          10           0              0
+output             release 1.0    121    102          15           3              1
+output             release 1.1    121    105          16           0              0
+scan_en_buffer     release 1.0    167      0           0           0            167
+scan_en_buffer     release 1.1    179      0         179           0              0
+scan_out_buffer    release 1.0      3      3           0           0              0
+scan_out_buffer    release 1.1      3      3           0           0              0
+clkbuf             release 1.0    278    125           0           0            153
+clkbuf             release 1.1    151     70           0           0             81
+sram_clock_buffer  release 1.0      4      0           0           0              4
+sram_clock_buffer  release 1.1      4      0           0           0              4
+=================  ===========  =====  =====  ==========  ==========  =============
+
+The release's hold cells are fewer than the candidate's (1,372 against
+1,495). It buffers 146 inputs against 72 in release 1.0, where only 37 of
+the 128 ``rast_data`` ports kept a buffer. The placement stage buffers
+every switching port, and we did not trace where release 1.0 lost the
+others.
