@@ -240,3 +240,94 @@ Not checked
   ``mutant-margin`` in ``signoff/pending``). The revision top's default draw
   catches 27 of 30.
 * The release-bar runs at ``31c06b9`` were made before that row was added.
+
+Release 1.1
+-----------
+
+We cloned the repository at commit ``fa8af5f`` into ``/work/release11``,
+beside the locked folder, linked its ``build`` to an empty folder under
+``/var/cache`` and ran ``make signoff``, then ``make signoff RELEASE=1`` on
+the same build. The layout stages ran on eight pinned cores with eight
+threads and the whole sign-off runs on eleven
+(``SIGNOFF_CPUS=4-14 SIGNOFF_JOBS=11``). The rebuilt lane and top have the
+same DEF, byte for byte, as run 9 of ``recovery_1_1.rst``.
+
+The record runs (``make signoff``)::
+
+  SIGNOFF PASS blic_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS blic_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=============================  ====================  ====================  ====================  ====================
+figure                         blic_lane             blic                  blic_lane_eco         blic_eco
+=============================  ====================  ====================  ====================  ====================
+setup slack, SS                +82.5 ps              +153.7 ps             +82.5 ps              +153.7 ps
+hold slack, FF (func, shift)   +10.9 ps              +8.5 ps               +9.3 ps               +8.5 ps
+placed cells                   15,631                13,922                15,640                13,922
+utilization                    52.64%                n/a                   52.65%                n/a
+power at TT, workload          22.89 mW              114.98 mW             22.89 mW              114.97 mW
+clock power                    1.02 mW               1.15 mW               1.02 mW               1.15 mW
+clock latency, SS              178.3 ps              277.5 ps              178.4 ps              277.5 ps
+port skew, clk                 11.0 ps               15.3 ps               11.0 ps               15.3 ps
+mutants, all and control       26 of 30, 20 of 20    28 of 30, 16 of 20    26 of 30, 20 of 20    28 of 30, 16 of 20
+coverage, lines and branches   99.7%, 99.4%          99.8%, 99.6%          99.7%, 99.4%          99.8%, 99.6%
+throughput                     4.0                   4.0                   4.0                   4.0
+=============================  ====================  ====================  ====================  ====================
+
+The project's checks on the base::
+
+  FLAT TIMING PASS: setup SS func +69.7 ps, setup SS shift +858.3 ps, hold FF func +8.5 ps, hold FF shift +8.5 ps
+  PORT CLOCKS PASS: clk SS insertion 310.4 ps, 1100 registers within 58.1 ps; clk TT insertion 232.2 ps, 1100 registers within 43.4 ps; clk FF insertion 188.9 ps, 1100 registers within 34.7 ps; ...
+  SCAN SHIFT PASS: lane, 4 chains, 1221 cycles at 10 ns
+  SCAN SHIFT PASS: top with its lanes, 20 chains, 1304 cycles at 10 ns
+  FOUR STATE PASS: RTL, no unknown output in 1500 core cycles
+  FOUR STATE PASS: netlist, no unknown output in 1500 core cycles
+  LATENCY PASS: 8 to 8 edges from acceptance to the first write-back, limit 9
+  LAYOUT TARGETS PASS: lane utilization 52.64% of a 73.06 x 109.62 um core, target 54 +/- 2
+  LAYOUT TARGETS PASS: top channels 9.88, 10.31, 9.88 um, limit 12
+  LAYOUT TARGETS PASS: SLVT lane 1.9% of 15631 cells, top 5.5% of 13922, whole block 2.5%, limit 32%
+  IR SPLIT PASS: VDD lane 0.49% + top 0.53% = 1.02%, VSS lane 0.44% + top 0.72% = 1.16% (each level at most 1%, sum at most 2%)
+  POWER GROUPS PASS: lane 22.891 mW, 2.482 of it outside SRAMs; top's own cells 2.283 mW outside SRAMs; block 114.976 mW, 12.212 of it outside SRAMs; every level within 0.1% of sign-off
+
+``make eco-base-check`` found the base's databases, DEFs and GDS unchanged
+across the ECO stages, and ``make eco-except-check`` held the lane's frozen
+exceptions to the edit (``ECO EXCEPT PASS: 8 cells``). The edit added 17
+cells and removed 8, and moved or resized none (1.0: 18 added, 8 removed).
+Sign-off's frozen check found 0 changes to the lane's ports, pins, outline,
+placement and clock tree.
+
+The project's checks on the revision gave the same lines as on the base,
+but for the lane's utilization (52.65%) and the power of the revision's
+lane (22.889 mW, 2.480 of it outside SRAMs). ``make traces`` matched
+8,987 edges x 4 lanes on every port in both revisions, and ``make handoff``
+found four equal lane copies in each top GDS (515,339 and 515,593 items),
+both pin tables in agreement with their LEF and every file matching the run
+that read it. ``make signoff`` took 104 minutes and exited 0.
+
+``make signoff RELEASE=1`` then ran the four configurations again with the
+release bars, on the same build::
+
+  SIGNOFF PASS blic_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS blic_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure equalled the record's, and every own check, both trace
+comparisons and the hand-off passed again. It took 83 minutes and exited 0.
+
+Not checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane's mutant draws catch 26 of 30, as in 1.0, with no margin over
+  the bar (the project's own row ``mutant-margin``). The seed 2 draws were
+  not run again at ``fa8af5f``.
+* The port-register check passes with 4.4 ps to spare (58.1 of 62.5 ps).
+* The DRC deck ran on sampled windows, and timing and power through the
+  SRAMs rest on typical-only fakeram views. ASAP7 has no LVS deck, so the
+  GDS was traced to the cells' pins and no device was extracted.
+* Documents, run records and a comment in the router's repair hook were
+  committed after ``fa8af5f``. The hook's content is an input of every
+  layout stage, so a build of a later commit runs the stages again, and it
+  gave the same lane DEF when we did.
+
