@@ -6,6 +6,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/coupling.mk
 include mk/trace.mk
 include mk/revision.mk
 include mk/eco.mk

@@ -152,7 +152,7 @@ check-power-groups:
 .PHONY: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
   check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
 checks-refuse: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
-  check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
+  check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses coupling-refuses
 
 BAD_DIR := $(CHECK_DIR)/bad
 
