@@ -1,0 +1,280 @@
+Crosstalk exposure
+==================
+
+The router's cures for nets that a switching neighbour could disturb are
+turned off at both levels, and neither sign-off nor our own checks look at
+coupling. We measured how much of the load of each critical net is coupling
+capacitance to other nets, on release 1.1: the lane and top sign-off runs of
+the clean build of ``fa8af5f``. The tables below were written by ``make
+coupling`` (``scripts/coupling.py`` and ``scripts/coupling_paths.tcl``) at
+commit ``b7a19cf``, in 26 s on two cores::
+
+  make coupling SIGNOFF_LANE=/var/cache/blic/release11/build/signoff/blic_lane \
+    SIGNOFF_TOP=/var/cache/blic/release11/build/signoff/blic \
+    COUPLING_LANE_VIEWS=/var/cache/blic/release11/build/blic_lane/abstract \
+    COUPLING_SOURCE="release 1.1, the sign-off runs of the clean build of fa8af5f"
+
+The full table of 1,646 rows goes to ``build/checks/coupling/coupling.csv``,
+which is not kept in the repository.
+
+Method
+------
+
+- Each level is timed in one session of the router's timer for each corner,
+  from the run's layout netlist, its SPEF of that corner and the grade's
+  functional SDC (``blic_lane_func.sdc``, ``blic_func.sdc``). At the top the
+  lanes are the release's own lane views at SS and FF. The sessions give the
+  same paths with the constraints of ``fa8af5f``.
+- The 100 worst setup paths at SS and the 100 worst hold paths at FF are
+  kept, one to an endpoint. Every net on their data paths is tabled with the
+  worst of these paths through it.
+- Every top net with over 100 um of routed wire in the final DEF is tabled
+  with the worst setup path at SS and the worst hold path at FF through it.
+  There are 168, from 100 to 207 um. Nine are clock nets and three belong to
+  the ``scan_en`` tree, which the functional SDC holds at 0, so these twelve
+  have no slack.
+- Coupling is the sum of a net's coupling capacitors in the SPEF. The total
+  is the SPEF's total for the net (wire to ground and coupling) plus the pin
+  loads that the timer sees, which include the SDC's 5 fF on output ports.
+  The extraction carries no pin loads, and without them a net of 0.1 fF of
+  wire reads as 80% coupling.
+- Lengths are the routed segments of the final DEF. They add up to the
+  router's own totals after the routed ECO stage, 108,495 um for the lane
+  and 149,197 um for the top.
+- The SS and FF parasitics of these runs are one extraction (the files are
+  equal), so the setup and hold shares of a net differ by their pin loads
+  alone.
+
+Threshold
+---------
+
+The timer treats a coupling capacitor as a load to ground. A neighbour that
+switches the other way doubles its effect and one that switches the same
+way removes it, so the load of a stage can move by its share either way, and
+so can the part of the stage delay that the load sets. On the worst setup
+paths at SS a stage (a cell and the wire it drives) takes 33 ps at the
+median, and 62 ps (lane) or 46 ps (top) at the 90th percentile. A 50 ps
+stage at 40% can therefore move by 20 ps on its own, which is the whole
+window. We flag a net when its share is over 40% and the worst path through
+it has less than 20 ps of slack. Hold stages at FF are shorter (16 ps at the
+median at the top), so the rule is cautious for hold.
+
+Results
+-------
+
+==============  ====  ========  =======  ===========  =========  ==============  ======================
+category        nets  over 40%  flagged  worst share  its slack  its net         stage ps, median / 90%
+==============  ====  ========  =======  ===========  =========  ==============  ======================
+lane setup      555   19        0        63.4%        +73.5      _1366_          33.2 / 62.1
+lane hold       100   0         0        25.2%        +13.6      u_coder._1749_  -
+top setup       519   59        0        77.7%        +153.3     rast_data[121]  33.7 / 45.7
+top hold        136   1         1        47.6%        +11.6      net1047         15.7 / 19.6
+top long setup  168   125       0        80.2%        +904.5     _1957_          -
+top long hold   168   126       0        80.2%        +75.5      _1957_          -
+==============  ====  ========  =======  ===========  =========  ==============  ======================
+
+- Lane, setup. 19 of 555 nets are over 40% and none is flagged, because the
+  lane's worst path has +69.7 ps. The five most exposed are the read nets of
+  ``u_row3``'s SRAM into the template (54 to 63%, 75 to 83 um), on the five
+  worst lane paths (+69.7 to +85.7 ps). On the worst path ``_1370_`` carries
+  7.64 of 13.12 fF as coupling. Its stage is 12.0 ps of wire (439.0 to
+  451.0 ps), because the fakeram's read delay does not depend on its load,
+  so a neighbour can move it by about 7 ps plus the slower edge at the next
+  gate. The other 19 nets of that path are at 14% or less. The remaining 14
+  nets over 40% lie on paths into the context store's write data (13, +99.4
+  to +124.8 ps) and into the coder's state (+123.8 ps).
+- Lane, hold. No net is over 40% (the worst is 25.2%). All 100 paths are
+  single hops from a register's output to the next register's scan input,
+  at +10.9 to +13.6 ps.
+- Top, setup. 59 of 519 nets are over 40% and none is flagged. 54 of them
+  lie on the rasterizer inputs from ``rast_data`` into
+  ``u_dist.capture_data`` (+152.0 to +192.6 ps), the others on ``rast_valid``,
+  ``rast_ready`` and three lane scan outputs. The rasterizer bus is the most
+  exposed part of the block. On the worst top path ``rast_data[126]`` has
+  72.4% over 18.0 ps of wire from the pin, and ``net1113`` has 68.3% over a
+  stage of 85.7 ps (``rebuffer1113`` to ``hold2925``). Share times stage adds
+  up to about 74 ps on that path, an upper bound because it also scales the
+  cells' own delay, and it stays inside the +152.0 ps at 800 MHz.
+- Top, hold. One net is flagged. ``net1047`` runs 71 um from
+  ``u_buf3.input_data[63]`` to the buffer SRAM's ``wd_in[63]`` with 6.23 of
+  13.09 fF as coupling (47.6%), on a path of +11.6 ps. Its stage is 13.3 ps
+  (``rebuffer1047`` to ``hold2401``), so a neighbour switching with it can
+  take at most about 6 ps off, and the path keeps about 5 ps. The other 135
+  nets are at 38% or less.
+- Top, long nets. 125 of the 168 are over 40% in setup and 126 in hold (54%
+  at the median). None is flagged. The smallest slacks among them are
+  +247.3 ps in setup (``scan_in[15]`` into ``u_lane3``) and +35.1 ps in hold
+  (between two of the framer's ``link_data`` registers). Two long nets into ``u_buf2``'s SRAM have hold
+  slacks of +18.3 and +19.4 ps, at 31% and 37%. The nine clock nets carry 8%
+  to 18%.
+
+At 1 GHz the worst paths of both levels lose 250 ps of slack unless closure
+changes them. The rasterizer inputs (up to 78% on the worst top paths) and
+the read nets of ``u_row3``'s SRAM (54 to 63% on the worst lane paths) are
+then where crosstalk takes time that the grade does not have, and the first
+nets to space or shield.
+
+Not checked
+-----------
+
+- The share measures exposure. No crosstalk delay or glitch was computed,
+  and the flag does not ask whether neighbours can switch in the same window.
+- Only the functional mode was timed. Clock tree nets are tabled only among
+  the top's long nets, and the lane's long nets are not listed.
+- The fakeram views are typical only, so the slacks through the SRAMs and
+  the pin loads of their inputs are estimates.
+
+1 GHz grade
+-----------
+
+``make coupling GRADE=1ghz`` reads ``build/1ghz/signoff/blic_lane_1ghz`` and
+``build/1ghz/signoff/blic_1ghz`` with the grade's constraints. Those runs did
+not exist when this record was written, so this section is still to be
+filled from that command.
+
+Flagged net
+-----------
+
+=======  =====  ====  ========  =====  ===========  =================================================================
+net      level  kind  slack ps  share  coupling fF  path
+=======  =====  ====  ========  =====  ===========  =================================================================
+net1047  top    hold  +11.6     47.6%  6.23         u_buf3.input_data[63]$_DFF_P_/QN to u_buf3.u_sram.u_ram/wd_in[63]
+=======  =====  ====  ========  =====  ===========  =================================================================
+
+Worst 20 by share
+-----------------
+
+Lane, setup at SS:
+
+======================  ========  =========  ========  ===========  =====  ====
+net                     slack ps  length um  total fF  coupling fF  share  flag
+======================  ========  =========  ========  ===========  =====  ====
+_1366_                  +73.5     75.5       14.55     9.22         63.4%
+_1357_                  +85.7     78.9       14.91     9.01         60.4%
+_1370_                  +69.7     76.6       13.12     7.64         58.3%
+_1354_                  +83.9     83.2       14.06     7.79         55.4%
+_1361_                  +70.3     82.7       13.51     7.26         53.7%
+u_coder.u_store._0456_  +99.4     22.9       3.96      2.10         53.1%
+u_coder.u_store._0897_  +111.6    13.2       3.27      1.73         53.0%
+u_coder.u_store._0380_  +124.8    21.1       3.45      1.79         51.9%
+u_coder.u_store._1225_  +107.5    19.7       3.56      1.84         51.7%
+u_coder.u_store._0305_  +117.0    20.4       3.44      1.58         46.0%
+u_coder.u_store._0332_  +117.7    12.5       2.40      1.09         45.5%
+u_coder.u_store._0644_  +116.1    23.2       3.66      1.66         45.3%
+u_coder.u_store._1147_  +108.8    20.6       3.30      1.49         45.2%
+u_coder._3843_          +123.8    13.6       2.64      1.18         44.9%
+u_coder.u_store._0607_  +124.3    21.1       3.67      1.64         44.7%
+u_coder.u_store._0454_  +99.4     5.2        1.16      0.48         41.4%
+u_coder.u_store._1032_  +105.1    25.2       3.83      1.58         41.1%
+u_coder.u_store._0868_  +117.8    29.0       5.54      2.28         41.1%
+u_coder.u_store._0908_  +111.6    19.3       3.18      1.28         40.3%
+u_coder._3865_          +119.3    7.6        1.59      0.61         38.5%
+======================  ========  =========  ========  ===========  =====  ====
+
+Lane, hold at FF:
+
+=================  ========  =========  ========  ===========  =====  ====
+net                slack ps  length um  total fF  coupling fF  share  flag
+=================  ========  =========  ========  ===========  =====  ====
+u_coder._1749_     +13.6     5.6        2.37      0.60         25.2%
+_0863_             +13.1     9.5        2.16      0.46         21.3%
+u_coder._1030_     +13.1     3.7        2.05      0.44         21.2%
+u_coder._1310_     +13.0     4.6        2.22      0.47         20.9%
+u_coder._0281_     +13.3     4.0        2.14      0.44         20.6%
+u_coder._1616_     +12.9     4.0        2.19      0.43         19.5%
+u_coder._1745_     +12.8     6.1        2.28      0.44         19.1%
+u_template._0031_  +13.6     8.1        2.68      0.48         17.8%
+_0791_             +13.0     3.6        1.56      0.27         17.5%
+u_template._0134_  +13.6     2.7        1.24      0.20         16.2%
+u_coder._1595_     +13.5     4.5        2.04      0.30         14.8%
+u_coder._1649_     +12.3     2.9        1.95      0.29         14.7%
+u_coder._1371_     +13.2     4.3        2.09      0.31         14.7%
+u_coder._0011_     +13.6     5.3        1.64      0.24         14.6%
+u_coder._0829_     +13.1     3.8        2.00      0.29         14.3%
+u_template._0137_  +12.7     3.6        1.27      0.18         14.0%
+_1005_             +13.4     2.8        1.77      0.24         13.4%
+u_coder._0923_     +13.2     4.0        2.08      0.28         13.3%
+u_coder._1593_     +12.6     2.5        1.78      0.23         13.0%
+u_coder._1650_     +12.6     2.8        1.92      0.25         12.8%
+=================  ========  =========  ========  ===========  =====  ====
+
+Top, setup at SS:
+
+==============  ========  =========  ========  ===========  =====  ====
+net             slack ps  length um  total fF  coupling fF  share  flag
+==============  ========  =========  ========  ===========  =====  ====
+rast_data[121]  +153.3    90.8       19.75     15.35        77.7%
+net1253         +190.3    57.9       12.05     9.24         76.7%
+net1167         +191.4    80.5       17.03     12.70        74.6%
+rast_data[118]  +168.3    88.8       17.18     12.56        73.1%
+rast_data[92]   +190.3    43.4       9.11      6.65         73.0%
+rast_data[126]  +152.0    93.1       18.64     13.49        72.4%
+net1244         +178.5    66.6       13.50     9.72         72.0%
+rast_data[94]   +159.8    83.8       15.45     11.02        71.3%
+net1221         +181.6    40.3       7.76      5.46         70.4%
+net1110         +168.3    46.7       11.89     8.29         69.8%
+rast_data[120]  +191.4    30.0       6.38      4.42         69.4%
+net1202         +175.5    43.6       7.87      5.43         69.0%
+net1213         +192.6    47.6       8.44      5.80         68.7%
+net1113         +152.0    62.3       14.74     10.07        68.3%
+net1214         +191.1    52.2       9.77      6.51         66.7%
+net1209         +174.9    53.6       9.83      6.48         65.9%
+net1109         +152.5    50.8       10.38     6.82         65.7%
+net1208         +176.8    40.4       8.14      5.29         65.0%
+net1106         +177.3    28.3       6.31      4.08         64.7%
+net4            +158.4    68.6       13.17     8.38         63.6%
+==============  ========  =========  ========  ===========  =====  ====
+
+Top, hold at FF:
+
+===================  ========  =========  ========  ===========  =====  ====
+net                  slack ps  length um  total fF  coupling fF  share  flag
+===================  ========  =========  ========  ===========  =====  ====
+net1047              +11.6     71.2       13.09     6.23         47.6%  yes
+u_buf3._0041_        +11.2     19.4       3.95      1.51         38.1%
+u_buf3._0061_        +11.7     8.8        2.41      0.91         38.0%
+u_buf3._0067_        +11.7     10.0       2.39      0.81         33.9%
+u_buf3._0071_        +11.4     10.9       2.46      0.77         31.2%
+u_buf3._0062_        +10.8     5.8        1.88      0.57         30.4%
+u_buf2._0080_        +10.7     2.2        1.46      0.37         25.3%
+u_buf3._0036_        +11.5     9.5        2.30      0.57         24.8%
+net2072              +11.0     1.3        0.77      0.18         24.1%
+u_buf2._0062_        +11.6     2.9        1.53      0.37         23.8%
+net2057              +10.4     1.6        0.81      0.18         22.3%
+_0956_               +12.0     7.3        1.95      0.43         22.2%
+u_buf2._0055_        +10.6     1.9        1.35      0.29         21.3%
+u_framer._0298_      +10.8     2.2        1.40      0.29         21.0%
+net2054              +10.8     2.1        0.87      0.18         20.6%
+net2056              +11.9     1.6        0.82      0.17         20.6%
+net2063              +11.6     1.5        0.78      0.16         20.4%
+u_buf2.u_sram._062_  +11.9     11.6       7.09      1.41         20.0%
+u_buf2.u_sram._065_  +10.8     9.5        6.70      1.30         19.3%
+net2055              +10.8     1.1        0.72      0.13         17.8%
+===================  ========  =========  ========  ===========  =====  ====
+
+Top, nets over 100 um (setup at SS, hold at FF):
+
+===============  ========  =======  =========  ========  ===========  =====  ====
+net              setup ps  hold ps  length um  total fF  coupling fF  share  flag
+===============  ========  =======  =========  ========  ===========  =====  ====
+_1957_           +904.5    +75.5    114.3      29.24     23.46        80.2%
+net2276          +496.0    +222.6   104.3      27.22     21.76        79.9%
+_1958_           +913.5    +71.1    116.5      28.28     22.24        78.7%
+net1582          +425.9    +111.6   110.2      23.72     18.45        77.8%
+net2270          +470.5    +105.6   107.9      25.67     19.74        76.9%
+net2330          +435.1    +122.4   113.7      23.52     17.80        75.7%
+net1566          +444.6    +111.5   108.0      23.33     17.62        75.6%
+net175           +412.4    +44.8    113.6      26.57     19.96        75.1%
+u_framer._1871_  +472.6    +219.1   104.9      22.76     17.07        75.0%
+net2265          +455.4    +113.4   111.4      25.61     19.02        74.3%
+net1488          +411.9    +105.6   114.0      25.30     18.54        73.3%
+net121           +437.0    +60.2    107.2      24.21     17.70        73.1%
+net1583          +425.7    +110.1   118.1      23.09     16.84        72.9%
+net2275          +519.7    +212.6   115.5      25.59     18.64        72.8%
+_1983_           +922.6    +65.4    106.2      25.29     18.42        72.8%
+_1936_           +934.0    +60.4    110.7      24.72     18.00        72.8%
+_1984_           +915.8    +71.8    114.4      28.06     20.37        72.6%
+net1584          +379.0    +121.4   116.3      24.54     17.80        72.5%
+net1575          +398.8    +223.9   101.3      24.55     17.72        72.2%
+net1581          +409.7    +128.1   119.2      24.75     17.76        71.8%
+===============  ========  =======  =========  ========  ===========  =====  ====
