@@ -2,6 +2,29 @@ THREADS ?= 4
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
 CORNER ?= SS
 
+# SPEED GRADE
+# The 800 MHz grade builds into build/. GRADE=1ghz builds the 1 GHz grade
+# from the same sources into build/1ghz/, with its own constraints (the
+# shared ones at a 1000 ps period), configurations and sign-off runs. The
+# ECO revision belongs to the 800 MHz grade alone.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build
+GRADE_SUFFIX :=
+CLK_PERIOD := 1250
+else ifeq ($(GRADE),1ghz)
+BUILD := build/1ghz
+GRADE_SUFFIX := _1ghz
+CLK_PERIOD := 1000
+else
+$(error GRADE is empty (800 MHz) or 1ghz, not $(GRADE))
+endif
+export GRADE
+LANE_SDC := constraints/blic_lane$(GRADE_SUFFIX).sdc
+LANE_SDC_FILES := $(sort $(LANE_SDC) constraints/blic_lane.sdc)
+TOP_SDC := constraints/blic$(GRADE_SUFFIX).sdc
+TOP_SDC_FILES := $(sort $(TOP_SDC) constraints/blic.sdc)
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -18,13 +41,13 @@ CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach sram,fakeram7_256x32 fakeram7_64x28 fakeram_256x64,$(PLATFORM_LEF)/$(sram).lef)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_COMMON_HOOKS)
 
-LANE := build/blic_lane/place
-LANE_ROUTE := build/blic_lane/route
-LANE_FINAL := build/blic_lane/final
-TOP := build/blic/place
-TOP_ROUTE := build/blic/route
-TOP_FINAL := build/blic/final
-LANE_ABSTRACT := build/blic_lane/abstract
+LANE := $(BUILD)/blic_lane/place
+LANE_ROUTE := $(BUILD)/blic_lane/route
+LANE_FINAL := $(BUILD)/blic_lane/final
+TOP := $(BUILD)/blic/place
+TOP_ROUTE := $(BUILD)/blic/route
+TOP_FINAL := $(BUILD)/blic/final
+LANE_ABSTRACT := $(BUILD)/blic_lane/abstract
 
 .PHONY: all lane-place lane-gpl lane-abstract top-place picture floorplan-check floorplan-check-refuses ci FORCE
 .PHONY: lane-cts lane-route lane-gds lane-views top-cts top-route top-gds signoff-layout
@@ -56,27 +79,26 @@ run_stage = cd $(CURDIR) && mkdir -p $(dir $<)logs && \
   { tail -30 $(dir $<)logs/$(3).out; exit 1; }
 
 # LANE
-LANE_SDC := constraints/blic_lane.sdc
-LANE_VARS = NETLIST=build/blic_lane/synth/blic_lane.v SDC=$(LANE_SDC)
+LANE_VARS = NETLIST=$(BUILD)/blic_lane/synth/blic_lane.v SDC=$(LANE_SDC)
 
 $(LANE)/1_floorplan.sum: $(FLOW_COMMON) flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/check_macros.tcl \
-  build/blic_lane/synth/blic_lane.v constraints/blic_lane.sdc
+  $(BUILD)/blic_lane/synth/blic_lane.v $(LANE_SDC_FILES)
 $(LANE)/1_floorplan.odb: $(LANE)/1_floorplan.sum
 	$(call run_stage,blic_lane,lane/floorplan,1_floorplan,$(LANE_VARS))
 
-$(LANE)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(LANE)/1_floorplan.odb $(LANE_SDC)
+$(LANE)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(LANE)/1_floorplan.odb $(LANE_SDC_FILES)
 $(LANE)/2_scan.odb: $(LANE)/2_scan.sum
 	$(call run_stage,blic_lane,scan_swap,2_scan,$(LANE_VARS))
 
-$(LANE)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(LANE)/2_scan.odb $(LANE_SDC)
+$(LANE)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(LANE)/2_scan.odb $(LANE_SDC_FILES)
 $(LANE)/3_gpl.odb $(LANE)/3_gpl.def $(LANE)/3_gpl.v $(LANE)/reports/summary_gpl.txt &: $(LANE)/3_gpl.sum
 	$(call run_stage,blic_lane,global_place,3_gpl,$(LANE_VARS))
 
-$(LANE)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(LANE)/3_gpl.odb $(LANE_SDC)
+$(LANE)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(LANE)/3_gpl.odb $(LANE_SDC_FILES)
 $(LANE)/4_place.odb $(LANE)/blic_lane.def $(LANE)/blic_lane.v &: $(LANE)/4_place.sum
 	$(call run_stage,blic_lane,place,4_place,$(LANE_VARS))
 
-$(LANE)/report.sum: $(FLOW_COMMON) flow/report.tcl $(LANE)/4_place.odb $(LANE_SDC)
+$(LANE)/report.sum: $(FLOW_COMMON) flow/report.tcl $(LANE)/4_place.odb $(LANE_SDC_FILES)
 $(LANE)/reports/summary.txt: $(LANE)/report.sum
 	$(call run_stage,blic_lane,report,report,$(LANE_VARS))
 
@@ -94,7 +116,7 @@ $(3)/5_cts.sum: $$(FLOW_COMMON) flow/cts.tcl $$(PNR_CTS_HOOKS) $(2)/4_place.odb 
 $(3)/5_cts.odb: $(3)/5_cts.sum
 	$$(call run_stage,$(1),cts,5_cts,$(5) SOURCE_DB=$(2)/4_place.odb)
 
-$(3)/6_grt.sum: $$(FLOW_COMMON) flow/global_route.tcl $(3)/5_cts.odb $(6)
+$(3)/6_grt.sum: $$(FLOW_COMMON) flow/global_route.tcl flow/scan_sizes.tcl $(3)/5_cts.odb $(6)
 $(3)/6_grt.odb: $(3)/6_grt.sum
 	$$(call run_stage,$(1),global_route,6_grt,$(5))
 
@@ -111,7 +133,7 @@ $(4)/$(1).odb $(4)/$(1).def $(4)/$(1).v $(4)/$(1).spef &: $(4)/final.sum
 	$$(call run_stage,$(1),finish,final,$(5) SOURCE_DB=$(3)/8_eco.odb)
 endef
 
-$(eval $(call route_stages,blic_lane,$(LANE),$(LANE_ROUTE),$(LANE_FINAL),$(LANE_VARS),$(LANE_SDC)))
+$(eval $(call route_stages,blic_lane,$(LANE),$(LANE_ROUTE),$(LANE_FINAL),$(LANE_VARS),$(LANE_SDC_FILES)))
 
 lane-cts: $(LANE_ROUTE)/5_cts.odb
 	cat $(LANE_ROUTE)/reports/summary_cts.txt
@@ -125,7 +147,7 @@ lane-route: $(LANE_FINAL)/blic_lane.def
 # arc.
 $(LANE_ABSTRACT)/views.sdc: constraints/blic_lane.sdc
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< >$@
+	{ echo 'set clk_period $(CLK_PERIOD)'; grep -v '^ *set_driving_cell' $<; } >$@
 
 ABSTRACT_VARS = SDC=$(LANE_ABSTRACT)/views.sdc SOURCE_DB=$(LANE_FINAL)/blic_lane.odb SPEF=$(LANE_FINAL)/blic_lane.spef
 
@@ -142,35 +164,34 @@ LANE_VIEWS := $(LANE_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$(LANE_AB
 lane-views lane-abstract: $(LANE_VIEWS)
 
 # TOP
-TOP_SDC := constraints/blic.sdc
-TOP_VARS = NETLIST=build/blic/synth/blic.v SDC=$(TOP_SDC) \
+TOP_VARS = NETLIST=$(BUILD)/blic/synth/blic.v SDC=$(TOP_SDC) \
   BLOCK_LEFS=$(LANE_ABSTRACT)/blic_lane.lef BLOCK_LIBS=$(LANE_ABSTRACT)/blic_lane_{corner}.lib
 
 $(TOP)/1_floorplan.sum: $(FLOW_COMMON) flow/top/floorplan.tcl flow/top/pdn.tcl flow/check_macros.tcl \
-  build/blic/synth/blic.v constraints/blic.sdc $(LANE_VIEWS)
+  $(BUILD)/blic/synth/blic.v $(TOP_SDC_FILES) $(LANE_VIEWS)
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sum
 	$(call run_stage,blic,top/floorplan,1_floorplan,$(TOP_VARS))
 
-$(TOP)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(TOP)/1_floorplan.odb $(TOP_SDC)
+$(TOP)/2_scan.sum: $(FLOW_COMMON) flow/scan.tcl flow/scan_swap.tcl $(TOP)/1_floorplan.odb $(TOP_SDC_FILES)
 $(TOP)/2_scan.odb: $(TOP)/2_scan.sum
 	$(call run_stage,blic,scan_swap,2_scan,$(TOP_VARS))
 
-$(TOP)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(TOP)/2_scan.odb $(TOP_SDC)
+$(TOP)/3_gpl.sum: $(FLOW_COMMON) flow/scan_stitch.tcl flow/global_place.tcl $(TOP)/2_scan.odb $(TOP_SDC_FILES)
 $(TOP)/3_gpl.odb $(TOP)/3_gpl.def &: $(TOP)/3_gpl.sum
 	$(call run_stage,blic,global_place,3_gpl,$(TOP_VARS))
 
-$(TOP)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(TOP)/3_gpl.odb $(TOP_SDC)
+$(TOP)/4_place.sum: $(FLOW_COMMON) flow/place.tcl flow/check_macros.tcl $(TOP)/3_gpl.odb $(TOP_SDC_FILES)
 $(TOP)/4_place.odb $(TOP)/blic.def $(TOP)/blic.v &: $(TOP)/4_place.sum
 	$(call run_stage,blic,place,4_place,$(TOP_VARS))
 
-$(TOP)/report.sum: $(FLOW_COMMON) flow/report.tcl $(TOP)/4_place.odb $(TOP_SDC)
+$(TOP)/report.sum: $(FLOW_COMMON) flow/report.tcl $(TOP)/4_place.odb $(TOP_SDC_FILES)
 $(TOP)/reports/summary.txt: $(TOP)/report.sum
 	$(call run_stage,blic,report,report,$(TOP_VARS))
 
 top-place: $(TOP)/reports/summary.txt
 	cat $<
 
-$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS),$(TOP_SDC),$(LANE_VIEWS)))
+$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS),$(TOP_SDC_FILES),$(LANE_VIEWS)))
 
 top-cts: $(TOP_ROUTE)/5_cts.odb
 	cat $(TOP_ROUTE)/reports/summary_cts.txt
@@ -223,9 +244,13 @@ picture: $(LANE)/blic_lane.png $(if $(wildcard $(TOP)/blic.def),$(TOP)/blic.png)
 SIGNOFF_CPUS ?= $(LAYOUT_CPUS)
 SIGNOFF_JOBS ?= $(LAYOUT_THREADS)
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
-signoff_run = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
+signoff_run = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
+# make signoff GRADE=1ghz does the same for the 1 GHz grade, which has the
+# base revision only: its layout, its two sign-off runs, its own checks and
+# its hand-off, all under build/1ghz/. The RTL and its traces are shared.
 .PHONY: signoff
+ifeq ($(GRADE),)
 signoff:
 	status=0; \
 	$(MAKE) signoff-layout || status=1; \
@@ -237,11 +262,19 @@ signoff:
 	$(MAKE) traces || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+else
+signoff:
+	status=0; \
+	$(MAKE) signoff-layout || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+endif
 
 signoff-layout: lane-gds lane-views top-gds
 	status=0; \
-	$(call signoff_run,blic_lane) || status=1; \
-	$(call signoff_run,blic) || status=1; \
+	$(call signoff_run,blic_lane$(GRADE_SUFFIX)) || status=1; \
+	$(call signoff_run,blic$(GRADE_SUFFIX)) || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS
@@ -259,20 +292,24 @@ floorplan-check-refuses:
 # Both revisions' benches run, the base's with coverage and mutants. The lane
 # is taken through global placement, where the stages stop on a
 # constraint gap, an SDC line that matches nothing, an illegal macro or a
-# supply that is not joined.
+# supply that is not joined. The 1 GHz grade is synthesized at both levels
+# and its netlists get the early sign-off.
 ci:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
 	python3 tests/gen_lane_cases.py --check
 	$(MAKE) unit
-	signoff run signoff/blic.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
+	signoff run signoff/blic.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
 	$(MAKE) eco-unit
-	signoff run signoff/blic_eco.toml --only lock,design,bench --out build/ci/bench_eco
+	signoff run signoff/blic_eco.toml --only lock,design,bench --out $(BUILD)/ci/bench_eco
 	$(MAKE) lane-gpl
 	$(MAKE) equiv-lane
 	$(MAKE) equiv-lane-placed LANE_PLACED_NETLIST=$(LANE)/3_gpl.v
-	signoff run signoff/blic_lane.toml --early $(LANE)/3_gpl.def --out build/ci/early_lane
-	$(MAKE) build/blic/synth/blic.v
-	signoff run signoff/blic.toml --early build/blic/synth/blic.v --out build/ci/early_top
+	signoff run signoff/blic_lane.toml --early $(LANE)/3_gpl.def --out $(BUILD)/ci/early_lane
+	$(MAKE) $(BUILD)/blic/synth/blic.v
+	signoff run signoff/blic.toml --early $(BUILD)/blic/synth/blic.v --out $(BUILD)/ci/early_top
+	$(MAKE) GRADE=1ghz synth-lane synth-top
+	signoff run signoff/blic_lane_1ghz.toml --early build/1ghz/blic_lane/synth/blic_lane.v --out build/1ghz/ci/early_lane
+	signoff run signoff/blic_1ghz.toml --early build/1ghz/blic/synth/blic.v --out build/1ghz/ci/early_top
 	$(CHECK_FLOORPLAN) --lane $(LANE) --stage gpl
 	$(MAKE) floorplan-check-refuses

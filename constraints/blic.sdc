@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+# The core clock's period in ps. A speed grade's constraints set clk_period
+# and then source this file; the 800 MHz grade takes 1250 ps. The
+# rasterizer, link and APB delays are the chip's wires and stay in absolute
+# time; the other core ports take half the period.
+if {![info exists clk_period]} {
+  set clk_period 1250
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -24,6 +31,7 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
+set core_port_delay [expr {0.5 * $clk_period}]
 
 # RASTERIZER, WEST EDGE
 set_input_delay {*}$core -max 810 [get_ports {rast_data[*] rast_valid}]
@@ -56,9 +64,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
     lappend core_scan_in {*}[get_ports scan_in\[$chain\]]
     lappend core_scan_out {*}[get_ports scan_out\[$chain\]]
 }
-set_input_delay {*}$core -max 625 $core_scan_in
+set_input_delay {*}$core -max $core_port_delay $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 625 $core_scan_out
+set_output_delay {*}$core -max $core_port_delay $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # scan_en changes only between shift and capture, with the clocks stopped or
@@ -78,7 +86,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # Both reset inputs are asynchronous and reach only their own domain's reset
 # synchronizers. Their wires are held to one core period, and removal is left
 # to the synchronizers.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # CLOCK DOMAIN CROSSINGS
@@ -86,7 +94,7 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # or are held under a synchronized toggle handshake. Each path is held to one
 # core period to keep the skew of a held word below the synchronizer delay,
 # and gets no hold check because the clocks have no phase relation.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -4,6 +4,12 @@
 set_case_analysis 1 [get_ports scan_en]
 
 # CLOCKS
+# Both clocks shift at 100 MHz. A speed grade's constraints set clk_period,
+# the functional period that bounds the crossings, and then source this
+# file; the 800 MHz grade takes 1250 ps.
+if {![info exists clk_period]} {
+  set clk_period 1250
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -60,7 +66,7 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # Chains never mix the two domains, so in shift the only paths between them
 # are the functional crossings behind the scan muxes. They keep the same
 # bound as in functional mode and no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

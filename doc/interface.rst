@@ -12,7 +12,7 @@ Top ports
 =================  ====  ======  ===========  ========================================
 port               dir   width   clock        use
 =================  ====  ======  ===========  ========================================
-``clk``            in    1       (clock)      core clock, 1.25 ns
+``clk``            in    1       (clock)      core clock, 1.25 ns (1.0 ns in the 1 GHz grade)
 ``rst_n``          in    1       async        core reset, active low
 ``apb_pclk``       in    1       (clock)      APB clock, 10 ns
 ``apb_presetn``    in    1       async        APB reset, active low

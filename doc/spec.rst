@@ -7,7 +7,8 @@ carries eight pixels of each of four 2,048-pixel stripes, one stripe per lane.
 Each lane binarizes its stripe into decisions and codes them with an MQ
 arithmetic coder, one decision per cycle. The top collects the four
 compressed byte streams, frames them with CRC-32 and sends them on the 64-bit
-blanker link. The block is built in ASAP7 at 800 MHz (``clk``, 1.25 ns).
+blanker link. The block is built in ASAP7 in two speed grades from one RTL:
+800 MHz (``clk``, 1.25 ns) and 1 GHz (``clk``, 1.0 ns).
 
 The lane (``blic_lane``) is hardened once and placed four times, as
 ``u_lane0`` to ``u_lane3`` from west to east. The top (``blic``) holds the
@@ -285,7 +286,8 @@ bubble then give exactly 4.0.
 Clocks, resets and test
 -----------------------
 
-``clk`` (1.25 ns) and ``apb_pclk`` (10 ns) are asynchronous. Only
+``clk`` (1.25 ns, or 1.0 ns in the 1 GHz grade) and ``apb_pclk`` (10 ns)
+are asynchronous. Only
 ``blic_apb_regs``, its half of ``blic_cdc`` and the APB reset synchronizer
 run on ``apb_pclk``. Both resets are asynchronous inputs, asserted
 asynchronously and released through ``blic_reset_sync``. Every other
@@ -339,3 +341,43 @@ contexts. ``blic_lane_ctrl`` requests a load, and holds the stripe's first
 decision until ``load_busy`` falls, when a keep stripe follows a keep-clear
 stripe and ``ctx_valid`` is set. The coder never stalls its input. The
 flush's bytes reach the packer ahead of the next segment's first byte.
+
+Speed grades
+------------
+
+The 1 GHz grade is the same design with ``clk`` at 1.0 ns at SS with 5% OCV,
+so four lanes give 4.0 G decisions/s. It is a drop-in part: the outline, pin
+order and sides, lane placements, channels, SRAMs and layers are those of the
+800 MHz grade, and only the clock and the figures that follow from it change.
+Its configurations are ``signoff/blic_lane_1ghz.toml`` and
+``signoff/blic_1ghz.toml`` with their own locked limits. The ECO revision is
+built for the 800 MHz grade only.
+
+=================================  ==============  ==============
+item                               800 MHz         1 GHz
+=================================  ==============  ==============
+``clk`` in ``func``                1.25 ns         1.0 ns
+``apb_pclk``, mode ``shift``       10 ns           10 ns
+uncertainty, OCV                   30 / 8 ps, 5%   30 / 8 ps, 5%
+rasterizer, link, APB delays       0.81, 0.45,     0.81, 0.45,
+                                   4.5 ns          4.5 ns
+other core ports in ``func``       0.625 ns        0.5 ns
+lane port budget (top side)        0.75 ns         0.6 ns
+SRAM power for the drop analysis   2.0 / 3.0 /     2.5 / 3.75 /
+(256x32, 256x64, 64x28)            1.0 mW          1.25 mW
+port-register clock spread         62.5 ps         50 ps
+latency                            at most 9       at most 9
+throughput                         4.0             4.0
+=================================  ==============  ==============
+
+The port delays of the rasterizer, the link and APB are the chip's wires and
+logic, so they stay in absolute time. The rasterizer then leaves 190 ps of
+the 1.0 ns inside the block, and 160 ps after uncertainty, for the input
+buffer, the wire, the capture flop's setup, OCV on the capture clock and the
+capture clock's offset from the mean arrival. The other core ports (scan
+ports and the functional budget of ``scan_en``) take half the period, and
+the lane keeps 40% of the cycle at its pins as in the 800 MHz grade. The
+SRAM power is the specified figure scaled to 1 GHz. The port-register
+spread is 5% of the period, and the latency and throughput targets are
+counted in cycles, so they are unchanged. The layout targets of the grade
+are in ``floorplan.rst``.

@@ -140,11 +140,22 @@ proc widen_port_hold {} {
   if {$level(port_hold_margin) <= $hold_margin} {
     return {}
   }
-  set sdc [open $::env(SDC)]
-  set text [read $sdc]
-  close $sdc
+  # A speed grade's SDC sets its period and sources the shared file, so
+  # the files that it sources are searched too.
+  set files [list $::env(SDC)]
+  set text ""
+  while {[llength $files] > 0} {
+    set files [lassign $files file]
+    set sdc [open $file]
+    set part [read $sdc]
+    close $sdc
+    append text $part
+    foreach {-> name} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+\.sdc)\]} $part] {
+      lappend files [file join [file dirname $file] $name]
+    }
+  }
   if {![regexp {set_clock_uncertainty -hold (\S+)} $text -> uncertainty]} {
-    error "no hold uncertainty in $::env(SDC)"
+    error "no hold uncertainty in $::env(SDC) or the files that it sources"
   }
   set pins [port_capture_clocks]
   set_clock_uncertainty -hold [expr {$uncertainty + $level(port_hold_margin) - $hold_margin}] $pins

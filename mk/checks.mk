@@ -11,17 +11,17 @@ check_abs = $(foreach file,$(1),$(abspath $(file)))
 REVISION ?= base
 ifeq ($(REVISION),base)
 CHECK_SUFFIX :=
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD)/checks
 CHECK_DESIGN ?= design.json
 else ifeq ($(REVISION),eco)
 CHECK_SUFFIX := _eco
-CHECK_DIR := build/checks/eco
+CHECK_DIR := $(BUILD)/checks/eco
 CHECK_DESIGN ?= designs/blic_eco.json
 else
 $(error REVISION is base or eco, not $(REVISION))
 endif
-CHECK_LANE_CONFIG ?= signoff/blic_lane$(CHECK_SUFFIX).toml
-CHECK_TOP_CONFIG ?= signoff/blic$(CHECK_SUFFIX).toml
+CHECK_LANE_CONFIG ?= signoff/blic_lane$(GRADE_SUFFIX)$(CHECK_SUFFIX).toml
+CHECK_TOP_CONFIG ?= signoff/blic$(GRADE_SUFFIX)$(CHECK_SUFFIX).toml
 CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN) 2>/dev/null)
 
 # DATA
@@ -29,18 +29,18 @@ CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 # once there is one, and in the base the placed layout stands in until
 # then. The revision's lane is edited after routing, so it has no placed
 # stand-in. Parasitics are read only when both levels are final.
-SIGNOFF_LANE := build/signoff/blic_lane$(CHECK_SUFFIX)
-SIGNOFF_TOP := build/signoff/blic$(CHECK_SUFFIX)
+SIGNOFF_LANE := $(BUILD)/signoff/blic_lane$(GRADE_SUFFIX)$(CHECK_SUFFIX)
+SIGNOFF_TOP := $(BUILD)/signoff/blic$(GRADE_SUFFIX)$(CHECK_SUFFIX)
 CHECK_LANE_FINAL := $(wildcard $(SIGNOFF_LANE)/layout/final.v)
 CHECK_TOP_FINAL := $(wildcard $(SIGNOFF_TOP)/layout/final.v)
 ifeq ($(REVISION),eco)
 CHECK_LANE_FINAL := $(SIGNOFF_LANE)/layout/final.v
 CHECK_TOP_FINAL := $(SIGNOFF_TOP)/layout/final.v
 endif
-CHECK_LANE_NETLIST ?= $(or $(CHECK_LANE_FINAL),build/blic_lane/place/blic_lane.v)
-CHECK_TOP_NETLIST ?= $(or $(CHECK_TOP_FINAL),build/blic/place/blic.v)
-CHECK_LANE_DEF ?= $(if $(CHECK_LANE_FINAL),$(SIGNOFF_LANE)/layout/final.def,build/blic_lane/place/blic_lane.def)
-CHECK_TOP_DEF ?= $(if $(CHECK_TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,build/blic/place/blic.def)
+CHECK_LANE_NETLIST ?= $(or $(CHECK_LANE_FINAL),$(BUILD)/blic_lane/place/blic_lane.v)
+CHECK_TOP_NETLIST ?= $(or $(CHECK_TOP_FINAL),$(BUILD)/blic/place/blic.v)
+CHECK_LANE_DEF ?= $(if $(CHECK_LANE_FINAL),$(SIGNOFF_LANE)/layout/final.def,$(BUILD)/blic_lane/place/blic_lane.def)
+CHECK_TOP_DEF ?= $(if $(CHECK_TOP_FINAL),$(SIGNOFF_TOP)/layout/final.def,$(BUILD)/blic/place/blic.def)
 CHECK_SPEF ?= $(if $(and $(CHECK_LANE_FINAL),$(CHECK_TOP_FINAL)),yes)
 
 # The lane's abstract is the one that the top's configuration names, with
@@ -63,7 +63,7 @@ checks: check-flat check-port-clocks check-scan check-four-state check-latency c
 
 # FLAT TIMING
 # flat_session CORNER MODE TOP_NETLIST FOLDER
-flat_session = mkdir -p $(4) && CORNER=$(1) MODE=$(2) OUT=$(4) LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(3) \
+flat_session = mkdir -p $(4) && CORNER=$(1) MODE=$(2) MODE_SDC=constraints/blic$(GRADE_SUFFIX)_$(2).sdc OUT=$(4) LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(3) \
   TOP_SPEF=$(if $(CHECK_SPEF),$(SIGNOFF_TOP)/parasitics/$(1).spef) \
   LANE_SPEF=$(if $(CHECK_SPEF),$(SIGNOFF_LANE)/parasitics/$(1).spef) \
   $(CHECK_TIMER) scripts/checks/flat_timing.tcl >$(4).log 2>&1 || \
@@ -133,7 +133,7 @@ check-layout:
 
 check-ir:
 	python3 scripts/checks/ir_split.py --lane-config $(CHECK_LANE_CONFIG) --top-config $(CHECK_TOP_CONFIG) \
-	  --lane-run $(SIGNOFF_LANE) --top-run $(SIGNOFF_TOP)
+	  --lane-run $(SIGNOFF_LANE) --top-run $(SIGNOFF_TOP) --clock-mhz $(shell expr 1000000 / $(CLK_PERIOD))
 
 # POWER BY GROUP
 # The lane abstract gives the directions of the lane pins on the top's clock
@@ -201,7 +201,7 @@ check-ir-refuses:
 	  --top-config tests/checks/ir_split/top.toml --lane-run tests/checks/ir_split/lane \
 	  --top-run tests/checks/ir_split/top >$(BAD_DIR)/ir_split.txt
 	cat $(BAD_DIR)/ir_split.txt
-	grep -q '^IR SPLIT FAIL: .*lane fakeram7_64x28 configured at 0.90 mW, below 1.0 mW' $(BAD_DIR)/ir_split.txt
+	grep -q '^IR SPLIT FAIL: .*lane fakeram7_64x28 configured at 0.90 mW, below 1.00 mW' $(BAD_DIR)/ir_split.txt
 	grep -q '^IR SPLIT FAIL: .*top VSS drop 1.31% over its 1%' $(BAD_DIR)/ir_split.txt
 
 POWER_BAD := tests/checks/power_groups

@@ -1,20 +1,21 @@
 # HANDOFF
 # Each revision is gathered into build/handoff/<revision>/, a folder per
 # level, with a manifest of sha256 sums. Every input folder is a variable, so
-# either revision can be taken from any build.
-HANDOFF := build/handoff
+# either revision can be taken from any build. The 1 GHz grade gathers its
+# base revision into build/1ghz/handoff/base/, under the same file names.
+HANDOFF := $(BUILD)/handoff
 HANDOFF_CPUS ?= 6
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_FLOW := flow/settings.tcl flow/common.tcl
 
-HANDOFF_BASE_LANE_FINAL ?= build/blic_lane/final
-HANDOFF_BASE_LANE_ABSTRACT ?= build/blic_lane/abstract
-HANDOFF_BASE_LANE_SIGNOFF ?= build/signoff/blic_lane
-HANDOFF_BASE_TOP_FINAL ?= build/blic/final
+HANDOFF_BASE_LANE_FINAL ?= $(BUILD)/blic_lane/final
+HANDOFF_BASE_LANE_ABSTRACT ?= $(BUILD)/blic_lane/abstract
+HANDOFF_BASE_LANE_SIGNOFF ?= $(BUILD)/signoff/blic_lane$(GRADE_SUFFIX)
+HANDOFF_BASE_TOP_FINAL ?= $(BUILD)/blic/final
 HANDOFF_BASE_TOP_GDS ?= $(HANDOFF_BASE_TOP_FINAL)/blic.gds
-HANDOFF_BASE_TOP_SIGNOFF ?= build/signoff/blic
+HANDOFF_BASE_TOP_SIGNOFF ?= $(BUILD)/signoff/blic$(GRADE_SUFFIX)
 
 # The revision patches the routed lane alone. Its top keeps the base's
 # database, DEF and netlist, and its GDS streams them with the revision's lane.
@@ -58,7 +59,7 @@ $$($(1)_lane)/blic_lane_signoff.txt: $$($(1)_lane_signoff)/report.json scripts/h
 	mkdir -p $$(@D)
 	python3 scripts/handoff/signoff_record.py --report $$< --out $$@ $$(filter-out $$< %.py,$$^)
 
-$$($(1)_lane)/blic_lane_%.sdc: constraints/blic_lane_%.sdc constraints/blic_lane.sdc flow/handoff/constraints.tcl $$(HANDOFF_FLOW) \
+$$($(1)_lane)/blic_lane_%.sdc: constraints/blic_lane$(GRADE_SUFFIX)_%.sdc constraints/blic_lane.sdc flow/handoff/constraints.tcl $$(HANDOFF_FLOW) \
   $$($(1)_lane_final)/blic_lane.odb $$($(1)_lane)/blic_lane_SS.spef
 	$$(call handoff_session,flow/handoff/constraints.tcl,$$($(1)_work)/logs/blic_lane_$$*.log,\
 	  DESIGN=blic_lane RESULTS=$$($(1)_work)/blic_lane CORNER=SS MODE=$$* SDC=$$< \
@@ -98,7 +99,7 @@ $$($(1)_top)/blic.gds: $$($(1)_top_gds) $$($(1)_lane)/blic_lane.gds scripts/hand
 # that corner and the top's extracted wires.
 $$($(1)_work)/views.sdc: constraints/blic.sdc
 	mkdir -p $$(@D)
-	grep -v '^ *set_driving_cell' $$< >$$@
+	{ echo 'set clk_period $(CLK_PERIOD)'; grep -v '^ *set_driving_cell' $$<; } >$$@
 
 $(1)_view_inputs := flow/handoff/views.tcl $$(HANDOFF_FLOW) $$($(1)_work)/views.sdc $$($(1)_top_final)/blic.odb \
   $$($(1)_lane)/blic_lane.lef
@@ -122,7 +123,7 @@ $$($(1)_top)/blic.lef: $$($(1)_work)/blic/blic.lef
 $$($(1)_top)/blic_%.lib: $$($(1)_work)/blic/blic_%.lib
 	cp $$< $$@
 
-$$($(1)_top)/blic_%.sdc: constraints/blic_%.sdc constraints/blic.sdc flow/handoff/constraints.tcl $$(HANDOFF_FLOW) \
+$$($(1)_top)/blic_%.sdc: constraints/blic$(GRADE_SUFFIX)_%.sdc constraints/blic.sdc flow/handoff/constraints.tcl $$(HANDOFF_FLOW) \
   $$($(1)_top_final)/blic.odb $$($(1)_lane)/blic_lane.lef $$($(1)_lane)/blic_lane_SS.lib $$($(1)_top)/blic_SS.spef
 	$$(call handoff_session,flow/handoff/constraints.tcl,$$($(1)_work)/logs/blic_$$*.log,\
 	  DESIGN=blic RESULTS=$$($(1)_work)/blic CORNER=SS MODE=$$* SDC=$$< \
@@ -158,7 +159,7 @@ $(eval $(call handoff_revision,base,BASE))
 $(eval $(call handoff_revision,eco,ECO))
 
 .PHONY: handoff handoff-base handoff-eco handoff-check-refuses
-handoff: handoff-base handoff-eco
+handoff: handoff-base $(if $(GRADE),,handoff-eco)
 
 # The pin check must refuse a table in which two pins have traded places,
 # and name them.

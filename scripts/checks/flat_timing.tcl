@@ -93,7 +93,8 @@ if {$tree} {
 # CONSTRAINTS
 # The top's SDC derates only the top's own SRAM, so the lanes' SRAMs get the
 # 10% of the lane's SDC here.
-read_sdc constraints/blic_$mode.sdc
+# The mode's constraints of the grade under check, named by its make rule.
+read_sdc $::env(MODE_SDC)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
 

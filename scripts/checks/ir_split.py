@@ -10,7 +10,10 @@ import tomllib
 LEVEL_SHARE_PCT = 1.0                       # of the supply, for the lane and for the top
 TOTAL_PCT = 2.0
 RAILS = ("VDD", "VSS")
+# The specification gives SRAM power at 800 MHz; a speed grade scales it
+# with its clock.
 SPECIFIED_MW = {"fakeram7_256x32": 2.0, "fakeram_256x64": 3.0, "fakeram7_64x28": 1.0}
+SPECIFIED_MHZ = 800.0
 
 
 class Unreadable(Exception):
@@ -82,7 +85,7 @@ def sram_instances(run):
     return liberty
 
 
-def judge_level(name, configuration, run):
+def judge_level(name, configuration, run, clock_mhz):
     entries = read_configuration(configuration).get("power", {}).get("macro_mw", {})
     drops = rail_drops(run)
     liberty = sram_instances(run)
@@ -91,17 +94,17 @@ def judge_level(name, configuration, run):
     # SRAM POWER
     for master in sorted(liberty):
         count = len(liberty[master])
-        specified = SPECIFIED_MW[master]
+        specified = SPECIFIED_MW[master] * clock_mhz / SPECIFIED_MHZ
         configured = entries.get(master)
         own = sum(liberty[master]) / count
         if configured is None:
-            print(f"ir: {name} {count} x {master}, no power.macro_mw entry, specified {specified:.1f} mW")
+            print(f"ir: {name} {count} x {master}, no power.macro_mw entry, specified {specified:.2f} mW")
             faults.append(f"{name} has no power.macro_mw entry for {master}")
             continue
-        print(f"ir: {name} {count} x {master}, power.macro_mw {configured:.2f} mW, specified {specified:.1f} mW, "
+        print(f"ir: {name} {count} x {master}, power.macro_mw {configured:.2f} mW, specified {specified:.2f} mW, "
               f"analysed at {own + configured:.2f} mW with the Liberty's own {own:.2f} mW")
         if configured < specified:
-            faults.append(f"{name} {master} configured at {configured:.2f} mW, below {specified:.1f} mW")
+            faults.append(f"{name} {master} configured at {configured:.2f} mW, below {specified:.2f} mW")
 
     # DROP SHARE
     for rail in RAILS:
@@ -116,11 +119,13 @@ def main():
     parser.add_argument("--top-config", required=True, help="the top's sign-off configuration")
     parser.add_argument("--lane-run", required=True, type=pathlib.Path, help="the lane's sign-off output folder")
     parser.add_argument("--top-run", required=True, type=pathlib.Path, help="the top's sign-off output folder")
+    parser.add_argument("--clock-mhz", type=float, default=SPECIFIED_MHZ,
+                        help="the grade's core clock, which scales the specified SRAM power")
     args = parser.parse_args()
 
     try:
-        lane, lane_srams, lane_faults = judge_level("lane", args.lane_config, args.lane_run)
-        top, top_srams, top_faults = judge_level("top", args.top_config, args.top_run)
+        lane, lane_srams, lane_faults = judge_level("lane", args.lane_config, args.lane_run, args.clock_mhz)
+        top, top_srams, top_faults = judge_level("top", args.top_config, args.top_run, args.clock_mhz)
     except Unreadable as error:
         print(f"IR SPLIT FAIL: cannot read a configuration or a sign-off run: {error}")
         return 1

@@ -1,0 +1,92 @@
+# 1 GHz speed grade of the lane: the 800 MHz configuration with the grade's
+# limits, constraints and build folder.
+include = "signoff/blic_lane_1ghz.limits.toml"
+design = "designs/blic_lane.json"
+
+[files]
+synth = "build/1ghz/blic_lane/synth/blic_lane.v"
+def = "build/1ghz/blic_lane/final/blic_lane.def"
+gds = "build/1ghz/blic_lane/final/blic_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blic_lane_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blic_lane_1ghz_shift.sdc"]
+
+# Lane port budgets: the top keeps 60% of the cycle on each side.
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["code_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ctl_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clock, the reset from the top's synchronizer, and scan.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# The lane is tested inside the top's bench, whose byte buffers need their macro entry.
+[[macro]]
+name = "fakeram_256x64"
+
+# The lane's own bench drives its ports directly, where sts_idle can be read
+# and code_hold set at will, which the top's ports do not allow.
+[[extra_bench]]
+top = "blic_lane_tb"
+files = ["tb/blic_lane_tb.sv"]
+plusargs = ["+test=mixed", "+test=code_hold", "+test=stripe_reset"]
+timescale = "1ns/1ps"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the four chains stitched after the floorplan; the RTL ties scan_out low"
+
+# The locked limits add the grade's SRAM power to each macro instance, and
+# sign-off adds it to the fakeram Liberty's own figure, so the drop analysis
+# is high by that figure per macro. make check-ir holds the entries to the
+# specified figures scaled to 1 GHz (doc/checks.rst).
+[power]
+mode = "func"
+workload = "test=workload"
