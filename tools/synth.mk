@@ -2,27 +2,32 @@
 SYNTH_THREADS ?= 4
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Synthesis reads the shared constraints at the grade's period, in one file.
+synth_sdc = { echo 'set clk_period $(CLK_PERIOD)'; cat $(1); } >$(@D)/constraints.sdc
+
 synth_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call synth_files,designs/blic_lane.json)
 TOP_RTL := $(call synth_files,design.json)
 
-build/blic_lane/synth/blic_lane.v: tools/synth.tcl constraints/blic_lane.sdc designs/blic_lane.json $(LANE_RTL)
+$(BUILD)/blic_lane/synth/blic_lane.v: tools/synth.tcl $(LANE_SDC_FILES) designs/blic_lane.json $(LANE_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl blic_lane $(@D) $(SYNTH_THREADS) $(LANE_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call synth_sdc,constraints/blic_lane.sdc)
+	SDC=$(@D)/constraints.sdc gatesyn tools/synth.tcl blic_lane $(@D) $(SYNTH_THREADS) $(LANE_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
 	head -7 $(@D)/cells.txt
 
-build/blic/synth/blic.v: tools/synth.tcl constraints/blic.sdc design.json $(TOP_RTL)
+$(BUILD)/blic/synth/blic.v: tools/synth.tcl $(TOP_SDC_FILES) design.json $(TOP_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl blic $(@D) $(SYNTH_THREADS) $(TOP_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call synth_sdc,constraints/blic.sdc)
+	SDC=$(@D)/constraints.sdc gatesyn tools/synth.tcl blic $(@D) $(SYNTH_THREADS) $(TOP_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
 	head -7 $(@D)/cells.txt
 
 .PHONY: synth-lane synth-top
-synth-lane: build/blic_lane/synth/blic_lane.v
-synth-top: build/blic/synth/blic.v
+synth-lane: $(BUILD)/blic_lane/synth/blic_lane.v
+synth-top: $(BUILD)/blic/synth/blic.v
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
@@ -34,26 +39,26 @@ EQ_LANE_LIBS := $(EQ_LIBS) $(SYNTH_LIB_DIR)/fakeram7_256x32.lib $(SYNTH_LIB_DIR)
 EQ_LANE_LIST := $(subst $(space),$(comma),$(foreach lib,$(EQ_LANE_LIBS),'$(lib)'))
 
 .PHONY: equiv-lane equiv-lane-placed
-equiv-lane: build/blic_lane/synth/blic_lane.v
-	mkdir -p build/blic_lane/eqcheck
-	cd $$(readlink -f build/blic_lane/eqcheck) && rm -rf in && mkdir in
-	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --findings build/blic_lane/eqcheck/in/findings.txt -o build/blic_lane/eqcheck/in/ref.v $(LANE_RTL) >build/blic_lane/eqcheck/ref.log 2>&1 || { tail -20 build/blic_lane/eqcheck/ref.log; exit 1; }
-	cp build/blic_lane/synth/blic_lane.v build/blic_lane/eqcheck/in/
-	cp -r build/blic_lane/synth/hints build/blic_lane/eqcheck/in/hints
-	{ cat tools/eqcheck/blic_lane.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >build/blic_lane/eqcheck/in/job.yaml
-	cd $$(readlink -f build/blic_lane/eqcheck) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
+equiv-lane: $(BUILD)/blic_lane/synth/blic_lane.v
+	mkdir -p $(BUILD)/blic_lane/eqcheck
+	cd $$(readlink -f $(BUILD)/blic_lane/eqcheck) && rm -rf in && mkdir in
+	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --findings $(BUILD)/blic_lane/eqcheck/in/findings.txt -o $(BUILD)/blic_lane/eqcheck/in/ref.v $(LANE_RTL) >$(BUILD)/blic_lane/eqcheck/ref.log 2>&1 || { tail -20 $(BUILD)/blic_lane/eqcheck/ref.log; exit 1; }
+	cp $(BUILD)/blic_lane/synth/blic_lane.v $(BUILD)/blic_lane/eqcheck/in/
+	cp -r $(BUILD)/blic_lane/synth/hints $(BUILD)/blic_lane/eqcheck/in/hints
+	{ cat tools/eqcheck/blic_lane.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >$(BUILD)/blic_lane/eqcheck/in/job.yaml
+	cd $$(readlink -f $(BUILD)/blic_lane/eqcheck) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
 
 # The placed lane carries scan. Its chains are held still by scan_en at 0, and
 # scan_out, which the RTL ties low, is taken off both designs.
-LANE_PLACED_NETLIST ?= build/blic_lane/place/blic_lane.v
+LANE_PLACED_NETLIST ?= $(BUILD)/blic_lane/place/blic_lane.v
 
 equiv-lane-placed: $(LANE_PLACED_NETLIST)
-	mkdir -p build/blic_lane/eqcheck_placed
-	cd $$(readlink -f build/blic_lane/eqcheck_placed) && rm -rf in && mkdir in
-	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --remove-port scan_out --findings build/blic_lane/eqcheck_placed/in/findings.txt -o build/blic_lane/eqcheck_placed/in/ref.v $(LANE_RTL) >build/blic_lane/eqcheck_placed/ref.log 2>&1 || { tail -20 build/blic_lane/eqcheck_placed/ref.log; exit 1; }
-	perl -0pe 's{^(module blic_lane\b.*?\);)}{my $$h = $$1; $$h =~ s/,\s*scan_out\b// or $$h =~ s/\bscan_out\s*,\s*//; $$h}sme; s/^(\s*)output(\s.*?)\bscan_out;/$$1wire$$2scan_out;/m' $(LANE_PLACED_NETLIST) >build/blic_lane/eqcheck_placed/in/blic_lane.v
-	{ cat tools/eqcheck/blic_lane_placed.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >build/blic_lane/eqcheck_placed/in/job.yaml
-	cd $$(readlink -f build/blic_lane/eqcheck_placed) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
+	mkdir -p $(BUILD)/blic_lane/eqcheck_placed
+	cd $$(readlink -f $(BUILD)/blic_lane/eqcheck_placed) && rm -rf in && mkdir in
+	gatesyn ref --top blic_lane $(addprefix --lib ,$(EQ_LANE_LIBS)) --remove-port scan_out --findings $(BUILD)/blic_lane/eqcheck_placed/in/findings.txt -o $(BUILD)/blic_lane/eqcheck_placed/in/ref.v $(LANE_RTL) >$(BUILD)/blic_lane/eqcheck_placed/ref.log 2>&1 || { tail -20 $(BUILD)/blic_lane/eqcheck_placed/ref.log; exit 1; }
+	perl -0pe 's{^(module blic_lane\b.*?\);)}{my $$h = $$1; $$h =~ s/,\s*scan_out\b// or $$h =~ s/\bscan_out\s*,\s*//; $$h}sme; s/^(\s*)output(\s.*?)\bscan_out;/$$1wire$$2scan_out;/m' $(LANE_PLACED_NETLIST) >$(BUILD)/blic_lane/eqcheck_placed/in/blic_lane.v
+	{ cat tools/eqcheck/blic_lane_placed.yaml; echo "liberty_files: [$(EQ_LANE_LIST)]"; } >$(BUILD)/blic_lane/eqcheck_placed/in/job.yaml
+	cd $$(readlink -f $(BUILD)/blic_lane/eqcheck_placed) && eqcheck --config in/job.yaml >eqcheck.out 2>&1; status=$$?; grep Verdict eqcheck.out; exit $$status
 
 # REVISION
 # The revision's lane is synthesized from the patched copy with the same
@@ -68,7 +73,8 @@ ECO_EQUIV := build/eco/blic_lane/eqcheck
 $(ECO_LANE_SYNTH)/blic_lane.v: tools/synth.tcl constraints/blic_lane.sdc $(ECO_LANE_DESIGN) $(ECO_SYNTH_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl blic_lane $(@D) $(SYNTH_THREADS) $(ECO_SYNTH_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call synth_sdc,constraints/blic_lane.sdc)
+	SDC=$(@D)/constraints.sdc gatesyn tools/synth.tcl blic_lane $(@D) $(SYNTH_THREADS) $(ECO_SYNTH_RTL) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
 	head -7 $(@D)/cells.txt
 

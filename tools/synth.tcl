@@ -69,7 +69,8 @@ if {$design eq "blic"} {
 }
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/$design.sdc
+# The build writes the grade's constraints into one file and names it in SDC.
+read_sdc -read_dir /opt/signoff $env(SDC)
 
 # SYNTHESIS
 synthesize -stages $out/stages
