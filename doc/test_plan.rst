@@ -664,8 +664,36 @@ test command in a clean clone, and the release build's sign-off) caught 28
 of 30 and 16 of 20, with the same survivors as before: 8 and 12, and
 control 96, 100, 106 and 109. The revision's top, whose draw follows the patched RTL, caught 28 of 30
 and 16 of 20 in the release build's sign-off, with the same survivors, so
-survivor 1 stays caught at ``fa8af5f``. The seed 2 draws were not run again
-at ``fa8af5f``.
+survivor 1 stays caught at ``fa8af5f``. The release build did not run the
+seed 2 draws.
+
+We then ran all four base draws at commit ``b85b31b``, seed 2 first, one at
+a time on four cores (``signoff run signoff/NAME.toml --only mutants -j 4``,
+with ``--seed 2`` for the second draw). The RTL, both benches, the cases,
+their generators and the model at that commit are those of ``fa8af5f``.
+Two commits landed while the default draws ran (``b0050e4`` and
+``9836f86``), and they add layout checks and records only. The runs took
+4.5 to 11 minutes each, 31 minutes in all, and are in ``build/mut_s5/``
+(``lane_seed2``, ``top_seed2``, ``lane_default`` and ``top_default``).
+
+==============  ====================  ======================  =====================================
+draw            all (bar 26 of 30)    control (bar 14 of 20)  survivors
+==============  ====================  ======================  =====================================
+lane, default   26                    20                      8, 15, 20 and 32
+lane, seed 2    26                    18                      14, 17, 21, 29, control 106 and 109
+top, default    28                    16                      8, 12, control 96, 100, 106 and 109
+top, seed 2     29                    18                      12, control 102 and 105
+==============  ====================  ======================  =====================================
+
+Every draw holds the same mutants with the same verdicts as the earlier run
+on the sources of ``31c06b9`` (``build/q32`` for the default draws,
+``build/mut/final_lane_seed2`` and ``build/mut/final_top_seed2`` for seed
+2), so no survivor is new. Only the two top files that release 1.1 changed
+moved some mutants to other lines, and three caught mutants of the top's
+default draw are numbered in another order. The lane bench still catches
+seed 2, 23 alone, so the top bench alone catches 25 of 30 of that draw, as
+at a release. No survivor lies in a module changed since ``63f4c1a``,
+so the status given below still stands.
 
 Survivors
 ~~~~~~~~~
