@@ -102,7 +102,7 @@ proc open_stage {db {corners {}}} {
   read_db $db
   read_constraints
   set_routing_layers -signal $min_layer-$level(max_layer) -clock M4-$level(max_layer)
-  set_dont_use $dont_use_cells
+  set_dont_use [concat $dont_use_cells $level(repair_dont_use)]
   set hook [hook_file repair_limits]
   if {$hook ne ""} {
     source $hook
@@ -135,13 +135,9 @@ proc port_capture_clocks {} {
   return [dict values $clocks]
 }
 
-proc widen_port_hold {} {
-  global level hold_margin
-  if {$level(port_hold_margin) <= $hold_margin} {
-    return {}
-  }
-  # A speed grade's SDC sets its period and sources the shared file, so
-  # the files that it sources are searched too.
+# The SDC's text with every file that it sources, since a speed grade's SDC
+# sets its period and sources the shared file.
+proc constraint_text {} {
   set files [list $::env(SDC)]
   set text ""
   while {[llength $files] > 0} {
@@ -154,13 +150,46 @@ proc widen_port_hold {} {
       lappend files [file join [file dirname $file] $name]
     }
   }
-  if {![regexp {set_clock_uncertainty -hold (\S+)} $text -> uncertainty]} {
+  return $text
+}
+
+proc widen_port_hold {} {
+  global level hold_margin
+  if {$level(port_hold_margin) <= $hold_margin} {
+    return {}
+  }
+  if {![regexp {set_clock_uncertainty -hold (\S+)} [constraint_text] -> uncertainty]} {
     error "no hold uncertainty in $::env(SDC) or the files that it sources"
   }
   set pins [port_capture_clocks]
   set_clock_uncertainty -hold [expr {$uncertainty + $level(port_hold_margin) - $hold_margin}] $pins
   puts "Hold margin of $level(port_hold_margin) ps at [llength $pins] port capture clock pins"
   return $pins
+}
+
+# PORT SETUP MARGIN
+# The same two-corner reference pin stands up to 12 ps ahead of sign-off's
+# SS mean at the top, so setup on input port paths reads that much better in
+# the flow. Where a level sets a margin, its setup repairs give the port
+# capture clocks that much more setup uncertainty.
+proc widen_port_setup {} {
+  global level
+  if {$level(port_setup_margin) <= 0} {
+    return {}
+  }
+  if {![regexp {set_clock_uncertainty -setup (\S+)} [constraint_text] -> uncertainty]} {
+    error "no setup uncertainty in $::env(SDC) or the files that it sources"
+  }
+  set pins [port_capture_clocks]
+  set_clock_uncertainty -setup [expr {$uncertainty + $level(port_setup_margin)}] $pins
+  puts "Setup margin of $level(port_setup_margin) ps at [llength $pins] port capture clock pins"
+  return $pins
+}
+
+proc restore_port_setup {pins} {
+  if {[llength $pins] > 0} {
+    unset_clock_uncertainty -setup $pins
+  }
 }
 
 proc restore_port_hold {pins} {

@@ -65,6 +65,57 @@ foreach inst [insts_of ICG*] {
   lappend leaf_gates $name
 }
 puts "Clock gates driving their registers directly: [llength $leaf_gates]"
+
+# CAPTURE REGISTER CLOCK
+# Most registers take the clock through a leaf gate, whose delay grows more
+# from FF to SS than the tree's, and the mean arrival that port delays count
+# from follows them. Where a level names a buffer, the free-running capture
+# registers take the clock through such buffers, in groups by height, and
+# the tree treats the buffers as it does the leaf gates.
+if {$level(capture_clock_buffer) ne ""} {
+  set captured {}
+  foreach inst [$block getInsts] {
+    foreach pattern $level(capture_registers) {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend captured [list $y $x $inst]
+        break
+      }
+    }
+  }
+  set captured [lsort -real -index 0 $captured]
+  set feed [[[lindex $captured 0 2] findITerm CLK] getNet]
+  set master [[ord::get_db] findMaster $level(capture_clock_buffer)]
+  set group 0
+  for {set first 0} {$first < [llength $captured]} {incr first $level(capture_clock_group)} {
+    set members [lrange $captured $first [expr {$first + $level(capture_clock_group) - 1}]]
+    set net [odb::dbNet_create $block capture_clock_$group]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master capture_clock_buffer_$group]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member y x inst
+      set pin [$inst findITerm CLK]
+      if {[$pin getNet] ne $feed} {
+        error "[$inst getName] is clocked from [[$pin getNet] getName], not [$feed getName]"
+      }
+      $pin disconnect
+      $pin connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend leaf_gates capture_clock_buffer_$group
+    incr group
+  }
+  global_connect
+  puts "Capture registers clocked through $group buffers of $level(capture_clock_buffer)"
+}
+
 if {[llength $leaf_gates] > 0} {
   detailed_placement
 }
@@ -80,7 +131,13 @@ set hook [hook_file clock_tree]
 if {$hook eq ""} {
   error "the clock tree stage has no hook"
 }
+if {[llength $level(repair_dont_use)] > 0} {
+  unset_dont_use $level(repair_dont_use)
+}
 source $hook
+if {[llength $level(repair_dont_use)] > 0} {
+  set_dont_use $level(repair_dont_use)
+}
 
 # SRAMS ON REGISTER LEAVES
 # A leaf qualifies when it drives flops and its buffers lead back to the
@@ -174,7 +231,9 @@ report_clock_skew -digits 1 > $reports/cts_skew_before_repair.rpt
 
 # REPAIR AT BOTH CORNERS
 repair_design
+set port_setup_clocks [widen_port_setup]
 repair_timing -setup -setup_margin $level(setup_margin)
+restore_port_setup $port_setup_clocks
 set port_clocks [widen_port_hold]
 repair_timing -hold -hold_margin $tree_hold_margin
 restore_port_hold $port_clocks

@@ -31,6 +31,7 @@ proc worst_slack {} {
 read_extraction 7_route
 report_clock_timing eco_before $repair_corners
 set port_clocks [widen_port_hold]
+set port_setup_clocks [widen_port_setup]
 set before [worst_slack]
 puts [format "Routed worst slack %.1f ps, hold counted against its margins" $before]
 
@@ -54,11 +55,14 @@ if {$before < 0} {
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
   }
   restore_port_hold $port_clocks
+  restore_port_setup $port_setup_clocks
   set port_clocks {}
+  set port_setup_clocks {}
   read_extraction 8_eco
   report_clock_timing eco_after $repair_corners
   puts [format "Worst slack after the ECO %.1f ps, hold counted against its margin" [worst_slack]]
 }
 restore_port_hold $port_clocks
+restore_port_setup $port_setup_clocks
 
 save_stage 8_eco

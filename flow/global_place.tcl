@@ -2,6 +2,31 @@ source [file dirname [info script]]/common.tcl
 
 open_stage $results/2_scan.odb
 
+# CAPTURE REGISTERS
+# Where a level gives a region, the registers that take the rasterizer's
+# inputs are held in it.
+if {[llength $level(capture_region)] == 4} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block capture_region]
+  lassign $level(capture_region) x1 y1 x2 y2
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region capture_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $level(capture_registers) {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "no register matches $level(capture_registers)"
+  }
+  puts "Capture registers in $level(capture_region): $members"
+}
+
 # FIRST PLACEMENT
 # A quick placement only gives the flops a location for stitching.
 global_placement -density $place_density -overflow 0.3

@@ -24,7 +24,20 @@ report_clock_timing grt_first $repair_corners
 # extracted routes then held by 50 ps and more.
 global_route -start_incremental
 repair_design
+set port_setup_clocks [widen_port_setup]
 repair_timing -setup -setup_margin $level(setup_margin)
+restore_port_setup $port_setup_clocks
+
+# SCAN FLOP SIZES
+# This is the last repair that sizes scan flops up, so at the top each one
+# is tried at x1 here and keeps its size only where setup or hold needs it.
+if {$level(shrink_scan_flops)} {
+  source [file dirname [info script]]/scan_sizes.tcl
+  set port_clocks [widen_port_hold]
+  shrink_scan_flops $level(setup_margin) $hold_margin
+  restore_port_hold $port_clocks
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

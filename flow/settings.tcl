@@ -73,6 +73,16 @@ set top(max_layer) M7
 set top(chains) 4
 set top(first_chain_port) 16
 set top(loops) {}
+set top(capture_registers) {u_dist.capture_*}
+set top(capture_region) {}
+set top(shrink_scan_flops) 1
+set lane(shrink_scan_flops) 0
+set top(capture_clock_buffer) {}
+set top(capture_clock_group) 16
+set lane(capture_clock_buffer) {}
+set lane(capture_clock_group) 16
+set lane(capture_registers) {}
+set lane(capture_region) {}
 
 # SCAN
 set sync_flop_pattern {*stage\[*\]*}
@@ -126,6 +136,10 @@ set hold_margin 4
 set tree_hold_margin -10
 set lane(port_hold_margin) 4
 set top(port_hold_margin) 10
+set lane(port_setup_margin) 0
+set top(port_setup_margin) 0
+set lane(repair_dont_use) {}
+set top(repair_dont_use) {}
 
 # ROUTING
 # M2 carries most pin access, so it keeps the largest reserve.
@@ -138,3 +152,34 @@ foreach vt $vt_tags {
   lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# SPEED GRADE
+# The 1 GHz grade (GRADE=1ghz) keeps the outline, floorplan, layers and
+# clock structure of the 800 MHz grade. Setup repair aims at a small margin
+# over sign-off, since the grade has no slack to give away.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1ghz"} {
+  set lane(setup_margin) 15
+  set top(setup_margin) 15
+
+  # Leaf gates in LVT, the clock buffers' threshold. They gave the lane
+  # 10 ps of setup at sign-off against RVT gates.
+  set clock_gate_sizes {3.2 ICGx1_ASAP7_75t_L 9.2 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L 14.5 ICGx5_ASAP7_75t_L}
+
+  # The rasterizer inputs leave 160 ps after uncertainty between setup at SS
+  # and input hold at FF. The mean arrival follows the gated registers,
+  # whose gate slows twice from FF to SS, while the free-running capture
+  # registers came 12 to 19 ps early at SS and 8 to 18 ps late at FF. They
+  # now take the clock through RVT buffers that the tree treats as leaf
+  # gates, and stand 60 um or more east of the west pins, where their
+  # buffers came nearer the mean than at the pins.
+  set top(capture_region) {60 2 100 48}
+  set top(capture_clock_buffer) BUFx3_ASAP7_75t_R
+
+  # Input hold delay costs about 2.8 times as much at SS as it gives at FF
+  # in RVT buffers and about 2.2 times in SLVT, so the top's repairs buffer
+  # in SLVT, while the tree keeps its LVT buffers.
+  set top(repair_dont_use) {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
+
+  # The flow's reference pin stood up to 12 ps ahead of sign-off's SS mean.
+  set top(port_setup_margin) 6
+}
