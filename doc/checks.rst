@@ -45,6 +45,17 @@ RTL                 ``design.json``                                 ``designs/bl
 results             ``build/checks``                                ``build/checks/eco``
 ==================  ==============================================  ======================================
 
+Speed grades
+~~~~~~~~~~~~
+
+``make checks GRADE=1ghz`` runs every check on the 1 GHz grade: its sign-off
+runs (``build/1ghz/signoff/blic_lane_1ghz`` and ``blic_1ghz``), its
+configurations, its placed stand-ins under ``build/1ghz`` and its results in
+``build/1ghz/checks``. Flat timing reads the grade's mode constraints
+(``constraints/blic_1ghz_func.sdc`` and ``_shift.sdc``), so the port-register
+bar follows the period (50 ps on ``clk``). The RTL is shared. The ECO
+revision exists in the 800 MHz grade only.
+
 The revision's lane is edited after routing, so it has no placed stand-in,
 and the checks that read the layout fail until both of its sign-off runs
 exist. The listed RTL files are prerequisites of the four-state and latency
@@ -191,6 +202,10 @@ the clock-pin energy of 1.345 pJ an edge at 800 MHz), so each SRAM is
 analysed 2.28 mW above its specified power. That is 11.4 mW more in a lane
 and 9.1 mW more for the top's byte buffers, and the drop is high by that
 much (DR-10).
+
+In the 1 GHz grade the specified figures scale with the clock, to 2.5, 3.75
+and 1.25 mW, and the check holds the entries to those (``--clock-mhz``,
+which the make target takes from the grade's period).
 
 The check reads each level's configuration with its includes, as sign-off
 does, and a key that two files set to different values fails. The SRAM
