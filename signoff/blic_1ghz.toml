@@ -72,7 +72,7 @@ reason = "scan flops are swapped in and the top's four chains stitched after the
 # the specified figures scaled to 1 GHz (doc/checks.rst).
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
 
 # APB bits that no register field takes
 [[allow]]

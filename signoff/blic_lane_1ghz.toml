@@ -89,4 +89,4 @@ reason = "scan flops are swapped in and the four chains stitched after the floor
 # specified figures scaled to 1 GHz (doc/checks.rst).
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
