@@ -86,9 +86,12 @@ if {$level(capture_clock_buffer) ne ""} {
   set captured [lsort -real -index 0 $captured]
   set feed [[[lindex $captured 0 2] findITerm CLK] getNet]
   set master [[ord::get_db] findMaster $level(capture_clock_buffer)]
-  set group 0
-  for {set first 0} {$first < [llength $captured]} {incr first $level(capture_clock_group)} {
-    set members [lrange $captured $first [expr {$first + $level(capture_clock_group) - 1}]]
+  # Groups are as even as the count allows, so that each buffer drives
+  # about the same load.
+  set count [llength $captured]
+  set groups [expr {($count + $level(capture_clock_group) - 1) / $level(capture_clock_group)}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $captured [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
     set net [odb::dbNet_create $block capture_clock_$group]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master capture_clock_buffer_$group]
@@ -110,7 +113,6 @@ if {$level(capture_clock_buffer) ne ""} {
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
     lappend leaf_gates capture_clock_buffer_$group
-    incr group
   }
   global_connect
   puts "Capture registers clocked through $group buffers of $level(capture_clock_buffer)"

@@ -5,7 +5,8 @@ open_stage $results/3_gpl.odb
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that no pin drives
 # logic straight from outside. Setup repair would take some of them out
-# again as plain buffers, so they are kept from it.
+# again as plain buffers, so they are kept from it, in the size that a level
+# may name for some ports.
 buffer_ports
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -16,6 +17,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach {pattern master} $level(port_buffer_cells) {
+        if {[string match $pattern [$bterm getName]]} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          break
+        }
+      }
       $inst setDoNotTouch 1
       incr port_buffers
     }

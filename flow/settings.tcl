@@ -77,6 +77,8 @@ set top(capture_registers) {u_dist.capture_*}
 set top(capture_region) {}
 set top(shrink_scan_flops) 1
 set lane(shrink_scan_flops) 0
+set top(port_buffer_cells) {}
+set lane(port_buffer_cells) {}
 set top(capture_clock_buffer) {}
 set top(capture_clock_group) 16
 set lane(capture_clock_buffer) {}
@@ -174,6 +176,11 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1ghz"} {
   # buffers came nearer the mean than at the pins.
   set top(capture_region) {60 2 100 48}
   set top(capture_clock_buffer) BUFx3_ASAP7_75t_R
+
+  # Their port buffers drive the wire to the region. As BUFx2 they gave the
+  # capture flops a 40 ps edge at SS, and 21 to 27 ps of setup against 10
+  # to 13 ps on a sharp edge.
+  set top(port_buffer_cells) {rast_* BUFx6f_ASAP7_75t_SL}
 
   # Input hold delay costs about 2.8 times as much at SS as it gives at FF
   # in RVT buffers and about 2.2 times in SLVT, so the top's repairs buffer
