@@ -264,3 +264,71 @@ were reviewed before the edit script was run.
      - ``make traces`` runs both comparisons (``runs/trace_compare.rst``);
        the unpatched trial RTL on the revision's workload fails its bench at
        the first payload word
+
+Review of the 1 GHz grade
+-------------------------
+
+The 1 GHz grade was reviewed on its budgets before any closure run, from the
+landed release 1.1 read at a 1.0 ns period. The runs are recorded in
+``runs/speed_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G-1
+     - ``rast_data[126]`` into ``u_dist.capture_data[126]`` uses 256 ps
+       inside the block, and the grade leaves 160 ps after uncertainty, so
+       the landed path misses by 96 ps. The plan had no closure at the top.
+     - high
+     - Split into its parts, the path's limit was the window between setup
+       at SS and input hold at FF, because the free-running capture
+       registers ran early at SS and late at FF against the mean. They now
+       take the clock through RVT buffers that the tree places as leaf
+       gates, stand 60 to 100 um east of the west pins behind BUFx6f port
+       buffers, and the top's repairs buffer in SLVT. No latency was added.
+     - Sign-off of ``blic_1ghz``: rasterizer inputs at +3.2 / +2.7 ps
+       (setup SS / hold FF), from -12.1 / -9.1 ps in the trial, with the
+       parts of each step (``scripts/port_path_budget.py``)
+   * - G-2
+     - The port-register spread is 58.1 ps at SS in 1.1 and the grade's
+       bar is 50 ps. The framer's eleven port-fed gates are at the early
+       end.
+     - medium
+     - No port register was redesigned. The grade's leaf gates are LVT,
+       which runs the port-fed gates closer to their registers.
+     - ``make check-port-clocks GRADE=1ghz``: 42.3 ps at SS over 1,100
+       registers, inside the 45 ps aim
+   * - G-3
+     - The lane needs about 180 ps, 19% of its logic outside the SRAM
+       access. Port budgets and useful skew give nothing on the coder's
+       one-register loops, and an extra stage breaks 4.0 decisions a cycle.
+     - medium
+     - The trial measured the need first. Synthesis at 1.0 ns with every
+       threshold offered met it with 8.0% SLVT, so no placement cluster or
+       loop restructuring was needed.
+     - Trial lane at placement +25.0 ps, at sign-off +40.2 / +9.7 ps, with
+       its groups and SLVT share; final lane +50.2 / +9.8 ps
+   * - G-4
+     - A lane RTL change for 1 GHz would change the 800 MHz netlist, its
+       clock latencies and the ECO's base.
+     - medium
+     - No RTL changed. The 800 MHz grade keeps its netlists and lane, and
+       its top gained only the scan flop sizing. Release 1.1 stays
+       buildable from ``fa8af5f``.
+     - The release build of both grades, both revisions' traces and the
+       800 MHz sign-off (``runs/release.rst``)
+   * - G-5
+     - Each picosecond later at the west capture registers is a picosecond
+       less of input hold, whose smallest sign-off margin in 1.1 is
+       25.6 ps.
+     - low
+     - No latency was added. The capture buffers stand where a leaf gate
+       would, and the worst hold path's capture offset at FF fell from
+       +18.3 to +8.2 ps.
+     - Input hold at FF of ``blic_1ghz``: +2.7 ps at sign-off

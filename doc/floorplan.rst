@@ -122,3 +122,34 @@ with no latency asked of the tree. In release 1.0 each such gate had a
 buffer behind it, and its registers were asked for 32 ps of latency, which
 the tree builder met by building the whole tree about 26 ps later
 (``runs/recovery_1_1.rst``).
+
+1 GHz grade
+-----------
+
+The grade is a drop-in part, so its lane and top keep the 800 MHz outline,
+core, pins, lane origins, channels, band, grid and layers exactly. Its
+targets follow from the same derivations:
+
+============================  ==========================  ==========================
+target                        800 MHz grade               1 GHz grade
+============================  ==========================  ==========================
+lane outline                  75.22 x 111.78 um           same
+top outline                   343.44 x 164.16 um          same
+lane utilization              54% +/- 2                   54% +/- 2
+channels between lanes        at most 12 um               at most 12 um
+SLVT share of the block       at most 32%                 at most 32%
+static drop, lane and top     1% each                     1% each
+port-register clock spread    62.5 ps (5% of 1.25 ns)     50 ps (5% of 1.0 ns)
+============================  ==========================  ==========================
+
+The lane synthesized at 1.0 ns has 173 more cells than at 1.25 ns and
+routes at about 53% in the same core, inside the window. Dynamic power
+rises with the clock, about 25%, and with it the drop. The grade's drop
+analysis takes the SRAMs at the specified power scaled to 1 GHz.
+
+Three layout settings differ in the grade (``flow/settings.tcl``, SPEED
+GRADE). The leaf clock gates are LVT. The rasterizer capture registers are
+held in a region 60 to 100 um east of the west pins in the band, take their
+clock through RVT buffers that the tree places as it does the leaf gates,
+and their port buffers are BUFx6f. The top's repairs buffer in SLVT. The
+record of these choices is ``runs/speed_grade.rst``.
