@@ -47,7 +47,7 @@ INSERTED = [
     (r"(input|output)\d+", "port"),
     (r"scan_en_buffer_\d+_\d+|scan_out_buffer_\d+", "scan"),
     (r"eco_cell_\d+", "eco"),
-    (r"clkbuf_\S+|sram_clock_buffer_\d+", "clock"),
+    (r"clkbuf_\S+|sram_clock_buffer_\d+|capture_clock_buffer_\d+", "clock"),
 ]
 PHYSICAL = [("fill", "fill"), ("tap", "taps"), ("endcap", "end caps")]
 
@@ -356,7 +356,7 @@ class Level:
         return self.pins[instance][inputs[0]]
 
     def clock_part(self, name):
-        if name.startswith("clkbuf_leaf_"):
+        if name.startswith(("clkbuf_leaf_", "capture_clock_buffer_")):
             return "leaf"
         if name.startswith("clkbuf_0_"):
             try:
