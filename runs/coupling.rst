@@ -110,9 +110,8 @@ top long hold   168   126       0        80.2%        +75.5      _1957_         
 
 At 1 GHz the worst paths of both levels lose 250 ps of slack unless closure
 changes them. The rasterizer inputs (up to 78% on the worst top paths) and
-the read nets of ``u_row3``'s SRAM (54 to 63% on the worst lane paths) are
-then where crosstalk takes time that the grade does not have, and the first
-nets to space or shield.
+the read nets of ``u_row3``'s SRAM (54 to 63% on the worst lane paths) were
+then expected to matter first (release 1.2 below).
 
 Not checked
 -----------
@@ -124,16 +123,50 @@ Not checked
 - The fakeram views are typical only, so the slacks through the SRAMs and
   the pin loads of their inputs are estimates.
 
-1 GHz grade
+Release 1.2
 -----------
 
-``make coupling GRADE=1ghz`` reads ``build/1ghz/signoff/blic_lane_1ghz`` and
-``build/1ghz/signoff/blic_1ghz`` with the grade's constraints. Those runs did
-not exist when this record was written, so this section is still to be
-filled from that command.
+The same command ran on the sign-off runs of the release 1.2 build (clean
+clone of ``fd90d75``), for the 800 MHz grade and, with ``GRADE=1ghz``, for
+the 1 GHz grade (``build/r12/800`` and ``build/r12/1ghz`` in the working
+build, not kept)::
 
-Flagged net
------------
+  800 MHz  COUPLING: top setup: 517 nets, 56 over 40%, 0 flagged
+           COUPLING: top hold: 131 nets, 2 over 40%, 2 flagged
+  1 GHz    COUPLING: lane setup: 488 nets, 13 over 40%, 0 flagged
+           COUPLING: top setup: 476 nets, 10 over 40%, 9 flagged
+           COUPLING: top hold: 407 nets, 6 over 40%, 6 flagged
+
+==============  =======================  =======================
+category        800 MHz, nets / over     1 GHz, nets / over
+                40% / flagged            40% / flagged
+==============  =======================  =======================
+lane setup      555 / 19 / 0             488 / 13 / 0
+lane hold       100 / 0 / 0              100 / 0 / 0
+top setup       517 / 56 / 0             476 / 10 / 9
+top hold        131 / 2 / 2              407 / 6 / 6
+top long nets   173 / 129 (setup) / 0    154 / 121 (setup) / 0
+==============  =======================  =======================
+
+The 800 MHz grade reads as release 1.1 did. Its two flagged nets feed
+``u_buf3``'s SRAM write data on hold paths of +10.5 and +11.5 ps
+(``u_buf3._0038_`` at 44.1% and ``net1047`` at 56.9%). A neighbour can take
+at most about 7 ps off ``net1047``'s 13 ps stage, which leaves about 4 ps,
+so neither was given spacing.
+
+In the 1 GHz grade every flagged net lies on the rasterizer inputs, which
+are closed to a few picoseconds. Nine nets carry 40 to 54% coupling on
+setup paths of +3.3 to +7.9 ps, and four of them the same on hold paths of
++5.3 to +11.3 ps. Most are the nets from the rasterizer port buffers across
+the 60 um to the capture registers, stages of 21 to 23 ps at SS, so a
+neighbour switching against them could take 9 to 12 ps, more than their
+slack. These nets need spacing or a shield before the grade can count as
+robust. That was found on the release build and was not applied, so the
+exposure stays open with the grade's other miss. The lane's worst paths,
+the read nets of ``u_row3``'s SRAM at 49 to 63%, keep 36 ps or more.
+
+Flagged net (release 1.1)
+-------------------------
 
 =======  =====  ====  ========  =====  ===========  =================================================================
 net      level  kind  slack ps  share  coupling fF  path
@@ -141,8 +174,8 @@ net      level  kind  slack ps  share  coupling fF  path
 net1047  top    hold  +11.6     47.6%  6.23         u_buf3.input_data[63]$_DFF_P_/QN to u_buf3.u_sram.u_ram/wd_in[63]
 =======  =====  ====  ========  =====  ===========  =================================================================
 
-Worst 20 by share
------------------
+Worst 20 by share (release 1.1)
+-------------------------------
 
 Lane, setup at SS:
 
