@@ -183,6 +183,28 @@ The script stops with a message and a non-zero exit in each of these runs:
   only: ``u_apb.apb_pslverr$_SDFF_PP0_/QN has no parasitics in
   .../blic_lane.spef``.
 
+In the flow (release 1.2)
+-------------------------
+
+The procedure runs at the top of both grades in the global-route stage,
+after setup repair, with the level's setup margin and the flow's hold margin
+(``flow/global_route.tcl``). Its lines in the clean build of ``fd90d75``:
+
+=========  ===========  ========  ===================  ==================  ====================
+grade      above x1     to x1     kept for setup       kept for hold       scan flops above x1
+                                                                           at the end
+=========  ===========  ========  ===================  ==================  ====================
+800 MHz    228          162       1                    65                  66
+1 GHz      223          93        7                    123                 130
+=========  ===========  ========  ===================  ==================  ====================
+
+In the 800 MHz grade the procedure left setup at the top at +151.2 ps and
+hold at +8.5 ps in sign-off, against +153.7 and +8.5 ps in release 1.1, and
+the block's power outside the SRAMs at 12.211 mW (12.21 mW in 1.1). In the
+1 GHz grade most of the flops kept above x1 are rasterizer capture flops
+(``u_dist.capture_data``), whose input hold is short and which the
+procedure keeps where x1 would lose more of it.
+
 Not checked
 -----------
 
@@ -190,7 +212,7 @@ Not checked
   antennas were not checked. The figures above are the flow's own.
 - Power uses the timer's default activity, not the sustained workload's.
 - The lane's scan flops were not tried.
-- The 1 GHz grade is not recorded here, because its inputs were not yet
-  committed when it was checked.
+- The check's table was not made on the 1 GHz grade's release layout, only
+  the procedure's own counts above.
 - The table's rows (``scan_sizes.tsv``) stay in the run folder and are not
   kept in the repository.
