@@ -16,6 +16,15 @@ of both levels' final DEFs are equal to those of release 1.0.
 The same build then signed off the revision and gathered the hand-off of
 both revisions (``runs/release.rst``).
 
+Release 1.2 adds the 1 GHz grade, a drop-in part with the same outline,
+pins, supply straps and lane placements (section 1 GHz grade below). It
+changed no RTL. In the 800 MHz grade only the top's scan flop sizes moved
+(66 of 3,779 stay above the smallest size, against 228), and its figures
+below stay those of release 1.1 except where this note says otherwise. The
+release 1.2 build, a clean clone of ``fd90d75``, signed off all four
+800 MHz configurations again, with the top's setup at +151.2 ps (1.1:
++153.7 ps) and the 800 MHz port-register spread at 59.1 ps (1.1: 58.1 ps).
+
 Placing the block
 -----------------
 
@@ -328,3 +337,48 @@ of ``fa8af5f``. Both top GDS place four equal copies of their own lane
 same pins as in release 1.0, and every file matched the run that read it.
 The figures of release 1.1 in this note were read from the report of each
 sign-off run of that build and from the project's check lines.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade runs ``clk`` at 1.0 ns and is otherwise placed, supplied
+and connected as the 800 MHz grade: outline, pin order, sides and layers,
+straps, lane placements and orientation are the same, and the ``PINS``
+sections of both levels' final DEFs equal the 800 MHz grade's. Its hand-off
+is gathered by ``make handoff GRADE=1ghz`` into ``build/1ghz/handoff/base/``
+under the same file names, and only the base revision exists. Figures below
+come from the release 1.2 build (clean clone of ``fd90d75``), lane run
+``blic_lane_1ghz`` and top run ``blic_1ghz``.
+
+The grade is not signed off: both sign-off runs pass, but the project's
+flat timing check misses setup on the rasterizer inputs by 12.1 ps
+(``runs/speed_grade.rst``), and the rasterizer input nets carry enough
+coupling to use up their few picoseconds of slack (``runs/coupling.rst``).
+
+===============================  =====================  =====================
+figure                           800 MHz (release 1.1)  1 GHz (release 1.2)
+===============================  =====================  =====================
+``clk`` latency at the top, SS   277.5 ps               261.2 ps
+``clk`` latency at the top, TT   206.3 ps               190.3 ps
+``clk`` latency at the top, FF   167.2 ps               151.1 ps
+``apb_pclk`` latency, SS         152.0 ps               154.4 ps
+lane ``clk`` latency, SS         178.3 ps               159.8 ps
+port skew at the top, SS         15.3 ps                17.4 ps
+block power, TT, workload        114.98 mW              143.53 mW
+static drop, top VSS             0.72%                  0.90%
+static drop, lane VDD            0.49%                  0.61%
+===============================  =====================  =====================
+
+The grade's port budgets are those of the 800 MHz grade in absolute time
+for the rasterizer (810 ps), the link (450 ps) and APB (4.5 ns). The other
+scan ports of ``clk`` and the functional budget of ``scan_en`` take half
+the period, 500 ps. The rasterizer's 810 ps leave the block 190 ps of the
+1.0 ns cycle, so the chip must not add to the rasterizer's delay. The
+drop analysis counts the SRAMs at 2.5, 3.75 and 1.25 mW (the specified
+figures scaled to 1 GHz), and the top's ``VSS`` drop of 0.90% leaves 0.1%
+of its 1%.
+
+In the grade the leaf clock gates are LVT, the rasterizer capture registers
+take their clock through nine RVT buffers and stand 60 to 100 um east of
+the west pins, and the top's repair buffers are SLVT. The SLVT share of the
+block is 9.6% (limit 32%).
