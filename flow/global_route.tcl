@@ -4,6 +4,31 @@ set ::clock_tree_built 1
 open_stage $results/5_cts.odb $repair_corners
 set_propagated_clock [all_clocks]
 
+# SPACED NETS
+# Where a level names registers, every net into their data pins gets twice
+# the layers' spacing, against coupling from switching neighbours.
+if {[llength $level(spaced_registers)] > 0} {
+  create_ndr -name double_spacing -spacing {M2:M7 *2}
+  set spaced [dict create]
+  foreach pattern $level(spaced_registers) {
+    foreach end [get_pins -quiet $pattern/D] {
+      foreach pin [get_fanin -to $end -flat] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set spaced [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  if {[dict size $spaced] == 0} {
+    error "no net leads to $level(spaced_registers)"
+  }
+  foreach name [dict keys $spaced] {
+    assign_ndr -ndr double_spacing -net $name
+  }
+  puts "Nets with double spacing: [dict size $spaced]"
+}
+
 # LAYER RESERVES
 set top_level [[[ord::get_db_tech] findLayer $level(max_layer)] getRoutingLevel]
 foreach {layer adjustment} $layer_adjustments {

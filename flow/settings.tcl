@@ -78,6 +78,8 @@ set top(capture_region) {}
 set top(shrink_scan_flops) 1
 set lane(shrink_scan_flops) 0
 set top(port_buffer_cells) {}
+set top(spaced_registers) {}
+set lane(spaced_registers) {}
 set lane(port_buffer_cells) {}
 set top(capture_clock_buffer) {}
 set top(capture_clock_group) 16

@@ -162,7 +162,22 @@ the 60 um to the capture registers, stages of 21 to 23 ps at SS, so a
 neighbour switching against them could take 9 to 12 ps, more than their
 slack. These nets need spacing or a shield before the grade can count as
 robust. That was found on the release build and was not applied, so the
-exposure stays open with the grade's other miss. The lane's worst paths,
+exposure stays open with the grade's other miss.
+
+After the release build we tried the cure on the grade's working build (the
+release layout). With ``top(spaced_registers)`` set to ``u_dist.capture_*``
+in the grade, the global-route stage gives twice the layers' spacing to the
+544 nets into the capture registers' data pins (``flow/global_route.tcl``,
+SPACED NETS, off in both grades as released). Sign-off then read
++2.0 / +2.9 ps (setup SS / hold FF) and the table::
+
+  COUPLING: top setup: 515 nets, 4 over 40%, 4 flagged
+  COUPLING: top hold: 336 nets, 4 over 40%, 4 flagged
+
+The flags fell from 9 and 6 to 4 and 4, at 41 to 49%. Most of those left
+are nets that the routed repair made later for new hold buffers, which get
+no rule, and port nets at the pins. The rule would therefore also have to
+be given in the routed repair stage, and that was not tried. The lane's worst paths,
 the read nets of ``u_row3``'s SRAM at 49 to 63%, keep 36 ps or more.
 
 Flagged net (release 1.1)
