@@ -37,3 +37,22 @@ rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with relea
 1.1 run 8 lane,blic_lane,GDS and sign-off slack (PASS),82.5,0.0,10.9,,,8009.1,2687.9,52.64,recovery_1_1.rst
 1.1 run 8 top,blic,GDS and sign-off slack (PASS),152.7,0.0,8.2,,,,,,recovery_1_1.rst
 1.1 run 9 top,blic,GDS and sign-off slack (PASS),153.7,0.0,8.5,,,55287.4,2371.7,,recovery_1_1.rst
+1.2 grade run 1 lane,blic_lane,GDS and sign-off slack (PASS),40.2,0.0,9.7,,,8009.1,,,speed_grade.rst
+1.2 grade run 1 top,blic,GDS and sign-off slack (FAIL),-12.1,,-9.1,,,,,,speed_grade.rst
+1.2 grade run 2 lane,blic_lane,GDS and sign-off slack (PASS),50.2,0.0,9.8,,,8009.1,,,speed_grade.rst
+1.2 grade run 2 top,blic,GDS and sign-off slack (FAIL),-11.3,,-6.9,,,,,,speed_grade.rst
+1.2 grade run 3 top,blic,GDS and sign-off slack (FAIL),-11.2,,0.9,,,,,,speed_grade.rst
+1.2 grade run 4 top,blic,GDS and sign-off slack (FAIL),7.8,,-18.7,,,,,,speed_grade.rst
+1.2 grade run 5 top,blic,GDS and sign-off slack (FAIL),-1.4,,-2.5,,,,,,speed_grade.rst
+1.2 grade run 6 top,blic,GDS and sign-off slack (FAIL),-12.6,,4.5,,,,,,speed_grade.rst
+1.2 grade run 7 top,blic,GDS and sign-off slack (PASS),2.9,0.0,1.3,,,,,,speed_grade.rst
+1.2 grade run 8 top,blic,GDS and sign-off slack (FAIL),-14.2,,7.6,,,,,,speed_grade.rst
+1.2 grade run 11 top,blic,GDS and sign-off slack (FAIL),2.6,,-0.4,,,,,,speed_grade.rst
+1.2 grade run 12 top,blic,GDS and sign-off slack (PASS),3.2,0.0,2.7,,,55287.4,2392.3,,speed_grade.rst
+1.2 grade run 13 top,blic,GDS and sign-off slack (FAIL),-0.2,,-0.4,,,,,,speed_grade.rst
+1.2 grade run 14 top,blic,GDS (flow timing),-11.3,-727.9,-0.6,,,,,,speed_grade.rst
+1.2 grade run 15 top,blic,GDS (flow timing),-17.9,-1607.2,1.7,,,,,,speed_grade.rst
+1.2 release grade lane,blic_lane,release build sign-off (PASS),50.2,0.0,9.8,,,8009.1,2733.4,53.21,release.rst
+1.2 release grade top,blic,release build sign-off (PASS),3.2,0.0,2.7,,,,2392.3,,release.rst
+1.2 release 800 lane,blic_lane,release build sign-off (PASS),82.5,0.0,10.9,,,8009.1,2687.9,52.64,release.rst
+1.2 release 800 top,blic,release build sign-off (PASS),151.2,0.0,8.5,,,,2369.7,,release.rst
