@@ -695,6 +695,14 @@ seed 2, 23 alone, so the top bench alone catches 25 of 30 of that draw, as
 at a release. No survivor lies in a module changed since ``63f4c1a``,
 so the status given below still stands.
 
+Release 1.2 changed no RTL and no bench. Its build of ``fd90d75`` ran the
+default draws inside every sign-off run of both grades, with the same
+result: 26 of 30 and 20 of 20 in the lane, 28 of 30 and 16 of 20 at the
+top, for ``blic_lane``, ``blic``, ``blic_lane_1ghz`` and ``blic_1ghz``
+alike. The 1 GHz grade's benches run the clock at the 800 MHz grade's
+1.25 ns, because they are cycle based, and only the power workload runs at
+1.0 ns (``+period_ns=1.0``).
+
 Survivors
 ~~~~~~~~~
 
