@@ -138,13 +138,16 @@ check-ir:
 # POWER BY GROUP
 # The lane abstract gives the directions of the lane pins on the top's clock
 # nets. POWER_BEFORE_LANE and POWER_BEFORE_TOP, each a sign-off folder and a
-# final DEF, add the change against earlier runs.
+# final DEF, add the change against earlier runs, and POWER_BEFORE_CONFIGS
+# names their lane and top configurations where they differ, as for the
+# other grade.
 check-power-groups:
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/power_groups.py $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE_LEF)) \
 	  --lane $(SIGNOFF_LANE) $(CHECK_LANE_DEF) --top $(SIGNOFF_TOP) $(CHECK_TOP_DEF) \
 	  --lane-config $(CHECK_LANE_CONFIG) --top-config $(CHECK_TOP_CONFIG) --flops \
 	  $(if $(POWER_BEFORE_LANE),--before-lane $(POWER_BEFORE_LANE) --before-top $(POWER_BEFORE_TOP)) \
+	  $(if $(POWER_BEFORE_CONFIGS),--before-lane-config $(word 1,$(POWER_BEFORE_CONFIGS)) --before-top-config $(word 2,$(POWER_BEFORE_CONFIGS))) \
 	  --rst $(CHECK_DIR)/power_groups.rst --csv $(CHECK_DIR)/power_groups.csv
 
 # REFUSALS

@@ -564,6 +564,7 @@ def write_document(args, levels, lane, top, block, before, before_block, units):
                       f"{RECONCILE_PCT}%."),
             heading("Inputs", "-")]
     files = [path for level in levels for path in level.inputs] + [args.lane_config, args.top_config]
+    files += [path for path in (args.before_lane_config, args.before_top_config) if path]
     rows = [[f"``{path}``", digest(path)] for path in dict.fromkeys(str(path) for path in files)]
     text.append(rst_table(["file", "sha256 (first 12)"], rows, "ll"))
 
@@ -621,6 +622,8 @@ def main():
     parser.add_argument("--top-config", required=True)
     parser.add_argument("--before-lane", nargs=2, metavar=("RUN", "DEF"), help="earlier inputs to compare with")
     parser.add_argument("--before-top", nargs=2, metavar=("RUN", "DEF"))
+    parser.add_argument("--before-lane-config", help="the earlier lane's configuration, by default --lane-config")
+    parser.add_argument("--before-top-config", help="the earlier top's configuration, by default --top-config")
     parser.add_argument("--flops", action="store_true", help="also the flop activity by unit")
     parser.add_argument("--lane-activity", help="default RUN/activity/activity.tcl")
     parser.add_argument("--top-activity")
@@ -646,8 +649,10 @@ def main():
         top = Level("top", *args.top, masters, top_configured, "blic_lane", activity.get("top"))
         before = None
         if args.before_lane:
-            before = (Level("earlier lane", *args.before_lane, masters, lane_configured, None),
-                      Level("earlier top", *args.before_top, masters, top_configured, "blic_lane"))
+            before_lane_configured = read_configuration(args.before_lane_config or args.lane_config)
+            before_top_configured = read_configuration(args.before_top_config or args.top_config)
+            before = (Level("earlier lane", *args.before_lane, masters, before_lane_configured, None),
+                      Level("earlier top", *args.before_top, masters, before_top_configured, "blic_lane"))
         units = {}
         for name, level in activity.items():
             units[name] = (lane if name == "lane" else top).flop_units(read_activity(level))
