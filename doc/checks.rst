@@ -87,6 +87,13 @@ target                    holds                                                 
                           power within 0.1%, and the flops' clocking and load by unit   configurations
 ========================  ============================================================  ======================
 
+``make coupling`` is a record, not a check with a bar. It tables the
+share of coupling capacitance in the load of each net on the 100 worst
+setup paths at SS and hold paths at FF of each level and of the top's nets
+over 100 um, from the sign-off runs' extraction, and flags nets over 40%
+within 20 ps of zero slack (``runs/coupling.rst``). It stops on inputs that
+it cannot read.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -293,6 +300,9 @@ target                          bad input
                                 instance missing from the power table, a flop clocked through
                                 an AND gate and a top total 1% off sign-off's, each of which
                                 must be named, and no table written
+``coupling-refuses``            a small lane without its SPEF, with a SPEF that has no
+                                coupling capacitors, with a path net that the SPEF lacks and
+                                with an empty path list
 ==============================  ================================================================
 
 The bad inputs and their generators are in ``tests/checks``. Every refusal
