@@ -331,3 +331,142 @@ Not checked in release 1.1
   layout stage, so a build of a later commit runs the stages again, and it
   gave the same lane DEF when we did.
 
+
+Release 1.2
+-----------
+
+We cloned the repository at commit ``fd90d75`` into ``/work/release12``,
+beside the locked folder, linked its ``build`` to an empty folder under
+``/var/cache`` and ran the two grades side by side on the same build: ``make
+signoff`` on cores 7 to 14 (layout and sign-off with eight threads), and
+``make signoff GRADE=1ghz LAYOUT_CPUS=0-6 SIGNOFF_CPUS=0-6 SIGNOFF_JOBS=6``
+on cores 0 to 6 (layout still with eight threads). Each was followed by the
+same command with ``RELEASE=1``. All four layouts came out with the same
+DEF, byte for byte, as the working build of the final settings, and the
+800 MHz lane and the ECO revision's lane equal release 1.1's.
+
+800 MHz grade
+~~~~~~~~~~~~~
+
+The record runs (``make signoff``, 119 minutes, exit 0)::
+
+  SIGNOFF PASS blic_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS blic_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=============================  ====================  ====================  ====================  ====================
+figure                         blic_lane             blic                  blic_lane_eco         blic_eco
+=============================  ====================  ====================  ====================  ====================
+setup slack, SS                +82.5 ps              +151.2 ps             +82.5 ps              +151.2 ps
+hold slack, FF                 +10.9 ps              +8.5 ps               +9.3 ps               +8.5 ps
+power at TT, workload          22.89 mW              114.98 mW             22.89 mW              114.97 mW
+=============================  ====================  ====================  ====================  ====================
+
+Against release 1.1 only the top's setup moved, by -2.5 ps, within the 5 ps
+allowance, when the scan flop sizing set 162 of its 228 upsized scan flops
+back to x1. The project's checks on the base::
+
+  FLAT TIMING PASS: setup SS func +69.7 ps, setup SS shift +858.0 ps, hold FF func +8.5 ps, hold FF shift +8.5 ps
+  PORT CLOCKS PASS: clk SS insertion 310.0 ps, 1100 registers within 59.1 ps; clk TT insertion 231.9 ps, 1100 registers within 44.2 ps; clk FF insertion 188.7 ps, 1100 registers within 35.4 ps; ...
+  SCAN SHIFT PASS: lane, 4 chains, 1221 cycles at 10 ns
+  SCAN SHIFT PASS: top with its lanes, 20 chains, 1304 cycles at 10 ns
+  FOUR STATE PASS: RTL, no unknown output in 1500 core cycles
+  FOUR STATE PASS: netlist, no unknown output in 1500 core cycles
+  LATENCY PASS: 8 to 8 edges from acceptance to the first write-back, limit 9
+  LAYOUT TARGETS PASS: lane utilization 52.64% of a 73.06 x 109.62 um core, target 54 +/- 2
+  LAYOUT TARGETS PASS: top channels 9.88, 10.31, 9.88 um, limit 12
+  LAYOUT TARGETS PASS: SLVT lane 1.9% of 15631 cells, top 5.5% of 13930, whole block 2.5%, limit 32%
+  IR SPLIT PASS: VDD lane 0.49% + top 0.53% = 1.02%, VSS lane 0.44% + top 0.72% = 1.16% (each level at most 1%, sum at most 2%)
+  POWER GROUPS PASS: lane 22.891 mW, 2.482 of it outside SRAMs; top's own cells 2.282 mW outside SRAMs; block 114.975 mW, 12.211 of it outside SRAMs; every level within 0.1% of sign-off
+
+The revision's checks gave the same lines but for the lane's utilization
+(52.65%) and power (22.889 mW, 2.480 outside SRAMs, block 114.967 mW).
+``make eco-except-check`` passed (``ECO EXCEPT PASS: 8 cells``), ``make
+traces`` matched 8,987 edges x 4 lanes in both revisions, and ``make
+handoff`` found four equal lane copies in each top GDS (515,339 and 515,593
+items) and every file matching the run that read it. The port-register
+check keeps 3.4 ps of the 62.5 ps, 1.0 ps less than in 1.1.
+
+``make signoff RELEASE=1`` then ran the four configurations again with the
+release bars on the same build (107 minutes, exit 0)::
+
+  SIGNOFF PASS blic_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS blic_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure equalled the record's, and every own check of both revisions,
+both trace comparisons and the hand-off passed again.
+
+1 GHz grade
+~~~~~~~~~~~
+
+The record runs (``make signoff GRADE=1ghz``, 70 minutes, exit 2 from the
+two own checks below)::
+
+  SIGNOFF PASS blic_lane_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release-bar runs (``make signoff GRADE=1ghz RELEASE=1``, 65 minutes,
+exit 2 from the same two checks)::
+
+  SIGNOFF PASS blic_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================  ====================  ====================
+figure                         blic_lane_1ghz        blic_1ghz
+=============================  ====================  ====================
+setup slack, SS                +50.2 ps              +3.2 ps
+hold slack, FF                 +9.8 ps               +2.7 ps
+placed cells                   15,955                14,052
+utilization                    53.21%                n/a
+power at TT, workload          28.58 mW              143.53 mW
+clock latency, SS              159.8 ps              261.2 ps
+port skew, clk, SS             11.4 ps               17.4 ps
+static drop                    0.61%                 0.90%
+mutants, all and control       26 of 30, 20 of 20    28 of 30, 16 of 20
+=============================  ====================  ====================
+
+The project's checks on the grade, the same in both targets::
+
+  FLAT TIMING FAIL: setup SS func -12.1 ps, setup SS shift +741.8 ps, hold FF func +6.2 ps, hold FF shift +6.2 ps
+  PORT CLOCKS PASS: clk SS insertion 291.3 ps, 1100 registers within 42.3 ps; clk TT insertion 216.0 ps, 1100 registers within 34.8 ps; clk FF insertion 174.0 ps, 1100 registers within 29.8 ps; ...
+  SCAN SHIFT PASS: lane, 4 chains, 1221 cycles at 10 ns
+  SCAN SHIFT PASS: top with its lanes, 20 chains, 1304 cycles at 10 ns
+  FOUR STATE PASS: RTL, no unknown output in 1500 core cycles
+  FOUR STATE PASS: netlist, no unknown output in 1500 core cycles
+  LATENCY PASS: 8 to 8 edges from acceptance to the first write-back, limit 9
+  LAYOUT TARGETS PASS: lane utilization 53.21% of a 73.06 x 109.62 um core, target 54 +/- 2
+  LAYOUT TARGETS PASS: top channels 9.88, 10.31, 9.88 um, limit 12
+  LAYOUT TARGETS PASS: SLVT lane 7.7% of 15955 cells, top 17.9% of 14052, whole block 9.6%, limit 32%
+  IR SPLIT PASS: VDD lane 0.61% + top 0.66% = 1.27%, VSS lane 0.55% + top 0.90% = 1.45% (each level at most 1%, sum at most 2%)
+  POWER GROUPS FAIL: top: 9 instances match no group, first capture_clock_buffer_0 (BUFx3_ASAP7_75t_R), ...
+
+The flat timing miss is the pending row ``grade-flat-timing``
+(``speed_grade.rst``). The power-by-group check stopped on the nine capture
+clock buffers of the grade, which its table of names did not know. Commit
+``9bdf999`` files them as clock tree leaves, and the check then passed on
+the same build's runs::
+
+  POWER GROUPS PASS: lane 28.584 mW, 3.234 of it outside SRAMs; top's own cells 2.918 mW outside SRAMs; block 143.533 mW, 15.853 of it outside SRAMs; every level within 0.1% of sign-off
+
+``make handoff GRADE=1ghz`` gathered the grade into
+``build/1ghz/handoff/base``: the top's GDS places four copies of the
+grade's lane equal to its own GDS (516,018 items), both pin tables agree
+with their LEF and equal the 800 MHz grade's, and every file matched the
+run that read it. Both levels' ``PINS`` sections, outlines and lane
+placements equal the 800 MHz grade's.
+
+Not checked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 1 GHz grade's flat timing miss, and the coupling on its rasterizer
+  input nets, which were not given spacing (``coupling.rst``).
+* The lane's mutant draws catch 26 of 30 with no margin over the bar
+  (``mutant-margin``), in both grades, on the RTL of release 1.1.
+* The DRC deck ran on sampled windows, and timing and power through the
+  SRAMs rest on typical-only fakeram views. ASAP7 has no LVS deck, so the
+  GDS was traced to the cells' pins and no device was extracted.
+* Documents, run records and the power-by-group script's fix were committed
+  after ``fd90d75``.

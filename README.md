@@ -4,9 +4,9 @@ BLIC is the inline bitmap compressor of a mask writer's blanker link. It takes
 the rasterizer's rows of 8,192 four-bit gray pixels as four interleaved
 stripes, codes each stripe in its own lane with an MQ arithmetic coder at one
 decision a cycle, and sends the four compressed streams in CRC-32 framed
-packets on the 64-bit blanker link. It is implemented in ASAP7 at 800 MHz as
-one top (`blic`) holding four placed copies of the hardened lane
-(`blic_lane`), 24 SRAM macros in all.
+packets on the 64-bit blanker link. It is implemented in ASAP7 in two speed
+grades, 800 MHz and 1 GHz, as one top (`blic`) holding four placed copies of
+the hardened lane (`blic_lane`), 24 SRAM macros in all.
 
 ![Top level, routed](runs/top_routed.png)
 
@@ -25,25 +25,77 @@ applied to a copy of the frozen RTL, and its layout is one script
 (`flow/eco_lane/`) that edits the routed base lane, so all four placements
 change at once and the top stays untouched.
 
+## Speed grades
+
+The 1 GHz grade is the base revision with `clk` at 1.0 ns, for writers that
+need more data rate (4.0 G decisions/s). It is a drop-in part: outline, pin
+order and sides, lane placements, channels, SRAMs and layers are those of the
+800 MHz grade. It builds from the same RTL and checkout with `GRADE=1ghz`
+into `build/1ghz/`, signs off as `blic_lane_1ghz` and `blic_1ghz`
+(`signoff/blic_lane_1ghz.toml`, `signoff/blic_1ghz.toml`, with their own
+locked limits), and gathers its hand-off into `build/1ghz/handoff/base/`
+under the same file names. The ECO revision belongs to the 800 MHz grade
+alone. The grade's targets are in `doc/spec.rst` (Speed grades) and
+`doc/floorplan.rst` (1 GHz grade), and its closure in
+`runs/speed_grade.rst`.
+
 ## Status
 
-Release 1.1 of both revisions is the current release. It recovers the clock
-network and the cells that repair inserted, and gives away no target or
-slack (`runs/recovery_1_1.rst`). One clean rebuild (a fresh clone of commit
-`fa8af5f` with an empty build folder) ran `make signoff`, which wrote the
-record (`runs/signoff.csv`), and then `make signoff RELEASE=1` on that
-build. Both ended with `SIGNOFF PASS` for `blic_lane`, `blic`,
-`blic_lane_eco` and `blic_eco` (29, 30, 30 and 31 items passed with the
-release bars), and every project check, both trace comparisons and the
-hand-off passed. The two targets took 104 and 83 minutes. The run record is `runs/release.rst`.
+Release 1.2 was built from one clean clone of commit `fd90d75` with an
+empty build folder: `make signoff` and `make signoff GRADE=1ghz` side by
+side, then both again with `RELEASE=1` on that build (`runs/release.rst`).
 
-Open: the lane's mutants meet the sign-off bar with 26 of 30 in the default
-draw (20 of 20 in control logic), without the margin of two that we aim
-for. The lane's RTL did not change in 1.1, so its draws are those of 1.0.
-Every survivor left is unreachable or equal at the lane's ports by our
-analysis, so the shortfall stands in `signoff/pending` as the project's own
-row `mutant-margin` (`doc/test_plan.rst` lists every survivor with its
-status).
+- The 800 MHz grade is signed off. `blic_lane`, `blic`, `blic_lane_eco` and
+  `blic_eco` ended `SIGNOFF PASS` in the record runs and with the release
+  bars, every project check of both revisions passed, both trace
+  comparisons matched and the hand-off passed. No slack fell more than 5 ps
+  below release 1.1 (the top's setup is 2.5 ps lower, from the scan flop
+  sizing).
+- The 1 GHz grade is not signed off. `blic_lane_1ghz` and `blic_1ghz` end
+  `SIGNOFF PASS` in both runs, and every project check passes but one: our
+  flat timing check misses setup on the rasterizer inputs by 12.1 ps. It
+  counts the input delays from the mean arrival of all the block's
+  registers, which the lanes' registers set 14 ps later than the top's own,
+  while sign-off counts them from the top's registers and passes them at
+  +3.2 ps. Three attempts to clock the lanes earlier failed, so the miss
+  stands in `signoff/pending` as `grade-flat-timing`. The grade's
+  power-by-group check stopped at `fd90d75` on nine new clock buffers that
+  its table lacked. It was fixed in `9bdf999` and passes on the same build.
+  The grade's rasterizer input nets also carry enough coupling to take
+  their few picoseconds of slack if a neighbour switched against them
+  (Targets, below), and they were not given spacing.
+
+Open in both grades: the lane's mutants meet the sign-off bar with 26 of 30
+in the default draw (20 of 20 in control logic), without the margin of two
+that we aim for. The RTL did not change in 1.1 or 1.2, and the seed 2 draws
+were run again on it (`doc/test_plan.rst`). Every survivor left is
+unreachable or equal at the lane's ports by our analysis, so the shortfall
+stands in `signoff/pending` as the project's own row `mutant-margin`.
+
+Release 1.1 is commit `fa8af5f` and release 1.0 is commit `a75639a`. To
+rebuild either, clone the repository beside the locked folder, check out
+the commit, link `build` to an empty folder and run `make signoff`
+(`runs/release.rst` at that commit gives its figures).
+
+## What changed in 1.2
+
+- The 1 GHz grade: its configurations, constraints (the shared files at a
+  1000 ps period, which now set every period-bound figure from
+  `clk_period`), build folder, checks and hand-off, and `make ci` gives its
+  synthesized netlists the early sign-off.
+- In the 1 GHz grade the rasterizer capture registers take their clock
+  through RVT buffers that the tree places as it does the leaf clock gates,
+  stand 60 to 100 um east of the west pins behind BUFx6f port buffers, the
+  top's repairs buffer in SLVT and the leaf gates are LVT. The rasterizer
+  inputs went from -12.1 / -9.1 ps (setup SS / hold FF) in the trial to
+  +3.2 / +2.7 ps at sign-off.
+- At the top of both grades each scan flop that repair sized up is tried at
+  x1 after the global-route repair and keeps its size only where setup or
+  hold needs it. In the 800 MHz grade 66 of 228 stay up
+  (`runs/scan_flop_sizes.rst`).
+- Crosstalk exposure is tabled for both grades (`runs/coupling.rst`, `make
+  coupling`).
+- No RTL changed, so the 800 MHz netlists and lanes equal release 1.1's.
 
 ## What changed in 1.1
 
@@ -69,64 +121,67 @@ status).
   flow-to-sign-off gap was measured again, and setup repair keeps each level
   near its 1.0 slack.
 
-Release 1.0 is commit `a75639a`. To rebuild it, clone the repository, check
-out `a75639a`, link `build` to an empty folder and run `make signoff`
-(`runs/release.rst` at that commit gives its figures).
-
 ## Targets
 
-Release 1.1 figures are from the clean build of `fa8af5f`; 1.0's are from
-`runs/release.rst` at `a75639a`. The revision's figures equal the base's
-where a single value is given.
+Release 1.2 figures are from the clean build of `fd90d75` (record runs and
+release-bar runs gave the same figures); 1.1's are from the clean build of
+`fa8af5f`. The 800 MHz ECO revision's figures equal the base's where one
+value is given.
 
-| target | limit | 1.0 | 1.1 base | 1.1 ECO revision |
-|---|---|---|---|---|
-| sign-off, lane / top | SIGNOFF PASS | PASS / PASS | PASS (28) / PASS (29) | PASS (29) / PASS (30) |
-| sign-off with the release bars, lane / top | SIGNOFF PASS | PASS / PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) |
-| throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 | 4.0 |
-| setup slack at SS, lane / top | at least 0, and at most 5 ps below 1.0 | +44.6 / +149.1 ps | +82.5 / +153.7 ps | +82.5 / +153.7 ps |
-| hold slack at FF, lane / top | at least 0, and at most 5 ps below 1.0 | +10.2 / +4.4 ps | +10.9 / +8.5 ps | +9.3 / +8.5 ps |
-| flat timing, setup SS / hold FF | at least 0 | +42.5 / +4.5 ps | +69.7 / +8.5 ps | +69.7 / +8.5 ps |
-| port-register clocks, clk at SS | within 62.5 ps (5%) | 42.3 ps, 1,097 registers | 58.1 ps, 1,100 registers | 58.1 ps |
-| lane utilization | 54% +/- 2 | 53.77% | 52.64% | 52.65% |
-| die, lane / top | at most 8,410 / 56,380 um2 | 8,408.3 / 56,379.1 um2 | same | same |
-| channels between lanes | at most 12 um | 9.88 to 10.31 um | same | same |
-| SLVT share of the block | at most 32% | 3.2% | 2.5% | 2.5% |
-| static drop, lane + top | 1% each, 2% together | VDD 0.49 + 0.53%, VSS 0.44 + 0.73% | VDD 0.49 + 0.53%, VSS 0.44 + 0.72% | same |
-| latency, port to state update | at most 9 cycles | 8 | 8 | 8 |
-| lane cells | about 22,000 | 14,109 synthesized, 15,943 placed | 14,109 synthesized, 15,631 placed | 13,955 synthesized, 15,640 placed |
-| top's own cells | about 13,000 | 11,584 synthesized, 17,139 placed | 11,444 synthesized, 13,922 placed | unchanged |
-| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | 26, 20 / 28, 16 | 26, 20 / 28, 16 |
-| coverage, lines and branches (top) | 90% | 99.8% and 99.6% | 99.8% and 99.6% | 99.8% and 99.6% |
-| ECO size | at most 300 cells added or moved | | | 17 added, 8 removed, none moved (1.0: 18 added) |
-| frozen base under the ECO | unchanged | | | lane placement and clock tree, whole top: 0 changes |
-| lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes match | 8,987 edges x 4 lanes match | 8,987 edges x 4 lanes match (both sides patched) |
-| compressed size of `diagonal_edges` | recorded | 1,510 bytes (revision 1,426, model) | same | same |
+| target | limit, 800 MHz | 800 MHz, 1.1 | 800 MHz, 1.2 base / ECO | limit, 1 GHz | 1 GHz, 1.2 |
+|---|---|---|---|---|---|
+| sign-off, lane / top (items passed) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (28) / PASS (29), ECO PASS (29) / PASS (30) | SIGNOFF PASS | PASS (28) / PASS (29) |
+| sign-off with the release bars | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (29) / PASS (30), ECO PASS (30) / PASS (31) | SIGNOFF PASS | PASS (29) / PASS (30) |
+| setup slack at SS, lane / top | at least 0, at most 5 ps below 1.1 | +82.5 / +153.7 ps | +82.5 / +151.2 ps | at least 0 | +50.2 / +3.2 ps |
+| hold slack at FF, lane / top | at least 0, at most 5 ps below 1.1 | +10.9 / +8.5 ps | +10.9 / +8.5 ps (ECO lane +9.3) | at least 0 | +9.8 / +2.7 ps |
+| flat timing, setup SS / hold FF | at least 0 | +69.7 / +8.5 ps | +69.7 / +8.5 ps | at least 0 | **-12.1** / +6.2 ps (pending) |
+| port-register clocks, clk at SS | within 62.5 ps | 58.1 ps | 59.1 ps | within 50 ps | 42.3 ps |
+| lane utilization | 54% +/- 2 | 52.64% | 52.64% / 52.65% | 54% +/- 2 | 53.21% |
+| die, lane / top | at most 8,410 / 56,380 um2 | 8,408.3 / 56,379.1 um2 | same | same | same |
+| channels between lanes | at most 12 um | 9.88 to 10.31 um | same | at most 12 um | same |
+| SLVT share of the block | at most 32% | 2.5% | 2.5% | at most 32% | 9.6% |
+| static drop, lane + top | 1% each, 2% together | VDD 0.49 + 0.53%, VSS 0.44 + 0.72% | same | same | VDD 0.61 + 0.66%, VSS 0.55 + 0.90% |
+| latency, port to state update | at most 9 cycles | 8 | 8 | at most 9 | 8 |
+| throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 | at least 4.0 | 4.0 |
+| scan shift, four-state outputs | every chain, no unknown | pass | pass | same | pass |
+| lane cells | about 22,000 | 14,109 synthesized, 15,631 placed | same / 13,955, 15,640 | about 22,000 | 14,282 synthesized, 15,955 placed |
+| top's own cells | about 13,000 | 11,444 synthesized, 13,922 placed | 11,444, 13,930 | about 13,000 | 11,210, 14,052 |
+| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | same | same | 26, 20 / 28, 16 |
+| coverage, lines and branches (top) | 90% | 99.8% and 99.6% | same | 90% | same |
+| ECO size | at most 300 cells | 17 added, 8 removed | the same edit (its base lane is unchanged) | | no ECO revision |
+| lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes | 8,987 x 4 lanes, both revisions | | same RTL |
+| upsized scan flops at the top | | 228 | 66 | | 130 |
 
-Timing through the fakeram macros rests on their typical-only Liberty with a
-10% derate, and their power on what the fakeram Liberty states, so those
-figures are estimates. The DRC deck samples windows of the die.
+The 1 GHz grade is not signed off because of its flat timing miss
+(`signoff/pending`, `grade-flat-timing`). Timing through the fakeram macros
+rests on their typical-only Liberty with a 10% derate, and their power on
+what the fakeram Liberty states, so those figures are estimates. The DRC
+deck samples windows of the die.
+
+Crosstalk delay and noise are not analysed, by sign-off or by us. `make
+coupling` tables the share of coupling in the load of each net on the 100
+worst setup and hold paths and of the top's nets over 100 um
+(`runs/coupling.rst`). In the 800 MHz grade no net over 40% lies within
+20 ps of zero slack but two hold nets into `u_buf3`'s SRAM (+10.5 and
++11.5 ps, 44 and 57%), which keep about 4 ps in the worst case. In the
+1 GHz grade nine setup nets and six hold nets of the rasterizer inputs carry
+40 to 54% on paths of +3.3 to +11.3 ps, where a neighbour could take more
+than the slack. They were not given spacing.
 
 ## Power and cells
 
 Power at TT on the workload, from sign-off's per-instance power with
-`scripts/power_groups.py` (`runs/power_groups_1_0.rst`,
-`runs/power_groups_1_1.rst`). SRAM power rests on the typical-only fakeram
-Liberty and the configured macro power, so it is an estimate and is not
-part of the aim.
+`scripts/power_groups.py` (`runs/power_groups_1_1.rst`,
+`runs/power_groups_1_2.rst`). SRAM power rests on the typical-only fakeram
+Liberty and the configured macro power, so it is an estimate.
 
-| figure | 1.0 | 1.1 | change |
+| figure | 800 MHz, 1.1 | 800 MHz, 1.2 | 1 GHz, 1.2 |
 |---|---|---|---|
-| block, non-SRAM power (aim at least 10% below 1.0) | 14.48 mW | 12.21 mW | -15.6% |
-| lane, non-SRAM power (each of four) | 2.81 mW | 2.48 mW | -11.6% |
-| lane clock tree buffers | 466, 1.21 mW | 69, 0.84 mW | |
-| lane flops | 3,857, 1.27 mW | 3,857, 1.26 mW | |
-| top's own cells, non-SRAM power | 3.24 mW | 2.28 mW | -29.6% |
-| top clock tree buffers | 282, 1.35 mW | 155, 0.98 mW | |
-| top flops (free-running) | 3,797 (1,864), 1.75 mW | 3,797 (924), 1.04 mW | |
-| top placed cells (aim at most 15,000) | 17,139 | 13,922 | -18.8% |
-| top hold / rebuffer / remap / global-route repair cells | 1,607 / 1,155 / 660 / 1,865 | 1,372 / 541 / 158 / 34 | |
-| block power, SRAMs included (estimate) | 117.24 mW | 114.98 mW | |
+| block, non-SRAM power | 12.21 mW | 12.21 mW | 15.85 mW (+30%) |
+| lane, non-SRAM power (each of four) | 2.48 mW | 2.48 mW | 3.23 mW |
+| top's own cells, non-SRAM power | 2.28 mW | 2.28 mW | 2.92 mW |
+| top placed cells | 13,922 | 13,930 | 14,052 |
+| block power, SRAMs included (estimate) | 114.98 mW | 114.98 mW | 143.53 mW |
 
 ## Running it
 
@@ -138,9 +193,11 @@ testbench and the bench of the ECO revision, takes the lane through global
 placement with its constraint, macro and supply checks, proves the
 synthesized and the globally placed lane equal to the RTL, runs the early
 sign-off of both levels, and holds the placed lane to its floorplan and scan
-targets, and regenerates the lane testbench's cases to compare them. In a
-clean clone of commit `fa8af5f` with an empty home folder it took 24 minutes
-on four cores, beside a sign-off run on the other eleven.
+targets, and regenerates the lane testbench's cases to compare them. Of the
+1 GHz grade it synthesizes both levels and runs sign-off's early check on
+the two netlists; it does not lay the grade out. In a clean clone of
+commit `9c20a48` with an empty home folder it took 22 minutes on four
+cores, beside the release build on the other eleven.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
@@ -149,9 +206,15 @@ stay as they were), signs off the revision at both levels, runs the own
 checks on it, compares the lane port traces of both revisions with the trial
 RTL and gathers the hand-off views (`make handoff`, into `build/handoff/base`
 and `build/handoff/eco`). `RELEASE=1` applies the release bars in place of writing the record
-(sign-off refuses both in one run). Other
+(sign-off refuses both in one run). `make signoff GRADE=1ghz` does the same
+for the 1 GHz grade (base revision only) under `build/1ghz/`, with its
+hand-off in `build/1ghz/handoff/base`, and every other target takes
+`GRADE=1ghz` too. The two grades can run side by side on separate cores
+(`LAYOUT_CPUS`, `SIGNOFF_CPUS`, `SIGNOFF_JOBS`; layout stages keep eight
+threads, at which their results repeat exactly). Other
 targets: `make check-power-groups` (power, count and area by group from the
-sign-off runs, also part of `make checks`), `make unit`, `make eco-unit`,
+sign-off runs, also part of `make checks`), `make coupling` (coupling share
+of the critical nets), `make unit`, `make eco-unit`,
 `make traces`, `make lane-place`,
 `make top-place`, `make eco-lane`, `make picture`, `make checks-refuse` (each
 own check failing on its bad input).
