@@ -62,15 +62,16 @@ equiv-lane-placed: $(LANE_PLACED_NETLIST)
 
 # REVISION
 # The revision's lane is synthesized from the patched copy with the same
-# script, into its own folder. Its cones are copied into the routed base, and
-# the edited netlist is proved equal to the patched RTL with scan held still.
+# script, at the grade's period, into the grade's own ECO folder. Its cones
+# are copied into the routed base, and the edited netlist is proved equal to
+# the patched RTL with scan held still.
 ECO_LANE_DESIGN := designs/blic_lane_eco.json
 ECO_SYNTH_RTL := $(if $(wildcard $(ECO_LANE_DESIGN)),$(call synth_files,$(ECO_LANE_DESIGN)))
-ECO_LANE_SYNTH := build/eco/blic_lane/synth
-ECO_LANE_NETLIST ?= build/eco/blic_lane/final/blic_lane.v
-ECO_EQUIV := build/eco/blic_lane/eqcheck
+ECO_LANE_SYNTH := $(ECO_DIR)/blic_lane/synth
+ECO_LANE_NETLIST ?= $(ECO_DIR)/blic_lane/final/blic_lane.v
+ECO_EQUIV := $(ECO_DIR)/blic_lane/eqcheck
 
-$(ECO_LANE_SYNTH)/blic_lane.v: tools/synth.tcl constraints/blic_lane.sdc $(ECO_LANE_DESIGN) $(ECO_SYNTH_RTL)
+$(ECO_LANE_SYNTH)/blic_lane.v: tools/synth.tcl $(LANE_SDC_FILES) $(ECO_LANE_DESIGN) $(ECO_SYNTH_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(call synth_sdc,constraints/blic_lane.sdc)
