@@ -5,8 +5,8 @@ CORNER ?= SS
 # SPEED GRADE
 # The 800 MHz grade builds into build/. GRADE=1ghz builds the 1 GHz grade
 # from the same sources into build/1ghz/, with its own constraints (the
-# shared ones at a 1000 ps period), configurations and sign-off runs. The
-# ECO revision belongs to the 800 MHz grade alone.
+# shared ones at a 1000 ps period), configurations and sign-off runs. Each
+# grade edits its own ECO revision under its build folder.
 GRADE ?=
 ifeq ($(GRADE),)
 BUILD := build
@@ -20,6 +20,7 @@ else
 $(error GRADE is empty (800 MHz) or 1ghz, not $(GRADE))
 endif
 export GRADE
+ECO_DIR := $(BUILD)/eco
 LANE_SDC := constraints/blic_lane$(GRADE_SUFFIX).sdc
 LANE_SDC_FILES := $(sort $(LANE_SDC) constraints/blic_lane.sdc)
 TOP_SDC := constraints/blic$(GRADE_SUFFIX).sdc
@@ -246,11 +247,10 @@ SIGNOFF_JOBS ?= $(LAYOUT_THREADS)
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 signoff_run = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
-# make signoff GRADE=1ghz does the same for the 1 GHz grade, which has the
-# base revision only: its layout, its two sign-off runs, its own checks and
-# its hand-off, all under build/1ghz/. The RTL and its traces are shared.
+# make signoff GRADE=1ghz does the same for the 1 GHz grade, all under
+# build/1ghz/ but for the patched RTL that both grades share. The two grades
+# can run side by side from one checkout.
 .PHONY: signoff
-ifeq ($(GRADE),)
 signoff:
 	status=0; \
 	$(MAKE) signoff-layout || status=1; \
@@ -262,14 +262,6 @@ signoff:
 	$(MAKE) traces || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
-else
-signoff:
-	status=0; \
-	$(MAKE) signoff-layout || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
-endif
 
 signoff-layout: lane-gds lane-views top-gds
 	status=0; \

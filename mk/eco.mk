@@ -1,18 +1,23 @@
 # ECO
-# The revision edits the routed base in folders of its own. It reads the
-# base's routed lane, synthesized lane and final top by path, and no base
-# target depends on anything here, so the patched RTL never rebuilds the base.
-ECO_BASE_LANE ?= build/blic_lane/final
-ECO_BASE_SYNTH ?= build/blic_lane/synth
-ECO_BASE_TOP ?= build/blic/final
-ECO_LANE_FINAL := build/eco/blic_lane/final
-ECO_LANE_ABSTRACT := build/eco/blic_lane/abstract
-ECO_TOP_FINAL := build/eco/blic/final
+# The revision edits the grade's routed base in folders of its own under
+# ECO_DIR. It reads the base's routed lane, synthesized lane and final top by
+# path, and no base target depends on anything here, so the patched RTL never
+# rebuilds the base. No rule here writes outside the grade's build folder, so
+# both grades can run side by side from one checkout.
+ECO_BASE_LANE ?= $(BUILD)/blic_lane/final
+ECO_BASE_SYNTH ?= $(BUILD)/blic_lane/synth
+ECO_BASE_TOP ?= $(BUILD)/blic/final
+ECO_LANE_FINAL := $(ECO_DIR)/blic_lane/final
+ECO_LANE_ABSTRACT := $(ECO_DIR)/blic_lane/abstract
+ECO_TOP_FINAL := $(ECO_DIR)/blic/final
+ECO_LANE_CONFIG := signoff/blic_lane$(GRADE_SUFFIX)_eco.toml
 
 .PHONY: eco-lane eco-views eco-gds eco-base-check eco-except-check eco-except-check-refuses signoff-eco eco-picture
 
 # LANE EDIT
-ECO_LANE_VARS = SDC=constraints/blic_lane.sdc BASE_DB=$(ECO_BASE_LANE)/blic_lane.odb \
+# The edit is timed and repaired on the grade's constraints, and GRADE gives
+# it the grade's repair margins.
+ECO_LANE_VARS = SDC=$(LANE_SDC) BASE_DB=$(ECO_BASE_LANE)/blic_lane.odb \
   BASE_NETLIST=$(ECO_BASE_SYNTH)/blic_lane.v NETLIST=$(ECO_LANE_SYNTH)/blic_lane.v
 
 # The Makefile sets its own list of common flow files after this include, so
@@ -21,7 +26,7 @@ ECO_FLOW_COMMON := flow/settings.tcl flow/common.tcl
 ECO_LANE_SCRIPTS := flow/eco_lane/eco.tcl flow/eco_lane/cones.tcl flow/eco_lane/registers.tcl
 
 $(ECO_LANE_FINAL)/eco.sum: $(ECO_FLOW_COMMON) $(ECO_LANE_SCRIPTS) $(ECO_LANE_HOOK_FILES) \
-  $(ECO_LANE_SYNTH)/blic_lane.v $(ECO_BASE_SYNTH)/blic_lane.v $(ECO_BASE_LANE)/blic_lane.odb
+  $(ECO_LANE_SYNTH)/blic_lane.v $(ECO_BASE_SYNTH)/blic_lane.v $(ECO_BASE_LANE)/blic_lane.odb $(LANE_SDC_FILES)
 $(ECO_LANE_FINAL)/blic_lane.odb $(ECO_LANE_FINAL)/blic_lane.def $(ECO_LANE_FINAL)/blic_lane.v \
   $(ECO_LANE_FINAL)/blic_lane.spef $(ECO_LANE_FINAL)/reports/eco_changes.txt &: $(ECO_LANE_FINAL)/eco.sum
 	$(call run_stage,blic_lane,eco_lane/eco,eco,$(ECO_LANE_VARS))
@@ -32,11 +37,11 @@ eco-lane: $(ECO_LANE_FINAL)/blic_lane.def
 	cat $(ECO_LANE_FINAL)/reports/summary_final.txt
 
 # LANE VIEWS
-# Written as for the base, one corner a session, from the SDC without its
-# driving cells.
+# Written as for the base, one corner a session, from the SDC at the grade's
+# period without its driving cells.
 $(ECO_LANE_ABSTRACT)/views.sdc: constraints/blic_lane.sdc
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< >$@
+	{ echo 'set clk_period $(CLK_PERIOD)'; grep -v '^ *set_driving_cell' $<; } >$@
 
 ECO_ABSTRACT_VARS = SDC=$(ECO_LANE_ABSTRACT)/views.sdc SOURCE_DB=$(ECO_LANE_FINAL)/blic_lane.odb \
   SPEF=$(ECO_LANE_FINAL)/blic_lane.spef
@@ -78,31 +83,32 @@ ECO_BASE_FILES = $(foreach file,blic_lane.odb blic_lane.def blic_lane.gds,$(ECO_
   $(foreach file,blic.odb blic.def blic.gds,$(ECO_BASE_TOP)/$(file))
 
 eco-base-check:
-	mkdir -p build/eco
-	sha256sum $(ECO_BASE_FILES) >build/eco/base.sha256
+	mkdir -p $(ECO_DIR)
+	sha256sum $(ECO_BASE_FILES) >$(ECO_DIR)/base.sha256
 	$(MAKE) --no-print-directory eco-lane eco-views eco-gds
-	sha256sum -c build/eco/base.sha256
+	sha256sum -c $(ECO_DIR)/base.sha256
 
 # EXCEPTIONS OF THE FROZEN TABLE
-# The lane configuration names the cells that the edit adds, removes or
-# moves. They must be exactly those in the edit's own report.
+# The grade's lane configuration names the cells that its edit adds, removes
+# or moves. They must be exactly those in that edit's own report, since each
+# grade's synthesis names its cells differently.
 ECO_EXCEPT_CHECK = python3 flow/eco_lane/check_except.py
 
 eco-except-check: $(ECO_LANE_FINAL)/reports/eco_changes.txt
-	$(ECO_EXCEPT_CHECK) signoff/blic_lane_eco.toml $<
+	$(ECO_EXCEPT_CHECK) $(ECO_LANE_CONFIG) $<
 
 # The check must refuse a report with one removed cell more than the table
 # names.
 eco-except-check-refuses: $(ECO_LANE_FINAL)/reports/eco_changes.txt
-	{ cat $<; echo "removed eco_unlisted_cell BUFx2_ASAP7_75t_R"; } >build/eco/changes_extra_cell.txt
-	! $(ECO_EXCEPT_CHECK) signoff/blic_lane_eco.toml build/eco/changes_extra_cell.txt
+	{ cat $<; echo "removed eco_unlisted_cell BUFx2_ASAP7_75t_R"; } >$(ECO_DIR)/changes_extra_cell.txt
+	! $(ECO_EXCEPT_CHECK) $(ECO_LANE_CONFIG) $(ECO_DIR)/changes_extra_cell.txt
 
 # SIGN-OFF
 # The lane first, because the top's levels check reads its report.
 signoff-eco: eco-gds eco-views
 	status=0; \
-	$(call signoff_run,blic_lane_eco) || status=1; \
-	$(call signoff_run,blic_eco) || status=1; \
+	$(call signoff_run,blic_lane$(GRADE_SUFFIX)_eco) || status=1; \
+	$(call signoff_run,blic$(GRADE_SUFFIX)_eco) || status=1; \
 	exit $$status
 
 # PICTURE

@@ -1,11 +1,14 @@
 # REVISION
-# The revision is the frozen RTL with the patches in eco/ applied to a copy
-# under build/eco/, so that rtl/ and every base rule stay as they are.
-ECO_DIR := build/eco
+# The revision is the frozen RTL with the patches in eco/ applied to a copy,
+# so that rtl/ and every base rule stay as they are. The RTL is one for both
+# grades, so they share one patched copy in build/eco/rtl/, which the
+# revision's designs list. Everything else of a grade's revision stays under
+# its own ECO_DIR.
+ECO_RTL_DIR := build/eco/rtl
 ECO_RTL_PATCH := eco/template_t4.patch
-ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(wildcard rtl/*.sv))
-ECO_LANE_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(LANE_RTL))
-ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(TOP_RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(wildcard rtl/*.sv))
+ECO_LANE_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(LANE_RTL))
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
 
 # apply_patch FOLDER PATCH
 apply_patch = patch -p1 -d $(1) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
@@ -14,11 +17,18 @@ apply_patch = patch -p1 -d $(1) --batch --forward --fuzz=0 --no-backup-if-mismat
 .PHONY: eco-rtl eco-unit eco-unit-lane
 eco-rtl: $(ECO_RTL)
 
+# Both grades may make the copy at once while the other reads it. Each
+# patches in a private folder and renames into place only the files whose
+# contents differ, so that a reader sees either the whole old file or the
+# whole new one, and an unchanged file keeps its date.
 $(ECO_RTL) &: $(wildcard rtl/*.sv) $(ECO_RTL_PATCH)
-	rm -rf $(ECO_DIR)/rtl
-	mkdir -p $(ECO_DIR)/rtl
-	cp rtl/*.sv $(ECO_DIR)/rtl/
-	$(call apply_patch,$(ECO_DIR),$(ECO_RTL_PATCH))
+	mkdir -p $(ECO_RTL_DIR)
+	stage=$$(mktemp -d $(ECO_RTL_DIR).XXXXXX) && trap 'rm -rf $$stage' EXIT && \
+	mkdir $$stage/rtl && cp rtl/*.sv $$stage/rtl/ && \
+	$(call apply_patch,$$stage,$(ECO_RTL_PATCH)) && \
+	for file in $$stage/rtl/*.sv; do \
+	  cmp -s $$file $(ECO_RTL_DIR)/$${file##*/} || mv -f $$file $(ECO_RTL_DIR)/ || exit 1; \
+	done
 
 # UNIT BENCHES ON THE REVISION
 # The lane bench checks every context index, so its vectors come from a

@@ -3,6 +3,8 @@
 # cycle with the RTL of the trial netlist. The revision is compared with the
 # trial RTL under the same patch, on the revision's cases, because its code
 # ports differ from the base wherever the two template pixels differ.
+# The RTL is one for both grades, but each grade compares into its own build
+# folder, so that the two can run side by side.
 # The trial netlist's RTL, tagged trial-rtl, named by its commit so that a
 # clone without tags finds it too.
 TRACE_REFERENCE ?= e123feea61345452b5d1527fcc18c49aedb587d7
@@ -18,7 +20,7 @@ traces:
 	$(MAKE) --no-print-directory traces-eco || status=1; exit $$status
 
 traces-base:
-	$(COMPARE_TRACES) --out build/trace/base
+	$(COMPARE_TRACES) --out $(BUILD)/trace/base
 
 traces-eco:
-	$(COMPARE_TRACES) --cases tests/cases/eco --patch $(ECO_RTL_PATCH) --out build/trace/eco
+	$(COMPARE_TRACES) --cases tests/cases/eco --patch $(ECO_RTL_PATCH) --out $(BUILD)/trace/eco
