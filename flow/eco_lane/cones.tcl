@@ -403,20 +403,21 @@ proc layout_net {net} {
   foreach base_net $candidates {
     if {![info exists base_driver($base_net)]} {
       set bterm [$block findBTerm $base_net]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        set found [port_signal [$bterm getNet]]
-        break
-      }
-      continue
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+      set candidate [port_signal [$bterm getNet]]
+    } else {
+      lassign $base_driver($base_net) inst pin
+      set layout_inst [$block findInst $inst]
+      if {$layout_inst eq "NULL"} continue
+      if {[cell_function [[$layout_inst getMaster] getName]] ne [cell_function $base_master($inst)]} continue
+      set iterm [$layout_inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set candidate [$iterm getNet]
     }
-    lassign $base_driver($base_net) inst pin
-    set layout_inst [$block findInst $inst]
-    if {$layout_inst eq "NULL"} continue
-    if {[cell_function [[$layout_inst getMaster] getName]] ne [cell_function $base_master($inst)]} continue
-    set iterm [$layout_inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set found [$iterm getNet]
-    break
+    if {[routed_value [$candidate getName]] == $value} {
+      set found $candidate
+      break
+    }
   }
   if {$found eq "NULL"} {
     if {![info exists new_driver($net)]} {
@@ -443,6 +444,19 @@ proc layout_net {net} {
   }
   set layout_of($number) $found
   return $found
+}
+
+# Repair may rebuild a synthesized cone in layout and keep its names, for
+# example an inverter pair that leaves a net of the old name carrying the
+# complement. A base signal therefore serves only where the routed base's own
+# netlist, read before the edit, gives it the same value. A net that the
+# routed netlist does not have gives no value.
+proc routed_value {net} {
+  global routed_driver routed_ports
+  if {![info exists routed_driver($net)] && ![info exists routed_ports($net)]} {
+    return ""
+  }
+  return [signal_value routed $net]
 }
 
 # A port buffer stands between a port and its loads, so new loads go behind
@@ -505,7 +519,7 @@ proc output_nets {inst} {
 }
 
 proc is_clock_net {net} {
-  return [expr {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]}]
+  return [expr {[$net getSigType] eq "CLOCK"}]
 }
 
 # SWEEP

@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
 # CHANGED ENDS
 read_flat_netlist $::env(BASE_NETLIST) base
 read_flat_netlist $::env(NETLIST) new
+write_verilog -remove_cells $filler_cells $results/eco_base.v
+read_flat_netlist $results/eco_base.v routed
 lassign [compare_netlists] changed added removed
 puts "Changed register, macro and port pins: [llength $changed]"
 foreach end $changed {
@@ -180,39 +182,47 @@ proc reroute {nets} {
 reroute $touched
 
 # TIMING
+# Worst setup (max) and hold (min) slack over the repair corners, on
+# extracted wires.
 proc extracted_slack {name} {
   global results extraction_rules repair_corners
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $results/$name.spef
   read_spef $results/$name.spef
-  set worst {}
-  foreach corner $repair_corners {
-    foreach delay {max min} {
+  set worst [dict create]
+  foreach delay {max min} {
+    foreach corner $repair_corners {
       set slack [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0] slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
+      if {![dict exists $worst $delay] || $slack < [dict get $worst $delay]} {
+        dict set worst $delay $slack
       }
     }
   }
   return $worst
 }
 
-set worst [extracted_slack eco_route]
-puts [format "Worst slack after the edit %.1f ps" $worst]
+proc print_slack {stage slack} {
+  puts [format "Worst slack %s: setup %.1f ps, hold %.1f ps" $stage [dict get $slack max] [dict get $slack min]]
+}
+
+set slack [extracted_slack eco_route]
+print_slack "after the edit" $slack
 report_clock_timing eco_edit $repair_corners
 
 # REPAIR
-# Only a miss is repaired, and with no margin, so that paths that the edit
-# did not reach keep their cells.
-if {$worst < 0} {
+# A path misses when it keeps less than the grade's setup margin or the
+# hold margin, which the base's routed repair left on every path. Only a
+# miss is repaired, so that paths that the edit did not reach keep their
+# cells.
+if {[dict get $slack max] < $level(setup_margin) || [dict get $slack min] < $hold_margin} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -setup -setup_margin $level(setup_margin)
+  repair_timing -hold -hold_margin $hold_margin
   set touched [legalize_free_cells]
   reroute $touched
-  set worst [extracted_slack eco_repair]
-  puts [format "Worst slack after repair %.1f ps" $worst]
+  set slack [extracted_slack eco_repair]
+  print_slack "after repair" $slack
 }
 
 # FILL
