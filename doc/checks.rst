@@ -92,7 +92,8 @@ share of coupling capacitance in the load of each net on the 100 worst
 setup paths at SS and hold paths at FF of each level and of the top's nets
 over 100 um, from the sign-off runs' extraction, and flags nets over 40%
 within 20 ps of zero slack (``runs/coupling.rst``). It stops on inputs that
-it cannot read.
+it cannot read. The same target then holds the rasterizer's nets to the
+rule in Rasterizer coupling below, and fails when a net misses it.
 
 Flat timing
 ~~~~~~~~~~~
@@ -281,6 +282,63 @@ the port's toggle rate). The rate counts changes, so a flop that loads the
 value it already holds counts as holding. Flops are grouped by unit, which
 is the leading ``u_*`` part of the instance name.
 
+Rasterizer coupling
+~~~~~~~~~~~~~~~~~~~
+
+The rasterizer inputs of the 1 GHz grade close with a few picoseconds of
+slack, which a neighbour switching in the same cycle can take. We therefore
+hold every net of the rasterizer's paths to a coupling rule, in both grades.
+The nets are found in the top's SS and FF sessions of ``make coupling``,
+which read the sign-off run's netlist, its SPEF of the corner and the
+grade's functional SDC. They are:
+
+* every net from the ``rast_data`` and ``rast_valid`` ports to the 129
+  registers that they reach (``u_dist.capture_*``), which takes in the port
+  nets and the nets between port buffers, hold buffers, rebuffers and gates,
+* every data net in front of ``rast_ready``, back to the registers that
+  launch it.
+
+Each of the 129 endpoints and ``rast_ready`` also gets its own worst setup
+path at SS and worst hold path at FF, and every net on these paths must be
+among the nets found.
+
+For each net and check we take the worst path through the net, whatever its
+ends, and read the slack and the stage delay from it. The stage runs from
+the arrival at the input pin of the net's driver to the arrival at the net's
+next pin on the path, so it holds the driver's delay and the wire. A port
+net's stage starts at the input external delay, so that it holds the drive
+of the SDC's driving cell, and a register's output net starts at the clock
+pin. The share is the net's coupling capacitance over its total load, as in
+the table. A net meets the rule when
+
+  share x stage < slack
+
+holds for setup at SS and for hold at FF. A neighbour that switches against
+the net doubles the coupling part of the load, and one that switches with it
+removes that part. To first order the stage then moves by at most share x
+stage, which overstates the move because the driver's own delay does not
+scale with load.
+
+The check prints ``COUPLING RULE PASS`` or ``FAIL`` with the number of nets
+that meet, followed by the misses with the least margin first, and writes
+every net to ``coupling_rule.rst`` and ``coupling_rule.csv`` in the coupling
+folder. It also fails when an extraction or a net's section in it is
+missing, when a session line cannot be parsed, when the inputs reach another
+number of endpoints than 129, and when a net has no path through it or its
+path no launch time, since the net then has no stage. Scratch sign-off runs
+are judged by naming them in ``SIGNOFF_LANE`` and ``SIGNOFF_TOP``, with the
+lane views in ``COUPLING_LANE_VIEWS``.
+
+The rule does not cover:
+
+* crosstalk delay. The timer counts coupling as load to ground, and no
+  delay change caused by a neighbour is computed,
+* glitches on quiet nets,
+* switching windows. Every neighbour is taken to switch against the net in
+  the same window,
+* the slower edge that a disturbed stage hands to the next one,
+* the shift mode.
+
 Refusals
 --------
 
@@ -302,7 +360,11 @@ target                          bad input
                                 must be named, and no table written
 ``coupling-refuses``            a small lane without its SPEF, with a SPEF that has no
                                 coupling capacitors, with a path net that the SPEF lacks and
-                                with an empty path list
+                                with an empty path list. For the rasterizer rule, a hold net
+                                of the grade's top whose stage exceeds its slack is given a
+                                zero slack, a path without its launch time, no FF section
+                                and a thousandfold FF coupling (made by ``mk/coupling.mk``),
+                                and the FF extraction is left out
 ==============================  ================================================================
 
 The bad inputs and their generators are in ``tests/checks``. Every refusal

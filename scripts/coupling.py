@@ -186,9 +186,14 @@ def read_spef(path, design):
 
 
 # TIMER SESSIONS
+# A path follows the line that names it: a listed net, a rule endpoint or a
+# rule net, and otherwise it is one of the worst paths.
+RULE_COUNTS = ("rule_inputs", "rule_outputs", "rule_nets")
+
+
 def read_paths(path, design, check):
     require(path, "path list")
-    record = {"paths": [], "nets": {}, "loads": {}}
+    record = {"paths": [], "nets": {}, "loads": {}, "rule_endpoint": {}, "rule_net": {}}
     declared = {}
     current = None
     pending = None
@@ -201,24 +206,36 @@ def read_paths(path, design, check):
             if finished:
                 raise Refused(f"{path}:{number}: text after the end")
             keyword = words[0]
-            if keyword in ("design", "corner", "check", "paths", "nets") and len(words) == 2:
+            if keyword in ("design", "corner", "check", "paths", "nets") + RULE_COUNTS and len(words) == 2:
                 declared[keyword] = words[1]
             elif keyword == "path" and len(words) == 4:
-                current = {"slack": float(words[1]), "start": words[2], "end": words[3], "points": []}
+                current = {"slack": float(words[1]), "start": words[2], "end": words[3], "launch": None,
+                           "points": []}
                 if pending is not None:
-                    record["nets"][pending] = ("path", current)
+                    target, name, tag = pending
+                    target[name] = (tag, current)
                     pending = None
                 else:
                     record["paths"].append(current)
+            elif keyword == "launch" and len(words) == 2 and current is not None and not current["points"]:
+                current["launch"] = float(words[1])
             elif keyword == "point" and len(words) == 4 and current is not None:
                 if words[2] == "-":
                     raise Refused(f"{path}:{number}: pin {words[1]} of a path has no net")
                 current["points"].append((words[1], plain(words[2]), float(words[3])))
             elif keyword == "net" and len(words) == 3 and words[2] in ("path", "clock", "untimed"):
                 name = plain(words[1])
-                pending = name if words[2] == "path" else None
+                pending = (record["nets"], name, "path") if words[2] == "path" else None
                 if words[2] != "path":
                     record["nets"][name] = (words[2], None)
+                current = None
+            elif (keyword in ("rule_endpoint", "rule_net") and len(words) == 4 and words[1] in ("input", "output")
+                  and words[3] in ("path", "untimed")):
+                name = plain(words[2])
+                if name in record[keyword]:
+                    raise Refused(f"{path}:{number}: {name} is written twice")
+                record[keyword][name] = (words[1], None)
+                pending = (record[keyword], name, words[1]) if words[3] == "path" else None
                 current = None
             elif keyword == "load" and len(words) == 3:
                 record["loads"][plain(words[1])] = float(words[2])
@@ -239,15 +256,18 @@ def read_paths(path, design, check):
         raise Refused(f"{path} declares {declared.get('paths')} paths and holds {len(record['paths'])}")
     if "nets" in declared and int(declared["nets"]) != len(record["nets"]):
         raise Refused(f"{path} declares {declared['nets']} listed nets and holds {len(record['nets'])}")
-    for entry in record["paths"] + [found for _, found in record["nets"].values() if found]:
+    record["declared"] = declared
+    found = record["paths"] + [entry for _, entry in record["nets"].values() if entry]
+    found += [entry for key in ("rule_endpoint", "rule_net") for _, entry in record[key].values() if entry]
+    for entry in found:
         if not entry["points"]:
             raise Refused(f"{path}: the path to {entry['end']} has no points")
         unloaded = [net for _, net, _ in entry["points"] if net not in record["loads"]]
         if unloaded:
             raise Refused(f"{path}: net {unloaded[0]} of the path to {entry['end']} has no pin load")
-    unloaded = [net for net in record["nets"] if net not in record["loads"]]
+    unloaded = [net for net in list(record["nets"]) + list(record["rule_net"]) if net not in record["loads"]]
     if unloaded:
-        raise Refused(f"{path}: listed net {unloaded[0]} has no pin load")
+        raise Refused(f"{path}: net {unloaded[0]} has no pin load")
     return record
 
 
@@ -255,13 +275,14 @@ def read_paths(path, design, check):
 # that its stage holds its driver's delay and its wire. The first net has
 # only its wire, because the path starts at its driver's output, and is left
 # out of the stage figures.
-def stages(points):
+def stages(points, launch=None):
     found = []
     for _, net, arrival in points:
         if found and found[-1][0] == net:
             found[-1][2] = arrival
         else:
-            found.append([net, found[-1][2] if found else arrival, arrival])
+            start = found[-1][2] if found else arrival if launch is None else launch
+            found.append([net, start, arrival])
     return [(net, end - start) for net, start, end in found]
 
 
@@ -484,6 +505,178 @@ def make_long_nets(args):
                 out.write(f"{net} {length:.2f}\n")
 
 
+# RASTERIZER RULE
+# A net's stage runs from the arrival at its driver's input pin, or from the
+# path's launch for the first net, to the arrival at its load on the path.
+def net_stage(path, net):
+    if path["launch"] is None:
+        raise Refused(f"the path to {path['end']} has no launch time, so its first stage is unknown")
+    for name, delay in stages(path["points"], path["launch"]):
+        if name == net:
+            return delay
+    raise Refused(f"net {net} is not on the path to {path['end']} that was written for it")
+
+
+def pin_role(pin, captures):
+    if "/" not in pin:
+        return "port"
+    if pin in captures:
+        return "capture flop"
+    instance, name = pin.rsplit("/", 1)
+    for prefix, role in (("input", "port buffer"), ("output", "port buffer"), ("hold", "hold buffer"),
+                         ("rebuffer", "rebuffer")):
+        if instance.startswith(prefix):
+            return role
+    return "register" if name in ("Q", "QN") else "logic"
+
+
+def net_kind(path, net, captures):
+    pins = [pin for pin, name, _ in path["points"] if name == net]
+    return f"{pin_role(pins[0], captures)} to {pin_role(pins[-1], captures)}"
+
+
+def rule_rows(check, corner, spef, spef_path, record, paths_path, expected):
+    declared = record["declared"]
+    absent = [key for key in RULE_COUNTS if key not in declared]
+    if absent:
+        raise Refused(f"{paths_path} has no {absent[0]} line, so its session did not time the rasterizer")
+    if declared.get("corner") != corner:
+        raise Refused(f"{paths_path} was timed at {declared.get('corner')}, and {check} is judged at {corner}")
+    endpoints = record["rule_endpoint"]
+    sides = {side: [name for name, (kind, _) in endpoints.items() if kind == side] for side in ("input", "output")}
+    if int(declared["rule_inputs"]) != expected:
+        raise Refused(f"{check}: the rasterizer inputs reach {declared['rule_inputs']} endpoints, not {expected}")
+    counts = {"rule_inputs": len(sides["input"]), "rule_outputs": len(sides["output"]),
+              "rule_nets": len(record["rule_net"])}
+    for key, count in counts.items():
+        if int(declared[key]) != count:
+            raise Refused(f"{paths_path} declares {declared[key]} for {key} and holds {count}")
+    if not sides["output"]:
+        raise Refused(f"{paths_path} times no rasterizer output")
+    untimed = [name for name, (_, path) in endpoints.items() if path is None]
+    if untimed:
+        raise Refused(f"{check}: rasterizer endpoint {untimed[0]} has no path")
+    for name, (_, path) in endpoints.items():
+        for net, _ in stages(path["points"]):
+            if net not in record["rule_net"]:
+                raise Refused(f"{check}: net {net} of the path to {name} has no record of its own")
+
+    captures = set(sides["input"])
+    rows = []
+    for net, (side, path) in record["rule_net"].items():
+        if path is None:
+            raise Refused(f"{check}: rasterizer net {net} has no path through it, so it has no stage")
+        if net not in spef:
+            raise Refused(f"{check}: rasterizer net {net} is not in {spef_path}")
+        wire, coupling = spef[net]
+        total = wire + record["loads"][net]
+        share = coupling / total if total else 0.0
+        stage = net_stage(path, net)
+        product = share * stage
+        rows.append({"net": net, "side": side, "kind": net_kind(path, net, captures), "check": check,
+                     "corner": corner, "share": share, "stage": stage, "product": product,
+                     "slack": path["slack"], "margin": path["slack"] - product, "meets": product < path["slack"],
+                     "start": path["start"], "end": path["end"]})
+    slacks = [path["slack"] for name, (_, path) in endpoints.items() if name in captures]
+    return rows, (min(slacks), max(slacks))
+
+
+def check_rule(args):
+    rows = {}
+    endpoint_slacks = {}
+    for check, corner, (spef_path, paths_path) in (("setup", "SS", args.setup), ("hold", "FF", args.hold)):
+        spef = read_spef(spef_path, args.design)
+        record = read_paths(paths_path, args.design, check)
+        rows[check], endpoint_slacks[check] = rule_rows(check, corner, spef, spef_path, record, paths_path,
+                                                        args.endpoints)
+    nets = {check: {row["net"] for row in found} for check, found in rows.items()}
+    if nets["setup"] != nets["hold"]:
+        differ = sorted(nets["setup"] ^ nets["hold"])
+        raise Refused(f"the setup and hold sessions find different rasterizer nets, first {differ[0]}")
+
+    every = rows["setup"] + rows["hold"]
+    missed = sorted((row for row in every if not row["meets"]), key=lambda row: row["margin"])
+    failing = {row["net"] for row in missed}
+    write_rule_csv(args.csv, every)
+    write_rule_rst(args.rst, rows, endpoint_slacks, missed, args)
+
+    for check, found in rows.items():
+        least = min(found, key=lambda row: row["margin"])
+        low, high = endpoint_slacks[check]
+        print(f"COUPLING RULE: {check} {found[0]['corner']}: {len(found)} nets, {args.endpoints} endpoints at "
+              f"{low:+.1f} to {high:+.1f} ps, {sum(row['meets'] for row in found)} meet, "
+              f"least margin {least['margin']:+.1f} ps ({least['net']})")
+    if missed:
+        print("COUPLING RULE: misses, least margin first:")
+    for row in missed[:args.show]:
+        print(f"COUPLING RULE:   {row['check']} {row['net']} ({row['kind']}) share {row['share']:.1%} x stage "
+              f"{row['stage']:.1f} ps = {row['product']:.1f} ps, slack {row['slack']:+.1f} ps")
+    if len(missed) > args.show:
+        print(f"COUPLING RULE:   and {len(missed) - args.show} more")
+    verdict = "FAIL" if failing else "PASS"
+    print(f"COUPLING RULE {verdict}: {len(nets['setup']) - len(failing)} of {len(nets['setup'])} rasterizer nets "
+          f"meet share x stage < slack (setup SS, hold FF)")
+    return 1 if failing else 0
+
+
+def write_rule_csv(path, rows):
+    with open(path, "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["net", "side", "kind", "check", "corner", "share", "stage_ps", "product_ps", "slack_ps",
+                         "margin_ps", "meets", "path_start", "path_end"])
+        for row in rows:
+            writer.writerow([row["net"], row["side"], row["kind"], row["check"], row["corner"],
+                             f"{row['share']:.4f}", f"{row['stage']:.2f}", f"{row['product']:.2f}",
+                             f"{row['slack']:.2f}", f"{row['margin']:.2f}", "yes" if row["meets"] else "no",
+                             row["start"], row["end"]])
+
+
+def write_rule_rst(path, rows, endpoint_slacks, missed, args):
+    lines = ["Rasterizer coupling rule", "========================", "",
+             f"Written by scripts/coupling.py from {args.source}.",
+             "Every net from the rasterizer inputs to the capture registers, and every",
+             "net in front of the rasterizer output, must carry a share of coupling such",
+             "that share times stage delay is below the slack of the worst path through",
+             "the net, setup at SS and hold at FF. The stage is the delay of the net's",
+             "driver and its wire to the next pin of that path.", ""]
+
+    lines += ["Summary", "-------", ""]
+    summary = []
+    for check, found in rows.items():
+        least = min(found, key=lambda row: row["margin"])
+        low, high = endpoint_slacks[check]
+        summary.append([f"{check} {found[0]['corner']}", len(found), f"{low:+.1f} to {high:+.1f}",
+                        sum(row["meets"] for row in found), sum(not row["meets"] for row in found),
+                        f"{least['margin']:+.1f}", least["net"]])
+    lines += rst_table(["check", "nets", "endpoint slack ps", "meet", "miss", "least margin ps", "its net"],
+                       summary)
+
+    lines += ["", "Misses", "------", ""]
+    if missed:
+        lines += rst_table(["net", "kind", "check", "share", "stage ps", "share x stage ps", "slack ps",
+                            "margin ps", "path"],
+                           [[row["net"], row["kind"], row["check"], f"{row['share']:.1%}", f"{row['stage']:.1f}",
+                             f"{row['product']:.1f}", f"{row['slack']:+.1f}", f"{row['margin']:+.1f}",
+                             f"{row['start']} to {row['end']}"] for row in missed])
+    else:
+        lines.append("Every net meets the rule.")
+
+    lines += ["", "Every net", "---------", ""]
+    holds = {row["net"]: row for row in rows["hold"]}
+    ordered = sorted(rows["setup"], key=lambda row: min(row["margin"], holds[row["net"]]["margin"]))
+    table = []
+    for setup in ordered:
+        hold = holds[setup["net"]]
+        cells = [setup["net"], setup["kind"]]
+        for row in (setup, hold):
+            cells += [f"{row['share']:.1%}", f"{row['stage']:.1f}", f"{row['product']:.1f}", f"{row['slack']:+.1f}"]
+        cells.append("yes" if setup["meets"] and hold["meets"] else "no")
+        table.append(cells)
+    lines += rst_table(["net", "kind", "SS share", "stage ps", "product", "slack ps", "FF share", "stage ps",
+                        "product", "slack ps", "meets"], table)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -506,14 +699,26 @@ def main():
     table_parser.add_argument("--rst", required=True)
     table_parser.add_argument("--csv", required=True)
 
+    rule_parser = commands.add_parser("rule", help="hold the rasterizer nets to share x stage < slack")
+    rule_parser.add_argument("--setup", nargs=2, required=True, metavar=("SS_SPEF", "SETUP_PATHS"))
+    rule_parser.add_argument("--hold", nargs=2, required=True, metavar=("FF_SPEF", "HOLD_PATHS"))
+    rule_parser.add_argument("--design", required=True)
+    rule_parser.add_argument("--endpoints", type=int, required=True, help="endpoints that the inputs must reach")
+    rule_parser.add_argument("--show", type=int, default=20, help="misses printed")
+    rule_parser.add_argument("--source", required=True, help="the runs that the rule is judged on")
+    rule_parser.add_argument("--rst", required=True)
+    rule_parser.add_argument("--csv", required=True)
+
     args = parser.parse_args()
     try:
         if args.command == "long-nets":
             make_long_nets(args)
+        elif args.command == "rule":
+            return check_rule(args)
         else:
             make_table(args)
     except Refused as reason:
-        print(f"COUPLING FAIL: {reason}")
+        print(f"COUPLING {'RULE ' if args.command == 'rule' else ''}FAIL: {reason}")
         return 1
     return 0
 

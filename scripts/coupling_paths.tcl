@@ -28,13 +28,33 @@ set_propagated_clock [all_clocks]
 # loads included, is written beside the paths.
 set path_nets [dict create]
 
+# The launch is the time on the path report's line before the first point:
+# the input external delay at a port, which leaves the port's drive to the
+# first stage, and the clock pin at a register.
+proc launch_time {path_end first_pin} {
+  with_output_to_variable text {sta::report_path_end $path_end}
+  set last ""
+  foreach line [split $text \n] {
+    if {![regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]?\s*(\S+)} $line -> time description]} {
+      continue
+    }
+    if {$description eq $first_pin && $last ne ""} {
+      return $last
+    }
+    set last $time
+  }
+  error "the report of the path to [get_full_name [get_property $path_end endpoint]] has no line before $first_pin"
+}
+
 proc write_path {file path_end} {
   global path_nets
   set slack [get_property $path_end slack]
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
+  set points [get_property $path_end points]
   puts $file "path [format %.2f $slack] $start $end"
-  foreach point [get_property $path_end points] {
+  puts $file "launch [launch_time $path_end [get_full_name [get_property [lindex $points 0] pin]]]"
+  foreach point $points {
     set pin [get_property $point pin]
     set net [get_nets -quiet -of_objects $pin]
     set net_name [expr {$net eq "" ? "-" : [get_full_name $net]}]
@@ -90,6 +110,64 @@ if {$::env(NETS) ne ""} {
       }
     }
     puts $out "net $name [expr {$clock ? "clock" : "untimed"}]"
+  }
+}
+
+# RASTERIZER RULE
+# Every net from the rasterizer's inputs to the registers that they reach,
+# and every net in front of its output, is written with the worst path
+# through it, whichever its ends. Each endpoint of the inputs and each
+# output also gets its own worst path.
+proc write_worst {file kind side name path_ends} {
+  set worst [lindex $path_ends 0]
+  if {$worst eq ""} {
+    puts $file "$kind $side $name untimed"
+    return
+  }
+  puts $file "$kind $side $name path"
+  write_path $file $worst
+}
+
+if {$::env(RULE_INPUTS) ne ""} {
+  set inputs [get_ports $::env(RULE_INPUTS)]
+  set outputs [get_ports $::env(RULE_OUTPUTS)]
+  set endpoints [get_fanout -from $inputs -endpoints_only -flat]
+  puts $out "rule_inputs [llength $endpoints]"
+  puts $out "rule_outputs [llength $outputs]"
+
+  # ENDPOINTS
+  foreach pin $endpoints {
+    set path_ends [find_timing_paths -path_delay $delay -from $inputs -to $pin]
+    write_worst $out rule_endpoint input [get_full_name $pin] $path_ends
+  }
+  foreach port $outputs {
+    set path_ends [find_timing_paths -path_delay $delay -to $port]
+    write_worst $out rule_endpoint output [get_full_name $port] $path_ends
+  }
+
+  # NETS
+  set forward [dict create]
+  foreach pin [get_fanout -from $inputs -flat] {
+    dict set forward [get_full_name $pin] 1
+  }
+  set rule_nets [dict create]
+  foreach pin [get_fanin -to $endpoints -flat] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [dict exists $forward [get_full_name $pin]]} {
+      dict set rule_nets [get_full_name $net] [list input $net]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ![sta::is_clock $pin]} {
+      dict set rule_nets [get_full_name $net] [list output $net]
+    }
+  }
+  puts $out "rule_nets [dict size $rule_nets]"
+  dict for {name entry} $rule_nets {
+    lassign $entry side net
+    dict set path_nets $name $net
+    write_worst $out rule_net $side $name [find_timing_paths -path_delay $delay -through $net]
   }
 }
 
