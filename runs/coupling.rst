@@ -180,6 +180,99 @@ no rule, and port nets at the pins. The rule would therefore also have to
 be given in the routed repair stage, and that was not tried. The lane's worst paths,
 the read nets of ``u_row3``'s SRAM at 49 to 63%, keep 36 ps or more.
 
+Release 1.3, the rule
+---------------------
+
+Finding H-4 of the design review (grade sign-off review) asks that every net
+of the rasterizer window carry less coupling than its slack can take up.
+``make coupling`` now checks this in both grades, with the rule and its
+limits given in Own checks, Rasterizer coupling. We ran it at
+commit ``25c7d5b`` on the working build, whose sign-off netlists, SPEFs and
+lane views are byte-equal to those of the release 1.2 build, on one core::
+
+  make coupling COUPLING_CPUS=14 CHECK_THREADS=1
+  make coupling GRADE=1ghz COUPLING_CPUS=14 CHECK_THREADS=1
+
+Each run took under a minute (51 s and 57 s) with all its sessions, and the
+older tables came out equal to those of release 1.2::
+
+  800 MHz  COUPLING RULE PASS: 661 of 661 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+  1 GHz    COUPLING RULE FAIL: 577 of 596 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+
+=======  ========  ====  =================  ======  ================
+grade    check     nets  endpoint slack ps  misses  least margin ps
+=======  ========  ====  =================  ======  ================
+800 MHz  setup SS  661   +151.2 to +209.2   0       +106.4 (net1113)
+800 MHz  hold FF   661   +23.0 to +45.2     0       +10.7 (net1113)
+1 GHz    setup SS  596   +3.1 to +24.1      18      -5.5 (net936)
+1 GHz    hold FF   596   +2.5 to +14.0      1       -0.3 (net848)
+=======  ========  ====  =================  ======  ================
+
+The sessions read the 1 GHz window at +3.1 / +2.5 ps, where sign-off reads
++3.2 / +2.7 ps. These are the nets of the 1 GHz grade that miss the rule,
+before any cure:
+
+======  ===========================  =====  =====  ========  ================  ========  ==================
+net     kind                         check  share  stage ps  share x stage ps  slack ps  path from
+======  ===========================  =====  =====  ========  ================  ========  ==================
+net936  port buffer to logic         setup  43.8%  22.6      9.9               +4.4      ``rast_valid``
+net831  port buffer to capture flop  setup  54.1%  21.7      11.7              +6.4      ``rast_data[120]``
+net827  port buffer to capture flop  setup  40.3%  21.0      8.5               +3.3      ``rast_data[117]``
+net833  port buffer to capture flop  setup  40.6%  21.7      8.8               +6.0      ``rast_data[122]``
+net819  port buffer to hold buffer   setup  36.2%  21.0      7.6               +5.2      ``rast_data[10]``
+net823  port buffer to hold buffer   setup  40.9%  21.4      8.7               +6.5      ``rast_data[113]``
+net817  port buffer to capture flop  setup  37.5%  21.2      7.9               +5.8      ``rast_data[108]``
+net834  port buffer to capture flop  setup  31.9%  20.3      6.5               +4.5      ``rast_data[123]``
+net826  port buffer to capture flop  setup  26.7%  19.5      5.2               +3.5      ``rast_data[116]``
+net837  port buffer to capture flop  setup  39.3%  22.1      8.7               +7.1      ``rast_data[126]``
+net912  port buffer to hold buffer   setup  28.3%  20.6      5.8               +4.3      ``rast_data[79]``
+net921  port buffer to hold buffer   setup  37.8%  20.8      7.8               +6.6      ``rast_data[87]``
+net835  port buffer to hold buffer   setup  35.4%  22.5      8.0               +7.2      ``rast_data[124]``
+net842  port buffer to hold buffer   setup  34.1%  18.4      6.3               +5.5      ``rast_data[15]``
+net825  port buffer to hold buffer   setup  33.9%  19.5      6.6               +5.9      ``rast_data[115]``
+net836  port buffer to hold buffer   setup  22.8%  22.4      5.1               +4.6      ``rast_data[125]``
+net848  port buffer to capture flop  hold   37.8%  11.3      4.3               +4.0      ``rast_data[20]``
+net880  port buffer to hold buffer   setup  29.5%  20.8      6.1               +6.0      ``rast_data[4]``
+net809  port buffer to hold buffer   setup  27.8%  20.8      5.8               +5.7      ``rast_data[100]``
+======  ===========================  =====  =====  ========  ================  ========  ==================
+
+- Every miss is the output wire of a port buffer (``input*``, BUFx6f SLVT),
+  which in this layout mostly follows the hold chain at the pin and drives
+  the wire across to the capture registers (seven setup nets and net848), to
+  a hold buffer on the way (ten nets) or, for ``rast_valid``, to the capture
+  register's reset gate (net936). These stages take 18.4 to 22.6 ps at SS,
+  at shares of 22.8 to 54.1%.
+- No port net misses. Their stages are 4.2 to 10.0 ps at SS, and the closest
+  is ``rast_data[117]`` at 40.5% of 7.8 ps, which is 3.1 ps against +3.3 ps.
+  The hold buffer chains keep at least 1.4 ps (net2024 at FF), and the four
+  nets in front of ``rast_ready`` at least 22.6 ps.
+- The one hold miss, net848 (``rast_data[20]``), carries 37.8% on an 11.3 ps
+  stage at FF against +4.0 ps. Hold stages at FF are about half as long as
+  at SS, so hold misses only where the slack is this small.
+- Of the nine setup nets that the 40% / 20 ps flag of release 1.2 marked,
+  five miss the rule (net823, net827, net831, net833, net936). The other four
+  meet it: three port nets (``rast_data[57]``, ``[117]`` and ``[121]``) with
+  stages of about 8 ps, and net889 on a path of +19.5 ps. None of the six
+  flagged hold nets misses, because their FF stages are 3.2 to 11.7 ps. The
+  rule adds thirteen setup nets below 40% (22.8 to 39.3%) and net848.
+
+In the 800 MHz grade every net meets. The least margin is +10.7 ps at FF on
+net1113 (``rast_data[126]``), which carries 66.4% on a 36.3 ps stage from a
+rebuffer to a hold buffer. The two hold nets into ``u_buf3``'s SRAM are not
+on rasterizer paths, so the rule does not judge them.
+
+``make coupling-refuses`` passed in both grades at the same commit (60 s and
+53 s). Its hold net was net1113 at 800 MHz and net1961 at 1 GHz, and the
+zero slack, the removed launch time, the removed FF section, the raised
+coupling and the missing FF extraction each failed with their expected
+line, for example::
+
+  COUPLING RULE:   hold net1961 (hold buffer to hold buffer) share 98.1% x stage 13.5 ps = 13.3 ps, slack +2.5 ps
+
+The spacing trial of release 1.2 was not judged by the rule. The slacks are
+the timer's own reading of the sign-off netlist and SPEF, and no crosstalk
+delay, glitch or switching window was computed.
+
 Flagged net (release 1.1)
 -------------------------
 
