@@ -62,8 +62,9 @@ checks: check-flat check-port-clocks check-scan check-four-state check-latency c
   check-power-groups
 
 # FLAT TIMING
-# flat_session CORNER MODE TOP_NETLIST FOLDER
+# flat_session CORNER MODE TOP_NETLIST FOLDER [REFERENCE_SHIFT_PS]
 flat_session = mkdir -p $(4) && CORNER=$(1) MODE=$(2) MODE_SDC=constraints/blic$(GRADE_SUFFIX)_$(2).sdc OUT=$(4) LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(3) \
+  $(if $(5),REFERENCE_SHIFT_PS=$(5)) \
   TOP_SPEF=$(if $(CHECK_SPEF),$(SIGNOFF_TOP)/parasitics/$(1).spef) \
   LANE_SPEF=$(if $(CHECK_SPEF),$(SIGNOFF_LANE)/parasitics/$(1).spef) \
   $(CHECK_TIMER) scripts/checks/flat_timing.tcl >$(4).log 2>&1 || \
@@ -152,10 +153,11 @@ check-power-groups:
 
 # REFUSALS
 # Each check must fail on a known bad input.
-.PHONY: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
-  check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
-checks-refuse: check-flat-refuses check-port-clocks-refuses check-scan-refuses check-four-state-refuses \
-  check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses coupling-refuses
+.PHONY: check-flat-refuses check-flat-reference-refuses check-port-clocks-refuses check-scan-refuses \
+  check-four-state-refuses check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
+checks-refuse: check-flat-refuses check-flat-reference-refuses check-port-clocks-refuses check-scan-refuses \
+  check-four-state-refuses check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses \
+  coupling-refuses
 
 BAD_DIR := $(CHECK_DIR)/bad
 
@@ -167,13 +169,42 @@ check-flat-refuses:
 	  >$(BAD_DIR)/flat/verdict.txt; status=$$?; cat $(BAD_DIR)/flat/verdict.txt; [ $$status -ne 0 ]
 	grep -q '^FLAT TIMING FAIL: setup SS func -' $(BAD_DIR)/flat/verdict.txt
 
+# The port delays count from 20 ps after the top's mean in the 1 GHz grade
+# and 170 ps after it in the 800 MHz grade, each about 20 ps more than the
+# rasterizer's setup window at SS, so setup must fail on a rasterizer input.
+FLAT_LATE_REFERENCE_PS ?= $(if $(GRADE_SUFFIX),20,170)
+
+check-flat-reference-refuses:
+	rm -rf $(BAD_DIR)/flat_reference && mkdir -p $(BAD_DIR)/flat_reference
+	$(call flat_session,SS,func,$(CHECK_TOP_NETLIST),$(BAD_DIR)/flat_reference/SS_func,$(FLAT_LATE_REFERENCE_PS))
+	python3 scripts/checks/flat_verdict.py timing --setup $(BAD_DIR)/flat_reference/SS_func \
+	  --hold $(BAD_DIR)/flat_reference/SS_func >$(BAD_DIR)/flat_reference/verdict.txt; \
+	  status=$$?; cat $(BAD_DIR)/flat_reference/verdict.txt; [ $$status -ne 0 ]
+	window=$$(sed -n 's/^flat timing: SS func rasterizer inputs, setup \(-[0-9.]*\) ps.*/\1/p' \
+	  $(BAD_DIR)/flat_reference/verdict.txt | head -1); \
+	  grep -q "^FLAT TIMING FAIL: setup SS func $$window ps" $(BAD_DIR)/flat_reference/verdict.txt
+
+# The fixture's sessions give no level means, so they are added to a copy.
+# The late lane register then lies 65.6 ps after its lane's mean at SS,
+# which only the level's bar catches (48.0 ps from the shared mean), and
+# 75.8 ps after it at FF, where both bars catch it. The limit is 62.5 ps.
+port_clock_means = printf 'clk_top_mean_arrival_ps %s\nclk_u_lane0_mean_arrival_ps %s\nclk_u_lane3_mean_arrival_ps %s\napb_pclk_top_mean_arrival_ps 120.0\n' \
+  $(2) $(3) $(4) >>$(BAD_DIR)/port_clocks/$(1)/result.txt
+
 check-port-clocks-refuses:
-	mkdir -p $(BAD_DIR)
-	! python3 scripts/checks/flat_verdict.py port-clocks --corners $(addprefix tests/checks/port_clocks/,SS TT FF) \
+	rm -rf $(BAD_DIR)/port_clocks && mkdir -p $(BAD_DIR)/port_clocks
+	cp -r $(addprefix tests/checks/port_clocks/,SS TT FF) $(BAD_DIR)/port_clocks/
+	$(call port_clock_means,SS,299.0,306.0,292.0)
+	$(call port_clock_means,TT,229.0,236.0,240.0)
+	$(call port_clock_means,FF,169.0,176.0,180.0)
+	! python3 scripts/checks/flat_verdict.py port-clocks --corners $(addprefix $(BAD_DIR)/port_clocks/,SS TT FF) \
 	  >$(BAD_DIR)/port_clocks.txt
 	cat $(BAD_DIR)/port_clocks.txt
-	grep -q '^PORT CLOCKS FAIL: .*clk FF insertion 184.3 ps, 6 registers within 71.5 ps' $(BAD_DIR)/port_clocks.txt
-	grep -qF 'farthest from the mean +71.5 ps, u_lane3/u_packer.code_data[0]$$_SDFFE_PP0P_ (u_lane3 pins, inside)' \
+	grep -q '^PORT CLOCKS FAIL: .*clk SS 6 registers within 65.6 ps of their level.s mean and 48.0 ps of the shared mean' \
+	  $(BAD_DIR)/port_clocks.txt
+	grep -q '^PORT CLOCKS FAIL: .*clk FF 6 registers within 75.8 ps of their level.s mean and 71.5 ps of the shared mean' \
+	  $(BAD_DIR)/port_clocks.txt
+	grep -qF "farthest from its level's mean +75.8 ps, u_lane3/u_packer.code_data[0]\$$_SDFFE_PP0P_ (u_lane3 pins, inside)" \
 	  $(BAD_DIR)/port_clocks.txt
 
 check-scan-refuses: $(CHECK_CELLS)/cells.f
