@@ -70,8 +70,9 @@ target                    holds                                                 
 ========================  ============================================================  ======================
 ``check-flat``            setup at SS and hold at FF, in ``func`` and ``shift``, flat   both netlists, SPEF
 ``check-port-clocks``     clock arrival at every port register within 5% of the         same sessions
-                          period of that clock's mean, at SS, TT and FF, with the
-                          spread broken down by group
+                          period of the mean that its budget counts from and of the
+                          shared mean, at SS, TT and FF, with the spread broken
+                          down by group
 ``check-scan``            a random pattern leaves every chain after exactly its         both netlists
                           length, at the lane and through the top's ports
 ``check-four-state``      no output of the top is unknown after both resets             RTL, both netlists
@@ -108,17 +109,76 @@ and TT in ``func`` for the port clocks). Setup is judged at SS and hold at
 FF. Once parasitics are read, every driver must carry them, or the check
 fails. The sessions also write the worst paths through lane pins.
 
+Port delays count from the same reference as in sign-off of the top: the
+register nearest the mean clock arrival of the top's own registers, midway
+between early and late, at the session's corner. That mean is the latency
+that the integration notes publish and that chip integration balances the
+rasterizer, link and APB registers against. The SDC's helper would take the
+mean over every register of the flat design instead. The lanes' registers
+arrive later than the top's own, so on the release 1.2 layouts the whole
+block's mean lies 8 to 12 ps after the top's at 800 MHz and 14 to 17 ps
+after it at 1 GHz. In the 1 GHz grade that alone took the rasterizer input
+from +3.1 to -12.1 ps (design review H-1, ``runs/port_reference.rst``).
+
+The helper sets a reference only once the tree flag is set, and it cannot
+leave the lanes out of a flat session. The session therefore reads the SDC
+with the flag unset, so that every delay comes in without a reference, and
+then sets each delay once more with the top's register as its reference.
+No delay that has a reference pin is set twice, because the timer cannot
+safely replace one, and a second delay set with ``-add_delay`` would leave
+the helper's in place beside it (we tried it, and ``rast_data[95]`` kept
+its -12.1 ps). The session writes the constraints as read
+(``constraints_read.sdc``) and as timed (``constraints.sdc``), and it stops
+unless the timer holds the same delays, one per port and clock edge, each
+from the reference of its clock. A port with delays on two clock edges
+stops it too.
+
+Lane-pin paths run register to register through both trees, so they need
+no reference and are timed as before.
+
+The 32 scan ports that pass straight into the lanes' chains (``scan_in``
+and ``scan_out`` 0 to 15) also count from the top's mean, on purpose. Their
+registers sit in the lanes and arrive later, so for the inputs the top's
+mean is the stricter side for hold. At FF in ``shift`` the lane chains'
+``scan_in`` keep 17.0 ps instead of 24.7 ps at 800 MHz and 17.5 ps instead
+of 33.3 ps at 1 GHz. For the outputs the top's mean is the stricter side for
+setup and the looser one for hold, where ``scan_out`` keeps 89.9 and
+104.6 ps.
+
+Each session's ``result.txt`` names the reference register of each clock
+with its arrival, the top's own mean and the whole block's mean, and the
+verdict prints them. The worst rasterizer input paths go to
+``rasterizer_setup.rpt`` and ``rasterizer_hold.rpt``. ``REFERENCE_SHIFT_PS``
+counts every delay from that much after its reference, for the refusal
+only.
+
 Port-register clocks
 ~~~~~~~~~~~~~~~~~~~~
 
 A port register is one whose data input a top port or a lane pin reaches, or
 whose output reaches one. Scan, clock and reset pins are left out. The late
-arrival of the rising clock edge is read at each such register's clock pin,
-and every register must lie within 5% of the period of the mean arrival of
-its clock (62.5 ps on ``clk``, 500 ps on ``apb_pclk``), at each corner. The
-top's registers and the lanes' registers share one mean, because the budgets
-on both sides of a lane pin count from it. Before both levels have a tree
-the check fails, since there is no insertion delay to judge.
+arrival of the rising clock edge is read at each such register's clock pin.
+At each corner every register must lie within 5% of the period (62.5 ps on
+``clk`` at 800 MHz and 50 ps at 1 GHz, 500 ps on ``apb_pclk``) of the mean
+that its budget counts from:
+
+* a register at a top port, of the mean late arrival of the top's own
+  registers, which the top's port delays count from,
+* a register on either side of a lane pin, of the mean late arrival of that
+  lane's own registers, which the lane's port budgets count from.
+
+A register on both takes the larger offset. The sessions write each level's
+mean to ``result.txt`` (``clk_top_mean_arrival_ps``,
+``clk_u_lane0_mean_arrival_ps`` and so on). The check also keeps its earlier
+reading, against the shared mean of all port registers of both levels, and
+holds it to the same limit, so the change is no looser. On the release 1.2
+layouts the level means give a smaller figure at SS than the shared mean
+(49.7 against 59.1 ps at 800 MHz, 33.4 against 42.3 ps at 1 GHz), because
+the framer's port-fed gates lie nearer the top's own mean. At FF in the
+1 GHz grade they give a larger one (37.3 against 29.8 ps), set by the
+top-side registers of the lane pins against the lanes' later mean. Before
+both levels have a tree the check fails, since there is no insertion delay
+to judge.
 
 A clock gate whose enable a port or lane pin reaches counts as a port
 register, because the port's budget counts from the gate's own clock
@@ -136,10 +196,11 @@ spread by group at each corner before its verdict. The groups are:
 * clock gates apart from flops within each of these.
 
 For each group the line gives the count, the group's mean and range, and its
-earliest and latest register with their offsets from the clock's mean. The
-lines after the groups give how far apart the group means lie, the register
-farthest from the mean, and the spread of the flops alone about their own
-mean. A register that meets buses of two groups is listed in both. The
+earliest and latest register with their offsets from the mean of the
+group's level. The lines after the groups give the range of the group
+means, the register farthest from its level's mean, the one farthest from
+the shared mean, and the spread of the flops alone about their own mean. A
+register that meets buses of two groups is listed in both. The
 arrivals of every register, with its cell and buses, are in
 ``flat/CORNER_func/port_arrivals.txt``.
 
@@ -342,33 +403,40 @@ The rule does not cover:
 Refusals
 --------
 
-==============================  ================================================================
-target                          bad input
-==============================  ================================================================
-``check-flat-refuses``          80 buffers in front of ``u_lane0/pix_valid`` (``bad_netlist.py``)
-``check-port-clocks-refuses``   sessions with 71.5 ps of port-register offset at FF, which the
-                                breakdown must trace to the late lane register
-``check-scan-refuses``          one lane flop's ``SE`` tied low (``bad_netlist.py``)
-``check-four-state-refuses``    ``link_frame_end`` without its reset (``bad_rtl.py``)
-``check-latency-refuses``       two more register stages in front of the lanes (``bad_rtl.py``)
-``check-layout-refuses``        a lane DEF at 2% utilization and 75% SLVT, lanes 15 um apart
-``check-ir-refuses``            a 64x28 configured at 0.9 mW and a top VSS drop of 1.31%,
-                                both of which must be named
-``check-power-groups-refuses``  a small lane and top with an instance of no group, a DEF
-                                instance missing from the power table, a flop clocked through
-                                an AND gate and a top total 1% off sign-off's, each of which
-                                must be named, and no table written
-``coupling-refuses``            a small lane without its SPEF, with a SPEF that has no
-                                coupling capacitors, with a path net that the SPEF lacks and
-                                with an empty path list. For the rasterizer rule, a hold net
-                                of the grade's top whose stage exceeds its slack is given a
-                                zero slack, a path without its launch time, no FF section
-                                and a thousandfold FF coupling (made by ``mk/coupling.mk``),
-                                and the FF extraction is left out
-==============================  ================================================================
+==================================  ================================================================
+target                              bad input
+==================================  ================================================================
+``check-flat-refuses``              80 buffers in front of ``u_lane0/pix_valid`` (``bad_netlist.py``)
+``check-flat-reference-refuses``    the SS ``func`` session with every port delay counted 20 ps
+                                    (1 GHz) or 170 ps (800 MHz) after the top's reference, about
+                                    20 ps past the grade's rasterizer setup window, whose worst
+                                    setup must then be a rasterizer input
+``check-port-clocks-refuses``       the port-clock sessions with level means added, in which the
+                                    late lane register lies 65.6 ps after its lane's mean at SS
+                                    (48.0 ps from the shared mean) and 75.8 ps after it at FF,
+                                    which the breakdown must name
+``check-scan-refuses``              one lane flop's ``SE`` tied low (``bad_netlist.py``)
+``check-four-state-refuses``        ``link_frame_end`` without its reset (``bad_rtl.py``)
+``check-latency-refuses``           two more register stages in front of the lanes (``bad_rtl.py``)
+``check-layout-refuses``            a lane DEF at 2% utilization and 75% SLVT, lanes 15 um apart
+``check-ir-refuses``                a 64x28 configured at 0.9 mW and a top VSS drop of 1.31%,
+                                    both of which must be named
+``check-power-groups-refuses``      a small lane and top with an instance of no group, a DEF
+                                    instance missing from the power table, a flop clocked through
+                                    an AND gate and a top total 1% off sign-off's, each of which
+                                    must be named, and no table written
+``coupling-refuses``                a small lane without its SPEF, with a SPEF that has no
+                                    coupling capacitors, with a path net that the SPEF lacks and
+                                    with an empty path list. For the rasterizer rule, a hold net
+                                    of the grade's top whose stage exceeds its slack is given a
+                                    zero slack, a path without its launch time, no FF section
+                                    and a thousandfold FF coupling (made by ``mk/coupling.mk``),
+                                    and the FF extraction is left out
+==================================  ================================================================
 
-The bad inputs and their generators are in ``tests/checks``. Every refusal
-was seen to fail as intended. The refusals that make a faulty copy of a
+The bad inputs and their generators are in ``tests/checks``. The two
+refusals of the top's port reference make theirs in their make rules. Every
+refusal was seen to fail as intended. The refusals that make a faulty copy of a
 netlist or the RTL take it from the revision that is judged.
 
 Results
@@ -415,6 +483,10 @@ mean (lane 3 latest) and the top's port registers 2 to 14 ps before it::
   u_lane3 pins, inside       111   +23.4   27.0  +7.6 u_lane3/u_input.data_q[27]$_DFF_P_ (SDFHx1_ASAP7_75t_R), ...
   between groups, means from -73.0 (top east, clock gates) to +23.4 (u_lane3 pins, inside), 96.4 ps apart
   without the clock gates, 1089 registers within 34.1 ps of their own mean 315.8 ps
+
+The top's port reference came later. Flat timing and port-register clocks
+were run with it on the release 1.2 layouts of both grades, beside the
+earlier readings, and are recorded in ``runs/port_reference.rst``.
 
 The power groups came later and were run on their own, on the sign-off runs
 of both revisions of the 31c06b9 build, and both passed. The base gives
