@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common.tcl
 
-read_libraries $::env(CORNER)
+set corner $::env(CORNER)
+read_libraries $corner
 read_db $::env(SOURCE_DB)
 
 # ROUTED TIMING
@@ -13,8 +14,20 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 # VIEWS
-set corner $::env(CORNER)
-write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $results/${design}_${corner}_model.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
+
+# TOP REGISTERS
+# The lanes and SRAMs are macros here, so the mean counts the top's own
+# registers as sign-off does. The clock ports have no driver in this
+# session, so each mean holds for a sharp edge at the pin.
+set means [open $results/${design}_${corner}_means.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set mean [mean_clock_arrival $name]
+  puts $means "$name [format %.3f $mean]"
+  puts [format "Top registers on %s: mean clock arrival %.1f ps from a sharp edge" $name $mean]
+}
+close $means
