@@ -111,10 +111,12 @@ asynchronous, and every crossing inside the block goes through a
 ``blic_sync`` synchronizer or is held stable under a synchronized handshake.
 No path runs between two copies of the block.
 
-Port budgets count from the mean clock arrival at the top's own registers,
-not from the clock pin. The chip must deliver the clock to its own registers
-that talk to the block later than to the block's clock pin by this latency.
-Sign-off measured it with a BUFx4 driving the clock pin.
+Port budgets count from the mean clock arrival at the top's own registers
+at each corner, not from the clock pin and not from the lanes' registers.
+The chip must deliver the clock to its own registers that talk to the block
+later than to the block's clock pin by this latency. Sign-off measured it
+with a BUFx4 driving the clock pin. Every hand-off view states the same
+reference (section Timing views).
 
 ==========  ======  ======  ======  ==============================================
 clock       SS      TT      FF      run (ps)
@@ -139,9 +141,9 @@ that build), against 33.4 and 5.4 ps in release 1.0. The limit is 62.5 ps.
 The Liberty views give the clock insertion as minimum and maximum clock
 tree path tables. The lane's SS view of the clean build of ``fa8af5f``,
 which its top run read, gives 172.6 to 210.3 ps for ``clk`` with the
-sharpest input edge (179.5 to 209.9 ps in release 1.0). The clean build has
-written no Liberty view of the top, so the block's range is not quoted
-here.
+sharpest input edge (179.5 to 209.9 ps in release 1.0). The top's views are
+shifted so that the middle of their rising tables is the top's own mean,
+and the figures are given under Timing views.
 
 ==================  ============  ===========  ===========  ============
 ports               clock         input max    output max   ``shift``
@@ -251,9 +253,104 @@ inside the block.
   The check counts the registers at the top's ports and at the lanes' pins
   flat, so its insertion is not the sign-off latency in the table above.
 
-The SDC of each mode is written from the routed layout with every port
-delay tied to the register whose clock arrives nearest the mean, so it
-needs no helper procedures.
+Clock tree paths of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's view is written with the lanes as macros, so its minimum and
+maximum clock tree paths run from the earliest top register to the latest
+lane register. Their middle lies 12 to 19 ps after the top's own mean, and a
+chip tree that balanced the block there would clock the rasterizer's
+registers late against a window of a few picoseconds. The hand-off
+therefore shifts the four ``clk`` tables of each corner's view so that the
+middle of the rising tables at the sharpest input edge is the mean clock
+arrival at the top's own registers, measured in the session that writes
+the view, with the clock pin driven by a sharp edge. The ``apb_pclk``
+tables are shifted the same way. Both falling tables move with the rising
+ones. The range of the tables, and so the skew between top and lanes, is
+kept.
+
+A chip tool that drives the clock pin as sign-off did reads the tables at
+the pin's edge and adds its driver's delay, and then sees sign-off's
+latency. ``make handoff`` checks this. A timer session drives the
+handed-off view's clock pins with the BUFx4 of the constraints, and the
+middle of the rising clock latencies that it reports must lie within 1 ps
+of the mean clock arrival in the top's sign-off report, at SS, TT and FF.
+``make handoff-view-refuses`` writes the SS view 5 ps late and expects the
+check to name ``clk``.
+
+The figures are those of the hand-off sessions of commit ``c2afbb2``
+on the release 1.2 build (clean clone of ``fd90d75``), whose layouts equal
+the working build's, against that build's sign-off runs ``blic`` and
+``blic_1ghz``.
+
+==========  ======  ============  ============  ===========  =============
+grade       corner  ``clk`` view  ``clk``       view, 1.2    top's mean at
+                    middle        sign-off      hand-off     a sharp edge
+==========  ======  ============  ============  ===========  =============
+800 MHz     SS      277.2 ps      276.9 ps      296.1 ps     267.4 ps
+800 MHz     TT      206.1 ps      205.9 ps      220.5 ps     199.7 ps
+800 MHz     FF      167.1 ps      166.9 ps      179.2 ps     162.6 ps
+1 GHz       SS      261.3 ps      261.2 ps      279.4 ps     251.5 ps
+1 GHz       TT      190.5 ps      190.3 ps      208.8 ps     184.1 ps
+1 GHz       FF      151.3 ps      151.1 ps      169.5 ps     146.8 ps
+==========  ======  ============  ============  ===========  =============
+
+The view middles are read behind the BUFx4, so they include its delay and
+the slower edge at the pin, about 10 ps at SS. The last column is the
+tables' middle at the sharpest edge. ``apb_pclk`` reads within 0.5 ps of
+sign-off at every corner of both grades (152.5, 109.2 and 85.5 ps at
+800 MHz, 154.8, 110.3 and 86.0 ps at 1 GHz). The lane's view is shifted to
+its pin registers, on the mean of its rising and falling tables.
+
+Constraints by corner
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level's SDC is written from the routed layout once for each corner
+and mode, in a session with that corner alone, as ``LEVEL_CORNER_MODE.sdc``
+(for example ``blic_FF_func.sdc``). Every port delay is tied by
+``-reference_pin`` to the register whose clock arrives nearest the mean at
+that corner, so the file needs no helper procedures. Another register is
+nearest at each corner, and in the 1 GHz grade the rasterizer's capture
+registers stand 16.7 ps ahead of the mean at SS and 8.2 ps after it at FF
+(design review, H-3), so a file must be used at its own corner only.
+
+``make handoff`` times each written file at its corner on the routed
+database, the handed-off SPEF and the lane view of that corner, and holds
+it to sign-off's run of the level:
+
+* The reference register's clock must arrive within 0.25 ps of the
+  reference that sign-off resolved at that corner and mode, for every
+  clock. On the release 1.2 layouts the two agree within 0.12 ps.
+* The worst setup and hold slack to registers, and the worst setup and
+  hold slack of the input paths of each clock, must lie within 3 ps of
+  sign-off's at the same endpoints. The timer of these sessions and
+  sign-off's differ by up to 2.5 ps on input paths, so this part finds
+  constraints that are missing or changed, and the reference check finds a
+  reference register that is off.
+* Output paths are not compared. The session's timer takes the reference
+  register's arrival on the capture side from the other side of the
+  derates than sign-off does, which makes every output path 25 to 36 ps
+  tighter at SS. Each output's clock has the same reference as its inputs.
+
+``make handoff-sdc-refuses`` swaps the ``clk`` reference of the top's FF
+functional file for the register that arrives 3 ps before sign-off's, and
+expects the check to name it. On the 1 GHz top that file gives
+``rast_data`` hold -0.17 ps where sign-off has +2.75 ps.
+
+=======  ======  =====================================  =========  ==========
+grade    corner  ``clk`` reference of ``blic``          arrival    sign-off's
+=======  ======  =====================================  =========  ==========
+800 MHz  SS      ``u_framer.fifo_entry[3][8]``          277.03 ps  276.91 ps
+800 MHz  TT      ``u_dist.capture_data[109]``           205.98 ps  205.93 ps
+800 MHz  FF      ``u_framer.fifo_entry[1][38]``         166.96 ps  166.92 ps
+1 GHz    SS      ``u_counters.count[11][29]``           261.16 ps  261.16 ps
+1 GHz    TT      ``u_buf2.queue_index[5][4]``           190.37 ps  190.30 ps
+1 GHz    FF      ``u_buf2.queue_index[6][3]``           151.17 ps  151.10 ps
+=======  ======  =====================================  =========  ==========
+
+The release 1.2 hand-off had one file per mode, resolved at SS. Timed at
+FF, its 1 GHz functional file counts from a register 2.08 ps ahead of the
+FF mean and gives ``rast_data`` hold +0.14 ps against sign-off's +2.75 ps.
 
 Revisions
 ---------
@@ -293,17 +390,19 @@ file                         content
 ``LEVEL_SS.lib`` (TT, FF)    timing view of the corner
 ``LEVEL.v``                  final netlist without fill
 ``LEVEL_SS.spef`` (TT, FF)   parasitics of the corner
-``LEVEL_func.sdc``,          constraints of each mode, resolved on the routed
-``LEVEL_shift.sdc``          layout
+``LEVEL_SS_func.sdc``        constraints of each corner and mode, resolved on
+(TT, FF, ``shift``)          the routed layout
 ``LEVEL_pins.csv``           pin order
 ``LEVEL_signoff.txt``        verdict, inputs and figures of the sign-off run
 ===========================  =====================================================
 
 Every input is a make variable, ``HANDOFF_BASE_*`` and ``HANDOFF_ECO_*`` for
 the lane's final and abstract folders, its sign-off run, the top's final
-folder, its GDS and its sign-off run. The ECO revision's top folder defaults
-to the base's. A missing input stops the target. While gathering, make also
-checks three things:
+folder, its GDS and its sign-off run. They default to the grade's build
+folder, and the ECO revision's to the grade's ``eco`` folder and its
+``_eco`` sign-off runs. The ECO revision's top folder defaults to the
+base's. A missing input stops the target. While gathering, make also
+checks five things:
 
 * The pin table is written from the final DEF and kept only when the LEF,
   which the router writes from the database, has the same pins, sides,
@@ -315,6 +414,11 @@ checks three things:
   ``report.json``: the lane's DEF and GDS in the lane's run, and the top's
   DEF and GDS with the lane's GDS, LEF and Liberty in the top's run. A file
   rebuilt after its run stops the target. The verdict is copied, not judged.
+* The top's Liberty views must read sign-off's clock latency at every
+  corner (section Clock tree paths of the top).
+* Each written SDC must resolve sign-off's reference register and slacks at
+  its own corner (section Constraints by corner). Its sessions need the
+  hook ``signoff_timing.tcl`` (``tools/``), and stop without it.
 
 We first gathered the base from the earlier layout of commit ``8e38ab4``
 and its two sign-off runs, both at PASS. Every step passed: the pin tables
@@ -346,7 +450,8 @@ and connected as the 800 MHz grade: outline, pin order, sides and layers,
 straps, lane placements and orientation are the same, and the ``PINS``
 sections of both levels' final DEFs equal the 800 MHz grade's. Its hand-off
 is gathered by ``make handoff GRADE=1ghz`` into ``build/1ghz/handoff/base/``
-under the same file names, and only the base revision exists. Figures below
+under the same file names, and its ECO revision into
+``build/1ghz/handoff/eco/`` from the grade's own ECO runs. Figures below
 come from the release 1.2 build (clean clone of ``fd90d75``), lane run
 ``blic_lane_1ghz`` and top run ``blic_1ghz``.
 
