@@ -419,3 +419,148 @@ proc report_clock_timing {stage corners} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
   write_summary $reports/summary_$stage.txt $figures
 }
+
+# SPACED NETS
+# The nets from the level's spaced ports and into its spaced registers' data
+# pins, with the ports' own nets, get twice the spacing on M2 and M3 and four
+# times on M4 to M7. Returns the nets that did not have it yet.
+proc space_nets {} {
+  global level
+  if {[llength $level(spaced_registers)] == 0 && [llength $level(spaced_outputs)] == 0} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule wide_spacing]
+  if {$rule eq "NULL"} {
+    create_ndr -name wide_spacing -spacing {M2:M3 *2 M4:M7 *4}
+    set rule [$block findNonDefaultRule wide_spacing]
+  }
+  set pins {}
+  foreach pattern $level(spaced_registers) {
+    lappend pins {*}[get_fanin -to [get_pins -quiet $pattern/D] -flat]
+  }
+  foreach pattern $level(spaced_outputs) {
+    lappend pins {*}[get_fanin -to [get_ports $pattern] -flat]
+  }
+  if {[llength $pins] == 0} {
+    error "no path leads to $level(spaced_registers) $level(spaced_outputs)"
+  }
+  set names [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set net [sta::sta_to_db_net [get_nets -quiet -of_objects $pin]]
+    }
+    if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+      dict set names [$net getName] $net
+    }
+  }
+  set added {}
+  foreach net [dict values $names] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      lappend added $net
+    }
+  }
+  puts "Nets with wide spacing: [dict size $names], [llength $added] new"
+  return $added
+}
+
+# TRACK SUPPLY
+# Before the spaced nets are routed, the horizontal tracks at a cut across
+# their band are counted against what they need: a spaced net and the gap
+# to its neighbour take three tracks of M4 and M6 at four times the spacing.
+proc report_spaced_tracks {nets} {
+  if {[llength $nets] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set low {}
+  set high {}
+  set left {}
+  set right {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      lappend low $y
+      lappend left $x
+      lappend right $x
+    }
+    foreach bterm [$net getBTerms] {
+      lappend left [[$bterm getBBox] xMin]
+    }
+  }
+  set y0 [tcl::mathfunc::min {*}$low]
+  set y1 [tcl::mathfunc::max {*}$low]
+  set spans {}
+  foreach net $nets {
+    set xs {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend xs [[$bterm getBBox] xMin]
+    }
+    if {[llength $xs] > 1} {
+      lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+  }
+
+  # The cut is where the most spaced nets run side by side.
+  set crossing 0
+  set cut 0
+  set step [dbu 5]
+  for {set x [tcl::mathfunc::min {*}$left]} {$x <= [tcl::mathfunc::max {*}$right]} {incr x $step} {
+    set count 0
+    foreach span $spans {
+      if {[lindex $span 0] < $x && [lindex $span 1] > $x} {
+        incr count
+      }
+    }
+    if {$count > $crossing} {
+      set crossing $count
+      set cut $x
+    }
+  }
+  foreach name {M4 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set straps {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box getTechLayer] eq $layer && [$box xMin] <= $cut && [$box xMax] >= $cut} {
+            lappend straps [list [$box yMin] [$box yMax]]
+          }
+        }
+      }
+    }
+    set tracks 0
+    foreach y [[$block findTrackGrid $layer] getGridY] {
+      if {$y < $y0 || $y > $y1} {
+        continue
+      }
+      set free 1
+      foreach strap $straps {
+        if {$y >= [lindex $strap 0] && $y <= [lindex $strap 1]} {
+          set free 0
+          break
+        }
+      }
+      incr tracks $free
+    }
+    puts [format "Track supply: %s has %d free tracks across x = %.1f um, y %.1f to %.1f um" \
+      $name $tracks [microns $cut] [microns $y0] [microns $y1]]
+  }
+  puts "Track demand: $crossing spaced nets cross there, about [expr {3 * $crossing}] tracks on one layer"
+}

@@ -54,6 +54,20 @@ if {$before < 0} {
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
   }
+
+  # Nets that the repair made on spaced paths are routed again with the rule.
+  set respaced [space_nets]
+  if {[llength $respaced] > 0} {
+    global_route -start_incremental
+    foreach net $respaced {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_spaced_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
   restore_port_hold $port_clocks
   restore_port_setup $port_setup_clocks
   set port_clocks {}

@@ -5,29 +5,11 @@ open_stage $results/5_cts.odb $repair_corners
 set_propagated_clock [all_clocks]
 
 # SPACED NETS
-# Where a level names registers, every net into their data pins gets twice
-# the layers' spacing, against coupling from switching neighbours.
-if {[llength $level(spaced_registers)] > 0} {
-  create_ndr -name double_spacing -spacing {M2:M7 *2}
-  set spaced [dict create]
-  foreach pattern $level(spaced_registers) {
-    foreach end [get_pins -quiet $pattern/D] {
-      foreach pin [get_fanin -to $end -flat] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-          dict set spaced [get_full_name $net] 1
-        }
-      }
-    }
-  }
-  if {[dict size $spaced] == 0} {
-    error "no net leads to $level(spaced_registers)"
-  }
-  foreach name [dict keys $spaced] {
-    assign_ndr -ndr double_spacing -net $name
-  }
-  puts "Nets with double spacing: [dict size $spaced]"
-}
+# Where a level names registers or ports, every net on the paths into the
+# registers' data pins and out to the ports gets a wide spacing rule,
+# against coupling from switching neighbours. Nets that the repair below
+# splits off take the rule too.
+report_spaced_tracks [space_nets]
 
 # LAYER RESERVES
 set top_level [[[ord::get_db_tech] findLayer $level(max_layer)] getRoutingLevel]
@@ -52,6 +34,7 @@ repair_design
 set port_setup_clocks [widen_port_setup]
 repair_timing -setup -setup_margin $level(setup_margin)
 restore_port_setup $port_setup_clocks
+space_nets
 
 # SCAN FLOP SIZES
 # This is the last repair that sizes scan flops up, so at the top each one
@@ -64,6 +47,7 @@ if {$level(shrink_scan_flops)} {
 }
 
 detailed_placement
+space_nets
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing

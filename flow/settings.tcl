@@ -80,6 +80,8 @@ set lane(shrink_scan_flops) 0
 set top(port_buffer_cells) {}
 set top(spaced_registers) {}
 set lane(spaced_registers) {}
+set top(spaced_outputs) {}
+set lane(spaced_outputs) {}
 set lane(port_buffer_cells) {}
 set top(capture_clock_buffer) {}
 set top(capture_clock_group) 16
@@ -191,4 +193,13 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1ghz"} {
 
   # The flow's reference pin stood up to 12 ps ahead of sign-off's SS mean.
   set top(port_setup_margin) 6
+
+  # Every net of the rasterizer paths is spaced, against the bus's own bits
+  # and the long nets beside it, so that its coupling times its stage delay
+  # stays under its slack. The spaced wires are lighter, and at a port hold
+  # margin of 10 ps the routed repair put hold buffers behind them (+2.1 ps
+  # setup, +7.5 ps hold at sign-off).
+  set top(spaced_registers) {u_dist.capture_*}
+  set top(spaced_outputs) {rast_ready}
+  set top(port_hold_margin) 8
 }
