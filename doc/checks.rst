@@ -53,8 +53,11 @@ runs (``build/1ghz/signoff/blic_lane_1ghz`` and ``blic_1ghz``), its
 configurations, its placed stand-ins under ``build/1ghz`` and its results in
 ``build/1ghz/checks``. Flat timing reads the grade's mode constraints
 (``constraints/blic_1ghz_func.sdc`` and ``_shift.sdc``), so the port-register
-bar follows the period (50 ps on ``clk``). The RTL is shared. The ECO
-revision exists in the 800 MHz grade only.
+bar follows the period (50 ps on ``clk``). The RTL is shared. ``make checks
+REVISION=eco GRADE=1ghz`` judges the grade's ECO revision from
+``build/1ghz/signoff/blic_lane_1ghz_eco`` and ``blic_1ghz_eco``, with
+``signoff/blic_lane_1ghz_eco.toml`` and ``blic_1ghz_eco.toml``, into
+``build/1ghz/checks/eco``. Its RTL is the patched copy that both grades share.
 
 The revision's lane is edited after routing, so it has no placed stand-in,
 and the checks that read the layout fail until both of its sign-off runs

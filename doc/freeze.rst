@@ -70,6 +70,29 @@ copies, and their bench runs read the revision's cases in
 ``make eco-rtl`` before a sign-off run on them, because the copies are not
 committed.
 
+Both speed grades have the revision. The RTL is one for both, so the two
+grades read the same patched copy in ``build/eco/rtl/``. Either grade's make
+may write it while the other reads it, so the rule patches in a private
+folder and renames only changed files into place. Everything else of a
+grade's revision lies in that grade's build folder:
+
+=====================  ==============================  ==================================
+item                   800 MHz                         1 GHz (``GRADE=1ghz``)
+=====================  ==============================  ==================================
+routed base lane       ``build/blic_lane/final``       ``build/1ghz/blic_lane/final``
+revision's folders     ``build/eco/``                  ``build/1ghz/eco/``
+patched lane netlist   synthesized at 1250 ps          synthesized at 1000 ps
+edit and views         ``blic_lane.sdc``, margins of   ``blic_lane_1ghz.sdc``, margins of
+                       the 800 MHz grade               the 1 GHz grade
+configurations         ``blic_lane_eco.toml``,         ``blic_lane_1ghz_eco.toml``,
+                       ``blic_eco.toml``               ``blic_1ghz_eco.toml``
+=====================  ==============================  ==================================
+
+The edit is the same script in both grades. Each grade's synthesis numbers
+its gates in its own way, so the frozen table's exceptions of each lane
+configuration are taken from that grade's own edit report, and ``make
+eco-except-check`` holds each list to its own report.
+
 Trace rule for the revision
 ---------------------------
 
@@ -89,3 +112,7 @@ comparison  subject                              reference                      
 base        ``HEAD``                             ``e123fee``                             ``tests/cases/workload``
 revision    ``HEAD`` with ``template_t4.patch``  ``e123fee`` with ``template_t4.patch``  ``tests/cases/eco/workload``
 ==========  ===================================  ======================================  ==============================
+
+The RTL and so the traces are the same in both grades. ``make traces
+GRADE=1ghz`` makes the same comparisons into ``build/1ghz/trace/``, so that a
+release of both grades side by side does not share a folder.

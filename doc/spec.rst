@@ -350,8 +350,10 @@ so four lanes give 4.0 G decisions/s. It is a drop-in part: the outline, pin
 order and sides, lane placements, channels, SRAMs and layers are those of the
 800 MHz grade, and only the clock and the figures that follow from it change.
 Its configurations are ``signoff/blic_lane_1ghz.toml`` and
-``signoff/blic_1ghz.toml`` with their own locked limits. The ECO revision is
-built for the 800 MHz grade only.
+``signoff/blic_1ghz.toml`` with their own locked limits. Both grades have
+both revisions. The 1 GHz grade's ECO revision is the same edit of its own
+routed lane, signed off by ``signoff/blic_lane_1ghz_eco.toml`` and
+``signoff/blic_1ghz_eco.toml``.
 
 =================================  ==============  ==============
 item                               800 MHz         1 GHz
