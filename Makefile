@@ -285,13 +285,20 @@ floorplan-check-refuses:
 # is taken through global placement, where the stages stop on a
 # constraint gap, an SDC line that matches nothing, an illegal macro or a
 # supply that is not joined. The 1 GHz grade is synthesized at both levels
-# and its netlists get the early sign-off.
+# and its netlists get the early sign-off. The three parts write to folders
+# of their own and run side by side.
+.PHONY: ci ci-bench ci-layout ci-grade
 ci:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
 	python3 tests/gen_lane_cases.py --check
-	$(MAKE) unit
+	$(MAKE) -j3 --output-sync=target ci-bench ci-layout ci-grade
+
+ci-bench:
 	signoff run signoff/blic.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
+
+ci-layout:
+	$(MAKE) unit
 	$(MAKE) eco-unit
 	signoff run signoff/blic_eco.toml --only lock,design,bench --out $(BUILD)/ci/bench_eco
 	$(MAKE) lane-gpl
@@ -300,8 +307,10 @@ ci:
 	signoff run signoff/blic_lane.toml --early $(LANE)/3_gpl.def --out $(BUILD)/ci/early_lane
 	$(MAKE) $(BUILD)/blic/synth/blic.v
 	signoff run signoff/blic.toml --early $(BUILD)/blic/synth/blic.v --out $(BUILD)/ci/early_top
+	$(CHECK_FLOORPLAN) --lane $(LANE) --stage gpl
+	$(MAKE) floorplan-check-refuses
+
+ci-grade:
 	$(MAKE) GRADE=1ghz synth-lane synth-top
 	signoff run signoff/blic_lane_1ghz.toml --early build/1ghz/blic_lane/synth/blic_lane.v --out build/1ghz/ci/early_lane
 	signoff run signoff/blic_1ghz.toml --early build/1ghz/blic/synth/blic.v --out build/1ghz/ci/early_top
-	$(CHECK_FLOORPLAN) --lane $(LANE) --stage gpl
-	$(MAKE) floorplan-check-refuses
