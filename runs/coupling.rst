@@ -419,3 +419,75 @@ net1584          +379.0    +121.4   116.3      24.54     17.80        72.5%
 net1575          +398.8    +223.9   101.3      24.55     17.72        72.2%
 net1581          +409.7    +128.1   119.2      24.75     17.76        71.8%
 ===============  ========  =======  =========  ========  ===========  =====  ====
+
+Release 1.3, spacing the rasterizer nets
+----------------------------------------
+
+The misses above are all wires of 35 to 45 um that a port buffer drives
+across the west band, mostly on M4. In the release 1.2 extraction net827
+carries 2.4 of 5.4 fF as coupling, and half of that goes to two long top
+nets (``_1946_``, ``_1957_``) that run beside it over the band, the rest to
+the bus's own neighbours and a clock leaf. Neither spacing trial of 1.2
+applied the rule to the port nets or to nets that the routed repair split
+off, and the release left all nets at the layers' own spacing.
+
+We gave every net of the rasterizer paths a wider spacing at global route
+(``flow/global_route.tcl``, ``space_nets`` in ``flow/common.tcl``): the nets
+into the capture registers' data pins, the port nets, and the nets in front
+of ``rast_ready``, 545 in all. Nets that the repairs split off keep the rule
+(647 after the routed repair), and a net that the routed repair made without
+it would be routed again with it. Before routing, the stage counts the
+horizontal tracks at the densest cut of the spaced nets::
+
+  Track supply: M4 has 999 free tracks across x = 10.0 um, y 1.8 to 49.7 um
+  Track supply: M6 has 429 free tracks across x = 10.0 um, y 1.8 to 49.7 um
+  Track demand: 131 spaced nets cross there, about 393 tracks on one layer
+
+Each attempt was laid out from the same placement in a scratch clone of the
+working tree and judged on sign-off's slack of ``blic_1ghz``
+(``signoff run signoff/blic_1ghz.toml --only slack``) and on the rule, run
+with ``make coupling GRADE=1ghz SIGNOFF_TOP=...`` on that run's extraction.
+The rasterizer window is that of the whole block, since no other path of
+the top comes within 20 ps.
+
+===  ===============================================  =================  ==========  ============================
+run  change                                           setup / hold ps    rule        least margin, setup / hold
+===  ===============================================  =================  ==========  ============================
+1.2  release 1.2, layers' own spacing                 +3.2 / +2.7        577 of 596  -5.5 / -0.3 ps
+1    twice the spacing on M2 to M7                    +3.2 / +2.8        646 of 659  -3.2 / +0.4 ps
+2    twice on M2 and M3, four times on M4 to M7       +2.1 / +7.5        667 of 668  -2.2 / +7.7 ps
+3    run 2, port margins counted from the reference   -0.5 / +1.8        not run     --
+     offset at each corner, hold margin 5 ps
+4    run 2, port hold margin 7 ps                     +3.9 / +2.2        598 of 598  +0.4 / +1.0 ps
+5    run 2, port hold margin 8 ps (kept)              +5.1 / +1.8        643 of 643  +3.9 / +1.1 ps
+6    run 2, port setup margin -8 ps, hold margin 6    -2.3 / +5.1        628 of 637  -1.0 / +3.5 ps
+===  ===============================================  =================  ==========  ============================
+
+- Run 1 cleared the hold miss, but the bus's spaced neighbours still took
+  1.0 fF of net826's 5.0 fF at twice the spacing, and thirteen setup nets
+  missed.
+- Run 2 cut the long wires to 19 to 23% and left one setup miss (net837,
+  23.0% of 22.2 ps against +2.9 ps). The wires were lighter, so the routed
+  repair put a hold buffer behind the port buffer on many bits, and setup
+  fell to +2.1 ps while hold rose to +7.5 ps.
+- Run 3 tested whether the flow's one reference register for both corners
+  set the balance. The offsets it measured against the mean of the top's
+  registers were under 0.2 ps at both corners, so the reference is not the
+  cause. The offset code was dropped.
+- The cause is in the routed repair. On ``rast_data[117]`` of run 5 the flow
+  read setup +21.3 ps and hold -0.4 ps, against sign-off's +22.5 and
+  +1.8 ps. The repair adds no hold delay to a path whose setup slack is at
+  its aim (15 ps plus the 6 ps port setup margin), so that path kept the
+  smallest hold. On other bits (``rast_data[8]``, ``[53]``) it traded setup
+  down to +6 ps for a hold buffer. Lowering the setup aim in run 6 let the
+  flow read some paths up to 9 ps better than sign-off did, and setup
+  failed.
+- Run 5 is kept: every rasterizer net meets the rule with at least 3.9 ps
+  (setup) and 1.1 ps (hold) to spare, and setup rose from +3.2 to +5.1 ps.
+  Hold at FF is +1.8 ps, 0.9 ps below release 1.2's +2.7 ps, so the aim of
+  a window no smaller than 1.2's on both sides is missed on the hold side.
+
+The 800 MHz grade takes no spacing, and its layouts rebuilt with this flow
+equal release 1.2's byte for byte (top DEF ``720affc10415``, lane DEF
+``94606f85d28a``). Crosstalk delay and noise are still not analysed, and
+the rule does not ask whether neighbours switch in the same window.
