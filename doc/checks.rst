@@ -91,13 +91,15 @@ target                    holds                                                 
                           power within 0.1%, and the flops' clocking and load by unit   configurations
 ========================  ============================================================  ======================
 
-``make coupling`` is a record, not a check with a bar. It tables the
-share of coupling capacitance in the load of each net on the 100 worst
-setup paths at SS and hold paths at FF of each level and of the top's nets
-over 100 um, from the sign-off runs' extraction, and flags nets over 40%
-within 20 ps of zero slack (``runs/coupling.rst``). It stops on inputs that
-it cannot read. The same target then holds the rasterizer's nets to the
-rule in Rasterizer coupling below, and fails when a net misses it.
+``make coupling`` tables the share of coupling capacitance in the load of
+each net on the 100 worst setup paths at SS and hold paths at FF of each
+level and of the top's nets over 100 um, from the sign-off runs'
+extraction, and flags nets over 40% within 20 ps of zero slack
+(``runs/coupling.rst``). The table is a record with no bar. It stops on
+inputs that it cannot read. The same target then holds the rasterizer's
+nets to the rule in Rasterizer coupling below, and fails when a net misses
+it. From release 1.3 it is part of ``make checks`` in both grades and both
+revisions.
 
 Flat timing
 ~~~~~~~~~~~

@@ -59,7 +59,7 @@ check_result = grep -h '^$(1) \(PASS\|FAIL\)' $(2) || echo "$(1) FAIL: no result
 .PHONY: checks checks-refuse check-flat check-port-clocks check-scan check-four-state check-latency \
   check-layout check-ir check-power-groups check-flat-sessions
 checks: check-flat check-port-clocks check-scan check-four-state check-latency check-layout check-ir \
-  check-power-groups
+  check-power-groups coupling
 
 # FLAT TIMING
 # flat_session CORNER MODE TOP_NETLIST FOLDER [REFERENCE_SHIFT_PS]
@@ -157,7 +157,7 @@ check-power-groups:
   check-four-state-refuses check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
 checks-refuse: check-flat-refuses check-flat-reference-refuses check-port-clocks-refuses check-scan-refuses \
   check-four-state-refuses check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses \
-  coupling-refuses
+  coupling-refuses handoff-view-refuses handoff-sdc-refuses
 
 BAD_DIR := $(CHECK_DIR)/bad
 
