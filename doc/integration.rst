@@ -235,11 +235,20 @@ inside the block.
   corner with a 10% derate, so every figure that rests on a path through an
   SRAM is an estimate, and so are power and drop.
 * Sign-off times the top through the lane's Liberty. Flat timing across
-  both levels is the project's own check (``make check-flat``). On the
-  clean build of ``fa8af5f`` it gave setup +69.7 ps at SS and hold +8.5 ps
-  at FF, where release 1.0 had +42.5 and +4.5 ps::
+  both levels is the project's own check (``make check-flat``). It counts
+  the top's port delays from the same reference as sign-off: at each corner
+  every port delay is tied to the top register nearest the mean clock
+  arrival of the top's own registers, not to the block's mean, which the
+  lanes' registers set 8 to 17 ps later. Lane-pin paths are timed register
+  to register through both trees and need no reference. The 32 scan ports
+  of the lane chains (``scan_in`` and ``scan_out`` 0 to 15) count from the
+  top's mean too, which is the stricter side for ``scan_in`` hold. On the
+  release 1.2 layouts (``runs/port_reference.rst``, check of ``0b87053``)
+  it reads +69.7 / +8.5 ps in the 800 MHz grade, and +3.1 / +2.5 ps in the
+  1 GHz grade against sign-off's +3.2 / +2.7 ps, where the block's mean had
+  given -12.1 ps::
 
-    FLAT TIMING PASS: setup SS func +69.7 ps, setup SS shift +858.3 ps, hold FF func +8.5 ps, hold FF shift +8.5 ps (extracted parasitics, propagated clocks)
+    FLAT TIMING PASS: setup SS func +3.1 ps, setup SS shift +741.8 ps, hold FF func +2.5 ps, hold FF shift +2.5 ps (extracted parasitics, propagated clocks)
 
 * The 1,100 ``clk`` port registers of both levels together spread 58.1 ps
   at SS on the clean build of ``fa8af5f``. That is within the 62.5 ps that
@@ -252,6 +261,11 @@ inside the block.
 
   The check counts the registers at the top's ports and at the lanes' pins
   flat, so its insertion is not the sign-off latency in the table above.
+  From release 1.3 each register is also held to the mean of its own level
+  (the top's for the top's ports, the lane's for the lane pins), and must
+  meet the limit against both means. On the release 1.2 layouts the
+  per-level spread at SS is 49.7 ps at 800 MHz and 33.4 ps at 1 GHz, against
+  59.1 and 42.3 ps from the shared mean (``runs/port_reference.rst``).
 
 Clock tree paths of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
