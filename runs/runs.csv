@@ -56,3 +56,9 @@ rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with relea
 1.2 release grade top,blic,release build sign-off (PASS),3.2,0.0,2.7,,,,2392.3,,release.rst
 1.2 release 800 lane,blic_lane,release build sign-off (PASS),82.5,0.0,10.9,,,8009.1,2687.9,52.64,release.rst
 1.2 release 800 top,blic,release build sign-off (PASS),151.2,0.0,8.5,,,,2369.7,,release.rst
+1.3 coupling run 1 top,blic,sign-off slack only (twice the spacing on M2 to M7),3.2,0.0,2.8,,,,,,coupling.rst
+1.3 coupling run 2 top,blic,sign-off slack only (four times on M4 to M7),2.1,0.0,7.5,,,,,,coupling.rst
+1.3 coupling run 3 top,blic,sign-off slack only (reference offsets; dropped),-0.5,,1.8,,,,,,coupling.rst
+1.3 coupling run 4 top,blic,sign-off slack only (port hold margin 7 ps),3.9,0.0,2.2,,,,,,coupling.rst
+1.3 coupling run 5 top,blic,sign-off slack only (port hold margin 8 ps; kept),5.1,0.0,1.8,,,,,,coupling.rst
+1.3 coupling run 6 top,blic,sign-off slack only (port setup margin -8 ps),-2.3,,5.1,,,,,,coupling.rst
