@@ -332,3 +332,82 @@ landed release 1.1 read at a 1.0 ns period. The runs are recorded in
        would, and the worst hold path's capture offset at FF fell from
        +18.3 to +8.2 ps.
      - Input hold at FF of ``blic_1ghz``: +2.7 ps at sign-off
+
+Review of release 1.2
+---------------------
+
+Release 1.2's records and the plan for release 1.3 were read against the
+1 GHz grade's open items. The runs are recorded in ``runs/port_reference.rst``,
+``runs/handoff_reference.rst``, ``runs/coupling.rst`` and
+``runs/eco_1ghz.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H-1
+     - ``rast_data[95]`` into ``u_dist.capture_data[95]`` reads +3.2 ps in
+       sign-off of ``blic_1ghz`` and -12.1 ps in the flat check, because
+       the flat session counts the port delays from the mean of all 18,605
+       registers, and the lanes' 15,448 arrive 14 to 17 ps after the top's
+       3,157. Sign-off and the integration notes count from the top's own.
+     - high
+     - The flat check reads the port delays without a reference and sets
+       each once, from the top register nearest the top's own mean at that
+       corner. Lane-pin paths are timed register to register as before.
+       The port-register check holds each register to the mean that its
+       budget counts from and to the shared mean.
+     - ``make check-flat GRADE=1ghz``: +3.1 / +2.5 ps on the 1.2 layout
+       (sign-off +3.2 / +2.7 ps); ``check-flat-reference-refuses`` fails
+       with the reference 20 ps late
+   * - H-2
+     - The top's Liberty view has unshifted clock tree path tables from the
+       earliest top register to the latest lane register, so a chip tree
+       that balances at their middle clocks the rasterizer registers late
+       against a window of about 6 ps.
+     - medium
+     - The top's view of each corner is shifted so that the middle of its
+       rising tables is the top's own mean.
+     - ``make handoff``: the view's middle, read behind a BUFx4, within
+       0.5 ps of sign-off's latency at SS, TT and FF in both grades;
+       ``handoff-view-refuses`` fails on a view 5 ps late
+   * - H-3
+     - The hand-off SDC is resolved at SS, so at FF it counts from a
+       register 2.08 ps early, and ``rast_data`` hold reads +0.14 ps in the
+       written file against +2.75 ps in sign-off. Nothing timed the file.
+     - medium
+     - One resolved SDC for each corner and mode, each timed at its corner
+       in ``make handoff`` against sign-off's reference register (0.25 ps)
+       and slacks (3 ps).
+     - ``make handoff`` in both grades; ``handoff-sdc-refuses`` fails on a
+       reference 3 ps early
+   * - H-4
+     - Eighteen setup nets and one hold net of the grade's rasterizer paths
+       carry more coupling than their slack can take up (share times stage
+       delay), up to 54% on 21 ps stages against +3 to +7 ps.
+     - high
+     - Every net of the rasterizer paths takes twice the spacing on M2 and
+       M3 and four times on M4 to M7 from global route on, nets that the
+       repairs split off keep it, and the grade's port hold margin is 8 ps.
+       The track supply is counted before routing.
+     - ``make coupling GRADE=1ghz``: all rasterizer nets meet the rule;
+       sign-off window +5.1 / +1.8 ps, hold 0.9 ps below 1.2's
+   * - H-5
+     - The ECO revision's rules read the 800 MHz lane and constraints,
+       write into ``build/eco`` and clear the patched RTL, which a release
+       of both grades side by side would race on, and its frozen exceptions
+       name cells of the 800 MHz synthesis.
+     - medium
+     - Each grade edits its own revision under its build folder from its
+       own routed lane, netlists, constraints and margins, the patched RTL
+       is staged and renamed into place, and the grade has its own
+       configurations with exceptions from its own edit report.
+     - ``make signoff-eco GRADE=1ghz``: ``blic_lane_1ghz_eco`` and
+       ``blic_1ghz_eco`` SIGNOFF PASS on the working build, 12 cells added
+       and 8 removed, no frozen item changed (``runs/eco_1ghz.rst``); the
+       800 MHz edit gives the same DEF (``27a221f34ba1``) and counts

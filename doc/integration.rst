@@ -469,10 +469,16 @@ under the same file names, and its ECO revision into
 come from the release 1.2 build (clean clone of ``fd90d75``), lane run
 ``blic_lane_1ghz`` and top run ``blic_1ghz``.
 
-The grade is not signed off: both sign-off runs pass, but the project's
-flat timing check misses setup on the rasterizer inputs by 12.1 ps
-(``runs/speed_grade.rst``), and the rasterizer input nets carry enough
-coupling to use up their few picoseconds of slack (``runs/coupling.rst``).
+The grade is not signed off at release 1.2. Its flat timing check missed
+setup on the rasterizer inputs by 12.1 ps because it counted the port delays
+from the block's mean (``runs/port_reference.rst``), and the rasterizer input
+nets carried enough coupling to use up their few picoseconds of slack
+(``runs/coupling.rst``). On the working build of release 1.3 the flat check
+passes at +5.1 / +1.9 ps and every rasterizer net meets the coupling rule,
+but the release build has not been run. Every net of the rasterizer paths
+is routed with twice the layers' spacing on M2 and M3 and four times on M4
+to M7, so the chip's wiring near the west pins does not change their
+coupling.
 
 ===============================  =====================  =====================
 figure                           800 MHz (release 1.1)  1 GHz (release 1.2)
@@ -501,3 +507,24 @@ In the grade the leaf clock gates are LVT, the rasterizer capture registers
 take their clock through nine RVT buffers and stand 60 to 100 um east of
 the west pins, and the top's repair buffers are SLVT. The SLVT share of the
 block is 9.6% (limit 32%).
+
+Both grades deliver the ECO revision, made by the same edit of each grade's
+own routed lane, with the top's layout unchanged and the revision's lane
+merged in. The 800 MHz figures are those of release 1.2. The 1 GHz figures
+come from the grade's revision runs on the working build
+(``runs/eco_1ghz.rst``), on the top of release 1.2; the top is signed off
+again on the layout of 1.3 in the release.
+
+==================================  =====================  ==========================
+figure                              800 MHz                1 GHz
+==================================  =====================  ==========================
+ECO cells added / removed / moved   17 / 8 / 0             12 / 8 / 0
+frozen items changed, lane and top  0, 0                   0, 0
+lane setup SS / hold FF             +82.5 / +9.3 ps        +50.1 / +9.2 ps
+top setup SS / hold FF              +151.2 / +8.5 ps       +3.2 / +2.7 ps
+power at TT, lane / block           22.89 / 114.97 mW      28.58 / 143.52 mW
+hand-off folder                     ``build/handoff/eco``  ``build/1ghz/handoff/eco``
+==================================  =====================  ==========================
+
+The revision's pins, outline, lane placements and clock tree are those of
+its grade's base, and so are its top clock latencies.
