@@ -470,3 +470,63 @@ Not checked in release 1.2
   GDS was traced to the cells' pins and no device was extracted.
 * Documents, run records and the power-by-group script's fix were committed
   after ``fd90d75``.
+
+Release 1.3 rehearsal
+---------------------
+
+Release 1.3 has not been built. Before it, both grades were taken through
+``make signoff`` in a scratch clone of commit ``6aab239`` whose build
+folder held copies of the working build's layouts, so that only stages
+whose inputs changed were laid out again. The grade ran on eight cores
+(``make signoff GRADE=1ghz LAYOUT_CPUS=0-7``) beside the 800 MHz grade on
+the other seven (``LAYOUT_CPUS=8-14 SIGNOFF_JOBS=7``). The clone did not
+stand beside the locked folder, so sign-off judged no lock, and the record
+item had no committed rows to compare with. Later commits change only
+documents and run records.
+
+The 800 MHz layouts came out equal to release 1.2's (lane DEF
+``94606f85d28a``, top DEF ``720affc10415``). The 1 GHz top was laid out
+again with its spaced rasterizer nets and port hold margin of 8 ps
+(``coupling.rst``, run 5), and its lane is release 1.2's.
+
+1 GHz grade::
+
+  SIGNOFF PASS blic_lane_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  FLAT TIMING PASS: setup SS func +5.1 ps, setup SS shift +736.4 ps, hold FF func +1.9 ps, hold FF shift +1.9 ps (extracted parasitics, propagated clocks)
+  PORT CLOCKS PASS: clk SS 1100 registers within 33.6 ps of their level's mean and 43.0 ps of the shared mean; ...
+  COUPLING RULE PASS: 643 of 643 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+  SIGNOFF PASS blic_lane_1ghz_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_1ghz_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+  8987 edges x 4 lanes match, every port
+  VIEW LATENCY PASS: clk SS 259.9 ps (sign-off 259.7), apb_pclk SS 154.8 ps (sign-off 154.4), clk TT 189.3 ps (sign-off 189.2), ...
+  HANDOFF SDC PASS: 6 files against blic_1ghz (reference clock within 0.25 ps, slacks within 3.0 ps)
+
+``make signoff GRADE=1ghz`` took 128 minutes and exited 0. Every own check
+of both revisions passed, so did the base check of the revision (the base
+lane's and top's databases, DEFs and GDS unchanged), its exception check
+(8 cells), both trace comparisons and the hand-off of both revisions. The
+picture ``top_1ghz_routed.png`` is drawn from this build's top.
+
+800 MHz grade::
+
+  SIGNOFF PASS blic_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  FLAT TIMING PASS: setup SS func +69.7 ps, setup SS shift +858.0 ps, hold FF func +8.5 ps, hold FF shift +8.5 ps (extracted parasitics, propagated clocks)
+  PORT CLOCKS PASS: clk SS 1100 registers within 49.7 ps of their level's mean and 59.1 ps of the shared mean; ...
+  COUPLING RULE PASS: 661 of 661 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+
+=============================  ==================  ==================
+figure                         800 MHz             1 GHz
+=============================  ==================  ==================
+lane setup SS / hold FF        +82.5 / +10.9 ps    +50.2 / +9.8 ps
+top setup SS / hold FF         +151.2 / +8.5 ps    +5.1 / +1.8 ps
+flat setup SS / hold FF        +69.7 / +8.5 ps     +5.1 / +1.9 ps
+port-register clocks, SS       49.7 / 59.1 ps      33.6 / 43.0 ps
+(own level / shared mean)
+block power, TT                114.98 mW           143.52 mW
+static drop, VDD / VSS         1.02 / 1.16%        1.27 / 1.45%
+=============================  ==================  ==================
+
+In the 800 MHz grade every other own check of the base passed too (scan
+shift, four states, latency, layout targets, IR split, power by group).

@@ -27,55 +27,75 @@ change at once and the top stays untouched.
 
 ## Speed grades
 
-The 1 GHz grade is the base revision with `clk` at 1.0 ns, for writers that
+The 1 GHz grade is the same design with `clk` at 1.0 ns, for writers that
 need more data rate (4.0 G decisions/s). It is a drop-in part: outline, pin
 order and sides, lane placements, channels, SRAMs and layers are those of the
 800 MHz grade. It builds from the same RTL and checkout with `GRADE=1ghz`
 into `build/1ghz/`, signs off as `blic_lane_1ghz` and `blic_1ghz`
 (`signoff/blic_lane_1ghz.toml`, `signoff/blic_1ghz.toml`, with their own
 locked limits), and gathers its hand-off into `build/1ghz/handoff/base/`
-under the same file names. The ECO revision belongs to the 800 MHz grade
-alone. The grade's targets are in `doc/spec.rst` (Speed grades) and
-`doc/floorplan.rst` (1 GHz grade), and its closure in
-`runs/speed_grade.rst`.
+under the same file names. From release 1.3 the grade has its ECO revision
+too, edited by the same script into the grade's routed lane under
+`build/1ghz/eco/` and signed off as `blic_lane_1ghz_eco` and
+`blic_1ghz_eco`, with its hand-off in `build/1ghz/handoff/eco/`. The grade's
+targets are in `doc/spec.rst` (Speed grades) and `doc/floorplan.rst`
+(1 GHz grade), its closure in `runs/speed_grade.rst` and its revision in
+`runs/eco_1ghz.rst`.
 
 ## Status
 
-Release 1.2 was built from one clean clone of commit `fd90d75` with an
-empty build folder: `make signoff` and `make signoff GRADE=1ghz` side by
-side, then both again with `RELEASE=1` on that build (`runs/release.rst`).
+Release 1.3 is not built yet. Its changes were taken through whole sign-off
+runs of both grades in a scratch clone of commit `6aab239` (working build,
+`runs/release.rst`, Release 1.3 rehearsal), but the release itself, from one
+clean clone with an empty build folder and then with the release bars, has
+not been run. Release 1.2 (commit `fd90d75`) is the last release.
 
-- The 800 MHz grade is signed off. `blic_lane`, `blic`, `blic_lane_eco` and
-  `blic_eco` ended `SIGNOFF PASS` in the record runs and with the release
-  bars, every project check of both revisions passed, both trace
-  comparisons matched and the hand-off passed. No slack fell more than 5 ps
-  below release 1.1 (the top's setup is 2.5 ps lower, from the scan flop
-  sizing).
-- The 1 GHz grade is not signed off. `blic_lane_1ghz` and `blic_1ghz` end
-  `SIGNOFF PASS` in both runs, and every project check passes but one: our
-  flat timing check misses setup on the rasterizer inputs by 12.1 ps. It
-  counts the input delays from the mean arrival of all the block's
-  registers, which the lanes' registers set 14 ps later than the top's own,
-  while sign-off counts them from the top's registers and passes them at
-  +3.2 ps. Three attempts to clock the lanes earlier failed, so the miss
-  stands in `signoff/pending` as `grade-flat-timing`. The grade's
-  power-by-group check stopped at `fd90d75` on nine new clock buffers that
-  its table lacked. It was fixed in `9bdf999` and passes on the same build.
-  The grade's rasterizer input nets also carry enough coupling to take
-  their few picoseconds of slack if a neighbour switched against them
-  (Targets, below), and they were not given spacing.
+- The 800 MHz grade is signed off at release 1.2. Its layouts rebuild
+  unchanged with the flow of 1.3.
+- The 1 GHz grade is not signed off. On the working build of 1.3 both base
+  levels end `SIGNOFF PASS` and every project check passes, the flat timing
+  check now at +5.1 / +1.9 ps (setup SS / hold FF), and every rasterizer net
+  meets the coupling rule. The row `grade-flat-timing` stays in
+  `signoff/pending` until a release build passes the check. The rasterizer
+  window at sign-off is +5.1 / +1.8 ps, so its hold side is 0.9 ps smaller
+  than release 1.2's +2.7 ps (`runs/coupling.rst`).
+- The 1 GHz grade's ECO revision ends `SIGNOFF PASS` at both levels on the
+  working build (`runs/eco_1ghz.rst`).
 
 Open in both grades: the lane's mutants meet the sign-off bar with 26 of 30
 in the default draw (20 of 20 in control logic), without the margin of two
-that we aim for. The RTL did not change in 1.1 or 1.2, and the seed 2 draws
+that we aim for. The RTL did not change in 1.1, 1.2 or 1.3, and the seed 2 draws
 were run again on it (`doc/test_plan.rst`). Every survivor left is
 unreachable or equal at the lane's ports by our analysis, so the shortfall
 stands in `signoff/pending` as the project's own row `mutant-margin`.
 
-Release 1.1 is commit `fa8af5f` and release 1.0 is commit `a75639a`. To
-rebuild either, clone the repository beside the locked folder, check out
-the commit, link `build` to an empty folder and run `make signoff`
-(`runs/release.rst` at that commit gives its figures).
+Release 1.2 is commit `fd90d75`, release 1.1 commit `fa8af5f` and release
+1.0 commit `a75639a`. To rebuild one, clone the repository beside the locked
+folder, check out the commit, link `build` to an empty folder and run `make
+signoff` (and `make signoff GRADE=1ghz` for 1.2; `runs/release.rst` at that
+commit gives its figures).
+
+## What changed in 1.3
+
+- One port reference everywhere. The flat check counts the top's port
+  delays from the register nearest the mean of the top's own registers at
+  each corner, as sign-off does, and no longer from the block's mean, which
+  the lanes set 14 to 17 ps later. The port-register check holds each
+  register to its own level's mean and to the shared one
+  (`runs/port_reference.rst`).
+- The top's Liberty views have their clock tree path tables shifted so that
+  their middle is the top's own mean at each corner, the hand-off SDC is
+  written once for each corner and mode, and `make handoff` checks the
+  views' middles against sign-off's latency and times every written SDC at
+  its corner (`runs/handoff_reference.rst`).
+- Every net of the 1 GHz grade's rasterizer paths takes twice the layers'
+  spacing on M2 and M3 and four times on M4 to M7, and the grade's port hold
+  margin is 8 ps. `make coupling` holds every rasterizer net to share x
+  stage < slack and is part of `make checks` (`runs/coupling.rst`).
+- The ECO revision is built in both grades, each in its own folders from its
+  own routed lane, constraints and margins (`runs/eco_1ghz.rst`).
+- CI runs its three parts side by side.
+- No RTL changed, and the 800 MHz layouts equal release 1.2's.
 
 ## What changed in 1.2
 
@@ -126,47 +146,52 @@ the commit, link `build` to an empty folder and run `make signoff`
 Release 1.2 figures are from the clean build of `fd90d75` (record runs and
 release-bar runs gave the same figures); 1.1's are from the clean build of
 `fa8af5f`. The 800 MHz ECO revision's figures equal the base's where one
-value is given.
+value is given. The last column is not a release: it is the 1.3 rehearsal of
+the 1 GHz grade in a scratch clone of `6aab239` (`runs/release.rst`), base
+and ECO revision, where sign-off judged no lock.
 
-| target | limit, 800 MHz | 800 MHz, 1.1 | 800 MHz, 1.2 base / ECO | limit, 1 GHz | 1 GHz, 1.2 |
-|---|---|---|---|---|---|
-| sign-off, lane / top (items passed) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (28) / PASS (29), ECO PASS (29) / PASS (30) | SIGNOFF PASS | PASS (28) / PASS (29) |
-| sign-off with the release bars | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (29) / PASS (30), ECO PASS (30) / PASS (31) | SIGNOFF PASS | PASS (29) / PASS (30) |
-| setup slack at SS, lane / top | at least 0, at most 5 ps below 1.1 | +82.5 / +153.7 ps | +82.5 / +151.2 ps | at least 0 | +50.2 / +3.2 ps |
-| hold slack at FF, lane / top | at least 0, at most 5 ps below 1.1 | +10.9 / +8.5 ps | +10.9 / +8.5 ps (ECO lane +9.3) | at least 0 | +9.8 / +2.7 ps |
-| flat timing, setup SS / hold FF | at least 0 | +69.7 / +8.5 ps | +69.7 / +8.5 ps | at least 0 | **-12.1** / +6.2 ps (pending) |
-| port-register clocks, clk at SS | within 62.5 ps | 58.1 ps | 59.1 ps | within 50 ps | 42.3 ps |
-| lane utilization | 54% +/- 2 | 52.64% | 52.64% / 52.65% | 54% +/- 2 | 53.21% |
-| die, lane / top | at most 8,410 / 56,380 um2 | 8,408.3 / 56,379.1 um2 | same | same | same |
-| channels between lanes | at most 12 um | 9.88 to 10.31 um | same | at most 12 um | same |
-| SLVT share of the block | at most 32% | 2.5% | 2.5% | at most 32% | 9.6% |
-| static drop, lane + top | 1% each, 2% together | VDD 0.49 + 0.53%, VSS 0.44 + 0.72% | same | same | VDD 0.61 + 0.66%, VSS 0.55 + 0.90% |
-| latency, port to state update | at most 9 cycles | 8 | 8 | at most 9 | 8 |
-| throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 | at least 4.0 | 4.0 |
-| scan shift, four-state outputs | every chain, no unknown | pass | pass | same | pass |
-| lane cells | about 22,000 | 14,109 synthesized, 15,631 placed | same / 13,955, 15,640 | about 22,000 | 14,282 synthesized, 15,955 placed |
-| top's own cells | about 13,000 | 11,444 synthesized, 13,922 placed | 11,444, 13,930 | about 13,000 | 11,210, 14,052 |
-| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | same | same | 26, 20 / 28, 16 |
-| coverage, lines and branches (top) | 90% | 99.8% and 99.6% | same | 90% | same |
-| ECO size | at most 300 cells | 17 added, 8 removed | the same edit (its base lane is unchanged) | | no ECO revision |
-| lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes | 8,987 x 4 lanes, both revisions | | same RTL |
-| upsized scan flops at the top | | 228 | 66 | | 130 |
+| target | limit, 800 MHz | 800 MHz, 1.1 | 800 MHz, 1.2 base / ECO | limit, 1 GHz | 1 GHz, 1.2 | 1 GHz, 1.3 rehearsal, base / ECO |
+|---|---|---|---|---|---|---|
+| sign-off, lane / top (items passed) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (28) / PASS (29), ECO PASS (29) / PASS (30) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (27) / PASS (28), ECO PASS (28) / PASS (29), lock not judged |
+| sign-off with the release bars | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (29) / PASS (30), ECO PASS (30) / PASS (31) | SIGNOFF PASS | PASS (29) / PASS (30) | not run |
+| setup slack at SS, lane / top | at least 0, at most 5 ps below 1.1 | +82.5 / +153.7 ps | +82.5 / +151.2 ps | at least 0 | +50.2 / +3.2 ps | +50.2 / +5.1 ps, ECO lane +50.1 |
+| hold slack at FF, lane / top | at least 0, at most 5 ps below 1.1 | +10.9 / +8.5 ps | +10.9 / +8.5 ps (ECO lane +9.3) | at least 0 | +9.8 / +2.7 ps | +9.8 / +1.8 ps, ECO lane +9.2 |
+| flat timing, setup SS / hold FF | at least 0 | +69.7 / +8.5 ps | +69.7 / +8.5 ps | at least 0 | **-12.1** / +6.2 ps (pending) | +5.1 / +1.9 ps, both revisions |
+| port-register clocks, clk at SS | within 62.5 ps | 58.1 ps | 59.1 ps | within 50 ps | 42.3 ps | 33.6 ps (own level), 43.0 ps (shared mean) |
+| rasterizer coupling rule | every net | not checked | not checked (661 of 661 on the same layout) | every net | 577 of 596 | 643 of 643 |
+| lane utilization | 54% +/- 2 | 52.64% | 52.64% / 52.65% | 54% +/- 2 | 53.21% | 53.21% |
+| die, lane / top | at most 8,410 / 56,380 um2 | 8,408.3 / 56,379.1 um2 | same | same | same | same |
+| channels between lanes | at most 12 um | 9.88 to 10.31 um | same | at most 12 um | same | same |
+| SLVT share of the block | at most 32% | 2.5% | 2.5% | at most 32% | 9.6% | 9.6% |
+| static drop, lane + top | 1% each, 2% together | VDD 0.49 + 0.53%, VSS 0.44 + 0.72% | same | same | VDD 0.61 + 0.66%, VSS 0.55 + 0.90% | same |
+| latency, port to state update | at most 9 cycles | 8 | 8 | at most 9 | 8 | 8 |
+| throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 | at least 4.0 | 4.0 | 4.0 |
+| scan shift, four-state outputs | every chain, no unknown | pass | pass | same | pass | pass |
+| lane cells | about 22,000 | 14,109 synthesized, 15,631 placed | same / 13,955, 15,640 | about 22,000 | 14,282 synthesized, 15,955 placed | same / 14,511, 15,959 |
+| top's own cells | about 13,000 | 11,444 synthesized, 13,922 placed | 11,444, 13,930 | about 13,000 | 11,210, 14,052 | 11,210, 14,136 |
+| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | same | same | 26, 20 / 28, 16 | same |
+| coverage, lines and branches (top) | 90% | 99.8% and 99.6% | same | 90% | same | same |
+| ECO size | at most 300 cells | 17 added, 8 removed | the same edit (its base lane is unchanged) | at most 300 cells | no ECO revision | 12 added, 8 removed |
+| lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes | 8,987 x 4 lanes, both revisions | every edge | same RTL | 8,987 x 4 lanes, both revisions |
+| upsized scan flops at the top | | 228 | 66 | | 130 | not counted |
 
-The 1 GHz grade is not signed off because of its flat timing miss
-(`signoff/pending`, `grade-flat-timing`). Timing through the fakeram macros
-rests on their typical-only Liberty with a 10% derate, and their power on
-what the fakeram Liberty states, so those figures are estimates. The DRC
-deck samples windows of the die.
+The 1 GHz grade is not signed off until a release build passes its flat
+timing check (`signoff/pending`, `grade-flat-timing`). Timing through the
+fakeram macros rests on their typical-only Liberty with a 10% derate, and
+their power on what the fakeram Liberty states, so those figures are
+estimates. The DRC deck samples windows of the die.
 
 Crosstalk delay and noise are not analysed, by sign-off or by us. `make
 coupling` tables the share of coupling in the load of each net on the 100
-worst setup and hold paths and of the top's nets over 100 um
-(`runs/coupling.rst`). In the 800 MHz grade no net over 40% lies within
-20 ps of zero slack but two hold nets into `u_buf3`'s SRAM (+10.5 and
-+11.5 ps, 44 and 57%), which keep about 4 ps in the worst case. In the
-1 GHz grade nine setup nets and six hold nets of the rasterizer inputs carry
-40 to 54% on paths of +3.3 to +11.3 ps, where a neighbour could take more
-than the slack. They were not given spacing.
+worst setup and hold paths and of the top's nets over 100 um, and holds
+every net of the rasterizer paths to share x stage delay < slack, at SS for
+setup and at FF for hold (`runs/coupling.rst`, part of `make checks` from
+1.3). In the 800 MHz grade every rasterizer net meets the rule, and two hold
+nets into `u_buf3`'s SRAM (+10.5 and +11.5 ps, 44 and 57%), which are not on
+rasterizer paths, keep about 4 ps in the worst case. In the 1 GHz grade of
+release 1.2, 18 setup nets and one hold net of the rasterizer paths missed
+the rule. With the rasterizer nets spaced, all 643 meet it on the 1.3
+working build, with at least 3.9 ps (setup) and 1.1 ps (hold) to spare.
 
 ## Power and cells
 
@@ -175,13 +200,13 @@ Power at TT on the workload, from sign-off's per-instance power with
 `runs/power_groups_1_2.rst`). SRAM power rests on the typical-only fakeram
 Liberty and the configured macro power, so it is an estimate.
 
-| figure | 800 MHz, 1.1 | 800 MHz, 1.2 | 1 GHz, 1.2 |
-|---|---|---|---|
-| block, non-SRAM power | 12.21 mW | 12.21 mW | 15.85 mW (+30%) |
-| lane, non-SRAM power (each of four) | 2.48 mW | 2.48 mW | 3.23 mW |
-| top's own cells, non-SRAM power | 2.28 mW | 2.28 mW | 2.92 mW |
-| top placed cells | 13,922 | 13,930 | 14,052 |
-| block power, SRAMs included (estimate) | 114.98 mW | 114.98 mW | 143.53 mW |
+| figure | 800 MHz, 1.1 | 800 MHz, 1.2 | 1 GHz, 1.2 | 1 GHz, 1.3 rehearsal |
+|---|---|---|---|---|
+| block, non-SRAM power | 12.21 mW | 12.21 mW | 15.85 mW (+30%) | 15.84 mW |
+| lane, non-SRAM power (each of four) | 2.48 mW | 2.48 mW | 3.23 mW | 3.23 mW |
+| top's own cells, non-SRAM power | 2.28 mW | 2.28 mW | 2.92 mW | 2.90 mW |
+| top placed cells | 13,922 | 13,930 | 14,052 | 14,136 |
+| block power, SRAMs included (estimate) | 114.98 mW | 114.98 mW | 143.53 mW | 143.52 mW |
 
 ## Running it
 
@@ -195,9 +220,11 @@ synthesized and the globally placed lane equal to the RTL, runs the early
 sign-off of both levels, and holds the placed lane to its floorplan and scan
 targets, and regenerates the lane testbench's cases to compare them. Of the
 1 GHz grade it synthesizes both levels and runs sign-off's early check on
-the two netlists; it does not lay the grade out. In a clean clone of
-commit `9c20a48` with an empty home folder it took 22 minutes on four
-cores, beside the release build on the other eleven.
+the two netlists; it does not lay the grade out. The base bench, the
+layout and revision part and the grade part run side by side. In a clean
+clone of commit `029c3bd` with an empty home folder `.ci/run` took 18.3
+minutes pinned to four cores, where the same steps one after another had
+taken 22 minutes. Other runs used the machine's other cores at the time.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
@@ -207,14 +234,14 @@ checks on it, compares the lane port traces of both revisions with the trial
 RTL and gathers the hand-off views (`make handoff`, into `build/handoff/base`
 and `build/handoff/eco`). `RELEASE=1` applies the release bars in place of writing the record
 (sign-off refuses both in one run). `make signoff GRADE=1ghz` does the same
-for the 1 GHz grade (base revision only) under `build/1ghz/`, with its
-hand-off in `build/1ghz/handoff/base`, and every other target takes
-`GRADE=1ghz` too. The two grades can run side by side on separate cores
+for the 1 GHz grade under `build/1ghz/`, with its hand-offs in
+`build/1ghz/handoff/base` and `build/1ghz/handoff/eco`, and every other
+target takes `GRADE=1ghz` too. The two grades can run side by side on separate cores
 (`LAYOUT_CPUS`, `SIGNOFF_CPUS`, `SIGNOFF_JOBS`; layout stages keep eight
 threads, at which their results repeat exactly). Other
 targets: `make check-power-groups` (power, count and area by group from the
 sign-off runs, also part of `make checks`), `make coupling` (coupling share
-of the critical nets), `make unit`, `make eco-unit`,
+of the critical nets and the rasterizer rule, also part of `make checks`), `make unit`, `make eco-unit`,
 `make traces`, `make lane-place`,
 `make top-place`, `make eco-lane`, `make picture`, `make checks-refuse` (each
 own check failing on its bad input).
