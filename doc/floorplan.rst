@@ -153,3 +153,12 @@ held in a region 60 to 100 um east of the west pins in the band, take their
 clock through RVT buffers that the tree places as it does the leaf gates,
 and their port buffers are BUFx6f. The top's repairs buffer in SLVT. The
 record of these choices is ``runs/speed_grade.rst``.
+
+From release 1.3 every net of the rasterizer paths, from the west pins to
+the capture registers and in front of ``rast_ready``, is routed with twice
+the spacing on M2 and M3 and four times on M4 to M7, against coupling to
+the bus's own bits and to the long nets beside it (``runs/coupling.rst``).
+At its densest cut, 10 um from the pins, 131 of these nets cross the band,
+and a spaced net and its gap take about three tracks. M4 alone offers 999
+free tracks there and M6 another 429, so the rule costs the band no
+routing layer.
