@@ -221,10 +221,11 @@ sign-off of both levels, and holds the placed lane to its floorplan and scan
 targets, and regenerates the lane testbench's cases to compare them. Of the
 1 GHz grade it synthesizes both levels and runs sign-off's early check on
 the two netlists; it does not lay the grade out. The base bench, the
-layout and revision part and the grade part run side by side. In a clean
-clone of commit `029c3bd` with an empty home folder `.ci/run` took 18.3
-minutes pinned to four cores, where the same steps one after another had
-taken 22 minutes. Other runs used the machine's other cores at the time.
+layout and revision part and the grade part run side by side. In clean
+clones of commits `029c3bd` and `d6f2981` with an empty home folder
+`.ci/run` took 18.3 and 18.6 minutes pinned to four cores, where the same
+steps one after another had taken 22 minutes. Other runs used the machine's
+other cores at the time.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
