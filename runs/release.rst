@@ -515,6 +515,16 @@ picture ``top_1ghz_routed.png`` is drawn from this build's top.
   FLAT TIMING PASS: setup SS func +69.7 ps, setup SS shift +858.0 ps, hold FF func +8.5 ps, hold FF shift +8.5 ps (extracted parasitics, propagated clocks)
   PORT CLOCKS PASS: clk SS 1100 registers within 49.7 ps of their level's mean and 59.1 ps of the shared mean; ...
   COUPLING RULE PASS: 661 of 661 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+  SIGNOFF PASS blic_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+  8987 edges x 4 lanes match, every port
+  VIEW LATENCY PASS: clk SS 277.2 ps (sign-off 276.9), apb_pclk SS 152.5 ps (sign-off 152.0), ...
+  HANDOFF SDC PASS: 6 files against blic_eco (reference clock within 0.25 ps, slacks within 3.0 ps)
+
+``make signoff`` took 146 minutes beside the grade and exited 0, with the
+same checks, traces and hand-off passing for both revisions. The revision's
+lane DEF equals release 1.2's (``27a221f34ba1``), and its slacks equal 1.2's
+(lane +82.5 / +9.3 ps, top +151.2 / +8.5 ps).
 
 =============================  ==================  ==================
 figure                         800 MHz             1 GHz
@@ -528,5 +538,5 @@ block power, TT                114.98 mW           143.52 mW
 static drop, VDD / VSS         1.02 / 1.16%        1.27 / 1.45%
 =============================  ==================  ==================
 
-In the 800 MHz grade every other own check of the base passed too (scan
-shift, four states, latency, layout targets, IR split, power by group).
+Every other own check of both revisions passed in both grades (scan shift,
+four states, latency, layout targets, IR split, power by group).

@@ -51,7 +51,9 @@ clean clone with an empty build folder and then with the release bars, has
 not been run. Release 1.2 (commit `fd90d75`) is the last release.
 
 - The 800 MHz grade is signed off at release 1.2. Its layouts rebuild
-  unchanged with the flow of 1.3.
+  unchanged with the flow of 1.3, and in the rehearsal all four of its
+  configurations ended `SIGNOFF PASS` with every project check, both traces
+  and the hand-off passing under the new checks.
 - The 1 GHz grade is not signed off. On the working build of 1.3 both base
   levels end `SIGNOFF PASS` and every project check passes, the flat timing
   check now at +5.1 / +1.9 ps (setup SS / hold FF), and every rasterizer net
@@ -59,8 +61,9 @@ not been run. Release 1.2 (commit `fd90d75`) is the last release.
   `signoff/pending` until a release build passes the check. The rasterizer
   window at sign-off is +5.1 / +1.8 ps, so its hold side is 0.9 ps smaller
   than release 1.2's +2.7 ps (`runs/coupling.rst`).
-- The 1 GHz grade's ECO revision ends `SIGNOFF PASS` at both levels on the
-  working build (`runs/eco_1ghz.rst`).
+- The 1 GHz grade's ECO revision ends `SIGNOFF PASS` at both levels in the
+  rehearsal, with its own checks, traces and hand-off passing
+  (`runs/eco_1ghz.rst`).
 
 Open in both grades: the lane's mutants meet the sign-off bar with 26 of 30
 in the default draw (20 of 20 in control logic), without the margin of two
