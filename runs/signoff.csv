@@ -16,19 +16,34 @@ blic,timed_endpoints,16964
 blic,wire_length_um,149303
 blic_1ghz,bench_decisions_per_cycle,4
 blic_1ghz,bench_starved_cycles,2891
-blic_1ghz,cell_area_um2,2392.29
+blic_1ghz,cell_area_um2,2396
 blic_1ghz,core_area_um2,15849
 blic_1ghz,die_area_um2,56379.1
 blic_1ghz,excepted_endpoints,2376
 blic_1ghz,exceptions,14
-blic_1ghz,hold_slack_ns,0.002749
+blic_1ghz,hold_slack_ns,0.001829
 blic_1ghz,max_delays_ns,11
 blic_1ghz,period_ns,1
-blic_1ghz,power_mw,143.533
-blic_1ghz,setup_slack_ns,0.00316
+blic_1ghz,power_mw,143.518
+blic_1ghz,setup_slack_ns,0.005118
 blic_1ghz,synth_cells,11210
 blic_1ghz,timed_endpoints,16964
-blic_1ghz,wire_length_um,151655
+blic_1ghz,wire_length_um,151708
+blic_1ghz_eco,bench_decisions_per_cycle,4
+blic_1ghz_eco,bench_starved_cycles,2891
+blic_1ghz_eco,cell_area_um2,2396
+blic_1ghz_eco,core_area_um2,15849
+blic_1ghz_eco,die_area_um2,56379.1
+blic_1ghz_eco,excepted_endpoints,2376
+blic_1ghz_eco,exceptions,14
+blic_1ghz_eco,hold_slack_ns,0.001829
+blic_1ghz_eco,max_delays_ns,11
+blic_1ghz_eco,period_ns,1
+blic_1ghz_eco,power_mw,143.507
+blic_1ghz_eco,setup_slack_ns,0.005118
+blic_1ghz_eco,synth_cells,11210
+blic_1ghz_eco,timed_endpoints,16964
+blic_1ghz_eco,wire_length_um,151708
 blic_eco,bench_decisions_per_cycle,4
 blic_eco,bench_starved_cycles,2891
 blic_eco,cell_area_um2,2369.69
@@ -72,6 +87,21 @@ blic_lane_1ghz,setup_slack_ns,0.050215
 blic_lane_1ghz,synth_cells,14282
 blic_lane_1ghz,timed_endpoints,16652
 blic_lane_1ghz,wire_length_um,110897
+blic_lane_1ghz_eco,bench_decisions_per_cycle,4
+blic_lane_1ghz_eco,bench_starved_cycles,2891
+blic_lane_1ghz_eco,cell_area_um2,2733.6
+blic_lane_1ghz_eco,core_area_um2,8009.06
+blic_lane_1ghz_eco,die_area_um2,8408.32
+blic_lane_1ghz_eco,eco_cells,12
+blic_lane_1ghz_eco,excepted_endpoints,0
+blic_lane_1ghz_eco,exceptions,2
+blic_lane_1ghz_eco,hold_slack_ns,0.009209
+blic_lane_1ghz_eco,period_ns,1
+blic_lane_1ghz_eco,power_mw,28.581
+blic_lane_1ghz_eco,setup_slack_ns,0.050067
+blic_lane_1ghz_eco,synth_cells,14511
+blic_lane_1ghz_eco,timed_endpoints,16648
+blic_lane_1ghz_eco,wire_length_um,110943
 blic_lane_eco,bench_decisions_per_cycle,4
 blic_lane_eco,bench_starved_cycles,2891
 blic_lane_eco,cell_area_um2,2688.58
