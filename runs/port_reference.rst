@@ -135,8 +135,43 @@ the 800 MHz grade with it 170 ps late, each with the rasterizer input as its
 worst setup path. A 20 ps move cannot fail the 800 MHz grade, whose
 rasterizer window is 151 ps wide. ``check-flat-refuses`` failed as before.
 
-Not run
--------
+Release 1.3
+-----------
+
+The release 1.3 build (clean clone of ``dd80f09``, ``release.rst``) ran the
+changed check in ``make checks`` of both grades and revisions. The 1 GHz
+top is a new layout there (spaced rasterizer nets, ``coupling.rst``), so
+the block-wide reading was taken again on it: the check of ``38097da`` in a
+scratch clone, on the release build's sign-off folders of the grade's base
+after its release-bar runs::
+
+  make -k check-flat check-port-clocks GRADE=1ghz CPUS=0,1 CHECK_DIR=<scratch> \
+    SIGNOFF_TOP=/work/release13/build/1ghz/signoff/blic_1ghz \
+    SIGNOFF_LANE=/work/release13/build/1ghz/signoff/blic_lane_1ghz
+
+========================================  ===================  ===================  ================
+1 GHz grade, release 1.3 layout           block-wide mean      top's own mean       sign-off
+                                          (``38097da``)        (``dd80f09``)        ``blic_1ghz``
+========================================  ===================  ===================  ================
+worst setup, SS ``func``                  -13.1 ps             +5.1 ps              +5.1 ps
+worst hold, FF ``func``                   +5.6 ps              +1.9 ps              +1.8 ps
+port registers, SS, shared mean           43.0 ps              43.0 ps
+port registers, SS, level means                                33.6 ps
+port registers, FF, shared / level means  30.1 ps              30.1 / 36.9 ps
+flat timing                               FAIL                 PASS
+========================================  ===================  ===================  ================
+
+The block-wide reading misses by about as much as on the 1.2 layout
+(-12.1 ps), since the lanes did not change, and the top's own reading
+follows sign-off within 0.1 ps. The 800 MHz layouts of release 1.3 equal
+release 1.2's byte for byte, so the table in Results holds for them; the
+release build's check read +69.7 / +8.5 ps, as there.
+
+With the changed check passing in the release build, ``grade-flat-timing``
+left ``signoff/pending``.
+
+Not run before the release
+--------------------------
 
 - No release build ran the changed check, so ``grade-flat-timing`` stays
   in ``signoff/pending`` until one passes it.

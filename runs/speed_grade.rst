@@ -160,6 +160,12 @@ The miss stays in ``signoff/pending`` as ``grade-flat-timing``, and the
 grade is not signed off. Its cause is the lanes' place in the top's tree,
 not the input window, which sign-off passes.
 
+Release 1.2 left it so. Design review H-1 then traced the miss to the
+check's own port reference, the block-wide mean of clock arrival, rather
+than to the layout. From release 1.3 the check counts from the top's own
+mean as sign-off does, it passes in the release 1.3 build, and the row has
+left ``signoff/pending`` (``port_reference.rst``).
+
 Port-register clocks (G-2)
 --------------------------
 
