@@ -491,3 +491,40 @@ The 800 MHz grade takes no spacing, and its layouts rebuilt with this flow
 equal release 1.2's byte for byte (top DEF ``720affc10415``, lane DEF
 ``94606f85d28a``). Crosstalk delay and noise are still not analysed, and
 the rule does not ask whether neighbours switch in the same window.
+
+Release 1.3, the release build
+------------------------------
+
+``make checks`` of the release 1.3 build (clean clone of ``dd80f09``,
+``runs/release.rst``) ran the same tables and the rule on each grade's
+sign-off extraction. Before is release 1.2's build (section Release 1.2),
+after is release 1.3's. The 800 MHz layouts are the same in both, byte for
+byte, and so are its tables.
+
+================  ===================  ===================  ===================  ===================
+category          800 MHz, 1.2         800 MHz, 1.3         1 GHz, 1.2           1 GHz, 1.3
+                  nets / over 40% /    nets / over 40% /    nets / over 40% /    nets / over 40% /
+                  flagged              flagged              flagged              flagged
+================  ===================  ===================  ===================  ===================
+lane setup        555 / 19 / 0         555 / 19 / 0         488 / 13 / 0         488 / 13 / 0
+lane hold         100 / 0 / 0          100 / 0 / 0          100 / 0 / 0          100 / 0 / 0
+top setup         517 / 56 / 0         517 / 56 / 0         476 / 10 / 9         506 / 0 / 0
+top hold          131 / 2 / 2          131 / 2 / 2          407 / 6 / 6          372 / 0 / 0
+top long, setup   173 / 129 / 0        173 / 129 / 0        154 / 121 / 0        140 / 101 / 0
+================  ===================  ===================  ===================  ===================
+
+The rule on the rasterizer nets::
+
+  800 MHz  COUPLING RULE PASS: 661 of 661 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+  1 GHz    COUPLING RULE PASS: 643 of 643 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+
+In the 1 GHz grade the worst share on the top's worst setup paths fell to
+24.7% (``net935``, +8.9 ps) and on its hold paths to 29.7%
+(``u_buf2._0077_``, +11.9 ps), and no top net on them is over 40%. The
+rule's least margin is +3.9 ps for setup (``net935``) and +1.1 ps for hold
+(``net827``, 7.5% of a 10.6 ps stage at FF against +1.9 ps). In the
+800 MHz grade the least margins are +106.4 and +10.7 ps (``net1113``), and
+the two flagged hold nets into ``u_buf3``'s SRAM stay with their bound of
+about 4 ps (section Release 1.2). The grade's revision reads the same
+tables but for one lane setup net fewer (487). The long top nets over 40%
+lie on paths with 96 ps or more of slack at 1 GHz.
