@@ -172,8 +172,21 @@ earlier ones byte for byte. At ``8ed0335``, whose flow files for the grade's
 rasterizer nets are inputs of the edit too, both edits gave the same DEFs
 again (``27a221f34ba1`` at 800 MHz, ``e513866895fe`` at 1 GHz).
 
-Not run
--------
+Release 1.3
+-----------
+
+The release build (clean clone of ``dd80f09``, ``release.rst``) ran
+``make signoff GRADE=1ghz`` as one target beside ``make signoff`` of the
+800 MHz grade, then both with ``RELEASE=1``. The grade's edit gave the same
+DEF (``e513866895fe``) and cells (12 added, 8 removed, none moved or
+resized) on the grade's new top, ``blic_lane_1ghz_eco`` and
+``blic_1ghz_eco`` ended ``SIGNOFF PASS`` in both targets, and the record
+runs wrote their rows into ``signoff.csv``. The items below that were not
+run before were run there, but for ``make traces-base`` and ``make
+checks-refuse`` in the grade.
+
+Not run before the release
+--------------------------
 
 - ``make signoff GRADE=1ghz`` as one target, and the release bars
   (``RELEASE=1``) on the grade's revision. The parts were run one at a time.

@@ -474,7 +474,7 @@ Not checked in release 1.2
 Release 1.3 rehearsal
 ---------------------
 
-Release 1.3 has not been built. Before it, both grades were taken through
+Before the release build, both grades were taken through
 ``make signoff`` in a scratch clone of commit ``6aab239`` whose build
 folder held copies of the working build's layouts, so that only stages
 whose inputs changed were laid out again. The grade ran on eight cores
@@ -540,3 +540,164 @@ static drop, VDD / VSS         1.02 / 1.16%        1.27 / 1.45%
 
 Every other own check of both revisions passed in both grades (scan shift,
 four states, latency, layout targets, IR split, power by group).
+
+Release 1.3
+-----------
+
+We cloned the repository at commit ``dd80f09`` into ``/work/release13``,
+beside the locked folder, linked its ``build`` to an empty folder under
+``/var/cache`` and ran the two grades side by side on that build, each
+layout stage with eight threads::
+
+  make signoff GRADE=1ghz LAYOUT_CPUS=0-7 LAYOUT_THREADS=8
+  make signoff LAYOUT_CPUS=8-14 LAYOUT_THREADS=8 SIGNOFF_JOBS=7
+
+Each was then run again with ``RELEASE=1`` on the same build. The record
+runs wrote ``signoff.csv``: the 800 MHz rows came out equal to release
+1.2's, the 1 GHz top's rows took the figures of its new layout, and the rows
+of ``blic_lane_1ghz_eco`` and ``blic_1ghz_eco`` are new. The release-bar
+runs compared their figures with those rows. Sign-off judged the lock in
+every run.
+
+The layouts repeat the rehearsal's. The 800 MHz ones equal release 1.2's,
+and so does the 1 GHz lane, whose inputs did not change:
+
+====================  ================  ================
+final DEF             800 MHz           1 GHz
+====================  ================  ================
+lane                  ``94606f85d28a``  ``711960831b0c``
+top, both revisions   ``720affc10415``  ``b9d7bdb94e38``
+revision lane         ``27a221f34ba1``  ``e513866895fe``
+====================  ================  ================
+
+The record runs (``make signoff``, 127 minutes, and ``make signoff
+GRADE=1ghz``, 111 minutes, both exit 0)::
+
+  SIGNOFF PASS blic_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS blic_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS blic_lane_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS blic_lane_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS blic_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The release-bar runs (``RELEASE=1``, 159 and 145 minutes, both exit
+0)::
+
+  SIGNOFF PASS blic_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS blic_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS blic_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS blic_lane_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS blic_1ghz_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure of the release-bar runs equals the record's, which their
+``record`` item checked. The runs of the two grades overlapped on separate
+cores throughout, so the times are those of a shared machine.
+
+Figures
+~~~~~~~
+
+From the record runs' reports; the release-bar runs gave the same.
+
+============================  ==================  ==================  ==================  ==================
+figure                        800 MHz base        800 MHz ECO         1 GHz base          1 GHz ECO
+============================  ==================  ==================  ==================  ==================
+lane setup SS / hold FF       +82.5 / +10.9 ps    +82.5 / +9.3 ps     +50.2 / +9.8 ps     +50.1 / +9.2 ps
+top setup SS / hold FF        +151.2 / +8.5 ps    +151.2 / +8.5 ps    +5.1 / +1.8 ps      +5.1 / +1.8 ps
+lane placed cells             15,631              15,640              15,955              15,959
+top placed cells              13,930              13,930              14,136              14,136
+ECO cells added / removed     --                  17 / 8              --                  12 / 8
+lane power, TT                22.89 mW            22.89 mW            28.58 mW            28.58 mW
+block power, TT               114.98 mW           114.97 mW           143.52 mW           143.51 mW
+``clk`` latency at the top    276.9 ps            276.9 ps            259.7 ps            259.7 ps
+mutants, lane                 26 of 30, 20 of 20  26 of 30, 20 of 20  26 of 30, 20 of 20  26 of 30, 20 of 20
+mutants, top                  28 of 30, 16 of 20  28 of 30, 16 of 20  28 of 30, 16 of 20  28 of 30, 16 of 20
+============================  ==================  ==================  ==================  ==================
+
+Against release 1.2 the 800 MHz grade's figures are equal, and the 1 GHz
+top's setup rose from +3.2 to +5.1 ps and its hold fell from +2.7 to
++1.8 ps (``coupling.rst``, run 5). No 800 MHz slack moved, so the grade
+gives away nothing.
+
+Own checks
+~~~~~~~~~~
+
+Both grades' checks, the same lines in the record and release-bar targets::
+
+  1 GHz    FLAT TIMING PASS: setup SS func +5.1 ps, setup SS shift +736.4 ps, hold FF func +1.9 ps, hold FF shift +1.9 ps (extracted parasitics, propagated clocks)
+  1 GHz    PORT CLOCKS PASS: clk SS 1100 registers within 33.6 ps of their level's mean and 43.0 ps of the shared mean; clk TT ... 35.0 / 35.2 ps; clk FF ... 36.9 / 30.1 ps; ...
+  1 GHz    COUPLING RULE PASS: 643 of 643 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+  800 MHz  FLAT TIMING PASS: setup SS func +69.7 ps, setup SS shift +858.0 ps, hold FF func +8.5 ps, hold FF shift +8.5 ps (extracted parasitics, propagated clocks)
+  800 MHz  PORT CLOCKS PASS: clk SS 1100 registers within 49.7 ps of their level's mean and 59.1 ps of the shared mean; clk TT ... 35.0 / 44.2 ps; clk FF ... 26.9 / 35.4 ps; ...
+  800 MHz  COUPLING RULE PASS: 661 of 661 rasterizer nets meet share x stage < slack (setup SS, hold FF)
+
+Scan shift (4 and 20 chains), four states (RTL and netlist), latency (8
+edges, limit 9), layout targets, IR split and power by group passed in both
+revisions of both grades with the lines of the rehearsal. In both grades
+``make eco-base-check`` found the base's databases, DEFs and GDS unchanged
+after the edit, ``make eco-except-check`` held each grade's frozen
+exceptions to its own edit report (``ECO EXCEPT PASS: 8 cells``), and
+``make traces`` matched 8,987 edges x 4 lanes on every port in both
+revisions. ``make handoff`` gathered each grade's two revisions::
+
+  800 MHz  gds check: blic places 4 copies of blic_lane, equal to build/handoff/base/blic_lane/blic_lane.gds (515339 items)
+  800 MHz  gds check: blic places 4 copies of blic_lane, equal to build/handoff/eco/blic_lane/blic_lane.gds (515593 items)
+  800 MHz  VIEW LATENCY PASS: clk SS 277.2 ps (sign-off 276.9), apb_pclk SS 152.5 ps (sign-off 152.0), clk TT 206.1 ps (sign-off 205.9), ... clk FF 167.1 ps (sign-off 166.9), ...
+  800 MHz  HANDOFF SDC PASS: 6 files against blic_lane, blic, blic_lane_eco and blic_eco each (reference clock within 0.25 ps, slacks within 3.0 ps)
+  1 GHz    gds check: blic places 4 copies of blic_lane, equal to build/1ghz/handoff/base/blic_lane/blic_lane.gds (516018 items)
+  1 GHz    gds check: blic places 4 copies of blic_lane, equal to build/1ghz/handoff/eco/blic_lane/blic_lane.gds (516113 items)
+  1 GHz    VIEW LATENCY PASS: clk SS 259.9 ps (sign-off 259.7), apb_pclk SS 154.8 ps (sign-off 154.4), clk TT 189.3 ps (sign-off 189.2), ... clk FF 150.4 ps (sign-off 150.2), ...
+  1 GHz    HANDOFF SDC PASS: 6 files against blic_lane_1ghz, blic_1ghz, blic_lane_1ghz_eco and blic_1ghz_eco each (reference clock within 0.25 ps, slacks within 3.0 ps)
+
+The HANDOFF SDC lines are gathered here from four lines each, one for each
+configuration, with the same text.
+
+The grade's ECO edit on its own routed lane gave 12 cells added, 8 removed,
+none resized or moved (``eco_changes.txt``), and the 800 MHz edit 17 added
+and 8 removed, as in release 1.2. ``blic_lane_1ghz_eco`` judged its
+``[frozen]`` table on the grade's base lane and its ``eco_cells`` goal
+(12 of 300) and passed both.
+
+Both readings of the flat check on the grade's release layout, the new one
+in ``make checks`` and the block-wide one of ``38097da`` in a scratch clone
+on the same sign-off folders (``port_reference.rst``, Release 1.3)::
+
+  top's own mean (dd80f09)   FLAT TIMING PASS: setup SS func +5.1 ps, ..., hold FF func +1.9 ps, ...
+  block-wide mean (38097da)  FLAT TIMING FAIL: setup SS func -13.1 ps, ..., hold FF func +5.6 ps, ...
+
+``make checks-refuse GRADE=1ghz`` then ran on the release build (12
+minutes, exit 0): each of the grade's own checks failed on its bad input as
+intended, among them the flat check with its reference 20 ps late
+(``FLAT TIMING FAIL: setup SS func -14.9 ps``), the coupling rule
+(``642 of 643``), the view check (``clk SS +5.2 ps ... off``) and the
+hand-off SDC check (``1 files against blic_1ghz``). The 800 MHz grade's
+refusals were not run in the release build; its checks and layouts are
+release 1.2's.
+
+The pictures ``top_1ghz_routed.png`` and ``lane_1ghz_eco_routed.png``,
+drawn from the rehearsal's build, equal the release build's byte for byte.
+
+With the flat check passing on the release build, ``grade-flat-timing``
+left ``signoff/pending``.
+
+Not checked in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The rasterizer window of the 1 GHz grade is +5.1 / +1.8 ps at sign-off.
+  Its hold side is 0.9 ps below release 1.2's +2.7 ps, so the aim of a
+  window no smaller than 1.2's is missed (``coupling.rst``).
+* Crosstalk delay and noise are not analysed; the coupling rule bounds each
+  net's share times its stage delay, and does not ask whether neighbours
+  switch in the same window.
+* The hand-off's SDC check compares no output paths, and the flat check's
+  timer treats gate inputs on one net as switching together.
+* The lane's mutant draws catch 26 of 30 with no margin over the bar
+  (``mutant-margin``), in both grades, on the RTL of release 1.1.
+* The DRC deck ran on sampled windows, and timing and power through the
+  SRAMs rest on typical-only fakeram views. ASAP7 has no LVS deck, so the
+  GDS was traced to the cells' pins and no device was extracted.
+* Documents and run records were committed after ``dd80f09``.

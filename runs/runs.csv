@@ -62,3 +62,11 @@ rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with relea
 1.3 coupling run 4 top,blic,sign-off slack only (port hold margin 7 ps),3.9,0.0,2.2,,,,,,coupling.rst
 1.3 coupling run 5 top,blic,sign-off slack only (port hold margin 8 ps; kept),5.1,0.0,1.8,,,,,,coupling.rst
 1.3 coupling run 6 top,blic,sign-off slack only (port setup margin -8 ps),-2.3,,5.1,,,,,,coupling.rst
+1.3 release 800 lane,blic_lane,release build sign-off (PASS),82.5,0.0,10.9,,,8009.1,2687.9,52.64,release.rst
+1.3 release 800 top,blic,release build sign-off (PASS),151.2,0.0,8.5,,,,2369.7,,release.rst
+1.3 release 800 eco lane,blic_lane,release build sign-off of the revision (PASS),82.5,0.0,9.3,,,8009.1,2688.6,52.65,release.rst
+1.3 release 800 eco top,blic,release build sign-off of the revision (PASS),151.2,0.0,8.5,,,,2369.7,,release.rst
+1.3 release grade lane,blic_lane,release build sign-off (PASS),50.2,0.0,9.8,,,8009.1,2733.4,53.21,release.rst
+1.3 release grade top,blic,release build sign-off (PASS),5.1,0.0,1.8,,,,2396.0,,release.rst
+1.3 release grade eco lane,blic_lane,release build sign-off of the revision (PASS),50.1,0.0,9.2,,,8009.1,2733.6,53.21,release.rst
+1.3 release grade eco top,blic,release build sign-off of the revision (PASS),5.1,0.0,1.8,,,,2396.0,,release.rst
