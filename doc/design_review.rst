@@ -338,8 +338,8 @@ Review of release 1.2
 
 Release 1.2's records and the plan for release 1.3 were read against the
 1 GHz grade's open items. The runs are recorded in ``runs/port_reference.rst``,
-``runs/handoff_reference.rst``, ``runs/coupling.rst`` and
-``runs/eco_1ghz.rst``.
+``runs/handoff_reference.rst``, ``runs/coupling.rst``,
+``runs/eco_1ghz.rst`` and ``runs/release.rst`` (Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +363,9 @@ Release 1.2's records and the plan for release 1.3 were read against the
        The port-register check holds each register to the mean that its
        budget counts from and to the shared mean.
      - ``make check-flat GRADE=1ghz``: +3.1 / +2.5 ps on the 1.2 layout
-       (sign-off +3.2 / +2.7 ps); ``check-flat-reference-refuses`` fails
-       with the reference 20 ps late
+       (sign-off +3.2 / +2.7 ps), +5.1 / +1.9 ps in the release 1.3
+       build; ``check-flat-reference-refuses`` fails with the reference
+       20 ps late
    * - H-2
      - The top's Liberty view has unshifted clock tree path tables from the
        earliest top register to the latest lane register, so a chip tree
@@ -374,8 +375,9 @@ Release 1.2's records and the plan for release 1.3 were read against the
      - The top's view of each corner is shifted so that the middle of its
        rising tables is the top's own mean.
      - ``make handoff``: the view's middle, read behind a BUFx4, within
-       0.5 ps of sign-off's latency at SS, TT and FF in both grades;
-       ``handoff-view-refuses`` fails on a view 5 ps late
+       0.5 ps of sign-off's latency at SS, TT and FF in both grades, in
+       both revisions of the release 1.3 build; ``handoff-view-refuses``
+       fails on a view 5 ps late
    * - H-3
      - The hand-off SDC is resolved at SS, so at FF it counts from a
        register 2.08 ps early, and ``rast_data`` hold reads +0.14 ps in the
@@ -384,7 +386,8 @@ Release 1.2's records and the plan for release 1.3 were read against the
      - One resolved SDC for each corner and mode, each timed at its corner
        in ``make handoff`` against sign-off's reference register (0.25 ps)
        and slacks (3 ps).
-     - ``make handoff`` in both grades; ``handoff-sdc-refuses`` fails on a
+     - ``make handoff`` in both grades and revisions of the release 1.3
+       build (six files a level); ``handoff-sdc-refuses`` fails on a
        reference 3 ps early
    * - H-4
      - Eighteen setup nets and one hold net of the grade's rasterizer paths
@@ -395,8 +398,9 @@ Release 1.2's records and the plan for release 1.3 were read against the
        M3 and four times on M4 to M7 from global route on, nets that the
        repairs split off keep it, and the grade's port hold margin is 8 ps.
        The track supply is counted before routing.
-     - ``make coupling GRADE=1ghz``: all rasterizer nets meet the rule;
-       sign-off window +5.1 / +1.8 ps, hold 0.9 ps below 1.2's
+     - ``make coupling GRADE=1ghz``: all 643 rasterizer nets meet the rule
+       in the release 1.3 build; sign-off window +5.1 / +1.8 ps, hold
+       0.9 ps below 1.2's (aim missed, listed)
    * - H-5
      - The ECO revision's rules read the 800 MHz lane and constraints,
        write into ``build/eco`` and clear the patched RTL, which a release
@@ -408,6 +412,7 @@ Release 1.2's records and the plan for release 1.3 were read against the
        is staged and renamed into place, and the grade has its own
        configurations with exceptions from its own edit report.
      - ``make signoff-eco GRADE=1ghz``: ``blic_lane_1ghz_eco`` and
-       ``blic_1ghz_eco`` SIGNOFF PASS on the working build, 12 cells added
+       ``blic_1ghz_eco`` SIGNOFF PASS on the working build and in the
+       release 1.3 build with the release bars, 12 cells added
        and 8 removed, no frozen item changed (``runs/eco_1ghz.rst``); the
        800 MHz edit gives the same DEF (``27a221f34ba1``) and counts

@@ -25,6 +25,15 @@ release 1.2 build, a clean clone of ``fd90d75``, signed off all four
 800 MHz configurations again, with the top's setup at +151.2 ps (1.1:
 +153.7 ps) and the 800 MHz port-register spread at 59.1 ps (1.1: 58.1 ps).
 
+Release 1.3 changed no RTL and no 800 MHz layout: the clean build of
+``dd80f09`` gave the 800 MHz grade's lane, top and revision lane the same
+DEF as release 1.2, byte for byte, and the same sign-off figures. It gives
+both grades one port reference in the flat check, the views and the
+hand-off SDC (sections Clock latency and Constraints by corner below),
+spaces the 1 GHz grade's rasterizer nets, and builds the ECO revision in
+both grades. The 1 GHz grade is signed off from release 1.3
+(``runs/release.rst``, Release 1.3).
+
 Placing the block
 -----------------
 
@@ -309,6 +318,13 @@ grade       corner  ``clk`` view  ``clk``       view, 1.2    top's mean at
 1 GHz       FF      151.3 ps      151.1 ps      169.5 ps     146.8 ps
 ==========  ======  ============  ============  ===========  =============
 
+In the release 1.3 build (clean clone of ``dd80f09``) the check passed in
+both revisions of both grades. The 800 MHz grade read the figures above.
+The 1 GHz grade's top, laid out again with its rasterizer nets spaced, read
+259.9, 189.3 and 150.4 ps at SS, TT and FF against sign-off's 259.7, 189.2
+and 150.2 ps, and ``apb_pclk`` 154.8, 110.3 and 86.0 ps against 154.4,
+110.0 and 85.6 ps.
+
 The view middles are read behind the BUFx4, so they include its delay and
 the slower edge at the pin, about 10 ps at SS. The last column is the
 tables' middle at the sharpest edge. ``apb_pclk`` reads within 0.5 ps of
@@ -361,6 +377,12 @@ grade    corner  ``clk`` reference of ``blic``          arrival    sign-off's
 1 GHz    TT      ``u_buf2.queue_index[5][4]``           190.37 ps  190.30 ps
 1 GHz    FF      ``u_buf2.queue_index[6][3]``           151.17 ps  151.10 ps
 =======  ======  =====================================  =========  ==========
+
+The table's registers are those of the release 1.2 layouts. In the release
+1.3 build the check passed for all six files of each level in both
+revisions of both grades (``runs/release.rst``, Release 1.3); the 1 GHz
+top there is a new layout, and its reference registers are the ones its
+files name.
 
 The release 1.2 hand-off had one file per mode, resolved at SS. Timed at
 FF, its 1 GHz functional file counts from a register 2.08 ps ahead of the
@@ -466,30 +488,31 @@ sections of both levels' final DEFs equal the 800 MHz grade's. Its hand-off
 is gathered by ``make handoff GRADE=1ghz`` into ``build/1ghz/handoff/base/``
 under the same file names, and its ECO revision into
 ``build/1ghz/handoff/eco/`` from the grade's own ECO runs. Figures below
-come from the release 1.2 build (clean clone of ``fd90d75``), lane run
-``blic_lane_1ghz`` and top run ``blic_1ghz``.
+come from the release 1.3 build (clean clone of ``dd80f09``), lane run
+``blic_lane_1ghz`` and top run ``blic_1ghz``, and the 800 MHz figures beside
+them from the same build's ``blic_lane`` and ``blic``.
 
-The grade is not signed off at release 1.2. Its flat timing check missed
+Release 1.2 did not sign the grade off. Its flat timing check missed
 setup on the rasterizer inputs by 12.1 ps because it counted the port delays
 from the block's mean (``runs/port_reference.rst``), and the rasterizer input
 nets carried enough coupling to use up their few picoseconds of slack
-(``runs/coupling.rst``). On the working build of release 1.3 the flat check
-passes at +5.1 / +1.9 ps and every rasterizer net meets the coupling rule,
-but the release build has not been run. Every net of the rasterizer paths
+(``runs/coupling.rst``). In the release 1.3 build the flat check passes at
++5.1 / +1.9 ps (setup SS / hold FF) and every one of the 643 rasterizer
+nets meets the coupling rule. Every net of the rasterizer paths
 is routed with twice the layers' spacing on M2 and M3 and four times on M4
 to M7, so the chip's wiring near the west pins does not change their
 coupling.
 
 ===============================  =====================  =====================
-figure                           800 MHz (release 1.1)  1 GHz (release 1.2)
+figure                           800 MHz (release 1.3)  1 GHz (release 1.3)
 ===============================  =====================  =====================
-``clk`` latency at the top, SS   277.5 ps               261.2 ps
-``clk`` latency at the top, TT   206.3 ps               190.3 ps
-``clk`` latency at the top, FF   167.2 ps               151.1 ps
+``clk`` latency at the top, SS   276.9 ps               259.7 ps
+``clk`` latency at the top, TT   205.9 ps               189.2 ps
+``clk`` latency at the top, FF   166.9 ps               150.2 ps
 ``apb_pclk`` latency, SS         152.0 ps               154.4 ps
 lane ``clk`` latency, SS         178.3 ps               159.8 ps
-port skew at the top, SS         15.3 ps                17.4 ps
-block power, TT, workload        114.98 mW              143.53 mW
+port skew at the top, SS         14.9 ps                18.4 ps
+block power, TT, workload        114.98 mW              143.52 mW
 static drop, top VSS             0.72%                  0.90%
 static drop, lane VDD            0.49%                  0.61%
 ===============================  =====================  =====================
@@ -510,10 +533,9 @@ block is 9.6% (limit 32%).
 
 Both grades deliver the ECO revision, made by the same edit of each grade's
 own routed lane, with the top's layout unchanged and the revision's lane
-merged in. The 800 MHz figures are those of release 1.2. The 1 GHz figures
-come from the grade's revision runs on the working build
-(``runs/eco_1ghz.rst``), on the top of release 1.2; the top is signed off
-again on the layout of 1.3 in the release.
+merged in. The figures of both grades come from the revision runs of the
+release 1.3 build (``runs/release.rst``; the grade's edit is described in
+``runs/eco_1ghz.rst``).
 
 ==================================  =====================  ==========================
 figure                              800 MHz                1 GHz
@@ -521,8 +543,8 @@ figure                              800 MHz                1 GHz
 ECO cells added / removed / moved   17 / 8 / 0             12 / 8 / 0
 frozen items changed, lane and top  0, 0                   0, 0
 lane setup SS / hold FF             +82.5 / +9.3 ps        +50.1 / +9.2 ps
-top setup SS / hold FF              +151.2 / +8.5 ps       +3.2 / +2.7 ps
-power at TT, lane / block           22.89 / 114.97 mW      28.58 / 143.52 mW
+top setup SS / hold FF              +151.2 / +8.5 ps       +5.1 / +1.8 ps
+power at TT, lane / block           22.89 / 114.97 mW      28.58 / 143.51 mW
 hand-off folder                     ``build/handoff/eco``  ``build/1ghz/handoff/eco``
 ==================================  =====================  ==========================
 
