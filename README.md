@@ -44,26 +44,26 @@ targets are in `doc/spec.rst` (Speed grades) and `doc/floorplan.rst`
 
 ## Status
 
-Release 1.3 is not built yet. Its changes were taken through whole sign-off
-runs of both grades in a scratch clone of commit `6aab239` (working build,
-`runs/release.rst`, Release 1.3 rehearsal), but the release itself, from one
-clean clone with an empty build folder and then with the release bars, has
-not been run. Release 1.2 (commit `fd90d75`) is the last release.
+Release 1.3 is commit `dd80f09`, built from one clean clone with an empty
+build folder: `make signoff` and `make signoff GRADE=1ghz` side by side,
+then both again with `RELEASE=1` (`runs/release.rst`, Release 1.3). Later
+commits change only documents and run records.
 
-- The 800 MHz grade is signed off at release 1.2. Its layouts rebuild
-  unchanged with the flow of 1.3, and in the rehearsal all four of its
-  configurations ended `SIGNOFF PASS` with every project check, both traces
-  and the hand-off passing under the new checks.
-- The 1 GHz grade is not signed off. On the working build of 1.3 both base
-  levels end `SIGNOFF PASS` and every project check passes, the flat timing
-  check now at +5.1 / +1.9 ps (setup SS / hold FF), and every rasterizer net
-  meets the coupling rule. The row `grade-flat-timing` stays in
-  `signoff/pending` until a release build passes the check. The rasterizer
-  window at sign-off is +5.1 / +1.8 ps, so its hold side is 0.9 ps smaller
-  than release 1.2's +2.7 ps (`runs/coupling.rst`).
-- The 1 GHz grade's ECO revision ends `SIGNOFF PASS` at both levels in the
-  rehearsal, with its own checks, traces and hand-off passing
-  (`runs/eco_1ghz.rst`).
+- The 800 MHz grade is signed off. Both revisions end `SIGNOFF PASS` at
+  both levels in the record runs and with the release bars, every project
+  check passes, and so do both trace comparisons and the hand-off. Its
+  layouts equal release 1.2's byte for byte, and so does every figure of
+  the record.
+- The 1 GHz grade is signed off from release 1.3, base and ECO revision,
+  with the same runs and checks passing. Its flat timing check passes at
+  +5.1 / +1.9 ps (setup SS / hold FF), so `grade-flat-timing` has left
+  `signoff/pending`. Every one of the 643 nets of its rasterizer paths
+  meets the coupling rule (share x stage delay < slack). Open: the
+  rasterizer window at sign-off is +5.1 / +1.8 ps, so its hold side is
+  0.9 ps smaller than release 1.2's +2.7 ps, which misses the aim of a
+  window no smaller than 1.2's (`runs/coupling.rst`). The window is a few
+  picoseconds wide in any case, and crosstalk delay and noise are not
+  analysed.
 
 Open in both grades: the lane's mutants meet the sign-off bar with 26 of 30
 in the default draw (20 of 20 in control logic), without the margin of two
@@ -72,11 +72,13 @@ were run again on it (`doc/test_plan.rst`). Every survivor left is
 unreachable or equal at the lane's ports by our analysis, so the shortfall
 stands in `signoff/pending` as the project's own row `mutant-margin`.
 
-Release 1.2 is commit `fd90d75`, release 1.1 commit `fa8af5f` and release
-1.0 commit `a75639a`. To rebuild one, clone the repository beside the locked
-folder, check out the commit, link `build` to an empty folder and run `make
-signoff` (and `make signoff GRADE=1ghz` for 1.2; `runs/release.rst` at that
-commit gives its figures).
+Release 1.3 is commit `dd80f09`, release 1.2 commit `fd90d75`, release 1.1
+commit `fa8af5f` and release 1.0 commit `a75639a`. To rebuild one, clone
+the repository beside the locked folder, check out the commit, link `build`
+to an empty folder and run `make signoff`, and `make signoff GRADE=1ghz`
+for 1.2 and 1.3, then the same with `RELEASE=1` for the release bars;
+`runs/release.rst` at that commit gives its figures. Layout stages repeat
+exactly only at eight threads, which the Makefile sets.
 
 ## What changed in 1.3
 
@@ -146,23 +148,24 @@ commit gives its figures).
 
 ## Targets
 
-Release 1.2 figures are from the clean build of `fd90d75` (record runs and
-release-bar runs gave the same figures); 1.1's are from the clean build of
-`fa8af5f`. The 800 MHz ECO revision's figures equal the base's where one
-value is given. The last column is not a release: it is the 1.3 rehearsal of
-the 1 GHz grade in a scratch clone of `6aab239` (`runs/release.rst`), base
-and ECO revision, where sign-off judged no lock.
+Figures from the release 1.3 build of `dd80f09` (record runs; the
+release-bar runs gave the same figures). The 800 MHz grade's equal release
+1.2's throughout. Slack limits of the 800 MHz grade ask for at least 0 and
+at most 5 ps below release 1.2; the 1 GHz grade's ask for at least 0.
 
-| target | limit, 800 MHz | 800 MHz, 1.1 | 800 MHz, 1.2 base / ECO | limit, 1 GHz | 1 GHz, 1.2 | 1 GHz, 1.3 rehearsal, base / ECO |
+| target | limit, 800 MHz | 800 MHz base | 800 MHz ECO | limit, 1 GHz | 1 GHz base | 1 GHz ECO |
 |---|---|---|---|---|---|---|
-| sign-off, lane / top (items passed) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (28) / PASS (29), ECO PASS (29) / PASS (30) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (27) / PASS (28), ECO PASS (28) / PASS (29), lock not judged |
-| sign-off with the release bars | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (29) / PASS (30), ECO PASS (30) / PASS (31) | SIGNOFF PASS | PASS (29) / PASS (30) | not run |
-| setup slack at SS, lane / top | at least 0, at most 5 ps below 1.1 | +82.5 / +153.7 ps | +82.5 / +151.2 ps | at least 0 | +50.2 / +3.2 ps | +50.2 / +5.1 ps, ECO lane +50.1 |
-| hold slack at FF, lane / top | at least 0, at most 5 ps below 1.1 | +10.9 / +8.5 ps | +10.9 / +8.5 ps (ECO lane +9.3) | at least 0 | +9.8 / +2.7 ps | +9.8 / +1.8 ps, ECO lane +9.2 |
-| flat timing, setup SS / hold FF | at least 0 | +69.7 / +8.5 ps | +69.7 / +8.5 ps | at least 0 | **-12.1** / +6.2 ps (pending) | +5.1 / +1.9 ps, both revisions |
-| port-register clocks, clk at SS | within 62.5 ps | 58.1 ps | 59.1 ps | within 50 ps | 42.3 ps | 33.6 ps (own level), 43.0 ps (shared mean) |
-| rasterizer coupling rule | every net | not checked | not checked (661 of 661 on the same layout) | every net | 577 of 596 | 643 of 643 |
-| lane utilization | 54% +/- 2 | 52.64% | 52.64% / 52.65% | 54% +/- 2 | 53.21% | 53.21% |
+| sign-off record, lane / top (items passed) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (29) / PASS (30) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (29) / PASS (30) |
+| sign-off with the release bars | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) |
+| setup slack at SS, lane / top | see above | +82.5 / +151.2 ps | +82.5 / +151.2 ps | at least 0 | +50.2 / +5.1 ps | +50.1 / +5.1 ps |
+| hold slack at FF, lane / top | see above | +10.9 / +8.5 ps | +9.3 / +8.5 ps | at least 0 | +9.8 / +1.8 ps | +9.2 / +1.8 ps |
+| slacks against release 1.2 | | equal | equal | | top setup +1.9, hold -0.9 ps | no 1.2 revision |
+| flat timing, setup SS / hold FF | at least 0 | +69.7 / +8.5 ps | +69.7 / +8.5 ps | at least 0 | +5.1 / +1.9 ps | +5.1 / +1.9 ps |
+| port-register clocks, clk at SS, own level / shared mean | within 62.5 ps | 49.7 / 59.1 ps | 49.7 / 59.1 ps | within 50 ps | 33.6 / 43.0 ps | 33.6 / 43.0 ps |
+| rasterizer coupling rule | every net | 661 of 661 | 661 of 661 | every net | 643 of 643 | 643 of 643 |
+| hand-off view middle, clk at SS (sign-off) | within 1 ps | 277.2 ps (276.9) | 277.2 ps (276.9) | within 1 ps | 259.9 ps (259.7) | 259.9 ps (259.7) |
+| hand-off SDC, files timed at their corner, lane / top | every file | 6 / 6 | 6 / 6 | every file | 6 / 6 | 6 / 6 |
+| lane utilization | 54% +/- 2 | 52.64% | 52.65% | 54% +/- 2 | 53.21% | 53.21% |
 | die, lane / top | at most 8,410 / 56,380 um2 | 8,408.3 / 56,379.1 um2 | same | same | same | same |
 | channels between lanes | at most 12 um | 9.88 to 10.31 um | same | at most 12 um | same | same |
 | SLVT share of the block | at most 32% | 2.5% | 2.5% | at most 32% | 9.6% | 9.6% |
@@ -170,19 +173,22 @@ and ECO revision, where sign-off judged no lock.
 | latency, port to state update | at most 9 cycles | 8 | 8 | at most 9 | 8 | 8 |
 | throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 | at least 4.0 | 4.0 | 4.0 |
 | scan shift, four-state outputs | every chain, no unknown | pass | pass | same | pass | pass |
-| lane cells | about 22,000 | 14,109 synthesized, 15,631 placed | same / 13,955, 15,640 | about 22,000 | 14,282 synthesized, 15,955 placed | same / 14,511, 15,959 |
-| top's own cells | about 13,000 | 11,444 synthesized, 13,922 placed | 11,444, 13,930 | about 13,000 | 11,210, 14,052 | 11,210, 14,136 |
-| mutants caught, lane / top | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | same | same | 26, 20 / 28, 16 | same |
+| lane cells, synthesized / placed | about 22,000 | 14,109 / 15,631 | 13,955 / 15,640 | about 22,000 | 14,282 / 15,955 | 14,511 / 15,959 |
+| top's own cells, synthesized / placed | about 13,000 | 11,444 / 13,930 | same | about 13,000 | 11,210 / 14,136 | same |
+| mutants caught, lane / top (all, control) | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | 26, 20 / 28, 16 | same | 26, 20 / 28, 16 | 26, 20 / 28, 16 |
 | coverage, lines and branches (top) | 90% | 99.8% and 99.6% | same | 90% | same | same |
-| ECO size | at most 300 cells | 17 added, 8 removed | the same edit (its base lane is unchanged) | at most 300 cells | no ECO revision | 12 added, 8 removed |
-| lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes | 8,987 x 4 lanes, both revisions | every edge | same RTL | 8,987 x 4 lanes, both revisions |
-| upsized scan flops at the top | | 228 | 66 | | 130 | not counted |
+| ECO size, added / removed / moved | at most 300 cells | | 17 / 8 / 0 | at most 300 cells | | 12 / 8 / 0 |
+| lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes | same | every edge | 8,987 x 4 | same |
+| block power at TT, workload | | 114.98 mW | 114.97 mW | | 143.52 mW | 143.51 mW |
 
-The 1 GHz grade is not signed off until a release build passes its flat
-timing check (`signoff/pending`, `grade-flat-timing`). Timing through the
-fakeram macros rests on their typical-only Liberty with a 10% derate, and
-their power on what the fakeram Liberty states, so those figures are
-estimates. The DRC deck samples windows of the die.
+Release 1.2's figures are in `runs/release.rst` (Release 1.2). There the
+1 GHz grade read -12.1 / +6.2 ps in the flat check (block-wide mean), its
+top +3.2 / +2.7 ps at sign-off, and 577 of 596 rasterizer nets met the
+coupling rule; it had no ECO revision.
+
+Timing through the fakeram macros rests on their typical-only Liberty with
+a 10% derate, and their power on what the fakeram Liberty states, so those
+figures are estimates. The DRC deck samples windows of the die.
 
 Crosstalk delay and noise are not analysed, by sign-off or by us. `make
 coupling` tables the share of coupling in the load of each net on the 100
@@ -193,22 +199,23 @@ setup and at FF for hold (`runs/coupling.rst`, part of `make checks` from
 nets into `u_buf3`'s SRAM (+10.5 and +11.5 ps, 44 and 57%), which are not on
 rasterizer paths, keep about 4 ps in the worst case. In the 1 GHz grade of
 release 1.2, 18 setup nets and one hold net of the rasterizer paths missed
-the rule. With the rasterizer nets spaced, all 643 meet it on the 1.3
-working build, with at least 3.9 ps (setup) and 1.1 ps (hold) to spare.
+the rule. With the rasterizer nets spaced, all 643 meet it in the release
+1.3 build, with at least 3.9 ps (setup) and 1.1 ps (hold) to spare.
 
 ## Power and cells
 
 Power at TT on the workload, from sign-off's per-instance power with
 `scripts/power_groups.py` (`runs/power_groups_1_1.rst`,
-`runs/power_groups_1_2.rst`). SRAM power rests on the typical-only fakeram
+`runs/power_groups_1_2.rst`; the 1.3 figures are the release build's
+`make checks`, `runs/release.rst`). SRAM power rests on the typical-only fakeram
 Liberty and the configured macro power, so it is an estimate.
 
-| figure | 800 MHz, 1.1 | 800 MHz, 1.2 | 1 GHz, 1.2 | 1 GHz, 1.3 rehearsal |
+| figure | 800 MHz, 1.2 | 800 MHz, 1.3 | 1 GHz, 1.2 | 1 GHz, 1.3 |
 |---|---|---|---|---|
-| block, non-SRAM power | 12.21 mW | 12.21 mW | 15.85 mW (+30%) | 15.84 mW |
+| block, non-SRAM power | 12.21 mW | 12.21 mW | 15.85 mW | 15.84 mW (+30% on 800 MHz) |
 | lane, non-SRAM power (each of four) | 2.48 mW | 2.48 mW | 3.23 mW | 3.23 mW |
 | top's own cells, non-SRAM power | 2.28 mW | 2.28 mW | 2.92 mW | 2.90 mW |
-| top placed cells | 13,922 | 13,930 | 14,052 | 14,136 |
+| top placed cells | 13,930 | 13,930 | 14,052 | 14,136 |
 | block power, SRAMs included (estimate) | 114.98 mW | 114.98 mW | 143.53 mW | 143.52 mW |
 
 ## Running it
@@ -227,8 +234,10 @@ the two netlists; it does not lay the grade out. The base bench, the
 layout and revision part and the grade part run side by side. In clean
 clones of commits `029c3bd` and `d6f2981` with an empty home folder
 `.ci/run` took 18.3 and 18.6 minutes pinned to four cores, where the same
-steps one after another had taken 22 minutes. Other runs used the machine's
-other cores at the time.
+steps one after another had taken 22 minutes, and in a clean clone of
+`04da1a6` it took 20.1 minutes on four cores beside the release build's
+sign-off runs on the other eleven. Other runs used the machine's other
+cores each time.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
