@@ -237,7 +237,8 @@ clones of commits `029c3bd` and `d6f2981` with an empty home folder
 steps one after another had taken 22 minutes, and in a clean clone of
 `04da1a6` it took 20.1 minutes on four cores beside the release build's
 sign-off runs on the other eleven. Other runs used the machine's other
-cores each time.
+cores each time. Alone on the machine, pinned to four cores, it passed in a
+clean clone of `9438fb1` in 17.0 minutes.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
