@@ -11,4 +11,5 @@ PNR_HOOKS := tools/hooks
 PNR_COMMON_HOOKS := $(PNR_HOOKS)/repair_limits.tcl
 PNR_CTS_HOOKS := $(PNR_HOOKS)/clock_tree.tcl
 PNR_HOOK_FILES := $(PNR_HOOKS)/detail_route.tcl $(PNR_HOOKS)/eco.tcl
-ECO_LANE_HOOK_FILES := $(PNR_HOOKS)/detail_route.tcl
+SPARE_HOOK_FILES := $(PNR_HOOKS)/held_route.tcl
+ECO_LANE_HOOK_FILES := $(PNR_HOOKS)/detail_route.tcl $(PNR_HOOKS)/held_route.tcl
