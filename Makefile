@@ -109,9 +109,10 @@ lane-place: $(LANE)/reports/summary.txt
 
 # ROUTE STAGES
 # route_stages DESIGN PLACE ROUTE FINAL VARIABLES SDC [TREE_INPUTS]: clock tree,
-# global and detailed routing, the ECO on the routed database, then fill and
-# the final database, DEF, netlist and SPEF. The top's tree is balanced to the
-# lane views, so they are inputs of its tree stage.
+# global and detailed routing, the ECO on the routed database, the spare
+# cells in its free sites, then fill and the final database, DEF, netlist and
+# SPEF. The top's tree is balanced to the lane views, so they are inputs of
+# its tree stage.
 define route_stages
 $(3)/5_cts.sum: $$(FLOW_COMMON) flow/cts.tcl $$(PNR_CTS_HOOKS) $(2)/4_place.odb $(6) $(7)
 $(3)/5_cts.odb: $(3)/5_cts.sum
@@ -129,10 +130,17 @@ $(3)/8_eco.sum: $$(FLOW_COMMON) flow/eco.tcl $$(PNR_HOOK_FILES) $(3)/7_route.odb
 $(3)/8_eco.odb: $(3)/8_eco.sum
 	$$(call run_stage,$(1),eco,8_eco,$(5))
 
-$(4)/final.sum: $$(FLOW_COMMON) flow/finish.tcl $(3)/8_eco.odb $(6)
+$(3)/9_spares.sum: $$(FLOW_COMMON) flow/spares.tcl flow/held_route.tcl $$(SPARE_HOOK_FILES) $$(SPARE_TABLES) \
+  $(3)/8_eco.odb $(6)
+$(3)/9_spares.odb $(3)/8_eco.def $(3)/reports/spares.txt &: $(3)/9_spares.sum
+	$$(call run_stage,$(1),spares,9_spares,$(5))
+
+$(4)/final.sum: $$(FLOW_COMMON) flow/finish.tcl $(3)/9_spares.odb $(6)
 $(4)/$(1).odb $(4)/$(1).def $(4)/$(1).v $(4)/$(1).spef &: $(4)/final.sum
-	$$(call run_stage,$(1),finish,final,$(5) SOURCE_DB=$(3)/8_eco.odb)
+	$$(call run_stage,$(1),finish,final,$(5) SOURCE_DB=$(3)/9_spares.odb)
 endef
+
+SPARE_TABLES := flow/spares/t4$(GRADE_SUFFIX).txt
 
 $(eval $(call route_stages,blic_lane,$(LANE),$(LANE_ROUTE),$(LANE_FINAL),$(LANE_VARS),$(LANE_SDC_FILES)))
 
@@ -146,30 +154,47 @@ lane-route: $(LANE_FINAL)/blic_lane.def
 # corner. Each view is written in a session with that corner alone, from the
 # SDC without its driving cells, which would otherwise be counted into every
 # arc.
-$(LANE_ABSTRACT)/views.sdc: constraints/blic_lane.sdc
-	mkdir -p $(@D)
-	{ echo 'set clk_period $(CLK_PERIOD)'; grep -v '^ *set_driving_cell' $<; } >$@
+# lane_views FOLDER FINAL
+define lane_views
+$(1)/views.sdc: constraints/blic_lane.sdc
+	mkdir -p $$(@D)
+	{ echo 'set clk_period $$(CLK_PERIOD)'; grep -v '^ *set_driving_cell' $$<; } >$$@
 
-ABSTRACT_VARS = SDC=$(LANE_ABSTRACT)/views.sdc SOURCE_DB=$(LANE_FINAL)/blic_lane.odb SPEF=$(LANE_FINAL)/blic_lane.spef
+$(1)/SS.sum $(1)/TT.sum $(1)/FF.sum: \
+  $$(FLOW_COMMON) flow/abstract.tcl $(2)/blic_lane.odb $(2)/blic_lane.spef $(1)/views.sdc
+$(1)/blic_lane_SS.lib $(1)/blic_lane.lef &: $(1)/SS.sum
+	$$(call run_stage,blic_lane,abstract,abstract_SS,SDC=$(1)/views.sdc SOURCE_DB=$(2)/blic_lane.odb SPEF=$(2)/blic_lane.spef CORNER=SS)
+$(1)/blic_lane_TT.lib: $(1)/TT.sum
+	$$(call run_stage,blic_lane,abstract,abstract_TT,SDC=$(1)/views.sdc SOURCE_DB=$(2)/blic_lane.odb SPEF=$(2)/blic_lane.spef CORNER=TT)
+$(1)/blic_lane_FF.lib: $(1)/FF.sum
+	$$(call run_stage,blic_lane,abstract,abstract_FF,SDC=$(1)/views.sdc SOURCE_DB=$(2)/blic_lane.odb SPEF=$(2)/blic_lane.spef CORNER=FF)
+endef
 
-$(LANE_ABSTRACT)/SS.sum $(LANE_ABSTRACT)/TT.sum $(LANE_ABSTRACT)/FF.sum: \
-  $(FLOW_COMMON) flow/abstract.tcl $(LANE_FINAL)/blic_lane.odb $(LANE_FINAL)/blic_lane.spef $(LANE_ABSTRACT)/views.sdc
-$(LANE_ABSTRACT)/blic_lane_SS.lib $(LANE_ABSTRACT)/blic_lane.lef &: $(LANE_ABSTRACT)/SS.sum
-	$(call run_stage,blic_lane,abstract,abstract_SS,$(ABSTRACT_VARS) CORNER=SS)
-$(LANE_ABSTRACT)/blic_lane_TT.lib: $(LANE_ABSTRACT)/TT.sum
-	$(call run_stage,blic_lane,abstract,abstract_TT,$(ABSTRACT_VARS) CORNER=TT)
-$(LANE_ABSTRACT)/blic_lane_FF.lib: $(LANE_ABSTRACT)/FF.sum
-	$(call run_stage,blic_lane,abstract,abstract_FF,$(ABSTRACT_VARS) CORNER=FF)
-
+$(eval $(call lane_views,$(LANE_ABSTRACT),$(LANE_FINAL)))
 LANE_VIEWS := $(LANE_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT)/blic_lane_$(corner).lib)
 lane-views lane-abstract: $(LANE_VIEWS)
 
+# LANE WITHOUT SPARES
+# The top is laid out against views of the routed lane filled without its
+# spares, which are those of release 1.3. Views of the lane with spares
+# would move the top's placement, tree and routes, which the spares must
+# leave as they were. Sign-off and the hand-off read the lane with spares.
+LANE_PLAIN := $(BUILD)/blic_lane/plain
+LANE_PLAIN_ABSTRACT := $(LANE_PLAIN)/abstract
+
+$(LANE_PLAIN)/final.sum: $(FLOW_COMMON) flow/finish.tcl $(LANE_ROUTE)/8_eco.odb $(LANE_SDC_FILES)
+$(LANE_PLAIN)/blic_lane.odb $(LANE_PLAIN)/blic_lane.spef &: $(LANE_PLAIN)/final.sum
+	$(call run_stage,blic_lane,finish,final,$(LANE_VARS) SOURCE_DB=$(LANE_ROUTE)/8_eco.odb)
+
+$(eval $(call lane_views,$(LANE_PLAIN_ABSTRACT),$(LANE_PLAIN)))
+TOP_LANE_VIEWS := $(LANE_PLAIN_ABSTRACT)/blic_lane.lef $(foreach corner,SS TT FF,$(LANE_PLAIN_ABSTRACT)/blic_lane_$(corner).lib)
+
 # TOP
 TOP_VARS = NETLIST=$(BUILD)/blic/synth/blic.v SDC=$(TOP_SDC) \
-  BLOCK_LEFS=$(LANE_ABSTRACT)/blic_lane.lef BLOCK_LIBS=$(LANE_ABSTRACT)/blic_lane_{corner}.lib
+  BLOCK_LEFS=$(LANE_PLAIN_ABSTRACT)/blic_lane.lef BLOCK_LIBS=$(LANE_PLAIN_ABSTRACT)/blic_lane_{corner}.lib
 
 $(TOP)/1_floorplan.sum: $(FLOW_COMMON) flow/top/floorplan.tcl flow/top/pdn.tcl flow/check_macros.tcl \
-  $(BUILD)/blic/synth/blic.v $(TOP_SDC_FILES) $(LANE_VIEWS)
+  $(BUILD)/blic/synth/blic.v $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sum
 	$(call run_stage,blic,top/floorplan,1_floorplan,$(TOP_VARS))
 
@@ -192,7 +217,7 @@ $(TOP)/reports/summary.txt: $(TOP)/report.sum
 top-place: $(TOP)/reports/summary.txt
 	cat $<
 
-$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS),$(TOP_SDC_FILES),$(LANE_VIEWS)))
+$(eval $(call route_stages,blic,$(TOP),$(TOP_ROUTE),$(TOP_FINAL),$(TOP_VARS),$(TOP_SDC_FILES),$(TOP_LANE_VIEWS)))
 
 top-cts: $(TOP_ROUTE)/5_cts.odb
 	cat $(TOP_ROUTE)/reports/summary_cts.txt

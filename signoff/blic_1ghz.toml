@@ -79,3 +79,12 @@ workload = "test=workload +period_ns=1.0"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the registers are word addressed, so paddr[1:0] is ignored, and no register field lies above bit 11, so writes of bits 12 to 31 are ignored"
+
+# SPARES
+# The spare cells go into free sites of the routed database, and only their
+# tie nets are routed, so every cell, the clock tree and the pins stay as
+# routed before them.
+[frozen]
+start = "build/1ghz/blic/route/8_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the spare stage adds cells in free sites and routes their tie nets alone"

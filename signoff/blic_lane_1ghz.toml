@@ -90,3 +90,12 @@ reason = "scan flops are swapped in and the four chains stitched after the floor
 [power]
 mode = "func"
 workload = "test=workload +period_ns=1.0"
+
+# SPARES
+# The spare cells go into free sites of the routed database, and only their
+# tie nets are routed, so every cell, the clock tree and the pins stay as
+# routed before them.
+[frozen]
+start = "build/1ghz/blic_lane/route/8_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the spare stage adds cells in free sites and routes their tie nets alone"
