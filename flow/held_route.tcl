@@ -68,11 +68,15 @@ proc route_held {names top_layer drc_report} {
   puts "Nets held: [llength $held], nets to route: [llength $names]"
 
   set_routing_layers -signal $min_layer-$top_layer -clock $min_layer-$top_layer
-  global_route -allow_congestion
-  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
-    -bottom_routing_layer $min_layer -top_routing_layer $top_layer -verbose 1
-
+  set failed [catch {
+    global_route -allow_congestion
+    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
+      -bottom_routing_layer $min_layer -top_routing_layer $top_layer -verbose 1
+  } message]
   release_nets $held
+  if {$failed} {
+    error $message
+  }
   set after [wire_prints $held]
   set changed 0
   dict for {name print} $before {

@@ -237,8 +237,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-set wired [dict create]
+# A spare stands clear of such wires by three sites beside it and one M2
+# track across the row's edge, and a cell of the t4 set, with up to seven
+# inputs, by five sites and one and a half tracks. That leaves the router
+# room for every pin of the cell.
+set margins [dict create clean {0.162 0.036} wide {0.27 0.054}]
 set shape [odb::dbShape]
+set wire_boxes {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   set shapes [odb::dbWireShapeItr]
@@ -254,33 +259,47 @@ foreach net [$block getNets] {
       set layer [[$shape getTechLayer] getName]
     }
     if {$layer ni {M1 M2}} continue
-    foreach r [rows_of [$shape yMin] [$shape yMax]] {
-      dict lappend wired $r [list [$shape xMin] [$shape xMax]]
+    lappend wire_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+}
+dict for {kind margin} $margins {
+  lassign $margin margin_x margin_y
+  set margin_x [dbu $margin_x]
+  set margin_y [dbu $margin_y]
+  set wired($kind) [dict create]
+  foreach box $wire_boxes {
+    lassign $box x1 y1 x2 y2
+    foreach r [rows_of [expr {$y1 - $margin_y}] [expr {$y2 + $margin_y}]] {
+      dict lappend wired($kind) $r [list [expr {$x1 - $margin_x}] [expr {$x2 + $margin_x}]]
     }
   }
 }
 
 set free_sites [dict create]
 set clean_sites [dict create]
+set wide_sites [dict create]
 dict for {r segments} $row_segments {
   set free [lsort -integer -index 0 $segments]
   if {[dict exists $taken $r]} {
     set free [cut_intervals $free [dict get $taken $r]]
   }
   dict set free_sites $r $free
-  if {[dict exists $wired $r]} {
-    set free [cut_intervals $free [dict get $wired $r]]
+  foreach {kind table} {clean clean_sites wide wide_sites} {
+    set sites $free
+    if {[dict exists $wired($kind) $r]} {
+      set sites [cut_intervals $sites [dict get $wired($kind) $r]]
+    }
+    dict set $table $r $sites
   }
-  dict set clean_sites $r $free
 }
 
 # The nearest place for a cell of the given width, on the site grid and in
 # a row, clear of wires where one is within reach.
-proc nearest_site {x y width reach} {
-  global rows row_count row_y0 row_x0 row_height site_step free_sites clean_sites
+proc nearest_site {x y width reach {tables {clean_sites free_sites}}} {
+  global rows row_count row_y0 row_x0 row_height site_step free_sites clean_sites wide_sites
   set target_row [expr {($y - $row_y0) / $row_height}]
   set span [expr {$reach / $row_height + 1}]
-  foreach table [list $clean_sites $free_sites] {
+  foreach table [lmap name $tables {set $name}] {
     set best {}
     for {set r [expr {max(0, $target_row - $span)}]} {$r <= min($row_count - 1, $target_row + $span)} {incr r} {
       if {![dict exists $table $r]} continue
@@ -306,9 +325,9 @@ proc nearest_site {x y width reach} {
   return {}
 }
 
-# The given place itself, if no cell takes it, wires or not.
+# The given place itself, if no cell and no wire on M1 or M2 takes it.
 proc free_site {x y width} {
-  global rows row_y0 row_height free_sites
+  global rows row_y0 row_height wide_sites
   set r [expr {($y - $row_y0) / $row_height}]
   if {![dict exists $rows $r]} {
     return {}
@@ -317,7 +336,7 @@ proc free_site {x y width} {
   if {$row_y != $y} {
     return {}
   }
-  foreach interval [dict get $free_sites $r] {
+  foreach interval [dict get $wide_sites $r] {
     lassign $interval f1 f2
     if {$x >= $f1 && $x + $width <= $f2} {
       return [list 0 $x $row_y $orient $r]
@@ -327,9 +346,10 @@ proc free_site {x y width} {
 }
 
 proc take_site {r x1 x2} {
-  global free_sites clean_sites
-  dict set free_sites $r [cut_intervals [dict get $free_sites $r] [list [list $x1 $x2]]]
-  dict set clean_sites $r [cut_intervals [dict get $clean_sites $r] [list [list $x1 $x2]]]
+  global free_sites clean_sites wide_sites
+  foreach table {free_sites clean_sites wide_sites} {
+    dict set $table $r [cut_intervals [dict get [set $table] $r] [list [list $x1 $x2]]]
+  }
 }
 
 # CELLS
@@ -341,6 +361,9 @@ proc place_spare {name master x y {exact 0}} {
   set site {}
   if {$exact} {
     set site [free_site $x $y [$cell getWidth]]
+  }
+  if {$site eq "" && $exact} {
+    set site [nearest_site $x $y [$cell getWidth] $search_reach {wide_sites clean_sites free_sites}]
   }
   if {$site eq ""} {
     set site [nearest_site $x $y [$cell getWidth] $search_reach]
@@ -461,10 +484,49 @@ puts [format "Spares placed: %d, largest distance from target %.2f um" [llength 
 # Only the tie nets are routed, up to M3, around the wires of the routed
 # design, which stay exactly as they were.
 route_held $tie_nets $spare_top_layer $reports/spares_drc.rpt
-set hook [hook_file held_route]
-if {$hook ne ""} {
-  source $hook
+
+# A tie net that ends in a violation is routed again alone, with every
+# other wire held, from its tie moved to the next free site.
+set check_hook [hook_file held_route]
+if {$check_hook eq ""} {
+  error "the spare stage needs the router's check after a held route"
 }
+set held_check_only 1
+source $check_hook
+unset held_check_only
+for {set round 1} {$round <= 3} {incr round} {
+  set again {}
+  foreach violation [check_violations $reports/spares_check_$round.rpt] {
+    foreach name [lindex $violation 1] {
+      if {$name in $tie_nets} {
+        lappend again $name
+      }
+    }
+  }
+  set again [lsort -unique $again]
+  if {[llength $again] == 0} break
+  puts "Routed again, round $round: $again"
+  foreach name $again {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+        lassign [$tie getLocation] x y
+        set site [nearest_site $x $y [[$tie getMaster] getWidth] $search_reach]
+        if {$site eq ""} {
+          error "no free site left for [$tie getName]"
+        }
+        lassign $site distance place row_y orient r
+        take_site $r $place [expr {$place + [[$tie getMaster] getWidth]}]
+        $tie setOrient $orient
+        $tie setLocation $place $row_y
+      }
+    }
+  }
+  route_held $again $spare_top_layer $reports/spares_again_drc.rpt
+}
+source $check_hook
 
 # REPORT
 set report [open $reports/spares.txt w]

@@ -23,15 +23,14 @@ ECO_LANE_VARS = SDC=$(LANE_SDC) BASE_DB=$(ECO_BASE_LANE)/blic_lane.odb \
 # The Makefile sets its own list of common flow files after this include, so
 # it is named again here.
 ECO_FLOW_COMMON := flow/settings.tcl flow/common.tcl
-ECO_LANE_SCRIPTS := flow/eco_lane/eco.tcl flow/eco_lane/cones.tcl flow/eco_lane/registers.tcl
+ECO_LANE_SCRIPTS := flow/eco_lane/eco.tcl flow/eco_lane/cones.tcl flow/eco_lane/trim.tcl flow/held_route.tcl
 
 $(ECO_LANE_FINAL)/eco.sum: $(ECO_FLOW_COMMON) $(ECO_LANE_SCRIPTS) $(ECO_LANE_HOOK_FILES) \
   $(ECO_LANE_SYNTH)/blic_lane.v $(ECO_BASE_SYNTH)/blic_lane.v $(ECO_BASE_LANE)/blic_lane.odb $(LANE_SDC_FILES)
 $(ECO_LANE_FINAL)/blic_lane.odb $(ECO_LANE_FINAL)/blic_lane.def $(ECO_LANE_FINAL)/blic_lane.v \
   $(ECO_LANE_FINAL)/blic_lane.spef $(ECO_LANE_FINAL)/reports/eco_changes.txt &: $(ECO_LANE_FINAL)/eco.sum
 	$(call run_stage,blic_lane,eco_lane/eco,eco,$(ECO_LANE_VARS))
-	grep -E '^(cells_|added_and_moved|loadless_cells)' $(ECO_LANE_FINAL)/reports/eco_changes.txt \
-	  $(ECO_LANE_FINAL)/reports/eco_loadless.txt
+	grep -E '^(cells_|spares_used|eco_figure|nets_)' $(ECO_LANE_FINAL)/reports/eco_changes.txt
 
 eco-lane: $(ECO_LANE_FINAL)/blic_lane.def
 	cat $(ECO_LANE_FINAL)/reports/summary_final.txt

@@ -97,25 +97,21 @@ mode = "func"
 workload = "test=workload,cases=eco"
 
 # FROZEN BASE
-# The revision is an edit of the routed base lane, so everything but the
-# logic must stay as it was. The exceptions are the cells that the edit
-# removes or moves, and any register that it adds, because a new register
-# joins the clock tree's sinks. New gates need no entry, since neither
-# placement nor the clock tree counts them. The names come from the edit's
-# report (reports/eco_changes.txt), and make eco-except-check holds the list
-# to it. The removed register previous_p6_msb also leaves its scan chain,
-# whose neighbours are joined.
+# The revision is a metal-only edit of the routed base lane, spares and
+# filler included. It connects spares that the base already holds and ties
+# the inputs of the gates that the change leaves without a load, so every
+# cell stands where it stood, and the wires and vias on M4, M5, V3 and V4
+# are the base's. No exception is listed, and make eco-except-check holds
+# the edit's report to that.
 [frozen]
 start = "$base_lane/blic_lane.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_context._080_", "u_context._081_", "u_context._082_", "u_context._083_",
-  "u_template._1842_", "u_template._1844_", "u_template._2152_",
-  "u_template.previous_p6_msb$_DFFE_PP_",
-]
-reason = "the t4 move copies the new cones of the queue slot's three registers and of dec_ctx[4] into the routed lane, and sweeps the flop of pixel -2 with the gates that only it fed"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M4", "M5", "V3", "V4"]
+reason = "the t4 move rewires spares of the base on M1 to M3 and keeps every cell and every wire above M3"
 
 # ECO SIZE
+# Sign-off counts cells added and moved, none here. make check-spares
+# REVISION=eco holds the spares taken into use and the cells retied to 300.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"

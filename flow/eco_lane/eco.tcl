@@ -1,17 +1,82 @@
 source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/../held_route.tcl
 source [file dirname [info script]]/cones.tcl
-source [file dirname [info script]]/registers.tcl
+source [file dirname [info script]]/trim.tcl
+
+set check_hook [hook_file held_route]
+if {$check_hook eq ""} {
+  error "the edit needs the router's check after a held route"
+}
+set held_check_only 1
+source $check_hook
+unset held_check_only
 
 set ::clock_tree_built 1
 open_stage $::env(BASE_DB) $repair_corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# BASE CELLS
+# The edit changes wires and vias only. Every cell of the base, fillers
+# included, keeps its master and place, and the wires above M3 stay as they
+# are.
+set eco_top_layer M3
+set held_layers {M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8}
+set use_t4 [expr {![info exists ::env(WITHOUT_T4)] || $::env(WITHOUT_T4) eq "0"}]
+
+# BASE
 foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
-  if {[string match FILLER* $cell]} continue
-  set base_cell([$inst getName]) [list $cell {*}[$inst getLocation]]
+  set base_cell([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set base_pins([$net getName]) [net_pins $net]
+}
+
+# Layers of a net's wire, vias by their cut layer.
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      dict set layers [[$via getTopLayer] getName]v 1
+      dict set layers V[string range [[$via getBottomLayer] getName] 1 end] 1
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
+proc above_edit {net} {
+  global held_layers
+  foreach layer [wire_layers $net] {
+    if {$layer in $held_layers} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # CHANGED ENDS
@@ -26,27 +91,16 @@ foreach end $changed {
   puts "  [expr {$inst eq {} ? "port $pin" : "$inst/$pin"}]"
 }
 puts "Registers added: [llength $added] $added"
-puts "Registers removed: [llength $removed] $removed"
+puts "Registers no longer read: [llength $removed] $removed"
+if {[llength $added] > 0} {
+  error "the change adds registers, which the spares can't give"
+}
 
 # EDIT
-# The router follows the edits from here, so that only the nets that change
-# get new guides.
-remove_fillers
-global_route -start_incremental
-
+# New gates are first made as cells of their own, and then handed to spares
+# of the same master.
 set eco_prefix eco
 set eco_cells {}
-set swept_cells {}
-set kept_clock_cells {}
-set touched {}
-
-foreach inst $added {
-  add_register $inst
-}
-foreach inst $added {
-  lappend touched {*}[connect_register $inst]
-}
-
 foreach end $changed {
   lassign $end inst pin net
   set signal [layout_net $net]
@@ -55,43 +109,58 @@ foreach end $changed {
   } else {
     set term [[$block findInst $inst] findITerm $pin]
   }
-  set old [$term getNet]
-  if {$old eq $signal} continue
-  if {$old ne "NULL"} {
-    lappend touched [$old getName]
+  if {[$term getNet] eq $signal} continue
+  if {[$term getNet] ne "NULL"} {
     $term disconnect
   }
   $term connect $signal
-  lappend touched [$signal getName]
+}
+puts "Gates of the new netlist: [llength $eco_cells]"
+
+# SPARES
+set spare_ties {}
+set free_spares {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set cell [[$inst getMaster] getName]
+  if {[string match TIE* $cell]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend spare_ties [list $inst [$iterm getNet]]
+      }
+    }
+  } elseif {$use_t4 || ![string match spare_t4* $name]} {
+    lappend free_spares $inst
+  }
 }
 
-foreach inst $removed {
-  set layout_inst [$block findInst $inst]
-  lappend touched {*}[unlink_register $layout_inst]
-  lappend swept_cells [list $inst [[$layout_inst getMaster] getName]]
-  odb::dbInst_destroy $layout_inst
-}
-sweep_loadless $touched
-write_verilog -remove_cells $filler_cells $results/eco_edit.v
-check_edit $results/eco_edit.v
-puts "Cells copied from the new netlist: [llength $eco_cells]"
-puts "Cells swept: [llength $swept_cells]"
-if {[llength $kept_clock_cells] > 0} {
-  puts "Clock cells left without a load, kept: $kept_clock_cells"
+proc nearest_tie {x y} {
+  global spare_ties
+  set best {}
+  foreach entry $spare_ties {
+    lassign [[lindex $entry 0] getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $entry 1]]
+    }
+  }
+  return [lindex $best 1]
 }
 
-# PLACEMENT
-# New cells start at the middle of what they connect to, in three passes so
-# that a chain of new cells settles between its ends. Every other cell is
-# locked while the placer legalizes, and gets its own status back after.
-proc connected_points {inst} {
+# Each new gate's place is the middle of what it connects to, in three
+# passes so that a chain of new gates settles between its ends.
+proc connected_points {inst places} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+      if {$other_inst eq $inst} continue
+      if {[dict exists $places $other_inst]} {
+        lappend points [dict get $places $other_inst]
+      } elseif {[$other_inst getPlacementStatus] ne "NONE"} {
         lappend points [$other_inst getLocation]
       }
     }
@@ -99,9 +168,10 @@ proc connected_points {inst} {
   return $points
 }
 
+set places [dict create]
 foreach pass {1 2 3} {
   foreach inst $eco_cells {
-    set points [connected_points $inst]
+    set points [connected_points $inst $places]
     if {[llength $points] == 0} continue
     set x 0
     set y 0
@@ -109,81 +179,433 @@ foreach pass {1 2 3} {
       set x [expr {$x + [lindex $point 0]}]
       set y [expr {$y + [lindex $point 1]}]
     }
-    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-    $inst setPlacementStatus PLACED
+    dict set places $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
   }
 }
 
-proc free_cells {} {
-  global base_cell
-  set free {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![info exists base_cell($name)]} {
-      lappend free $inst
-    } elseif {[lindex $base_cell($name) 0] ne [[$inst getMaster] getName]} {
-      lappend free $inst
+# Every gate takes the nearest free spare of its master, the t4 set before
+# the grid, nearest pairs first.
+set t4_preference [dbu 1000]
+set pairs {}
+foreach inst $eco_cells {
+  lassign [dict get $places $inst] x y
+  set cell [[$inst getMaster] getName]
+  foreach spare $free_spares {
+    if {[[$spare getMaster] getName] ne $cell} continue
+    lassign [$spare getLocation] sx sy
+    set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {![string match spare_t4* [$spare getName]]} {
+      incr cost $t4_preference
     }
+    lappend pairs [list $cost $inst $spare]
   }
-  return $free
+}
+set taken [dict create]
+set given [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair cost inst spare
+  if {[dict exists $given $inst] || [dict exists $taken $spare]} continue
+  dict set given $inst $spare
+  dict set taken $spare $inst
+}
+foreach inst $eco_cells {
+  if {![dict exists $given $inst]} {
+    error "no free spare of [[$inst getMaster] getName] for a gate of the change"
+  }
 }
 
-proc legalize_free_cells {} {
-  set free [free_cells]
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+set spares_used {}
+foreach inst $eco_cells {
+  set spare [dict get $given $inst]
+  lassign [dict get $places $inst] x y
+  lassign [$spare getLocation] sx sy
+  lappend spares_used [list [$spare getName] [[$spare getMaster] getName] [microns [expr {abs($sx - $x) + abs($sy - $y)}]]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    set spare_pin [$spare findITerm $pin]
+    if {[$spare_pin getNet] ne "NULL"} {
+      $spare_pin disconnect
     }
+    $spare_pin connect $net
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  odb::dbInst_destroy $inst
+}
+
+# CELLS WITHOUT A LOAD
+# A gate that the change leaves without a load stays in place with its
+# output open and its inputs tied low at the nearest spare group's tie. An
+# input stays on its net where cutting the branch to it would leave metal
+# above M3 hanging.
+proc pin_box {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc cut_leaves_stub {net iterm} {
+  if {![above_edit $net]} {
+    return 0
   }
-  set nets {}
-  foreach inst $free {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend nets [[$iterm getNet] getName]
+  return [trim_net $net [pin_shapes $iterm] 1]
+}
+set retied {}
+set kept_inputs {}
+set destroyed {}
+set queue {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![info exists base_pins([$net getName])]} continue
+  if {[net_pins $net] ne $base_pins([$net getName])} {
+    lappend queue [$net getName]
+  }
+}
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [llength [net_loads $net]] > 0} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[is_register $cell] || [is_macro $cell] || [string match spare_* [$inst getName]]} continue
+    if {[$net getSigType] eq "CLOCK" || [cell_function $cell] eq "ICG"} {
+      error "the change leaves clock cell [$inst getName] without a load"
+    }
+    set loaded 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [net_loads [$output getNet]]] > 0} {
+        set loaded 1
+      }
+    }
+    if {$loaded} continue
+    lappend retied [list [$inst getName] $cell]
+    lassign [$inst getLocation] x y
+    set tie [nearest_tie $x $y]
+    foreach pin [$inst getITerms] {
+      set pin_net [$pin getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
+      if {[$pin isOutputSignal]} {
+        $pin disconnect
+      } elseif {[cut_leaves_stub $pin_net $pin]} {
+        lappend kept_inputs [list [$inst getName]/[[$pin getMTerm] getName] [$pin_net getName]]
+      } else {
+        $pin disconnect
+        $pin connect $tie
+        lappend queue [$pin_net getName]
       }
     }
   }
-  return $nets
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![above_edit $net]} {
+    lappend destroyed [$net getName]
+    odb::dbNet_destroy $net
+  }
 }
+puts "Cells retied: [llength $retied], inputs kept on their nets: [llength $kept_inputs]"
 
-lappend touched {*}[legalize_free_cells]
+write_verilog -remove_cells $filler_cells $results/eco_edit.v
+check_edit $results/eco_edit.v
 
-# ROUTING
-# Wires of every net whose pins changed go, and the router draws them anew
-# around the wires that stay.
-proc reroute {nets} {
-  global reports route_iterations
-  set count 0
-  foreach name [lsort -unique $nets] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# NETS TO ROUTE
+# A net wholly on M1 to M3 is routed anew. A net above M3 keeps its wire,
+# less the branches to the pins it lost, and gains one new branch, from its
+# new pins to the nearest of its old ones, which is routed with the old wire
+# held as the net's own.
+set full {}
+set branched {}
+set trimmed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[info exists base_pins($name)] && [net_pins $net] eq $base_pins($name)} continue
+  if {![info exists base_pins($name)] || ![above_edit $net]} {
+    lappend full $name
+    continue
+  }
+  set gained {}
+  foreach pin [net_pins $net] {
+    if {$pin ni $base_pins($name)} {
+      lappend gained $pin
     }
-    incr count
   }
-  puts "Nets routed again: $count"
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set hook [hook_file detail_route]
-  if {$hook ne ""} {
-    source $hook
+  set lost {}
+  foreach pin $base_pins($name) {
+    if {$pin ni [net_pins $net]} {
+      set slash [string last / $pin]
+      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+      lappend lost {*}[pin_shapes $iterm]
+    }
   }
-  return $count
+  if {[llength $lost] > 0} {
+    set trim_base($name) [wire_shapes $net]
+    set trim_lost($name) $lost
+    lassign [trim_net $net $lost] removed stubs
+    lappend trimmed [list $name $removed $stubs]
+    puts "Trimmed $name: $removed shapes taken off, $stubs stubs left above M3"
+  }
+  if {[llength $gained] > 0} {
+    lappend branched [list $name $gained]
+  }
+}
+puts "Nets routed anew: [llength $full], trimmed: [llength $trimmed], given a branch: [llength $branched]"
+
+foreach name $full {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
 
-reroute $touched
+proc pin_term {net name} {
+  foreach iterm [$net getITerms] {
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $name} {
+      return $iterm
+    }
+  }
+  error "no pin $name on [$net getName]"
+}
+
+proc copy_to_special {net wire} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+}
+
+proc branch_violations {name} {
+  global reports
+  set found {}
+  foreach violation [check_violations $reports/eco_branch_check.rpt] {
+    lassign $violation type nets
+    if {$type ne "DeadEnd" && $name in $nets} {
+      lappend found $type
+    }
+  }
+  return $found
+}
+
+# A branch runs from the new pins to one old pin, with the other pins
+# parked off the net. The old wire waits on a holder net and is copied onto
+# the net as special wiring, which the router takes as the net's own fixed
+# metal. An old pin under the held wire may have no way in left, and a
+# branch may end too near another net once the old wire is back, so the
+# next nearest old pin is tried.
+proc route_branch {name gained {extra {}}} {
+  global eco_top_layer reports
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set new_terms [lmap pin $gained {pin_term $net $pin}]
+  set sum_x 0
+  set sum_y 0
+  foreach term $new_terms {
+    lassign [$term getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set cx [expr {$sum_x / [llength $new_terms]}]
+  set cy [expr {$sum_y / [llength $new_terms]}]
+  set anchors {}
+  foreach term [$net getITerms] {
+    if {$term in $new_terms} continue
+    lassign [$term getAvgXY] ok x y
+    lappend anchors [list [expr {abs($x - $cx) + abs($y - $cy)}] $term]
+  }
+  set anchors [lmap entry [lrange [lsort -integer -index 0 $anchors] 0 5] {lindex $entry 1}]
+
+  global branch_base
+  if {![info exists branch_base($name)]} {
+    set branch_base($name) [wire_shapes $net]
+  }
+  set holder [odb::dbNet_create $block eco_held_$name]
+  set held_wire [odb::dbWire_create $holder]
+  $held_wire append [$net getWire]
+  odb::dbWire_destroy [$net getWire]
+  set parked {}
+  foreach term [$net getITerms] {
+    if {$term ni $new_terms} {
+      lappend parked $term
+      $term disconnect
+    }
+  }
+  set bterms [$net getBTerms]
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+
+  foreach anchor $anchors {
+    copy_to_special $net [$holder getWire]
+    $anchor connect $net
+    foreach other $extra {
+      set wire [[$block findNet $other] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set failed [catch {route_held [concat [list $name] $extra] $eco_top_layer $reports/eco_branch_drc.rpt} message]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    if {!$failed} {
+      merge_branch $net $holder
+      foreach term $parked {
+        if {$term ne $anchor} {
+          $term connect $net
+        }
+      }
+      foreach bterm $bterms {
+        $bterm connect $net
+      }
+      set saved [wire_shapes $holder]
+      odb::dbWire_destroy [$holder getWire]
+      set bad {}
+      foreach other [concat [list $name] $extra] {
+        lappend bad {*}[branch_violations $other]
+      }
+      if {[llength $bad] == 0} {
+        odb::dbNet_destroy $holder
+        return [list [[$anchor getInst] getName]/[[$anchor getMTerm] getName]]
+      }
+      write_wire $holder $saved
+      set message "violations: [lsort -unique $bad]"
+      foreach term $parked {
+        if {$term ne $anchor} {
+          $term disconnect
+        }
+      }
+      foreach bterm $bterms {
+        $bterm disconnect
+      }
+    }
+    puts "Branch of $name to [[$anchor getInst] getName]/[[$anchor getMTerm] getName] failed: $message"
+    $anchor disconnect
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append [$holder getWire]
+  odb::dbNet_destroy $holder
+  foreach term $parked {
+    if {[$term getNet] eq "NULL"} {
+      $term connect $net
+    }
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  error "no branch of $name could be routed"
+}
+
+# Each branch goes first and on its own, because the router keeps no
+# spacing between two nets' own held wires, and a branch must reach its new
+# pins through what the base left free. The nets routed anew then go
+# together.
+set anchors {}
+foreach entry $branched {
+  lappend anchors [list [lindex $entry 0] [route_branch {*}$entry]]
+}
+route_held $full $eco_top_layer $reports/eco_drc.rpt
+
+# Where a net routed anew ends too near another net, it is routed again
+# alone, with every other wire held. Where that does not clear it, the
+# branch involved is drawn again around it from its old wire, and kept as
+# it was if no other old pin takes it.
+set branch_pins [dict create]
+foreach entry $branched {
+  dict set branch_pins {*}$entry
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set again {}
+  set redraw {}
+  set retrim {}
+  foreach violation [check_violations $reports/eco_check_$round.rpt] {
+    lassign $violation type nets
+    if {$type eq "DeadEnd"} continue
+    foreach name $nets {
+      if {[info exists trim_base($name)] && ![info exists least_cut($name)] && ![dict exists $branch_pins $name]} {
+        lappend retrim $name
+      } elseif {[dict exists $branch_pins $name]} {
+        lappend redraw $name
+      } elseif {$name in $full} {
+        lappend again $name
+      }
+    }
+  }
+  set redraw [lsort -unique $redraw]
+  set again [lsort -unique $again]
+  set retrim [lsort -unique $retrim]
+  if {[llength $retrim] > 0} {
+    puts "Cut again at the least, round $round: $retrim"
+    foreach name $retrim {
+      set net [$block findNet $name]
+      write_wire $net $trim_base($name)
+      trim_net $net $trim_lost($name) 0 1
+      set least_cut($name) 1
+    }
+    continue
+  }
+  if {[llength $again] + [llength $redraw] == 0} break
+  if {[llength $again] > 0 && ($round % 2 == 1 || [llength $redraw] == 0)} {
+    puts "Routed again, round $round: $again"
+    foreach name $again {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    route_held $again $eco_top_layer $reports/eco_again_drc.rpt
+  } elseif {[llength $redraw] > 0} {
+    puts "Branches drawn again, round $round, with $again: $redraw"
+    foreach name $redraw {
+      set net [$block findNet $name]
+      set drawn [wire_shapes $net]
+      set others [dict create]
+      foreach other $again {
+        dict set others $other [wire_shapes [$block findNet $other]]
+      }
+      write_wire $net $branch_base($name)
+      if {[catch {route_branch $name [dict get $branch_pins $name] $again} message]} {
+        puts "Kept the branch of $name: $message"
+        write_wire $net $drawn
+        dict for {other shapes} $others {
+          write_wire [$block findNet $other] $shapes
+        }
+      }
+    }
+  }
+}
+
+set held_dead_ends 1
+source $check_hook
+
+# Dead ends are allowed above, so every net that the edit touched is traced
+# here, pin to pin through its own shapes.
+set broken {}
+foreach name [lsort -unique [concat $full [lmap entry $trimmed {lindex $entry 0}] [lmap entry $branched {lindex $entry 0}]]] {
+  if {![net_whole [$block findNet $name]]} {
+    lappend broken $name
+  }
+}
+if {[llength $broken] > 0} {
+  error "nets not whole after the edit: $broken"
+}
+puts "Nets traced whole: [llength [lsort -unique [concat $full [lmap entry $trimmed {lindex $entry 0}] [lmap entry $branched {lindex $entry 0}]]]]"
+
 
 # TIMING
-# Worst setup (max) and hold (min) slack over the repair corners, on
-# extracted wires.
 proc extracted_slack {name} {
   global results extraction_rules repair_corners
   extract_parasitics -ext_model_file $extraction_rules
@@ -201,55 +623,26 @@ proc extracted_slack {name} {
   return $worst
 }
 
-proc print_slack {stage slack} {
-  puts [format "Worst slack %s: setup %.1f ps, hold %.1f ps" $stage [dict get $slack max] [dict get $slack min]]
-}
-
 set slack [extracted_slack eco_route]
-print_slack "after the edit" $slack
+puts [format "Worst slack after the edit: setup %.1f ps, hold %.1f ps" [dict get $slack max] [dict get $slack min]]
 report_clock_timing eco_edit $repair_corners
-
-# REPAIR
-# A path misses when it keeps less than the grade's setup margin or the
-# hold margin, which the base's routed repair left on every path. Only a
-# miss is repaired, so that paths that the edit did not reach keep their
-# cells.
-if {[dict get $slack max] < $level(setup_margin) || [dict get $slack min] < $hold_margin} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $level(setup_margin)
-  repair_timing -hold -hold_margin $hold_margin
-  set touched [legalize_free_cells]
-  reroute $touched
-  set slack [extracted_slack eco_repair]
-  print_slack "after repair" $slack
+if {[dict get $slack max] < 0 || [dict get $slack min] < 0} {
+  error "the edit misses timing, and no spare hold buffer has been given to it"
 }
-
-# FILL
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
 
 # CHANGES
-# Added, removed, resized and moved cells against the base, fillers aside.
+# Cells against the base, fillers included, which must all stand as they
+# were.
 set added_cells {}
-set resized_cells {}
 set moved_cells {}
 foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
-  if {[string match FILLER* $cell]} continue
   set name [$inst getName]
   set seen($name) 1
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![info exists base_cell($name)]} {
-    lappend added_cells [list $name $cell]
-    continue
-  }
-  lassign $base_cell($name) base_cell_master x y
-  if {$base_cell_master ne $cell} {
-    lappend resized_cells [list $name $base_cell_master $cell]
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    lappend moved_cells [list $name $cell]
+    lappend added_cells [list $name [[$inst getMaster] getName]]
+  } elseif {$place ne $base_cell($name)} {
+    lappend moved_cells [list $name [[$inst getMaster] getName]]
   }
 }
 set removed_cells {}
@@ -259,55 +652,46 @@ foreach name [lsort [array names base_cell]] {
   }
 }
 
-set count [expr {[llength $added_cells] + [llength $moved_cells]}]
 set report [open $reports/eco_changes.txt w]
-foreach {kind list} [list added $added_cells removed $removed_cells resized $resized_cells moved $moved_cells] {
+foreach {kind list} [list added $added_cells removed $removed_cells moved $moved_cells] {
   foreach entry [lsort -index 0 $list] {
     puts $report "$kind [join $entry { }]"
-    puts "$kind [join $entry { }]"
   }
 }
-foreach {kind list} [list added $added_cells removed $removed_cells resized $resized_cells moved $moved_cells] {
+foreach entry [lsort -index 0 $spares_used] {
+  puts $report [format "spare %s %s %.2f" {*}$entry]
+}
+foreach entry [lsort -index 0 $retied] {
+  puts $report "retied [join $entry { }]"
+}
+foreach entry [lsort -index 0 $trimmed] {
+  puts $report "trimmed [join $entry { }]"
+}
+foreach entry [lsort -index 0 $kept_inputs] {
+  puts $report "kept_input [join $entry { }]"
+}
+foreach name [lsort $full] {
+  puts $report "routed $name"
+}
+foreach entry [lsort -index 0 $branched] {
+  puts $report "branched [lindex $entry 0]"
+}
+foreach {kind list} [list added $added_cells removed $removed_cells moved $moved_cells] {
   puts $report "cells_$kind [llength $list]"
-  puts "cells_$kind [llength $list]"
 }
-puts $report "added_and_moved $count"
-puts "added_and_moved $count"
+puts $report "spares_used [llength $spares_used]"
+puts $report "cells_retied [llength $retied]"
+puts $report "eco_figure [expr {[llength $spares_used] + [llength $retied]}]"
+puts $report "nets_routed [llength $full]"
+puts $report "nets_trimmed [llength $trimmed]"
+puts $report "nets_branched [llength $branched]"
 close $report
-if {$count > 300} {
-  error "the ECO adds or moves $count cells, over 300"
-}
-
-# LOADLESS CELLS
-# Every cell with an output and no load on any of them, fillers and taps
-# aside.
-set loadless {}
-foreach inst [$block getInsts] {
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend outputs $iterm
-    }
-  }
-  if {[llength $outputs] == 0} continue
-  set loaded 0
-  foreach iterm $outputs {
-    if {[$iterm getNet] ne "NULL" && [llength [net_loads [$iterm getNet]]] > 0} {
-      set loaded 1
-    }
-  }
-  if {!$loaded} {
-    lappend loadless [list [$inst getName] [[$inst getMaster] getName]]
-  }
-}
-set report [open $reports/eco_loadless.txt w]
-foreach entry [lsort -index 0 $loadless] {
-  puts $report [join $entry { }]
-  puts "loadless [join $entry { }]"
-}
-puts $report "loadless_cells [llength $loadless]"
-puts "loadless_cells [llength $loadless]"
+set report [open $reports/eco_changes.txt]
+puts [read $report]
 close $report
+if {[llength $added_cells] + [llength $removed_cells] + [llength $moved_cells] > 0} {
+  error "the edit added, removed or moved cells"
+}
 
 # FINAL VIEWS
 save_stage $design
