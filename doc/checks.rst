@@ -89,6 +89,9 @@ target                    holds                                                 
 ``check-power-groups``    power, count and area by group for the lane, the top's own    both sign-off runs,
                           cells and the block, each level adding up to sign-off's       DEFs and
                           power within 0.1%, and the flops' clocking and load by unit   configurations
+``check-spares``          every spare group complete, tied and open, the t4 set at      final DEFs, spare
+                          its places, report and DEF alike, the top's keep-outs. In     stage reports, t4
+                          the revision, spares used plus cells retied at most 300       table
 ========================  ============================================================  ======================
 
 ``make coupling`` tables the share of coupling capacitance in the load of
@@ -313,6 +316,7 @@ split and cloned cells   ``split*`` and ``clone*``
 port buffers             ``input*`` and ``output*``
 scan buffers             ``scan_en_buffer_*`` and ``scan_out_buffer_*``
 ECO cells                ``eco_cell_*``, in the revision's lane
+spare cells              ``spare_*``, the spares and their tie cells, used or not
 combinational logic      a last name part that starts with ``_``, or a ``$``
                          anywhere in the name
 =======================  =====================================================
@@ -339,6 +343,10 @@ the results folder. ``POWER_BEFORE_LANE`` and ``POWER_BEFORE_TOP``, each a
 sign-off folder and a final DEF, add the change of every group against
 earlier runs.
 
+The spares are placed after routing and stand apart from the design's
+cells in every table. Each level's table is followed by its spares' count,
+area and leakage in nW, which the mW columns round away.
+
 The flop table follows each flop's clock pin up through buffers and
 inverters. A flop is gated when a clock gate stands on the way and
 free-running when the way ends at the clock port, and any other cell on the
@@ -347,6 +355,55 @@ pin in sign-off's activity file over the cycle rate of its clock port (half
 the port's toggle rate). The rate counts changes, so a flop that loads the
 value it already holds counts as holding. Flops are grouped by unit, which
 is the leading ``u_*`` part of the instance name.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells at both levels, placed and tied by the spare
+stage after the routed ECO stage. ``make check-spares`` reads each level's
+final DEF (``build/blic_lane/final``, ``build/blic/final``), the stage's
+report (``route/reports/spares.txt``) and, for the lane, the grade's t4
+table in ``flow/spares``. It fails when:
+
+* a ``spare_*`` instance fits no name of its level, or has another master
+  than its kind, its t4 line or the tie cell,
+* a group lacks one of the ten kinds, holds one twice or has no tie cell, or
+  the ``spare_NN`` groups are not numbered from 00 without a gap,
+* a spare is in the DEF but not the report or the other way round, or the
+  two give another master, place, group or region,
+* a t4 line has no spare, or its spare stands more than 10 um from the
+  line's place (Manhattan distance of the origins), or a ``spare_t4_K`` has
+  no line,
+* an input of a spare is open or on a net that no tie cell of its group
+  drives, or an output reaches any other pin,
+* a tie net reaches anything but inputs of its group's spares, or more than
+  24 of them,
+* at the top, a spare overlaps the 1 GHz capture region (60, 2) to
+  (100, 48) um, or stands less than 4 um from a wire of a net with the rule
+  ``wide_spacing``. This is the straight-line distance from the cell's
+  outline to the wire's centre line grown by 60 nm, the largest half extent
+  of a via.
+
+It prints the groups and the cells of each kind by region, with their area
+and their leakage at TT with every input low, taken from the Liberty views
+of each threshold. For the lane it prints the utilization with and without
+the spares, as ``check-layout`` counts it, and the t4 cells that left their
+places. For the top it prints the area of the top's own cells and the
+nearest spare to a spaced net.
+
+With ``REVISION=eco`` the same target judges the revision's lane against
+the base lane. A spare is used when one of its outputs reaches another pin,
+and a cell is retied when an input of a cell that is not a spare has moved
+onto a net driven by a spare tie cell. Every spare of the base must be in
+the revision with its master, and every spare that is not used must still
+be tied in its group with its outputs open. The revision's figure, spares
+used plus cells retied, must be at most 300. Sign-off's ``eco_cells``
+counts only added and moved cells, which a metal-only edit leaves at zero.
+
+``make inserted-cells`` tables the top's inserted cells by kind and by the
+place of their nets (``runs/top_buffering.rst``) from the same DEF as the
+other checks, with the spares on a row of their own. The table has no bar,
+but a cell whose name fits no kind stops it.
 
 Rasterizer coupling
 ~~~~~~~~~~~~~~~~~~~
@@ -430,6 +487,14 @@ target                              bad input
                                     instance missing from the power table, a flop clocked through
                                     an AND gate and a top total 1% off sign-off's, each of which
                                     must be named, and no table written
+``inserted-cells-refuses``          a small top with a buffer whose name fits no kind
+``check-spares-refuses``            a copy of the grade's lane with one spare input on a signal
+                                    net, one spare output on a port net, a t4 cell 20 um from its
+                                    table place and a report line missing (``bad_spares.py``),
+                                    judged as a base and as a revision, a second copy that reties
+                                    301 cells, and a small top (``tests/cases/spares``) with a
+                                    spare in the capture region and one 2.44 um from a spaced net,
+                                    each of which must be named
 ``coupling-refuses``                a small lane without its SPEF, with a SPEF that has no
                                     coupling capacitors, with a path net that the SPEF lacks and
                                     with an empty path list. For the rasterizer rule, a hold net
@@ -501,3 +566,33 @@ through ``POWER_BEFORE_LANE`` and ``POWER_BEFORE_TOP``, gives 14.467 mW of
 117.231 mW, with 18 ECO cells per lane. ``make check-power-groups-refuses``
 failed as intended. The release 1.0 tables are kept in
 ``runs/power_groups_1_0.rst``.
+
+The spare check was first run on the base layouts with spares of both
+grades, lane and top, and passed on all four. The leakage is the Liberty's
+at TT with every input low. The utilization is the lane's, without and with
+the spares.
+
+===============  ==========================  =====  ====  ========  ==========  ===============
+layout           groups                      cells  ties  area um2  leakage nW  utilization
+===============  ==========================  =====  ====  ========  ==========  ===============
+lane, 800 MHz    1 t4, 5 fine, 16 coarse       262    25     25.14        85.8  52.64 to 52.95%
+lane, 1 GHz      1 t4, 5 fine, 17 coarse       267    25     25.66        69.6  53.21 to 53.53%
+top, 800 MHz     26 coarse                     286    26     27.29        30.8
+top, 1 GHz       15 coarse                     165    15     15.75        17.8
+===============  ==========================  =====  ====  ========  ==========  ===============
+
+The t4 group holds the edit's 17 cells at 800 MHz, moved by 0.05 to
+4.43 um, and its 12 cells at 1 GHz, moved by 1.94 to 8.59 um, because the
+stage keeps them clear of the wires on M1 and M2 with a wider margin than
+the other spares. The 1 GHz top's nearest spare stands 4.49 um from a
+spaced net (``spare_01_xor2`` and ``net480``). ``make check-spares-refuses``
+and ``make inserted-cells-refuses`` failed as intended in both grades.
+
+The revision's check was run on the metal-only revisions of both grades
+and passed. The 800 MHz revision uses 17 spares and reties 7 cells, 24 of
+300, and the 1 GHz revision uses 12 spares and reties 7 cells, 19 of 300.
+Every spare not in use is still tied with its outputs open. The power
+groups' spare rows, from sign-off runs of an earlier placement of the
+spares, held 262 cells and 85.8 nW a lane at 800 MHz and 267 cells and
+69.6 nW at 1 GHz, with no internal or switching power, equal to the
+check's Liberty figures.

@@ -57,9 +57,9 @@ check_result = grep -h '^$(1) \(PASS\|FAIL\)' $(2) || echo "$(1) FAIL: no result
   [ $$status -eq 0 ] && ! grep -q '^$(1) FAIL' $(2) && grep -q '^$(1) PASS' $(2)
 
 .PHONY: checks checks-refuse check-flat check-port-clocks check-scan check-four-state check-latency \
-  check-layout check-ir check-power-groups check-flat-sessions
+  check-layout check-ir check-power-groups check-flat-sessions inserted-cells check-spares
 checks: check-flat check-port-clocks check-scan check-four-state check-latency check-layout check-ir \
-  check-power-groups coupling
+  check-power-groups check-spares coupling
 
 # FLAT TIMING
 # flat_session CORNER MODE TOP_NETLIST FOLDER [REFERENCE_SHIFT_PS]
@@ -151,13 +151,58 @@ check-power-groups:
 	  $(if $(POWER_BEFORE_CONFIGS),--before-lane-config $(word 1,$(POWER_BEFORE_CONFIGS)) --before-top-config $(word 2,$(POWER_BEFORE_CONFIGS))) \
 	  --rst $(CHECK_DIR)/power_groups.rst --csv $(CHECK_DIR)/power_groups.csv
 
+# INSERTED CELLS
+# The top's cells that the flow inserted, by kind and by the place of their
+# nets, with the spares counted apart. The tables have no bar, but a cell
+# whose name fits no kind stops them.
+inserted-cells:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/inserted_cells.py $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE_LEF)) \
+	  --def blic$(GRADE_SUFFIX)$(CHECK_SUFFIX) $(CHECK_TOP_DEF) --out $(CHECK_DIR)/inserted_cells.rst
+	sed -n '/^Inserted cells by kind/,/^Cells by/p' $(CHECK_DIR)/inserted_cells.rst
+
+# SPARE CELLS
+# The base's final DEFs of both levels are held to the spare stage's reports
+# and the grade's t4 table, with the spares' leakage at TT. The revision's
+# lane is judged against the base lane, whose spares it uses and whose cells
+# it reties.
+SPARE_GRADE := $(if $(GRADE_SUFFIX),1ghz,800mhz)
+SPARE_LANE_DEF ?= $(LANE_FINAL)/blic_lane.def
+SPARE_LANE_REPORT ?= $(LANE_ROUTE)/reports/spares.txt
+SPARE_TOP_DEF ?= $(TOP_FINAL)/blic.def
+SPARE_TOP_REPORT ?= $(TOP_ROUTE)/reports/spares.txt
+SPARE_REVISION_DEF ?= $(ECO_LANE_FINAL)/blic_lane.def
+SPARE_REVISION_BASE ?= $(ECO_BASE_LANE)/blic_lane.def
+SPARE_T4 := flow/spares/t4$(GRADE_SUFFIX).txt
+SPARE_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+
+# check_spares LEVEL DEF [GRADE]
+check_spares = python3 scripts/check_spares.py $(2) --level $(1) --grade $(or $(3),$(SPARE_GRADE)) \
+  $(addprefix --lef ,$(CHECK_LEFS))
+
+check-spares:
+ifeq ($(REVISION),base)
+	status=0; \
+	$(call check_spares,lane,$(SPARE_LANE_DEF)) --report $(SPARE_LANE_REPORT) --t4 $(SPARE_T4) \
+	  $(addprefix --liberty ,$(SPARE_LIBERTY)) || status=1; \
+	$(call check_spares,top,$(SPARE_TOP_DEF)) --report $(SPARE_TOP_REPORT) \
+	  $(addprefix --liberty ,$(SPARE_LIBERTY)) || status=1; \
+	exit $$status
+else
+	$(call check_spares,lane,$(SPARE_REVISION_DEF)) --revision $(SPARE_REVISION_BASE)
+endif
+
 # REFUSALS
 # Each check must fail on a known bad input.
 .PHONY: check-flat-refuses check-flat-reference-refuses check-port-clocks-refuses check-scan-refuses \
-  check-four-state-refuses check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses
+  check-four-state-refuses check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses \
+  inserted-cells-refuses check-spares-refuses
 checks-refuse: check-flat-refuses check-flat-reference-refuses check-port-clocks-refuses check-scan-refuses \
   check-four-state-refuses check-latency-refuses check-layout-refuses check-ir-refuses check-power-groups-refuses \
-  coupling-refuses handoff-view-refuses handoff-sdc-refuses
+  inserted-cells-refuses check-spares-refuses coupling-refuses handoff-view-refuses handoff-sdc-refuses \
+  handoff-sdc-output-refuses
 
 BAD_DIR := $(CHECK_DIR)/bad
 
@@ -247,9 +292,48 @@ check-power-groups-refuses:
 	  --lane-config $(POWER_BAD)/lane.toml --top-config $(POWER_BAD)/top.toml --flops \
 	  --rst $(BAD_DIR)/power_groups.rst --csv $(BAD_DIR)/power_groups.csv >$(BAD_DIR)/power_groups.txt
 	cat $(BAD_DIR)/power_groups.txt
-	grep -q '^POWER GROUPS FAIL: lane: 1 instances match no group, first spare_cell_7' $(BAD_DIR)/power_groups.txt
+	grep -q '^POWER GROUPS FAIL: lane: 1 instances match no group, first stray_cell_7' $(BAD_DIR)/power_groups.txt
 	grep -q '^POWER GROUPS FAIL: lane: 1 instances are in the DEF but not the power table, first rebuffer3' \
 	  $(BAD_DIR)/power_groups.txt
 	grep -qF 'passes _100_ (AND2x2_ASAP7_75t_R), neither a buffer nor a gate' $(BAD_DIR)/power_groups.txt
 	grep -q '^POWER GROUPS FAIL: top: groups add up to 9.712 mW and sign-off gives 9.810 mW' $(BAD_DIR)/power_groups.txt
 	! test -e $(BAD_DIR)/power_groups.rst
+
+inserted-cells-refuses:
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/inserted_cells.py $(addprefix --lef ,$(CHECK_LEFS) tests/checks/layout/lane_outline.lef) \
+	  --def bad tests/checks/inserted_cells/bad_top.def >$(BAD_DIR)/inserted_cells.txt
+	cat $(BAD_DIR)/inserted_cells.txt
+	grep -qx 'INSERTED CELLS FAIL: bad: 1 instances with a name that no kind knows, first stray_buffer_7 (BUFx2_ASAP7_75t_R)' \
+	  $(BAD_DIR)/inserted_cells.txt
+
+# The lane's copy has one spare input on a signal net, one spare output on a
+# port net, a t4 cell 20 um from its table place and a report line missing. Judged
+# as a revision, its untied spare is one that is not in use, and a second
+# copy reties 301 cells. The small top has one spare in the 1 GHz capture
+# region and one 2.44 um from a spaced net.
+SPARE_BAD := $(BAD_DIR)/spares
+
+check-spares-refuses:
+	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	python3 tests/checks/bad_spares.py $(SPARE_LANE_DEF) $(SPARE_LANE_REPORT) $(SPARE_T4) $(SPARE_BAD)
+	! $(call check_spares,lane,$(SPARE_BAD)/blic_lane.def) --report $(SPARE_BAD)/spares.txt --t4 $(SPARE_T4) \
+	  >$(SPARE_BAD)/base.txt
+	cat $(SPARE_BAD)/base.txt
+	grep -qx 'SPARE CELLS FAIL: spare_00_inv A is on net sts_idle, not a tie net of spare_00' $(SPARE_BAD)/base.txt
+	grep -qx 'SPARE CELLS FAIL: spare_00_nand2 Y drives net ctl_enable' $(SPARE_BAD)/base.txt
+	grep -q '^SPARE CELLS FAIL: spare_t4_3 stands 20.00 um from its place in the table' $(SPARE_BAD)/base.txt
+	grep -qx 'SPARE CELLS FAIL: spare_01_xor2 is in the DEF but not the report' $(SPARE_BAD)/base.txt
+	! $(call check_spares,lane,$(SPARE_BAD)/blic_lane.def) --revision $(SPARE_LANE_DEF) >$(SPARE_BAD)/revision.txt
+	cat $(SPARE_BAD)/revision.txt
+	grep -qx '  spare_00_nand2 (NAND2x1_ASAP7_75t_R) Y on ctl_enable' $(SPARE_BAD)/revision.txt
+	grep -qx 'SPARE CELLS FAIL: spare_00_inv A is on net sts_idle, not a tie net of spare_00, though it is not in use' \
+	  $(SPARE_BAD)/revision.txt
+	! $(call check_spares,lane,$(SPARE_BAD)/retied.def) --revision $(SPARE_LANE_DEF) >$(SPARE_BAD)/retied.txt
+	grep -v '^  ' $(SPARE_BAD)/retied.txt
+	grep -qx 'SPARE CELLS FAIL: 0 spares used and 301 cells retied make 301, over 300' $(SPARE_BAD)/retied.txt
+	! $(call check_spares,top,tests/cases/spares/top.def,1ghz) --report tests/cases/spares/top_spares.txt \
+	  >$(SPARE_BAD)/top.txt
+	cat $(SPARE_BAD)/top.txt
+	grep -qxF 'SPARE CELLS FAIL: spare_00_inv stands in the capture region (60.0, 2.0, 100.0, 48.0)' $(SPARE_BAD)/top.txt
+	grep -qx 'SPARE CELLS FAIL: spare_00_buf4 stands 2.44 um from a wire of the spaced net rast_valid' $(SPARE_BAD)/top.txt

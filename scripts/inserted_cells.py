@@ -21,6 +21,7 @@ KINDS = [
     ("scan_out_buffer", r"scan_out_buffer_\d+"),
     ("clkbuf", r"clkbuf_\S+"),
     ("sram_clock_buffer", r"sram_clock_buffer_\d+"),
+    ("capture_clock_buffer", r"capture_clock_buffer_\d+"),
 ]
 PHYSICAL = [(r"FILLER_\S+", "FILLER"), (r"TAP_TAPCELL_ROW_\S+", "TAPCELL"), (r"PHY_EDGE_ROW_\S+", "TAPCELL")]
 
@@ -388,6 +389,8 @@ class Design:
 
 # CLASSIFICATION
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spare"
     for kind, pattern in KINDS:
         if re.fullmatch(pattern, name):
             return kind
@@ -579,6 +582,7 @@ def count_table(trees_list):
             rows.append([kind] + [thousands(count) for count in counts])
     totals = [sum(len(trees.cells(kind)) for kind, _ in KINDS) for trees in trees_list]
     rows.append(["all inserted"] + [thousands(total) for total in totals])
+    rows.append(["spare cells"] + [thousands(len(trees.cells("spare"))) for trees in trees_list])
     return rst_table(headers, rows, "l" + "r" * len(trees_list))
 
 

@@ -29,13 +29,14 @@ GROUPS = [
     ("port", "port buffers"),
     ("scan", "scan buffers"),
     ("eco", "ECO cells"),
+    ("spare", "spare cells"),
 ]
 PARTS = {
     "sram": [("liberty", "SRAMs, Liberty view"), ("configured", "SRAMs, configured macro power")],
     "clock": [("root", "clock tree, roots behind gates"), ("trunk", "clock tree, trunk"),
               ("leaf", "clock tree, leaves")],
 }
-ALWAYS = ("sram", "flop", "gate", "logic", "clock")
+ALWAYS = ("sram", "flop", "gate", "logic", "clock", "spare")
 
 # Cells that the flow inserts carry no module path.
 INSERTED = [
@@ -254,6 +255,10 @@ def classify(name, master, lane_master):
         return "flop", None
     if master.startswith("ICG"):
         return "gate", None
+
+    # Spares and their ties keep their group in a revision that uses them.
+    if name.startswith("spare_"):
+        return "spare", None
     for pattern, group in INSERTED:
         if re.fullmatch(pattern, name):
             return group, None
@@ -575,6 +580,9 @@ def write_document(args, levels, lane, top, block, before, before_block, units):
         left = ", ".join(f"{level.physical[kind]} {label}" for kind, label in PHYSICAL)
         lanes = f", with each of the {len(level.lanes)} lanes at {lane.power_mw:.3f} mW" if level.lanes else ""
         text.append(paragraph(f"Left out: {left}. Sign-off gives {level.power_mw:.3f} mW for the level{lanes}."))
+        spare = figures(level.groups, ("spare", None))
+        text.append(paragraph(f"The level's {spare[0]} spare cells take {spare[1]:.2f} um2 and draw "
+                              f"{1e6 * spare[4]:.1f} nW of leakage and {1e3 * spare[5]:.3f} uW in all."))
         text.append(clock_table(level))
     text.append(heading(f"Block ({len(top.lanes)} lanes and the top)", "-"))
     text.append(level_table(block, before_block, shown))
@@ -687,9 +695,11 @@ def main():
     lane_all, lane_rest = totals(lane.groups)
     top_rest = totals(top.groups)[1]
     block_all, block_rest = totals(block)
+    spares = figures(block, ("spare", None))
     print(f"POWER GROUPS PASS: lane {lane_all[5]:.3f} mW, {lane_rest[5]:.3f} of it outside SRAMs; top's own cells "
           f"{top_rest[5]:.3f} mW outside SRAMs; block {block_all[5]:.3f} mW, {block_rest[5]:.3f} of it outside "
-          f"SRAMs; every level within {RECONCILE_PCT}% of sign-off, tables in {args.rst}")
+          f"SRAMs; block spares {spares[0]} cells, {spares[1]:.2f} um2, {1e6 * spares[4]:.1f} nW leakage; every level "
+          f"within {RECONCILE_PCT}% of sign-off, tables in {args.rst}")
     return 0
 
 

@@ -11,7 +11,7 @@ COMPONENTS 7 ;
     - u_lane3 blic_lane + FIXED ( 269024 60000 ) N ;
     - _100_ INVx1_ASAP7_75t_R + PLACED ( 20000 10000 ) N ;
     - load_slew1 BUFx2_ASAP7_75t_R + PLACED ( 60000 10000 ) N ;
-    - spare_buffer_7 BUFx2_ASAP7_75t_R + PLACED ( 100000 10000 ) FS ;
+    - stray_buffer_7 BUFx2_ASAP7_75t_R + PLACED ( 100000 10000 ) FS ;
 END COMPONENTS
 PINS 2 ;
     - link_ready + NET link_ready + DIRECTION INPUT + USE SIGNAL
@@ -28,9 +28,9 @@ NETS 4 ;
       + ROUTED M4 ( 20100 10000 ) ( 339958 * ) ;
     - _200_ ( _100_ Y ) ( load_slew1 A ) + USE SIGNAL
       + ROUTED M2 ( 20200 10100 ) ( 60100 * ) ;
-    - net1 ( load_slew1 Y ) ( spare_buffer_7 A ) + USE SIGNAL
+    - net1 ( load_slew1 Y ) ( stray_buffer_7 A ) + USE SIGNAL
       + ROUTED M2 ( 60300 10100 ) ( 100100 * ) ;
-    - link_valid ( spare_buffer_7 Y ) ( PIN link_valid ) + USE SIGNAL
+    - link_valid ( stray_buffer_7 Y ) ( PIN link_valid ) + USE SIGNAL
       + ROUTED M4 ( 100300 12000 ) ( 339958 * ) ;
 END NETS
 END DESIGN

@@ -15,7 +15,7 @@ COMPONENTS 14 ;
     - u_coder.mixed$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 28000 20520 ) FS ;
     - _100_ AND2x2_ASAP7_75t_R + PLACED ( 28000 20250 ) N ;
     - hold1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 30000 20250 ) N ;
-    - spare_cell_7 INVx1_ASAP7_75t_R + PLACED ( 31000 20250 ) N ;
+    - stray_cell_7 INVx1_ASAP7_75t_R + PLACED ( 31000 20250 ) N ;
     - rebuffer3 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 32000 20250 ) N ;
     - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 33000 20250 ) N ;
     - TAP_TAPCELL_ROW_0_1 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 1080 20250 ) N ;
@@ -36,6 +36,6 @@ NETS 8 ;
     - clknet_0_u_coder__0001_ ( clkbuf_0_u_coder__0001_ Y ) ( u_coder.table$_DFFE_PP_ CLK ) + USE CLOCK ;
     - u_coder._0200_ ( _100_ Y ) ( u_coder.mixed$_DFF_P_ CLK ) + USE SIGNAL ;
     - enable ( u_coder.state$_SDFFE_PP0P_ QN ) ( _100_ B ) ( u_coder.clockgate$_0 ENA ) ( hold1 A ) + USE SIGNAL ;
-    - net5 ( hold1 Y ) ( u_coder.table$_DFFE_PP_ D ) ( spare_cell_7 A ) ( rebuffer3 A ) + USE SIGNAL ;
+    - net5 ( hold1 Y ) ( u_coder.table$_DFFE_PP_ D ) ( stray_cell_7 A ) ( rebuffer3 A ) + USE SIGNAL ;
 END NETS
 END DESIGN
