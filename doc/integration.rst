@@ -357,15 +357,29 @@ it to sign-off's run of the level:
   sign-off's differ by up to 2.5 ps on input paths, so this part finds
   constraints that are missing or changed, and the reference check finds a
   reference register that is off.
-* Output paths are not compared. The session's timer takes the reference
-  register's arrival on the capture side from the other side of the
-  derates than sign-off does, which makes every output path 25 to 36 ps
-  tighter at SS. Each output's clock has the same reference as its inputs.
+* Every output path must lie within 3 ps of sign-off's slack at its own
+  port. Sign-off counts an output delay from the reference register's late
+  clock arrival for setup and its early one for hold, with no
+  reconvergence pessimism removed. The session's timer reads the reference
+  as a capture clock, so the session sets each output delay against the
+  ideal clock edge, less that arrival. On release 1.3 the output paths
+  then agree within 2.6 ps.
+
+A chip timer that also reads ``-reference_pin`` on an output delay as a
+capture clock finds the block's output paths tighter than sign-off did, by
+the spread between the reference register's early and late clock arrival,
+less the clock path that it shares with the launching register. On release
+1.3 that is up to 39 ps at SS at the top and 28 ps in the lane.
 
 ``make handoff-sdc-refuses`` swaps the ``clk`` reference of the top's FF
 functional file for the register that arrives 3 ps before sign-off's, and
 expects the check to name it. On the 1 GHz top that file gives
 ``rast_data`` hold -0.17 ps where sign-off has +2.75 ps.
+
+``make handoff-sdc-output-refuses`` writes the ``-max`` delay of
+``rast_ready`` in the top's SS functional file 5 ps long and expects the
+check to name the port. On the 1 GHz top it reads +53.36 ps where sign-off
+has +58.34 ps.
 
 =======  ======  =====================================  =========  ==========
 grade    corner  ``clk`` reference of ``blic``          arrival    sign-off's

@@ -193,8 +193,8 @@ $$($(1)_work)/view_latency/$(2)/result.txt: $$($(1)_top)/blic_$(2).lib scripts/h
 	  DESIGN=blic CORNER=$(2) VIEW=$$< DRIVER=$$(HANDOFF_DRIVER) OUT=$$(@D))
 
 # Each written SDC is timed on the routed database with the handed-off SPEF
-# and lane view of its corner, at the input paths where sign-off found its
-# slacks.
+# and lane view of its corner, at every endpoint where sign-off found a
+# slack, output ports included.
 $$($(1)_work)/sdc_timing/blic_lane_$(2)_%/result.txt: $$($(1)_lane)/blic_lane_$(2)_%.sdc $$($(1)_lane_final)/blic_lane.odb \
   $$($(1)_lane)/blic_lane_$(2).spef $$($(1)_lane_signoff)/report.json $$(HANDOFF_TIMING_SCRIPTS)
 	mkdir -p $$(@D)
@@ -216,7 +216,8 @@ $(eval $(call handoff_revision,base,BASE))
 $(eval $(call handoff_revision,eco,ECO))
 $(foreach revision,base eco,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))))
 
-.PHONY: handoff handoff-base handoff-eco handoff-check-refuses handoff-view-refuses handoff-sdc-refuses
+.PHONY: handoff handoff-base handoff-eco handoff-check-refuses handoff-view-refuses handoff-sdc-refuses \
+  handoff-sdc-output-refuses
 handoff: handoff-base handoff-eco
 
 # The pin check must refuse a table in which two pins have traded places,
@@ -261,3 +262,23 @@ handoff-sdc-refuses: $(base_top)/blic_FF_func.sdc $(base_top)/blic_FF.spef $(bas
 	  --timing $(HANDOFF_BASE_TOP_SIGNOFF)/timing $(base_work)/refuse/sdc_timing >$(base_work)/refuse/sdc_timing.txt; \
 	  status=$$?; cat $(base_work)/refuse/sdc_timing.txt; \
 	  test $$status -eq 1 && grep -q '^    clk reference -' $(base_work)/refuse/sdc_timing.txt
+
+# The SDC timing must refuse the top's SS functional file with the -max
+# delay of rast_ready written 5 ps long, and name the port.
+handoff-sdc-output-refuses: private CPUS = $(HANDOFF_CPUS)
+handoff-sdc-output-refuses: private THREADS = $(HANDOFF_THREADS)
+handoff-sdc-output-refuses: $(base_top)/blic_SS_func.sdc $(base_top)/blic_SS.spef $(base_lane)/blic_lane_SS.lib \
+  $(HANDOFF_BASE_TOP_SIGNOFF)/report.json
+	mkdir -p $(base_work)/refuse/sdc_output_timing
+	sed -E 's/^set_output_delay 810\.0000 (.* -max .*\[get_ports \{rast_ready\}\])$$/set_output_delay 815.0000 \1/' $< \
+	  >$(base_work)/refuse/blic_SS_func.sdc
+	python3 scripts/handoff/check_sdc.py endpoints --timing $(HANDOFF_BASE_TOP_SIGNOFF)/timing/func/SS \
+	  --out $(base_work)/refuse/sdc_output_timing/signoff_endpoints.txt
+	$(call handoff_session,scripts/handoff/sdc_timing.tcl,$(base_work)/refuse/sdc_output_timing/session.log,\
+	  DESIGN=blic CORNER=SS MODE=func SDC=$(base_work)/refuse/blic_SS_func.sdc SOURCE_DB=$(base_top_final)/blic.odb \
+	  SPEF=$(base_top)/blic_SS.spef BLOCK_LIBS=$(base_lane)/blic_lane_{corner}.lib HOOKS=$(HANDOFF_HOOKS) \
+	  ENDPOINTS=$(base_work)/refuse/sdc_output_timing/signoff_endpoints.txt OUT=$(base_work)/refuse/sdc_output_timing)
+	python3 scripts/handoff/check_sdc.py verdict --report $(HANDOFF_BASE_TOP_SIGNOFF)/report.json \
+	  --timing $(HANDOFF_BASE_TOP_SIGNOFF)/timing $(base_work)/refuse/sdc_output_timing >$(base_work)/refuse/sdc_output_timing.txt; \
+	  status=$$?; cat $(base_work)/refuse/sdc_output_timing.txt; \
+	  test $$status -eq 1 && grep -q '^    rast_ready setup ' $(base_work)/refuse/sdc_output_timing.txt

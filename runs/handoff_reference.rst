@@ -61,8 +61,8 @@ switching together, and sign-off's one at a time. A hook now sets the
 session's timer as sign-off's, after which that path reads +82.40 ps against
 sign-off's +82.45 ps. Output paths stayed 25 to 36 ps tighter than in
 sign-off, because the session's timer takes the reference register's
-arrival on the capture side from the other side of the derates, so they are
-not compared.
+arrival on the capture side from the other side of the derates, so they
+were left out until the change under Output paths below.
 
 Results
 -------
@@ -134,3 +134,122 @@ Not run
   it from a scratch folder (``HANDOFF_HOOKS``).
 * No chip-level tree was built on the shifted views. The check reads the
   tables as a chip tool would, but nothing balanced a chip against them.
+
+Output paths
+------------
+
+The SDC check of each written file compared register and input paths but
+no output path, because the sessions read every output path tighter than
+sign-off. We timed the output ports of all 48 written files of release
+1.3 (both grades, both revisions, both levels, three corners and two
+modes) with the unchanged session, and found them 4.8 to 39.3 ps tighter.
+
+Cause
+~~~~~
+
+Every written output delay counts from a reference register
+(``-reference_pin``). Sign-off's timer takes that register's clock arrival
+from the data path's own side of the derates, the late arrival for setup
+and the early one for hold, and removes no reconvergence pessimism. The
+session's timer takes the register as a capture clock, the early arrival
+for setup and the late one for hold, and credits back the clock path that
+it shares with the launching register. The gap is therefore the
+register's early to late spread less that credit, which differs from path
+to path. For ``rast_ready`` on the 800 MHz top at SS, an OpenROAD session
+on sign-off's database and effective constraints (times in ns) and the
+hand-off session (times in ps) give:
+
+::
+
+  sign-off  0.0001    1.5512 ^ u_framer.fifo_entry[3][26]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+            0.0000    1.5212   clock reconvergence pessimism
+           -0.8100    0.7112   output external delay
+                      0.1979   slack (MET)
+  session   0.2806 1502.7629 ^ u_framer.fifo_entry[3][8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+           14.4017 1487.1646   clock reconvergence pessimism
+         -810.0000  677.1646   output external delay
+                    163.8314   slack (MET)
+
+Both reference registers arrive at about 301.2 ps on the late side and
+252.7 ps on the early side. Sign-off adds the late arrival, and the
+session the early one plus 14.4 ps of credit, which leaves it 34.0 ps
+short.
+
+Fix
+~~~
+
+Rather than compare each written output delay with the one that sign-off
+applied, we made the sessions read output delays as sign-off does, so that
+one slack comparison covers the port, clock, side, value and reference of
+every delay. The session reads the written SDC without its output delays
+that name a reference pin, measures each reference register's early and
+late arrival, and sets each of those delays again against the ideal clock
+edge, less the late arrival for ``-max`` and the early one for ``-min``. An output delay that it cannot
+parse stops the session. The verdict now takes all of sign-off's
+endpoints and holds every output path to sign-off's slack at its own port
+within 3 ps, the tolerance of the register paths.
+``make handoff-sdc-output-refuses`` checks that it fails on a bad delay.
+
+Results
+~~~~~~~
+
+We ran ``make handoff`` and ``make handoff GRADE=1ghz`` on the working
+tree over ``30c91f6``, with every input variable set to the release 1.3
+build (clean clone of ``dd80f09``) and its sign-off runs, and the hand-off
+folders under a scratch folder. The two runs took 351 s and 464 s, with
+four jobs on four cores of a busy machine. All eight SDC verdicts and four view checks
+passed, and the four manifests equal those of the release 1.3 hand-off.
+The figures before come from the previous session script on the same
+written files, timed at the output ports alone.
+
+A path is one output port on one side in one file. The lane has 79
+output ports and the top 121, each timed for setup and hold in six files.
+A negative difference means the session reads the path tighter than
+sign-off.
+
+=================  ============  =================  ================
+grade, revision    paths         before, lane/top   after, lane/top
+=================  ============  =================  ================
+800 MHz, base      948 + 1,452   -26.27 / -39.26    +1.14 / -2.58
+800 MHz, ECO       948 + 1,452   -27.50 / -39.26    +0.33 / -2.58
+1 GHz, base        948 + 1,452   -24.49 / -30.68    -0.21 / -0.24
+1 GHz, ECO         948 + 1,452   -24.50 / -30.68    -0.48 / -0.24
+=================  ============  =================  ================
+
+::
+
+  blic_SS_func.sdc ok: ..., outputs setup +193.17 ps (sign-off +193.25, scan_out[15]), outputs hold +106.56 ps (sign-off +106.49, apb_prdata[20]), 242 output paths within 0.26 ps (link_data[51] setup)
+  blic_TT_func.sdc ok: ..., outputs setup +252.38 ps (sign-off +254.76, rast_ready), outputs hold +71.11 ps (sign-off +71.06, apb_prdata[20]), 242 output paths within 2.58 ps (link_data[56] setup)
+
+The largest difference after the change is on the 800 MHz top at TT. Its
+written ``clk`` reference, ``u_dist.capture_data[109]``, arrives within
+0.05 ps of sign-off's ``u_framer.fifo_entry[0][60]`` on the mean, but its
+early to late spread is 29.8 ps against 34.7 ps, so its late arrival is
+2.4 ps earlier. The input setup paths of that file read 2.45 ps apart for
+the same reason. This leaves 0.4 ps of the tolerance.
+
+``make handoff-sdc-output-refuses`` failed as intended in both grades, in
+72 s and 68 s. At 800 MHz it reads:
+
+::
+
+  blic_SS_func.sdc FAIL: ..., outputs setup +192.95 ps (sign-off +193.25, scan_out[15]), ..., 242 output paths within 4.91 ps (rast_ready setup)
+    rast_ready setup +192.95 ps against sign-off's +197.86 ps
+
+``make handoff-sdc-refuses`` also still fails as intended (54 s). With the
+``clk`` reference 2.95 ps early it now also names 86 output paths more
+than 3 ps off. A session on a written file with ``-rise`` added to one
+output delay stopped with ``unparsed output delay``.
+
+Not run
+~~~~~~~
+
+* ``make handoff`` on the working build's own folders. Its lane databases
+  had been laid out again after release 1.3, so its sign-off runs no
+  longer read them, and the sign-off record refuses them. The release 1.3
+  build is unchanged.
+* ``make checks-refuse`` as a whole. Only the two SDC refusals were run.
+* No chip timer read the written files. How such a timer reads
+  ``-reference_pin`` on an output delay is stated in the integration
+  notes, not tested.
+

@@ -11,9 +11,11 @@ import sys
 # reference register 3 ps off the mean fails here. Slacks agree less
 # closely, because this timer and sign-off's differ by up to 2.5 ps on input
 # paths, so the slack comparison finds constraints that are missing or
-# changed, not a reference register a little off.
+# changed, not a reference register a little off. Output paths are held to
+# the same tolerance port by port.
 REFERENCE_TOLERANCE_PS = 0.25
 SLACK_TOLERANCE_PS = 3.0
+OUTPUTS_LISTED = 5
 
 
 INPUT_DELAY = re.compile(r"^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].* \[get_ports \{([^}]+)\}\]\s*$")
@@ -51,12 +53,12 @@ def signoff_slacks(folder):
     return slacks, references
 
 
-# Output ports are left out, because this timer takes the reference
-# register's arrival on the capture side of an output path from the other
-# side of the derates than sign-off does, which makes every output path 25
-# to 36 ps tighter. Each output's clock has the same reference as its inputs.
 def register_paths(slacks):
     return [entry for entry in slacks if not entry[2].startswith("output")]
+
+
+def output_paths(slacks):
+    return [entry for entry in slacks if entry[2].startswith("output")]
 
 
 # Paths that start at an input port, other than the asynchronous resets,
@@ -67,11 +69,10 @@ def input_paths(slacks):
 
 def endpoints(args):
     slacks, _ = signoff_slacks(args.timing)
-    chosen = register_paths(slacks)
     with open(args.out, "w") as out:
-        for side, endpoint, *_ in chosen:
+        for side, endpoint, *_ in slacks:
             out.write(f"{side} {endpoint}\n")
-    print(f"{len(chosen)} register endpoints of sign-off in {args.timing}")
+    print(f"{len(slacks)} endpoints of sign-off in {args.timing}")
     return True
 
 
@@ -141,16 +142,17 @@ def verdict(args):
         corner, mode = result["corner"], result["mode"]
         signoff, references = signoff_slacks(pathlib.Path(args.timing) / mode / corner)
         measured = read_endpoints(folder)
-        listed = {(side, endpoint) for side, endpoint, _, _, _ in register_paths(signoff)}
+        listed = {(side, endpoint) for side, endpoint, _, _, _ in signoff}
         if set(measured) != listed:
             raise Unreadable(f"{folder} times {len(measured)} endpoints where sign-off lists {len(listed)}")
         clocks = input_clocks(result["sdc"])
         faults = []
         parts = []
 
+        registers = register_paths(signoff)
         for side, check in (("max", "setup"), ("min", "hold")):
-            theirs = min((slack for entry_side, _, _, _, slack in register_paths(signoff) if entry_side == side), default=None)
-            ours = [value for (entry_side, _), value in measured.items() if entry_side == side]
+            theirs = min((slack for entry_side, _, _, _, slack in registers if entry_side == side), default=None)
+            ours = [measured[(entry_side, endpoint)] for entry_side, endpoint, *_ in registers if entry_side == side]
             if theirs is None or not ours:
                 raise Unreadable(f"no {check} slack at {mode} {corner}")
             if None in ours:
@@ -179,6 +181,29 @@ def verdict(args):
             parts.append(f"{clock} inputs {check} {ours:+.2f} ps (sign-off {theirs:+.2f}, {start})")
             if abs(ours - theirs) > SLACK_TOLERANCE_PS:
                 faults.append(f"{clock} inputs {check} {ours:+.2f} ps against sign-off's {theirs:+.2f} ps")
+
+        # Every output path at its own port.
+        outputs = []
+        for side, port, check, _, theirs in output_paths(signoff):
+            ours = measured.get((side, port))
+            if ours is None:
+                raise Unreadable(f"no {side} slack at {port} in {folder}")
+            outputs.append((abs(ours - theirs), port, check.split()[-1], ours, theirs))
+        if not outputs:
+            raise Unreadable(f"sign-off lists no output path at {mode} {corner}")
+        for check in ("setup", "hold"):
+            group = [entry for entry in outputs if entry[2] == check]
+            if group:
+                theirs, port = min((entry[4], entry[1]) for entry in group)
+                parts.append(f"outputs {check} {min(entry[3] for entry in group):+.2f} ps (sign-off {theirs:+.2f}, {port})")
+        outputs.sort(reverse=True)
+        parts.append(f"{len(outputs)} output paths within {outputs[0][0]:.2f} ps ({outputs[0][1]} {outputs[0][2]})")
+        missed = [entry for entry in outputs if entry[0] > SLACK_TOLERANCE_PS]
+        for _, port, check, ours, theirs in missed[:OUTPUTS_LISTED]:
+            faults.append(f"{port} {check} {ours:+.2f} ps against sign-off's {theirs:+.2f} ps")
+        if len(missed) > OUTPUTS_LISTED:
+            faults.append(f"{len(missed) - OUTPUTS_LISTED} more output paths over {SLACK_TOLERANCE_PS} ps off")
+
         if int(result["unannotated_drivers"]):
             faults.append(f"{result['unannotated_drivers']} loaded drivers without parasitics")
 
@@ -228,7 +253,7 @@ def early(args):
 def main():
     parser = argparse.ArgumentParser(description="Hold the hand-off SDC's timing to sign-off's")
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("endpoints", help="sign-off's port path endpoints of one mode and corner")
+    command = commands.add_parser("endpoints", help="sign-off's endpoints of one mode and corner")
     command.add_argument("--timing", required=True, help="sign-off's timing/MODE/CORNER folder")
     command.add_argument("--out", required=True)
     command = commands.add_parser("verdict", help="compare timer sessions on the written files with sign-off")

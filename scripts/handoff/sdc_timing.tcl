@@ -30,10 +30,27 @@ if {![file exists $hook]} {
 source $hook
 
 # CONSTRAINTS
-# The SPEF is read again after the SDC, because its loads replace what was
+# Output delays with a reference pin are held back and set again below. The
+# SPEF is read again after the SDC, because its loads replace what was
 # annotated.
+set file [open $::env(SDC)]
+set constraints [read $file]
+close $file
+set held {}
+set kept {}
+foreach line [split $constraints \n] {
+  if {[string match "set_output_delay *-reference_pin *" $line]} {
+    lappend held $line
+  } else {
+    lappend kept $line
+  }
+}
+set file [open $out/without_outputs.sdc w]
+puts $file [join $kept \n]
+close $file
+
 read_spef $::env(SPEF)
-read_sdc $::env(SDC)
+read_sdc $out/without_outputs.sdc
 read_spef $::env(SPEF)
 
 # PARASITICS
@@ -72,22 +89,40 @@ foreach line [split $text \n] {
 }
 
 # REFERENCE REGISTERS
-proc clock_arrival {pin clock} {
+proc clock_arrivals {pin clock} {
   sta::redirect_string_begin
   report_arrival -digits 6 $pin
   set text [sta::redirect_string_end]
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
     error "no rising arrival of $clock at [get_full_name $pin]:\n$text"
   }
+  return [list $early $late]
+}
+
+proc clock_arrival {pin clock} {
+  lassign [clock_arrivals $pin $clock] early late
   return [expr {($early + $late) / 2}]
 }
 
-set file [open $::env(SDC)]
-set constraints [read $file]
-close $file
 set references [dict create]
 foreach {-> clock name} [regexp -all -inline -- {-clock \[get_clocks \{(\S+)\}\] \S+ -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $constraints] {
   dict set references $clock $name 1
+}
+
+# OUTPUT DELAYS
+# Sign-off's timer counts an output delay from the reference pin's late
+# clock arrival for setup and its early one for hold, and removes no
+# reconvergence pessimism. This timer reads the pin as a capture clock,
+# which made output paths up to 39 ps tighter. Each held delay is therefore
+# set against the ideal clock edge, less that arrival.
+set output_delay {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+foreach line $held {
+  if {![regexp $output_delay $line -> delay clock side name ports]} {
+    error "unparsed output delay: $line"
+  }
+  lassign [clock_arrivals [get_pins $name] $clock] early late
+  set arrival [expr {$side eq "max" ? $late : $early}]
+  set_output_delay [expr {$delay - $arrival}] -clock [get_clocks $clock] -$side -add_delay [get_ports $ports]
 }
 
 # SLACK
