@@ -12,7 +12,7 @@ ECO_LANE_ABSTRACT := $(ECO_DIR)/blic_lane/abstract
 ECO_TOP_FINAL := $(ECO_DIR)/blic/final
 ECO_LANE_CONFIG := signoff/blic_lane$(GRADE_SUFFIX)_eco.toml
 
-.PHONY: eco-lane eco-views eco-gds eco-base-check eco-except-check eco-except-check-refuses signoff-eco eco-picture
+.PHONY: eco-lane eco-views eco-gds eco-base-check eco-except-check eco-except-check-refuses signoff-eco eco-picture spare-picture
 
 # LANE EDIT
 # The edit is timed and repaired on the grade's constraints, and GRADE gives
@@ -115,3 +115,9 @@ $(ECO_LANE_FINAL)/blic_lane.png: $(ECO_LANE_FINAL)/blic_lane.def scripts/layout_
 	$(call draw,$(CELL_LEFS),600)
 
 eco-picture: $(ECO_LANE_FINAL)/blic_lane.png
+
+# The revision's lane with its spares marked, those in use in red.
+$(ECO_LANE_FINAL)/blic_lane_spares.png: $(ECO_LANE_FINAL)/blic_lane.def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $< $@ 700 $(filter-out %fakeram_256x64.lef,$(CELL_LEFS)) >$@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+spare-picture: $(ECO_LANE_FINAL)/blic_lane_spares.png

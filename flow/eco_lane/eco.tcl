@@ -238,7 +238,8 @@ foreach inst $eco_cells {
 # A gate that the change leaves without a load stays in place with its
 # output open and its inputs tied low at the nearest spare group's tie. An
 # input stays on its net where cutting the branch to it would leave metal
-# above M3 hanging.
+# above M3 hanging, and an output stays on a net that runs above M3, so
+# that the wire kept there still has a pin.
 proc pin_box {iterm} {
   set box [$iterm getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -287,7 +288,9 @@ while {[llength $queue] > 0} {
       set pin_net [$pin getNet]
       if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
       if {[$pin isOutputSignal]} {
-        $pin disconnect
+        if {![above_edit $pin_net]} {
+          $pin disconnect
+        }
       } elseif {[cut_leaves_stub $pin_net $pin]} {
         lappend kept_inputs [list [$inst getName]/[[$pin getMTerm] getName] [$pin_net getName]]
       } else {
