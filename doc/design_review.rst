@@ -416,3 +416,75 @@ Release 1.2's records and the plan for release 1.3 were read against the
        release 1.3 build with the release bars, 12 cells added
        and 8 removed, no frozen item changed (``runs/eco_1ghz.rst``); the
        800 MHz edit gives the same DEF (``27a221f34ba1``) and counts
+
+Review of release 1.3
+---------------------
+
+The plan for spare cells and a metal-only revision was read against the
+landed release 1.3. The runs are recorded in ``runs/spares.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S-1
+     - The t4 move rebuilds ``u_template.entry[49]``, ``[128]``, ``[207]``
+       (from ``word_above_next[7]``, the row-SRAM read select, the lane's
+       worst path class at 1 GHz) and ``u_context.dec_ctx[4]``. The
+       all-layer edit used 12 to 17 complex cells within 2.3 um of their
+       pins, two of them SLVT inverters at 1 GHz. Mapped onto simple spares
+       that is about 27 gates, 20 to 40 um away at x1 drive, with no
+       threshold change possible in metal.
+     - serious
+     - The lane of each grade carries a t4 set, that grade's all-layer edit
+       cells near their legalized places with a group of every kind beside
+       them, and a generic grid by area: 10 um over ``u_template`` and
+       ``u_context``, 20 um elsewhere. A trial without the t4 set is
+       recorded once per grade.
+     - The revision takes 17 (800 MHz) and 12 (1 GHz) t4 spares;
+       revision sign-off in ``runs/spares.rst``. The trial without the t4
+       set stops for want of AO331, AO32 and OR2 spares; its remap onto
+       the generic kinds is open.
+   * - S-2
+     - The edit destroys the touched nets' wires and runs the detailed
+       router over the whole lane. In 1.3 it redrew 41 (35) touched nets
+       and sign-off counted 73 (65) nets with changed wiring, and the
+       lane's M5 carries the clock trunks, pins and straps, so an aim
+       judged afterwards would re-cut M4, M5, V3 and V4.
+     - serious
+     - The changed nets are routed up to M3 with every other wire held as
+       special wiring, nets above M3 keep their wire less the trimmed
+       branches and gain one branch, no repair adds or resizes a cell, and
+       an unroutable net fails the edit. The revision configurations hold
+       ``base_layers``, the clock tree, ports, pins, pin order, outline and
+       the layers M4, M5, V3 and V4.
+     - Revision sign-off of both grades with those items
+       (``runs/spares.rst``); the edit stops on any cell added, removed or
+       moved and on any net not whole.
+   * - S-3
+     - One spare scan flop a cluster outside the chains fails CI's
+       floorplan check ("scan flops in no chain") and the own scan check of
+       both revisions, and breaks the full-scan rule.
+     - serious
+     - No spare flops. A later change that needs a register uses one that
+       the change frees, or an all-layer edit (``doc/integration.rst``).
+     - ``make check-spares`` finds only the ten gate kinds and ties; CI's
+       floorplan check runs at global placement, before spares.
+   * - S-4
+     - Spares added after global placement would lay out the released base
+       again at both levels in both grades, and move the 1 GHz window, the
+       port-register spread, the top's drop and the published latencies.
+     - serious
+     - Spares go into the routed database at a stage of their own before
+       fill, in free sites only, with no cell moved, no tree change and only
+       their tie nets routed around held wires. The top is laid out against
+       views of the lane without spares, and its spares stay out of the
+       capture region and 4 um from spaced nets.
+     - The top's routed database before spares equals release 1.3's byte
+       for byte in both grades; base sign-off with the ``[frozen]`` table
+       against that database (``runs/spares.rst``).

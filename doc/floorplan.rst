@@ -162,3 +162,17 @@ At its densest cut, 10 um from the pins, 131 of these nets cross the band,
 and a spaced net and its gap take about three tracks. M4 alone offers 999
 free tracks there and M6 another 429, so the rule costs the band no
 routing layer.
+
+Spare cells
+-----------
+
+Spare groups go into free sites of each level's routed database, after the
+routed ECO stage and before fill, so that the layout they join stays as it
+was. The lane's grid is 10 um over ``u_template`` and ``u_context`` and
+20 um elsewhere, with the coarse points at 15, 35 and 55 um between the
+SRAM columns. The top's grid is 20 um along the band. A spare keeps three
+sites and one M2 track clear of the routed wires on M1 and M2, and a cell of
+the t4 set five sites and 1.5 tracks, so that a metal-only edit can reach
+its pins. The spares add about 25 um2 and 0.3 points of utilization a lane
+(52.95% at 800 MHz, 53.53% at 1 GHz). The top is laid out against views of
+the lane without its spares, which are those of release 1.3.

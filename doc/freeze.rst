@@ -88,10 +88,18 @@ configurations         ``blic_lane_eco.toml``,         ``blic_lane_1ghz_eco.toml
                        ``blic_eco.toml``               ``blic_1ghz_eco.toml``
 =====================  ==============================  ==================================
 
-The edit is the same script in both grades. Each grade's synthesis numbers
-its gates in its own way, so the frozen table's exceptions of each lane
-configuration are taken from that grade's own edit report, and ``make
-eco-except-check`` holds each list to its own report.
+The edit is the same script in both grades. From release 1.4 it is a
+metal-only edit of the routed base lane with its spare cells
+(``runs/spares.rst``). The new gates of the patched synthesis are handed to
+spares of the same master, the grade's t4 set first, and gates that the
+change leaves without a load stay in place with their inputs tied. Only
+wires and vias on M1 to M3 change. Each lane configuration's frozen table
+holds ``base_layers``, the clock tree, ports, pins, pin order and outline
+and the layers M4, M5, V3 and V4, and lists no exception. ``make
+eco-except-check`` holds the edit's report to that empty list, and ``make
+check-spares REVISION=eco`` holds the spares used plus the cells retied to
+300. The all-layer edit of releases 1.0 to 1.3 is rebuilt from release
+1.3's commit.
 
 Trace rule for the revision
 ---------------------------

@@ -414,7 +414,7 @@ a frame tells the revisions apart. All eight copies take one revision.
 ===========================  ==========================  ==========================
 view                         base                        ECO revision
 ===========================  ==========================  ==========================
-lane GDS, netlist, SPEF      routed base lane            base lane patched by the
+lane GDS, netlist, SPEF      routed base lane            base lane rewired by the
                                                          lane ECO script
 lane LEF, Liberty            from the base lane          from the patched lane
 top DEF, netlist, SPEF       base                        base, unchanged
@@ -423,6 +423,29 @@ top LEF, Liberty             base top, base lane views   base top, patched lane
                                                          views
 pins, outline, supply        same                        same
 ===========================  ==========================  ==========================
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, and the ECO revision is a
+metal-only edit that uses them. The masks of the base cells, filler, M4,
+M5, V3 and V4 serve both revisions, and the revision changes only M1 to M3
+and V1 and V2 of the lane.
+
+* A spare group holds one INVx1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO21x1,
+  XOR2x1, BUFx2, BUFx4 and HB1xp67 with their inputs tied low and their
+  outputs open. Groups stand every 10 um over the template and context
+  units and every 20 um elsewhere in the lane, and every 20 um along the
+  top's band, away from the 1 GHz rasterizer capture region and its spaced
+  nets. All instance names begin with ``spare_``.
+* The lane also holds the t4 set, the cells of the pending t4 change of its
+  grade, which the revision uses.
+* There are no spare flops, because every flop must sit in a scan chain. A
+  later change that needs a register must use one that the change itself
+  frees, or be made as an all-layer edit.
+* Spares are counted apart from the design's cells in the power and
+  inserted-cell tables, and ``make check-spares`` lists them by region and
+  kind with their area and leakage.
 
 Hand-off views
 --------------

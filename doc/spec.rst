@@ -79,7 +79,9 @@ Each template bit is the most significant bit of one neighbour of the pixel
 ``(x, y)`` that the decision belongs to. For a run decision that pixel is the
 word's pixel 0. Two revisions of the template are delivered. They differ in
 ``t4`` alone, which the ECO revision takes from the row above so that
-diagonal mask edges code better.
+diagonal mask edges code better. The base carries spare cells for the
+change, so that the ECO revision is made in metal alone (M1 to M3 of the
+lane) and shares every other mask with the base.
 
 =====  ===============  ===============
 bit    base             ECO revision
