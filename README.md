@@ -23,7 +23,10 @@ bit t4 from pixel (x-2, y) to (x+2, y-1), which codes diagonal mask edges
 better, and needs the matching decoder. It is the patch `eco/template_t4.patch`
 applied to a copy of the frozen RTL, and its layout is one script
 (`flow/eco_lane/`) that edits the routed base lane, so all four placements
-change at once and the top stays untouched.
+change at once and the top stays untouched. From release 1.4 the base
+carries spare cells at both levels and the edit is metal-only: it connects
+spares of the base and changes wires and vias on M1 to M3 of the lane alone
+(`runs/spares.rst`).
 
 ## Speed grades
 
@@ -43,6 +46,12 @@ targets are in `doc/spec.rst` (Speed grades) and `doc/floorplan.rst`
 `runs/eco_1ghz.rst`.
 
 ## Status
+
+Main holds release 1.4 in progress: spare cells in the base of both grades
+and the metal-only ECO revision. It has not been built from a clean clone
+or signed off as a release. The figures so far are from the working build
+(`runs/spares.rst`), and what is open is listed there and below. Release 1.3
+remains the signed-off release.
 
 Release 1.3 is commit `dd80f09`, built from one clean clone with an empty
 build folder: `make signoff` and `make signoff GRADE=1ghz` side by side,
@@ -73,12 +82,34 @@ unreachable or equal at the lane's ports by our analysis, so the shortfall
 stands in `signoff/pending` as the project's own row `mutant-margin`.
 
 Release 1.3 is commit `dd80f09`, release 1.2 commit `fd90d75`, release 1.1
-commit `fa8af5f` and release 1.0 commit `a75639a`. To rebuild one, clone
+commit `fa8af5f` and release 1.0 commit `a75639a`. Main builds release 1.4
+in progress, so a release is rebuilt from its own commit. To rebuild one, clone
 the repository beside the locked folder, check out the commit, link `build`
 to an empty folder and run `make signoff`, and `make signoff GRADE=1ghz`
 for 1.2 and 1.3, then the same with `RELEASE=1` for the release bars;
 `runs/release.rst` at that commit gives its figures. Layout stages repeat
 exactly only at eight threads, which the Makefile sets.
+
+## What changes in 1.4
+
+- Spare cells go into each level's routed database in a stage of their own
+  before fill, into free sites only and clear of the wires on M1 and M2,
+  with only their tie nets routed (up to M3, every other wire held). The
+  lane gets groups every 10 um over the template and context units and
+  every 20 um elsewhere, plus the t4 set; the top every 20 um along the
+  band. The base configurations hold placement, clock tree, pins and
+  outline to the database before spares.
+- The top is laid out against views of the lane without spares, so its
+  layout repeats release 1.3's.
+- The ECO revision is a metal-only edit that uses the spares, trims the
+  branches of routed nets to lost pins below M4 and routes only up to M3.
+  Its configurations hold the base's cells and filler (`base_layers`) and
+  the layers M4, M5, V3 and V4.
+- `make check-spares` holds the spares to their plan, and for the revision
+  the spares used plus the cells retied to 300. Power and inserted-cell
+  tables count spares apart.
+- The hand-off SDC check compares output paths as sign-off reads them.
+- No RTL changed.
 
 ## What changed in 1.3
 
