@@ -5,7 +5,9 @@ From release 1.4 the base of both grades carries spare cells at both
 levels, and the t4 revision connects them with wires and vias alone. This
 record covers the spare stage, the metal-only edit and the attempts that
 led to them. Figures are from the working build at commit 1bab896 and the
-sign-off runs listed below, not from a release build.
+sign-off runs listed below, not from a release build. The edit's report
+counted a gate twice where its output net came back to it, and a later
+commit counts each once; the revisions it writes are the same DEFs.
 
 Spare stage
 -----------
@@ -87,8 +89,8 @@ through its own shapes.
 figure                               800 MHz         1 GHz
 ===================================  ==============  ==============
 spares taken into use                17              12
-cells retied                         7               10
-own figure (limit 300)               24              22
+cells retied                         7               7
+own figure (limit 300)               24              19
 cells added, removed, moved          0, 0, 0         0, 0, 0
 nets routed anew, up to M3           43              32
 nets trimmed (stubs above M3)        15 (5)          18 (4)
@@ -142,8 +144,41 @@ obstructions as shorts, and was dropped.
 Sign-off
 --------
 
-To be completed from the runs in ``build/signoff`` and
-``build/1ghz/signoff``.
+Sign-off ran on the working build at commit 1bab896 (the layouts of the
+table above), one configuration at a time in each of four chains, without
+``--record``. Release 1.3's figures, in brackets, are from its release
+build.
+
+======================  ========  ===============  ===============  ===========  ==============
+configuration           verdict   setup ps         hold ps          drop %       nets rerouted
+======================  ========  ===============  ===============  ===========  ==============
+blic_lane               PASS      +82.5 (+82.5)    +11.0 (+10.9)    0.49 (0.49)  25
+blic_lane_eco           see text  +82.5 (+82.5)    +5.8 (+9.3)      0.49 (0.49)  78
+blic_lane_1ghz          PASS      +50.1 (+50.2)    +9.8 (+9.8)      0.61 (0.61)  25
+blic_lane_1ghz_eco      see text  +50.2 (+50.1)    +8.9 (+9.2)      0.61 (0.61)  64
+blic_1ghz               PASS      +5.1 (+5.1)      +1.8 (+1.8)      0.90 (0.90)
+======================  ========  ===============  ===============  ===========  ==============
+
+The 800 MHz top and both revision tops read +151.1 / +8.5 ps and
++5.1 / +1.8 ps in their timing reports, as release 1.3, but their runs had
+not ended when this record was written.
+
+* The base lanes pass with the ``[frozen]`` table against the database
+  before spares: ports, pins, pin order, outline, placement and clock tree
+  unchanged, 262 and 267 cells added, none moved or removed. The rerouted
+  nets are the 25 tie nets of each lane. Every base figure is within 0.1 ps
+  of release 1.3's.
+* The revision lanes pass every check but ``record``: the frozen table's
+  ten items (ports, pins, pin order, outline, ``base_layers``, clock tree,
+  and the layers M4, M5, V3 and V4) report 0 changes, and equivalence with
+  the patched synthesis, the RTL check, LVS and DRC pass. ``record`` fails
+  on ``eco_cells``, 0 against the 17 (800 MHz) and 12 (1 GHz) of release
+  1.3's record in ``runs/signoff.csv``, which the metal-only edit changes
+  by design. A record run writes the new figure.
+* The 800 MHz revision's hold slack falls from +9.3 to +5.8 ps. Its worst
+  hold path is the scan shift from ``previous_p6_msb``, which the change
+  no longer reads, to ``u_template.entry[68]``. The all-layer edit took that
+  flop out of its chain, and the metal-only edit keeps it there.
 
 Not run
 -------

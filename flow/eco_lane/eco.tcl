@@ -252,6 +252,7 @@ proc cut_leaves_stub {net iterm} {
   return [trim_net $net [pin_shapes $iterm] 1]
 }
 set retied {}
+set unloaded [dict create]
 set kept_inputs {}
 set destroyed {}
 set queue {}
@@ -280,8 +281,9 @@ while {[llength $queue] > 0} {
         set loaded 1
       }
     }
-    if {$loaded} continue
-    lappend retied [list [$inst getName] $cell]
+    if {$loaded || [dict exists $unloaded [$inst getName]]} continue
+    dict set unloaded [$inst getName] 1
+    set tied 0
     lassign [$inst getLocation] x y
     set tie [nearest_tie $x $y]
     foreach pin [$inst getITerms] {
@@ -297,7 +299,11 @@ while {[llength $queue] > 0} {
         $pin disconnect
         $pin connect $tie
         lappend queue [$pin_net getName]
+        set tied 1
       }
+    }
+    if {$tied} {
+      lappend retied [list [$inst getName] $cell]
     }
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![above_edit $net]} {
@@ -305,7 +311,7 @@ while {[llength $queue] > 0} {
     odb::dbNet_destroy $net
   }
 }
-puts "Cells retied: [llength $retied], inputs kept on their nets: [llength $kept_inputs]"
+puts "Cells left without a load: [dict size $unloaded], retied: [llength $retied], inputs kept on their nets: [llength $kept_inputs]"
 
 write_verilog -remove_cells $filler_cells $results/eco_edit.v
 check_edit $results/eco_edit.v
@@ -683,6 +689,7 @@ foreach {kind list} [list added $added_cells removed $removed_cells moved $moved
   puts $report "cells_$kind [llength $list]"
 }
 puts $report "spares_used [llength $spares_used]"
+puts $report "cells_unloaded [dict size $unloaded]"
 puts $report "cells_retied [llength $retied]"
 puts $report "eco_figure [expr {[llength $spares_used] + [llength $retied]}]"
 puts $report "nets_routed [llength $full]"
