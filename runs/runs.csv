@@ -70,3 +70,8 @@ rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with relea
 1.3 release grade top,blic,release build sign-off (PASS),5.1,0.0,1.8,,,,2396.0,,release.rst
 1.3 release grade eco lane,blic_lane,release build sign-off of the revision (PASS),50.1,0.0,9.2,,,8009.1,2733.6,53.21,release.rst
 1.3 release grade eco top,blic,release build sign-off of the revision (PASS),5.1,0.0,1.8,,,,2396.0,,release.rst
+1.4 spares lane,blic_lane,working build sign-off with spares (PASS),82.5,0.0,11.0,,,8009.1,,52.95,spares.rst
+1.4 spares eco lane,blic_lane,working build sign-off of the metal-only revision (record fails on eco_cells),82.5,0.0,5.8,,,8009.1,,52.95,spares.rst
+1.4 spares grade lane,blic_lane,working build sign-off with spares (PASS),50.1,0.0,9.8,,,8009.1,,53.53,spares.rst
+1.4 spares grade eco lane,blic_lane,working build sign-off of the metal-only revision (record fails on eco_cells),50.2,0.0,8.9,,,8009.1,,53.53,spares.rst
+1.4 spares grade top,blic,working build sign-off with spares (PASS),5.1,0.0,1.8,,,,,,spares.rst
