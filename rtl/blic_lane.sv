@@ -384,7 +384,8 @@ module blic_lane #(
 
   // LATENCY
   // A word that reaches an empty pipeline, with no load ahead of it, is a
-  // decision in the context register four edges after the port register.
+  // decision in the context register four edges after the port register,
+  // if no edge from the one that took it to the check samples the reset.
   logic latency_start;
 
   assign latency_start = port_take && buffer_empty && waiting_on_head
@@ -392,7 +393,8 @@ module blic_lane #(
                       && !(write_first && write_keep && ctx_valid);
 
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n, 3) && $past(latency_start, 4) && !$past(hold, 2)) begin
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+        && $past(latency_start, 4) && !$past(hold, 2)) begin
       assert (dec_valid);
     end
   end

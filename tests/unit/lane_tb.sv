@@ -22,6 +22,10 @@ module lane_tb #(
   localparam int F_COUNT     = 6;
   localparam int F_CODE      = 7;
 
+  // Stripe start modes
+  localparam int CUT         = 3;
+  localparam int SHORT_RESET = 4;
+
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -163,6 +167,8 @@ module lane_tb #(
   int load_edge      = -1;
   int latency_stripe = -1;
   int resets         = 0;
+  int short_resets   = 0;
+  int short_stripes  = 0;
   bit cutting        = 1'b0;
   int resume_decision;
   int resume_code;
@@ -186,7 +192,8 @@ module lane_tb #(
       int words_in_stripe;
       int words_to_send;
       words_in_stripe = field(s, F_ROWS) * 256;
-      words_to_send   = (field(s, F_START) == 3) ? words_in_stripe / 2 : words_in_stripe;
+      words_to_send   = (field(s, F_START) == CUT) ? words_in_stripe / 2
+                      : (field(s, F_START) == SHORT_RESET) ? 1 : words_in_stripe;
       if (field(s, F_START) != 0) begin
         @(negedge clk);
         pix_valid = 1'b0;
@@ -197,7 +204,7 @@ module lane_tb #(
           wait (code_seen == code_before);
         end
         repeat (6) @(negedge clk);
-        cutting = (field(s, F_START) == 3);
+        cutting = (field(s, F_START) == CUT) || (field(s, F_START) == SHORT_RESET);
         if (field(s, F_START) == 2) begin
           latency_stripe = s;
         end
@@ -228,6 +235,40 @@ module lane_tb #(
       expected_before += field(s, F_COUNT);
       code_before     += field(s, F_CODE);
       coded_before    += int'(field(s, F_ENABLE) != 0);
+
+      // A reset sampled low on exactly two edges, as the reset synchronizer
+      // gives for a core reset pulse with no rising edge of clk inside it. The
+      // first word reaches the empty pipeline at edge C-1, the reset falls
+      // after C0 and rises after C2, so the lane samples it at C1 and C2 only.
+      if (cutting && field(s, F_START) == SHORT_RESET) begin
+        bit seen;
+        short_stripes++;
+        seen = 1'b0;
+        repeat (10) begin
+          @(negedge clk);
+          pix_valid = 1'b0;
+          pix_last  = 1'b0;
+          sent_now  = 1'b0;
+          if (dut.latency_start) begin
+            seen = 1'b1;
+            break;
+          end
+        end
+        if (!seen) begin
+          errors++;
+          $display("lane_tb: stripe %0d, the first word did not reach an empty pipeline", s);
+        end
+        resume_decision = expected_before;
+        resume_code     = code_before;
+        resume_coded    = coded_before;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n   = 1'b1;
+        cutting = 1'b0;
+        resets++;
+        short_resets += int'(seen);
+      end
 
       // Core reset in mid-traffic, then the next stripe from its first word
       if (cutting) begin
@@ -447,12 +488,18 @@ module lane_tb #(
       $display("lane_tb: first write-back %0d edges after the port register, expected 6",
                write_back_seen);
     end
+    if (short_resets != short_stripes) begin
+      errors++;
+      $display("lane_tb: %0d of %0d two-edge resets followed a word into an empty pipeline",
+               short_resets, short_stripes);
+    end
     if (sts_coding || !sts_idle) begin
       errors++;
       $display("lane_tb: lane not idle at the end (coding %0b, idle %0b)", sts_coding, sts_idle);
     end
-    $display("lane_tb: %0d decisions, %0d code words, %0d coding cycles, %0d starved, %0d decision pulses, write buffer peak %0d, %0d mid-traffic resets",
-             decisions_seen, code_seen, coding_cycles, starved_cycles, decision_pulses, buffer_peak, resets);
+    $display("lane_tb: %0d decisions, %0d code words, %0d coding cycles, %0d starved, %0d decision pulses, write buffer peak %0d, %0d mid-traffic resets (%0d of two edges)",
+             decisions_seen, code_seen, coding_cycles, starved_cycles, decision_pulses, buffer_peak, resets,
+             short_resets);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

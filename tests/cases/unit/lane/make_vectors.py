@@ -15,6 +15,7 @@ STREAM = 0      # words follow the previous stripe at once
 AFTER_IDLE = 1  # the first word waits until the lane has issued every decision
 LATENCY = 2     # as AFTER_IDLE, and the first decision's latency is checked
 CUT = 3         # as AFTER_IDLE, and a core reset falls in the middle of the stripe
+SHORT_RESET = 4  # as AFTER_IDLE, and a reset sampled on two edges follows the first word
 
 
 def blank_rows(count, value=0):
@@ -78,6 +79,8 @@ def stripes(rng):
         ('keep_after_reset', edge_rows(2, 90), 1, 1, STREAM, 0, 0),
         ('clear_after_reset', dense_rows(rng, 1), 1, 0, STREAM, 5, 0),
         ('load_after_reset', busy_then_runs(rng, 1), 1, 1, STREAM, 0, 0),
+        ('short_reset', random_rows(rng, 1), 1, 0, SHORT_RESET, 0, 0),
+        ('keep_after_short_reset', edge_rows(1, 50), 1, 1, STREAM, 0, 0),
     ]
 
 
@@ -113,7 +116,7 @@ def main():
                     decisions.write('%03x\n' % ((first << 10) | (last << 9)
                                                 | (decision.bit << 8) | decision.ctx))
                 count = len(stream)
-            if start == CUT:
+            if start in (CUT, SHORT_RESET):
                 lane.core_reset()
                 segment = None
             else:
