@@ -26,6 +26,21 @@ infers. No lane file changed. The lane port traces still match ``e123fee``
 on every edge of the workload in both revisions (``make traces``), and
 sign-off proves the top's netlist equal to the changed RTL.
 
+Lane latency assertion
+----------------------
+
+The lane's latency assertion (``blic_lane.sv``, LATENCY) checks a word that
+reaches an empty pipeline only when no edge from the one that took the word
+to the check samples the reset. A core reset pulse with no rising edge of
+``clk`` inside it reaches the lane as a reset sampled on exactly two edges,
+which an earlier condition let through; the ``short_reset`` stripe of the
+lane unit bench (``make unit-lane``, ``make eco-unit``) gives that reset
+right after a word enters the empty pipeline. No assertion is synthesized,
+but synthesis reads the assertion's enable into its logic optimisation, so
+the lane netlists of both grades differ from release 1.3's and the lanes
+were laid out again (``runs/release.rst``). The top netlists are release
+1.3's.
+
 Outline
 -------
 

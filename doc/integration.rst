@@ -182,7 +182,10 @@ synchronously, so the clock must run while its reset is held.
 reset              clock            sequence at the chip
 =================  ===============  ===================================================
 ``rst_n``          ``clk``          Hold low with ``clk`` running. ``rast_ready`` and
-                                    ``link_valid`` are low from the second rising edge.
+                                    ``link_valid`` fall together with ``rst_n`` and stay
+                                    low through the reset; reset their receivers with
+                                    ``rst_n`` or synchronize that edge
+                                    (``interface.rst``, Top ports).
                                     After release the rasterizer restarts at beat 0 of a
                                     stripe's first row, and ``rast_ready`` stays low
                                     until the configuration has reached the core.
@@ -195,7 +198,8 @@ reset              clock            sequence at the chip
 
 At power-up the testbench holds ``rst_n`` low for 24 ``clk`` cycles and
 ``apb_presetn`` until the next falling edge of ``apb_pclk`` after that, with
-both clocks running. Shorter pulses have not been simulated. What each domain
+both clocks running. A pulse of any length, even one with no rising edge of
+its clock inside it, fully resets its domain. What each domain
 sees of the other's reset is specified in ``interface.rst``.
 
 Test

@@ -247,9 +247,13 @@ The stripe number counts the segments that the lane has started since the
 core reset. Payload bytes lie low byte first in each word, and only the last
 word of a segment can be partial (its high bytes are zero). A frame never
 crosses a segment end: it ends with the segment's last word, after 32 words,
-or with the last word that the buffer held when the header was sent. The
-framer starts a frame as soon as a lane has a word, and serves the lanes
-round robin, starting after the lane of the last frame.
+or with the last word that the buffer held when the framer selected the
+frame. The framer starts a frame as soon as a lane has a word, and serves
+the lanes round robin, starting after the lane of the last frame selected,
+and at lane 0 after a core reset. It fixes a frame's lane and length when
+it selects the frame, which can be up to three frames (about nine words)
+before the link takes the frame's header, so after a link stall the first
+frames can be short and follow the lanes' order at the start of the stall.
 
 The trailer's bits ``[31:0]`` are the CRC-32 of the header and the payload
 words, each word taken as eight bytes from the low byte up. Bits ``[63:32]``
@@ -280,7 +284,10 @@ decisions per row.
 ``decisions_per_cycle`` is the sum over the lanes of each lane's decisions
 divided by its coding cycles. A lane's coding window opens at its first
 decision and stays open until its last coded stripe has ended with no next
-word received, so stripe turnarounds count. The sustained workload gives every
+word received, so stripe turnarounds count. No next word received means that
+the next stripe's first word is not in the lane's port register by the cycle
+in which the stripe's last decision is issued, four edges before its
+write-back. The sustained workload gives every
 stripe the same decisions per row, offers a beat every cycle, holds
 ``link_ready`` high and spans at least two stripes. Four lanes without a
 bubble then give exactly 4.0.

@@ -320,8 +320,9 @@ only the outcome below.
   read data is registered in the setup phase, on the second ``apb_pclk``
   edge after the release, and must show ``CORE_RESET``. The next read must
   not.
-* ``rast_ready`` is a register with a synchronous reset, so the reset checks
-  start at the second rising edge after the reset is asserted.
+* ``rast_ready`` and ``link_valid`` fall together with ``rst_n``
+  (``interface.rst``). The bench checks them from the second rising edge
+  after the reset is asserted.
 * After an APB reset alone the bench waits 40 APB cycles before it offers the
   next stripe's first beat. The specification doesn't say whether
   ``CFG_PENDING`` covers the transfer of the reset values, so it isn't used
@@ -353,6 +354,14 @@ directly, ``code_hold`` is set at will rather than by a byte buffer's fill,
 credits are counted for one lane, ``ctl_enable`` and ``ctl_ctx_keep`` change
 between first words, and the first decision of a stripe can be timed from
 the lane's port register.
+
+The lane's unit bench (``tests/unit/lane_tb.sv``, ``make unit-lane`` and
+``make eco-unit``) codes stripes from the model at the lane's ports as well.
+Its ``cut`` stripe resets the lane in mid-stripe, and its ``short_reset``
+stripe holds the lane's reset low on exactly two edges, right after a word
+enters the empty pipeline, as the synchronizer gives for a core reset pulse
+with no rising edge of ``clk`` inside it. Both are followed by keep stripes
+that must start from fresh contexts.
 
 Cases
 ~~~~~
