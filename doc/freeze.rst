@@ -36,10 +36,11 @@ to the check samples the reset. A core reset pulse with no rising edge of
 which an earlier condition let through; the ``short_reset`` stripe of the
 lane unit bench (``make unit-lane``, ``make eco-unit``) gives that reset
 right after a word enters the empty pipeline. No assertion is synthesized,
-but synthesis reads the assertion's enable into its logic optimisation, so
-the lane netlists of both grades differ from release 1.3's and the lanes
-were laid out again (``runs/release.rst``). The top netlists are release
-1.3's.
+but synthesis optimises the lane's logic together with an assertion's
+enable, so the reset terms of the mend are hidden from it
+(```ifndef SYNTHESIS``). The synthesized netlists of both levels, both
+revisions and both grades are therefore byte for byte those of release 1.3,
+and the mend changes no layout (``runs/release.rst``).
 
 Outline
 -------
