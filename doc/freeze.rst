@@ -33,14 +33,14 @@ The lane's latency assertion (``blic_lane.sv``, LATENCY) checks a word that
 reaches an empty pipeline only when no edge from the one that took the word
 to the check samples the reset. A core reset pulse with no rising edge of
 ``clk`` inside it reaches the lane as a reset sampled on exactly two edges,
-which an earlier condition let through; the ``short_reset`` stripe of the
-lane unit bench (``make unit-lane``, ``make eco-unit``) gives that reset
-right after a word enters the empty pipeline. No assertion is synthesized,
-but synthesis optimises the lane's logic together with an assertion's
-enable, so the reset terms of the mend are hidden from it
-(```ifndef SYNTHESIS``). The synthesized netlists of both levels, both
-revisions and both grades are therefore byte for byte those of release 1.3,
-and the mend changes no layout (``runs/release.rst``).
+on which an earlier condition fired; the ``short_reset`` stripe of the lane
+unit bench (``make unit-lane``, ``make eco-unit``) gives that reset right
+after a word enters the empty pipeline. No assertion is synthesized, but
+synthesis optimises the lane's logic together with an assertion's enable,
+so an ``ifdef SYNTHESIS`` gives it the check without the reset terms of the
+mend, and every simulator the mended check. The synthesized netlists of
+both levels, both revisions and both grades are therefore byte for byte
+those of release 1.3, and the mend changes no layout (``runs/release.rst``).
 
 Outline
 -------

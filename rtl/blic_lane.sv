@@ -387,8 +387,8 @@ module blic_lane #(
   // decision in the context register four edges after the port register,
   // if no edge from the one that took it to the check samples the reset.
   // Synthesis drops the check but optimises the lane's logic together with
-  // its enable, so the reset terms on edges 1, 2 and 4 are hidden from it,
-  // which keeps the synthesized netlists those of the laid-out lanes.
+  // its enable, so it reads the check without the reset terms of edges 1, 2
+  // and 4, which keeps the synthesized netlists those of the laid-out lanes.
   logic latency_start;
 
   assign latency_start = port_take && buffer_empty && waiting_on_head
@@ -397,10 +397,11 @@ module blic_lane #(
 
   always_ff @(posedge clk) begin
     if (rst_n && $past(rst_n, 3) && $past(latency_start, 4) && !$past(hold, 2)) begin
-`ifndef SYNTHESIS
-      if ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 4))
-`endif
+`ifdef SYNTHESIS
       assert (dec_valid);
+`else
+      assert (dec_valid || !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 4)));
+`endif
     end
   end
 
