@@ -324,9 +324,10 @@ only the outcome below.
   (``interface.rst``). The bench checks them from the second rising edge
   after the reset is asserted.
 * After an APB reset alone the bench waits 40 APB cycles before it offers the
-  next stripe's first beat. The specification doesn't say whether
-  ``CFG_PENDING`` covers the transfer of the reset values, so it isn't used
-  there.
+  next stripe's first beat, and doesn't read ``CFG_PENDING`` there. That
+  reset sets ``CFG_PENDING`` until the core holds the reset values
+  (``interface.rst``), a request and an acknowledgement through two-flop
+  synchronizers, which the wait outlasts many times over.
 * Link words at rising edges while ``rst_n`` is low are not taken. A frame cut
   by a core reset is dropped, and what a lane sent before the reset must be a
   prefix of the model's segments for that epoch.

@@ -75,3 +75,7 @@ rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with relea
 1.4 spares grade lane,blic_lane,working build sign-off with spares (PASS),50.1,0.0,9.8,,,8009.1,,53.53,spares.rst
 1.4 spares grade eco lane,blic_lane,working build sign-off of the metal-only revision (record fails on eco_cells),50.2,0.0,8.9,,,8009.1,,53.53,spares.rst
 1.4 spares grade top,blic,working build sign-off with spares (PASS),5.1,0.0,1.8,,,,,,spares.rst
+1.4 mend trial lane,blic_lane,sign-off of the relaid lane after the first assertion mend (cd7ff5a; PASS),84.7,0.0,7.9,,,8009.1,2738.0,53.26,release.rst
+1.4 mend trial top,blic,sign-off of the top against the relaid lane (cd7ff5a; PASS),135.3,0.0,8.9,,,,,,release.rst
+1.4 mend trial grade lane,blic_lane,sign-off of the relaid lane after the first assertion mend (cd7ff5a; PASS),46.2,0.0,8.8,,,8009.1,2774.6,53.72,release.rst
+1.4 mend trial grade top,blic,sign-off of the top against the relaid lane (cd7ff5a; PASS; coupling rule 636 of 648),0.5,0.0,1.5,,,,,,release.rst
