@@ -32,15 +32,14 @@ Lane latency assertion
 The lane's latency assertion (``blic_lane.sv``, LATENCY) checks a word that
 reaches an empty pipeline only when no edge from the one that took the word
 to the check samples the reset. A core reset pulse with no rising edge of
-``clk`` inside it reaches the lane as a reset sampled on exactly two edges,
-on which an earlier condition fired; the ``short_reset`` stripe of the lane
-unit bench (``make unit-lane``, ``make eco-unit``) gives that reset right
-after a word enters the empty pipeline. No assertion is synthesized, but
-synthesis optimises the lane's logic together with an assertion's enable,
-so an ``ifdef SYNTHESIS`` gives it the check without the reset terms of the
-mend, and every simulator the mended check. The synthesized netlists of
-both levels, both revisions and both grades are therefore byte for byte
-those of release 1.3, and the mend changes no layout (``runs/release.rst``).
+``clk`` inside it reaches the lane as a reset sampled on exactly two edges
+(the lane unit bench's ``short_reset`` stripe, ``test_plan.rst``). No
+assertion is synthesized, but synthesis optimises the lane's logic together
+with an assertion's enable, so an ``ifdef SYNTHESIS`` gives it the check
+without the reset terms of edges 1, 2 and 4, and every simulator the whole
+check. The synthesized netlists of both levels, both revisions and both
+grades are therefore byte for byte those of release 1.3
+(``runs/release.rst``).
 
 Outline
 -------
@@ -104,7 +103,7 @@ configurations         ``blic_lane_eco.toml``,         ``blic_lane_1ghz_eco.toml
                        ``blic_eco.toml``               ``blic_1ghz_eco.toml``
 =====================  ==============================  ==================================
 
-The edit is the same script in both grades. From release 1.4 it is a
+The edit is the same script in both grades. After release 1.3 it is a
 metal-only edit of the routed base lane with its spare cells
 (``runs/spares.rst``). The new gates of the patched synthesis are handed to
 spares of the same master, the grade's t4 set first, and gates that the

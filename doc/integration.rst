@@ -431,7 +431,7 @@ pins, outline, supply        same                        same
 Spare cells
 -----------
 
-From release 1.4 both levels carry spare cells, and the ECO revision is a
+After release 1.3 both levels carry spare cells, and the ECO revision is a
 metal-only edit that uses them. The masks of the base cells, filler, M4,
 M5, V3 and V4 serve both revisions, and the revision changes only M1 to M3
 and V1 and V2 of the lane.
