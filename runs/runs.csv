@@ -79,3 +79,11 @@ rebuild ECO lane at 31c06b9,blic_lane_eco,ECO edit and whole sign-off with relea
 1.4 mend trial top,blic,sign-off of the top against the relaid lane (cd7ff5a; PASS),135.3,0.0,8.9,,,,,,release.rst
 1.4 mend trial grade lane,blic_lane,sign-off of the relaid lane after the first assertion mend (cd7ff5a; PASS),46.2,0.0,8.8,,,8009.1,2774.6,53.72,release.rst
 1.4 mend trial grade top,blic,sign-off of the top against the relaid lane (cd7ff5a; PASS; coupling rule 636 of 648),0.5,0.0,1.5,,,,,,release.rst
+f127066 lane,blic_lane,clean build sign-off with spares (PASS),82.5,0.0,11.0,,,8009.1,2713.1,52.95,release.rst
+f127066 top,blic,clean build sign-off with spares (PASS),151.1,0.0,8.5,,,,2397.0,,release.rst
+f127066 eco lane,blic_lane,clean build sign-off of the metal-only revision (PASS),82.5,0.0,5.8,,,8009.1,2713.1,52.95,release.rst
+f127066 eco top,blic,clean build sign-off of the metal-only revision (PASS),151.1,0.0,8.5,,,,2397.0,,release.rst
+f127066 grade lane,blic_lane,clean build sign-off with spares (PASS),50.1,0.0,9.8,,,8009.1,2759.1,53.53,release.rst
+f127066 grade top,blic,clean build sign-off with spares (PASS),5.1,0.0,1.75,,,,2411.8,,release.rst
+f127066 grade eco lane,blic_lane,clean build sign-off of the metal-only revision (PASS),50.2,0.0,8.9,,,8009.1,2759.1,53.53,release.rst
+f127066 grade eco top,blic,clean build sign-off of the metal-only revision (PASS),5.1,0.0,1.75,,,,2411.8,,release.rst

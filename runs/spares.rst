@@ -1,11 +1,13 @@
 Spare cells and the metal-only revision
 =======================================
 
-From release 1.4 the base of both grades carries spare cells at both
+After release 1.3 the base of both grades carries spare cells at both
 levels, and the t4 revision connects them with wires and vias alone. This
 record covers the spare stage, the metal-only edit and the attempts that
 led to them. Figures are from the working build at commit 1bab896 and the
-sign-off runs listed below, not from a release build. The edit's report
+sign-off runs listed below. The clean build of ``f127066`` signed off every
+configuration with these layouts (``release.rst``, Spares, metal-only
+revision and lane assertion). The edit's report
 counted a gate twice where its output net came back to it, and a later
 commit counts each once; the revisions it writes are the same DEFs.
 
@@ -183,7 +185,7 @@ not ended when this record was written.
 Not run
 -------
 
-* The release build and the release bars.
-* ``make checks``, ``make traces`` and ``make handoff`` on the revisions
-  with spares.
+* In the working build, ``make checks``, ``make traces`` and ``make
+  handoff`` on the revisions with spares; the clean build of ``f127066``
+  ran them (``release.rst``).
 * The trial's remap of the change onto the generic kinds.

@@ -23,7 +23,7 @@ bit t4 from pixel (x-2, y) to (x+2, y-1), which codes diagonal mask edges
 better, and needs the matching decoder. It is the patch `eco/template_t4.patch`
 applied to a copy of the frozen RTL, and its layout is one script
 (`flow/eco_lane/`) that edits the routed base lane, so all four placements
-change at once and the top stays untouched. From release 1.4 the base
+change at once and the top stays untouched. After release 1.3 the base
 carries spare cells at both levels and the edit is metal-only: it connects
 spares of the base and changes wires and vias on M1 to M3 of the lane alone
 (`runs/spares.rst`).
@@ -47,50 +47,52 @@ targets are in `doc/spec.rst` (Speed grades) and `doc/floorplan.rst`
 
 ## Status
 
-Main holds release 1.4 in progress: spare cells in the base of both grades
-and the metal-only ECO revision. It has not been built from a clean clone
-or signed off as a release. The figures so far are from the working build
-(`runs/spares.rst`), and what is open is listed there and below. Release 1.3
-remains the signed-off release.
+Commit `f127066` is signed off in both grades and both revisions. It was
+built from one clean clone with an empty build folder: `make signoff` and
+`make signoff GRADE=1ghz` side by side, then both again with `RELEASE=1`.
+Every configuration ended `SIGNOFF PASS` in both runs, and every project
+check, both trace comparisons and the hand-off passed (`runs/release.rst`,
+Spares, metal-only revision and lane assertion). It carries spare cells in
+the base of both grades, the metal-only ECO revision (`runs/spares.rst`)
+and the mended lane latency assertion. Its synthesized netlists equal
+release 1.3's in both revisions and grades. Later commits change only
+documents, run records and pictures. It is not declared a release: release
+1.3 (`dd80f09`) is the last one.
 
-Release 1.3 is commit `dd80f09`, built from one clean clone with an empty
-build folder: `make signoff` and `make signoff GRADE=1ghz` side by side,
-then both again with `RELEASE=1` (`runs/release.rst`, Release 1.3). Later
-commits change only documents and run records.
-
-- The 800 MHz grade is signed off. Both revisions end `SIGNOFF PASS` at
-  both levels in the record runs and with the release bars, every project
-  check passes, and so do both trace comparisons and the hand-off. Its
-  layouts equal release 1.2's byte for byte, and so does every figure of
-  the record.
-- The 1 GHz grade is signed off from release 1.3, base and ECO revision,
-  with the same runs and checks passing. Its flat timing check passes at
-  +5.1 / +1.9 ps (setup SS / hold FF), so `grade-flat-timing` has left
-  `signoff/pending`. Every one of the 643 nets of its rasterizer paths
-  meets the coupling rule (share x stage delay < slack). Open: the
-  rasterizer window at sign-off is +5.1 / +1.8 ps, so its hold side is
-  0.9 ps smaller than release 1.2's +2.7 ps, which misses the aim of a
-  window no smaller than 1.2's (`runs/coupling.rst`). The window is a few
-  picoseconds wide in any case, and crosstalk delay and noise are not
-  analysed.
+- The 800 MHz grade: both revisions end `SIGNOFF PASS` at both levels,
+  every project check passes, and so do both trace comparisons and the
+  hand-off. The revision lane's hold slack is +5.8 ps against release
+  1.3's +9.3 ps: its worst hold path is the scan shift from a flop that the
+  changed template no longer reads, which the all-layer edit of 1.3 took
+  out of its chain and the metal-only edit keeps (`runs/spares.rst`).
+- The 1 GHz grade: the same runs and checks pass, base and revision. Its
+  flat timing check passes at +5.1 / +1.9 ps (setup SS / hold FF), and every
+  one of the 643 nets of its rasterizer paths meets the coupling rule
+  (share x stage delay < slack). Open: the rasterizer window at sign-off is
+  +5.1 / +1.75 ps, so its hold side is about 1 ps smaller than release
+  1.2's +2.7 ps, which misses the aim of a window no smaller than 1.2's
+  (`runs/coupling.rst`). The window is a few picoseconds wide in any case,
+  and crosstalk delay and noise are not analysed.
 
 Open in both grades: the lane's mutants meet the sign-off bar with 26 of 30
 in the default draw (20 of 20 in control logic), without the margin of two
-that we aim for. The RTL did not change in 1.1, 1.2 or 1.3, and the seed 2 draws
-were run again on it (`doc/test_plan.rst`). Every survivor left is
-unreachable or equal at the lane's ports by our analysis, so the shortfall
-stands in `signoff/pending` as the project's own row `mutant-margin`.
+that we aim for. The seed 2 draws were run on the RTL of release 1.1
+(`doc/test_plan.rst`), and the default draws of `f127066`'s build catch
+26 of 30 and 20 of 20 in the lane, 28 of 30 and 16 of 20 in the top, as
+in release 1.3. Every survivor left is unreachable or
+equal at the lane's ports by our analysis, so the shortfall stands in
+`signoff/pending` as the project's own row `mutant-margin`.
 
 Release 1.3 is commit `dd80f09`, release 1.2 commit `fd90d75`, release 1.1
-commit `fa8af5f` and release 1.0 commit `a75639a`. Main builds release 1.4
-in progress, so a release is rebuilt from its own commit. To rebuild one, clone
+commit `fa8af5f` and release 1.0 commit `a75639a`. Main builds the work
+after 1.3, so a release is rebuilt from its own commit. To rebuild one, clone
 the repository beside the locked folder, check out the commit, link `build`
 to an empty folder and run `make signoff`, and `make signoff GRADE=1ghz`
 for 1.2 and 1.3, then the same with `RELEASE=1` for the release bars;
 `runs/release.rst` at that commit gives its figures. Layout stages repeat
 exactly only at eight threads, which the Makefile sets.
 
-## What changes in 1.4
+## What changed after 1.3
 
 - Spare cells go into each level's routed database in a stage of their own
   before fill, into free sites only and clear of the wires on M1 and M2,
@@ -109,7 +111,12 @@ exactly only at eight threads, which the Makefile sets.
   the spares used plus the cells retied to 300. Power and inserted-cell
   tables count spares apart.
 - The hand-off SDC check compares output paths as sign-off reads them.
-- No RTL changed.
+- The lane's latency assertion holds only when no edge from the one that
+  took the word to the check samples the reset, so a core reset pulse with
+  no rising edge of `clk` inside it no longer fails it; the lane unit
+  bench's `short_reset` stripe gives that reset. Synthesis reads the
+  assertion as before, so the netlists are release 1.3's
+  (`doc/freeze.rst`). No other RTL changed.
 
 ## What changed in 1.3
 
@@ -179,36 +186,37 @@ exactly only at eight threads, which the Makefile sets.
 
 ## Targets
 
-Figures from the release 1.3 build of `dd80f09` (record runs; the
-release-bar runs gave the same figures). The 800 MHz grade's equal release
-1.2's throughout. Slack limits of the 800 MHz grade ask for at least 0 and
-at most 5 ps below release 1.2; the 1 GHz grade's ask for at least 0.
+Figures from the clean build of `f127066` (record runs, `runs/release.rst`,
+Spares, metal-only revision and lane assertion), with release 1.3's in
+brackets where they differ. Slack limits of the 800 MHz grade ask for at
+least 0 and at most 5 ps below release 1.2; the 1 GHz grade's ask for at
+least 0.
 
 | target | limit, 800 MHz | 800 MHz base | 800 MHz ECO | limit, 1 GHz | 1 GHz base | 1 GHz ECO |
 |---|---|---|---|---|---|---|
-| sign-off record, lane / top (items passed) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (29) / PASS (30) | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (29) / PASS (30) |
-| sign-off with the release bars | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) |
-| setup slack at SS, lane / top | see above | +82.5 / +151.2 ps | +82.5 / +151.2 ps | at least 0 | +50.2 / +5.1 ps | +50.1 / +5.1 ps |
-| hold slack at FF, lane / top | see above | +10.9 / +8.5 ps | +9.3 / +8.5 ps | at least 0 | +9.8 / +1.8 ps | +9.2 / +1.8 ps |
-| slacks against release 1.2 | | equal | equal | | top setup +1.9, hold -0.9 ps | no 1.2 revision |
-| flat timing, setup SS / hold FF | at least 0 | +69.7 / +8.5 ps | +69.7 / +8.5 ps | at least 0 | +5.1 / +1.9 ps | +5.1 / +1.9 ps |
+| sign-off record, lane / top (items passed) | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (29) / PASS (30) | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (29) / PASS (30) |
+| sign-off with the release bars | SIGNOFF PASS | PASS (30) / PASS (31) | PASS (30) / PASS (31) | SIGNOFF PASS | PASS (30) / PASS (31) | PASS (30) / PASS (31) |
+| setup slack at SS, lane / top | see above | +82.5 / +151.1 ps (+151.2) | +82.5 / +151.1 ps (+151.2) | at least 0 | +50.1 / +5.1 ps (+50.2) | +50.2 / +5.1 ps (+50.1) |
+| hold slack at FF, lane / top | see above | +11.0 / +8.5 ps (+10.9) | +5.8 / +8.5 ps (+9.3) | at least 0 | +9.8 / +1.75 ps (+1.83) | +8.9 / +1.75 ps (+9.2 / +1.83) |
+| flat timing, setup SS / hold FF | at least 0 | +69.7 / +8.5 ps | +69.7 / +5.8 ps (+8.5) | at least 0 | +5.1 / +1.9 ps | +5.1 / +1.9 ps |
 | port-register clocks, clk at SS, own level / shared mean | within 62.5 ps | 49.7 / 59.1 ps | 49.7 / 59.1 ps | within 50 ps | 33.6 / 43.0 ps | 33.6 / 43.0 ps |
 | rasterizer coupling rule | every net | 661 of 661 | 661 of 661 | every net | 643 of 643 | 643 of 643 |
 | hand-off view middle, clk at SS (sign-off) | within 1 ps | 277.2 ps (276.9) | 277.2 ps (276.9) | within 1 ps | 259.9 ps (259.7) | 259.9 ps (259.7) |
 | hand-off SDC, files timed at their corner, lane / top | every file | 6 / 6 | 6 / 6 | every file | 6 / 6 | 6 / 6 |
-| lane utilization | 54% +/- 2 | 52.64% | 52.65% | 54% +/- 2 | 53.21% | 53.21% |
+| lane utilization | 54% +/- 2 | 52.95% (52.64%) | 52.95% (52.65%) | 54% +/- 2 | 53.53% (53.21%) | 53.53% (53.21%) |
 | die, lane / top | at most 8,410 / 56,380 um2 | 8,408.3 / 56,379.1 um2 | same | same | same | same |
 | channels between lanes | at most 12 um | 9.88 to 10.31 um | same | at most 12 um | same | same |
-| SLVT share of the block | at most 32% | 2.5% | 2.5% | at most 32% | 9.6% | 9.6% |
+| SLVT share of the block | at most 32% | 2.5% | 2.5% | at most 32% | 9.4% (9.6%) | 9.4% (9.6%) |
 | static drop, lane + top | 1% each, 2% together | VDD 0.49 + 0.53%, VSS 0.44 + 0.72% | same | same | VDD 0.61 + 0.66%, VSS 0.55 + 0.90% | same |
 | latency, port to state update | at most 9 cycles | 8 | 8 | at most 9 | 8 | 8 |
 | throughput (`bench_decisions_per_cycle`) | at least 4.0 | 4.0 | 4.0 | at least 4.0 | 4.0 | 4.0 |
 | scan shift, four-state outputs | every chain, no unknown | pass | pass | same | pass | pass |
-| lane cells, synthesized / placed | about 22,000 | 14,109 / 15,631 | 13,955 / 15,640 | about 22,000 | 14,282 / 15,955 | 14,511 / 15,959 |
-| top's own cells, synthesized / placed | about 13,000 | 11,444 / 13,930 | same | about 13,000 | 11,210 / 14,136 | same |
+| lane cells, synthesized / placed | about 22,000 | 14,109 / 15,893 (15,631) | 13,955 / 15,893 (15,640) | about 22,000 | 14,282 / 16,222 (15,955) | 14,511 / 16,222 (15,959) |
+| top's own cells, synthesized / placed | about 13,000 | 11,444 / 14,216 (13,930) | same | about 13,000 | 11,210 / 14,301 (14,136) | same |
+| spare cells, lane / top | | 262 / 286 | same base | | 267 / 165 | same base |
 | mutants caught, lane / top (all, control) | 26 of 30, 14 of 20 | 26, 20 / 28, 16 | 26, 20 / 28, 16 | same | 26, 20 / 28, 16 | 26, 20 / 28, 16 |
 | coverage, lines and branches (top) | 90% | 99.8% and 99.6% | same | 90% | same | same |
-| ECO size, added / removed / moved | at most 300 cells | | 17 / 8 / 0 | at most 300 cells | | 12 / 8 / 0 |
+| ECO size, spares used + cells retied (added / removed / moved) | at most 300 cells | | 17 + 7 = 24 (0 / 0 / 0) | at most 300 cells | | 12 + 7 = 19 (0 / 0 / 0) |
 | lane port traces against the trial RTL | every edge | 8,987 edges x 4 lanes | same | every edge | 8,987 x 4 | same |
 | block power at TT, workload | | 114.98 mW | 114.97 mW | | 143.52 mW | 143.51 mW |
 
@@ -231,23 +239,27 @@ nets into `u_buf3`'s SRAM (+10.5 and +11.5 ps, 44 and 57%), which are not on
 rasterizer paths, keep about 4 ps in the worst case. In the 1 GHz grade of
 release 1.2, 18 setup nets and one hold net of the rasterizer paths missed
 the rule. With the rasterizer nets spaced, all 643 meet it in the release
-1.3 build, with at least 3.9 ps (setup) and 1.1 ps (hold) to spare.
+1.3 build, with at least 3.9 ps (setup) and 1.1 ps (hold) to spare, and in
+the build of `f127066` with at least 2.1 and 1.1 ps.
 
 ## Power and cells
 
 Power at TT on the workload, from sign-off's per-instance power with
 `scripts/power_groups.py` (`runs/power_groups_1_1.rst`,
-`runs/power_groups_1_2.rst`; the 1.3 figures are the release build's
-`make checks`, `runs/release.rst`). SRAM power rests on the typical-only fakeram
-Liberty and the configured macro power, so it is an estimate.
+`runs/power_groups_1_2.rst`; the 1.3 and `f127066` figures are those
+builds' `make checks`, `runs/release.rst`). SRAM power rests on the
+typical-only fakeram Liberty and the configured macro power, so it is an
+estimate. The spares of `f127066`, 1,334 cells and 127.8 um2 in the
+800 MHz block and 1,233 and 118.4 um2 in the 1 GHz one, have their inputs
+tied and add 374 and 296 nW of leakage.
 
-| figure | 800 MHz, 1.2 | 800 MHz, 1.3 | 1 GHz, 1.2 | 1 GHz, 1.3 |
-|---|---|---|---|---|
-| block, non-SRAM power | 12.21 mW | 12.21 mW | 15.85 mW | 15.84 mW (+30% on 800 MHz) |
-| lane, non-SRAM power (each of four) | 2.48 mW | 2.48 mW | 3.23 mW | 3.23 mW |
-| top's own cells, non-SRAM power | 2.28 mW | 2.28 mW | 2.92 mW | 2.90 mW |
-| top placed cells | 13,930 | 13,930 | 14,052 | 14,136 |
-| block power, SRAMs included (estimate) | 114.98 mW | 114.98 mW | 143.53 mW | 143.52 mW |
+| figure | 800 MHz, 1.2 | 800 MHz, 1.3 | 800 MHz, `f127066` | 1 GHz, 1.2 | 1 GHz, 1.3 | 1 GHz, `f127066` |
+|---|---|---|---|---|---|---|
+| block, non-SRAM power | 12.21 mW | 12.21 mW | 12.21 mW | 15.85 mW | 15.84 mW (+30% on 800 MHz) | 15.84 mW |
+| lane, non-SRAM power (each of four) | 2.48 mW | 2.48 mW | 2.48 mW | 3.23 mW | 3.23 mW | 3.23 mW |
+| top's own cells, non-SRAM power | 2.28 mW | 2.28 mW | 2.28 mW | 2.92 mW | 2.90 mW | 2.90 mW |
+| top placed cells | 13,930 | 13,930 | 14,216 | 14,052 | 14,136 | 14,301 |
+| block power, SRAMs included (estimate) | 114.98 mW | 114.98 mW | 114.98 mW | 143.53 mW | 143.52 mW | 143.52 mW |
 
 ## Running it
 
@@ -269,7 +281,9 @@ steps one after another had taken 22 minutes, and in a clean clone of
 `04da1a6` it took 20.1 minutes on four cores beside the release build's
 sign-off runs on the other eleven. Other runs used the machine's other
 cores each time. Alone on the machine, pinned to four cores, it passed in a
-clean clone of `9438fb1` in 17.0 minutes.
+clean clone of `9438fb1` in 17.0 minutes. In a clean clone of `d447abc`
+(the files that CI runs are `f127066`'s) it passed in 17.2 minutes on four
+cores beside a sign-off run on seven others.
 
 `make signoff` rebuilds the base from the RTL to GDS, runs the sign-off
 command whole on each level, runs the project's own checks, edits the ECO
